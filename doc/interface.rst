@@ -1,0 +1,344 @@
+==============================================================================
+Dahlonega-PRACH interface specification
+==============================================================================
+
+.. sectnum::
+
+Top ports
+=========
+
+Every port of prach_top is listed below. Inputs are sampled and outputs
+driven on the rising edge of the named clock.
+
+=====================  =====  =====  ==========  ===========================
+Port                   Dir    Width  Clock       Function
+=====================  =====  =====  ==========  ===========================
+clk                    in     1      .           main clock, 678 ps
+rst_n                  in     1      async       main reset, low
+ring_clk               in     1      .           ring clock, 4.0 ns
+ring_rst_n             in     1      async       ring reset, low
+smpN_valid (N = 0-3)   in     1      clk         sample beat valid
+smpN_ready             out    1      clk         sample beat accepted
+smpN_data              in     64     clk         two subcarriers
+smpN_tag               in     12     clk         beam, occasion, pair
+rpt_valid              out    1      clk         report valid
+rpt_ready              in     1      clk         report accepted
+rpt_data               out    48     clk         report
+ring_in_data           in     16     ring_clk    ring word in
+ring_in_frame          in     1      ring_clk    ring frame in
+ring_out_data          out    16     ring_clk    ring word out
+ring_out_frame         out    1      ring_clk    ring frame out
+scan_en                in     1      .           scan shift enable
+test_mode              in     1      .           test mode
+scan_in                in     20     .           scan chain inputs
+scan_out               out    20     .           scan chain outputs
+=====================  =====  =====  ==========  ===========================
+
+A transfer happens on a clk edge where valid and ready are both high. While
+the logic behind a port is in reset, smpN_ready and rpt_valid are low, and
+ring requests for this node are answered with an error response.
+
+Stream beat
+-----------
+
+==========  ======================================================
+Bits        Field
+==========  ======================================================
+data 15:0   I of subcarrier 2m (signed)
+data 31:16  Q of subcarrier 2m
+data 47:32  I of subcarrier 2m + 1
+data 63:48  Q of subcarrier 2m + 1 (ignored for m = 69)
+tag 6:0     pair m (0 to 69), or 112 + s for the slot mark of slot s
+tag 8:7     occasion
+tag 11:9    beam
+==========  ======================================================
+
+Report
+------
+
+The report kind is in bits 41:40.
+
+==========  =================  =================  =================
+Bits        Detection (0)      End (1)            Error (2)
+==========  =================  =================  =================
+47:46       occasion           occasion           occasion
+45:42       slot               slot               slot
+41:40       0                  1                  2
+39:34       window             detection count    error code
+33:26       bin                0                  0
+25:21       fraction (signed)  error flags        0
+20:0        power              noise floor >> 11  0
+==========  =================  =================  =================
+
+The end report's detection count is in bits 37:34 (bits 39:38 are 0) and its
+noise floor field is ``min(N >> 11, 2^21 - 1)``. Its error flags are bit 21
+for an ingress error flag on any done beat of the occasion. Error codes are
+1 for a time-out and 2 for a slot mismatch. The reports of one occasion
+leave in detection order, followed by its end report.
+
+Register ring
+=============
+
+The ring carries 16-bit words. A frame is the run of words while
+ring_in_frame is high. This node's number is ``RING_NODE`` = 5.
+
+======  =================================================================
+Word    Request frame
+======  =================================================================
+0       15:14 type (1 read, 2 write), 13:8 node, 7:0 tag
+1       address
+2       write data 31:16 (writes only)
+3       write data 15:0 (writes only)
+======  =================================================================
+
+A read request is 2 words and a write request 4. A response frame is 4
+words: word 0 holds type 3, the node and the request's tag; word 1 holds
+the status in bit 0 (0 ok, 1 error); words 2 and 3 hold read data 31:16 and
+15:0 (0 for writes and errors).
+
+The hub removes requests for this node from the ring and forwards every other
+frame unchanged, word by word, in order. A response frame is sent only in a
+gap between forwarded frames, and a frame that arrives while a response is
+sent is delayed, not dropped. The hub accepts up to 4 requests that are not
+yet answered. A request beyond that gets an immediate error response.
+Requests are served in arrival order, so a read after a write to one address
+returns the written value. Responses can leave in a different order from
+the requests only where an error response is immediate. A frame of an
+unknown type or a wrong length for this node gets an error response.
+
+Address map
+-----------
+
+==============  ===================================================
+Address 15:12   Target
+==============  ===================================================
+0 to 3          slice 0 to 3
+4               detector
+5               top (hub)
+8               all four slices, writes only (a read is an error)
+other           error
+==============  ===================================================
+
+Bits 11:0 are the register offset. An offset that names no register gives
+an error response. A write to a read-only register gives an error response.
+
+Slice registers
+---------------
+
+=======  ============  ======  ======  ==========================================
+Offset   Name          Access  Reset   Function
+=======  ============  ======  ======  ==========================================
+0x000    ROOT0         rw      1       7:0 root of occasion 0 (shadow), 1 to 138
+0x001    ROOT1         rw      1       root of occasion 1 (shadow)
+0x002    ROOT2         rw      1       root of occasion 2 (shadow)
+0x003    ROOT3         rw      1       root of occasion 3 (shadow)
+0x004    OCC_COUNT     rw      4       2:0 occasion count, 1 to 4 (shadow)
+0x005    REP_COUNT     rw      1       3:0 repetition count, 1 to 12 (shadow)
+0x006    COMMIT        rw      0       write: 3:0 slot s, arms the copy at the
+                                       mark of slot s; read: 4 armed, 3:0 slot
+0x007    ACTIVE        ro      .       the active values: 7:0 ROOT0, 15:8 ROOT1,
+                                       23:16 ROOT2, 31:24 ROOT3
+0x008    STATUS        w1c     0       sticky: 0 tag error, 1 missing pairs,
+                                       2 repeated pair or block, 3 missing block,
+                                       4 abandoned slot, 5 table write refused
+0x009    ACTIVE_COUNT  ro      .       2:0 occasion count, 7:4 repetition count,
+                                       11:8 slot number of the last mark
+0x00A    TABLE_ADDR    rw      0       7:0 table address
+0x00B    TABLE_DATA    rw      .       31:16 E_q, 15:0 E_i at TABLE_ADDR in every
+                                       lane's table, then TABLE_ADDR increments
+0x00C    LANE_IDLE     ro      .       0 all lanes idle (no transform started or
+                                       in progress)
+=======  ============  ======  ======  ==========================================
+
+A write of a value outside a field's range (root 0 or above 138, occasion
+count 0 or above 4, repetition count 0 or above 12) gives an error response
+and changes nothing. A TABLE_DATA write while any lane is not idle is refused
+with an error response and sets STATUS bit 5. A TABLE_DATA read returns lane
+0's entry and also increments TABLE_ADDR. A COMMIT write while armed replaces
+the armed slot number.
+
+Detector registers
+------------------
+
+=======  ============  ======  =======  ========================================
+Offset   Name          Access  Reset    Function
+=======  ============  ======  =======  ========================================
+0x000    WINDOW        rw      0x1040   6:0 window count W (1 to 64), 15:8
+                                        window length L minus 1 (L = 1 to 256)
+0x001    THR_MULT      rw      64       7:0 threshold multiplier, sixteenths
+0x002    THR_MIN       rw      0        23:0 threshold minimum
+0x003    MAX_DET       rw      8        3:0 detections per occasion, 1 to 8
+0x004    TIMEOUT       rw      0x100    15:0 time-out in units of 256 cycles,
+                                        0 disables
+0x005    KERNEL_ADDR   rw      0        6:0 kernel word address
+0x006    KERNEL_HI     rw      0        31:0 bits 63:32 of the next word
+0x007    KERNEL_LO     rw      .        write: stores {KERNEL_HI, value} at
+                                        KERNEL_ADDR, then the address increments;
+                                        read: bits 31:0 of the word at
+                                        KERNEL_ADDR, and KERNEL_HI takes bits
+                                        63:32, then the address increments
+0x008    RTT0          rc      0        7:0 largest round trip of slice 0
+0x009    RTT1          rc      0        slice 1
+0x00A    RTT2          rc      0        slice 2
+0x00B    RTT3          rc      0        slice 3
+0x00C    STATUS        w1c     0        sticky: 0 time-out, 1 slot mismatch,
+                                        2 combiner disagreement
+0x00D    BUSY          ro      .        0 an occasion is in detection
+=======  ============  ======  =======  ========================================
+
+W x L above 256 is an error response. RTTn reads clear the register (rc).
+A KERNEL_LO access while BUSY is set is refused with an error response.
+The kernel of fraction f (-8 to 8) occupies words ``5 (f + 8)`` to
+``5 (f + 8) + 4``, and ``K_f[d]`` lies in word ``5 (f + 8) + (d + 8) div 4``,
+bits ``16 ((d + 8) mod 4) + 15`` down to ``16 ((d + 8) mod 4)``. Words 85 to
+127 are unused.
+
+Top registers
+-------------
+
+=======  ============  ======  ===========  ====================================
+Offset   Name          Access  Reset        Function
+=======  ============  ======  ===========  ====================================
+0x000    ID            ro      0x50524348   design identity
+0x001    SCRATCH       rw      0            31:0 free
+0x002    QUEUE         ro      .            5:0 reports in the queue
+=======  ============  ======  ===========  ====================================
+
+Partition buses
+===============
+
+These buses join the partitions through the top's stations (bus plan in the
+plan document).
+
+Sum bus (48 bits, slice to detector)
+------------------------------------
+
+==========  ========================================================
+Bits        Field
+==========  ========================================================
+47:46       kind: 0 idle, 1 profile bin, 2 updated sum, 3 done
+45:44       occasion
+43:36       bin (kinds 1 and 2); 43:40 slot and 39 error flag (kind 3)
+34:0        sum (kinds 1 and 2)
+==========  ========================================================
+
+Profile and updated-sum beats have priority. A done beat waits for an idle
+cycle.
+
+Command bus (32 bits, detector to slices)
+-----------------------------------------
+
+==========  ========================================================
+Bits        Field
+==========  ========================================================
+31:29       kind: 0 idle, 1 STREAM, 2 CANCEL, 3 COEF, 4 RELEASE
+28:27       occasion
+7:0         peak bin (CANCEL)
+20:16       coefficient index d + 8 (COEF)
+15:0        coefficient (COEF)
+3:0         slot (RELEASE)
+==========  ========================================================
+
+A CANCEL beat is followed on the next 17 cycles by the COEF beats of index 0
+to 16 in order.
+
+Configuration bus (56 bits, hub to every partition)
+---------------------------------------------------
+
+==========  ========================================================
+Bits        Field
+==========  ========================================================
+55          valid
+54          write
+53:38       address
+37:6        write data
+5:0         tag
+==========  ========================================================
+
+Response bus (40 bits, each partition to the hub)
+-------------------------------------------------
+
+==========  ========================================================
+Bits        Field
+==========  ========================================================
+39          valid
+38          error
+37:32       tag
+31:0        read data
+==========  ========================================================
+
+A partition answers each valid configuration beat addressed to it with
+exactly one response beat, within 8 cycles. A broadcast write is answered by
+slice 0 alone. The hub has one access in flight at a time and gives an
+error response after 64 cycles without an answer.
+
+Report bus (50 bits, detector to report queue)
+----------------------------------------------
+
+The detector sends a report (rep_valid and rep_data) only while it holds a
+credit. It starts with 32 credits, and the queue returns one (rep_credit
+high for one cycle) each time a report leaves at the rpt port.
+
+Partition ports
+===============
+
+Each partition has the ports below. The top ties ``slice_id`` of u_sliceN to
+N. Sums flow east and commands west. Slice k's sum leaves on ``sum_data``
+(east edge) and enters slice k + 1 on ``thru_in_0``. Feedthrough lane j
+carries the sum of slice k - 1 - j from ``thru_in_j`` (west edge) to
+``thru_out_j`` (east edge) through buffers and no register, and the top joins
+``thru_out_j`` of slice k to ``thru_in_(j+1)`` of slice k + 1. The command
+bus enters at ``cmd_in_data`` (east edge), is registered for the slice's own
+use and leaves unregistered at ``cmd_out_data`` (west edge).
+
+prach_slice
+-----------
+
+=====================  =====  =====  =========================================
+Port                   Dir    Width  Function
+=====================  =====  =====  =========================================
+clk                    in     1      main clock
+rst_n                  in     1      released reset, used synchronously
+scan_en                in     1      scan shift enable
+test_mode              in     1      test mode
+scan_in                in     4      scan chain inputs
+scan_out               out    4      scan chain outputs
+slice_id               in     2      slice number, tied at the top
+smp_valid              in     1      stream beat valid
+smp_ready              out    1      stream beat accepted
+smp_data               in     64     stream beat
+smp_tag                in     12     stream tag
+sum_data               out    48     own sum bus, registered
+thru_in_0 to _2        in     48     feedthrough lanes from the west
+thru_out_0 to _2       out    48     feedthrough lanes to the east
+cmd_in_data            in     32     command bus from the east
+cmd_out_data           out    32     command bus to the west, unregistered
+cfg_data               in     56     configuration bus
+rsp_data               out    40     response bus, registered
+=====================  =====  =====  =========================================
+
+prach_detector
+--------------
+
+=====================  =====  =====  =========================================
+Port                   Dir    Width  Function
+=====================  =====  =====  =========================================
+clk                    in     1      main clock
+rst_n                  in     1      released reset, used synchronously
+scan_en                in     1      scan shift enable
+test_mode              in     1      test mode
+scan_in                in     2      scan chain inputs
+scan_out               out    2      scan chain outputs
+sum0_data to sum3_data in     48     sum buses of slices 0 to 3
+cmd_data               out    32     command bus, registered
+cfg_data               in     56     configuration bus
+rsp_data               out    40     response bus, registered
+rep_valid              out    1      report valid
+rep_data               out    48     report
+rep_credit             in     1      one credit returned
+=====================  =====  =====  =========================================
+
+Every partition input is registered at the partition's edge before any
+logic, and every output comes from a register, except the feedthroughs and
+``cmd_out_data``. Scan outputs are tied low in the RTL and stitched by the
+flow.

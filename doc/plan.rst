@@ -1,0 +1,457 @@
+==============================================================================
+Dahlonega-PRACH specification
+==============================================================================
+
+.. sectnum::
+
+Design
+======
+
+Dahlonega-PRACH detects PRACH short preambles of 139 subcarriers for a
+64T64R radio unit. One instance serves all 32 receive beams. Four identical
+beam slices correlate each beam's subcarriers with the occasion's root
+sequence, transform them into a 256-bin power delay profile and accumulate
+power over up to 12 repetitions. The detector partition combines the
+slices' profiles, estimates the noise floor, finds the strongest peak of the
+cyclic-shift windows, interpolates its fractional delay and runs successive
+cancellation with the slices, for up to 8 detections per occasion. Reports
+leave through a queue at the south-east corner. Registers are reached over a
+16-bit register ring on its own 250 MHz clock.
+
+The kit is ASAP7. The main clock ``clk`` runs at 1,474.56 MHz (678 ps, 12
+times the 122.88 MHz sample rate) at SS, 0.63 V, 100 C.
+
+The ports, bus formats and registers are specified in the interface
+specification. This document gives the function, the arithmetic, the
+pipelines, the memories, the clocks and resets, the floorplan and the
+budgets.
+
+Levels and sizing
+-----------------
+
+The design is built at three levels. The slice is hardened once and placed
+four times.
+
+=================  ==============  =====================  ========  =========
+Level              Module          Instances              SRAMs     Layers
+=================  ==============  =====================  ========  =========
+``prach_slice``    prach_slice     u_slice0 to u_slice3   20        M1 to M6
+``prach_detector`` prach_detector  u_detector             3         M1 to M6
+``prach_top``      prach_top       top                    83 total  M7, M8-M9
+=================  ==============  =====================  ========  =========
+
+The sizing parameter is ``LANES`` in ``prach_pkg``, the number of transform
+lanes in a slice (1 or 2). A slice holds 16 + 2 x LANES SRAMs.
+
+Function
+========
+
+Frame of work
+-------------
+
+A *slot* is up to 12 *repetitions* of the preamble. In each repetition every
+slice receives, for each of up to 4 frequency-multiplexed *occasions*, the
+139 subcarriers of each of its 8 beams. A *transform* is the work on one
+beam of one occasion in one repetition. The detector works on one occasion
+at a time and reports each detection.
+
+Stream order
+------------
+
+A stream beat carries two subcarriers (pair m holds subcarriers 2m and
+2m + 1, m = 0 to 69). Subcarrier 139, the upper half of pair 69, does not
+exist and its value is ignored. The tag gives beam, occasion and pair.
+
+Within a repetition, occasions arrive in order 0 to occasion count - 1, and
+within an occasion beams arrive in order 0 to 7, each as the 70 pairs in
+order. The first beat of a slot carries the *slot mark*, pair code
+112 + s in place of pair 0, where s is the slot number modulo 16. The mark
+beat carries pair 0's data.
+
+The transform sequence of a slot is therefore, for repetition r, occasion o
+and beam b, the position ``q = (r x occasion count + o) x 8 + b``.
+
+Root sequence and correlation
+-----------------------------
+
+The frequency-domain root sequence of occasion o with root u (1 to 138) is
+
+.. math::
+
+   x_u(k) = \exp(-j 2\pi\, p(k) / 139), \quad p(k) = u\,k(k+1)/2 \bmod 139
+
+for subcarrier k = 0 to 138. The phase index is produced by two modulo-139
+accumulators: ``a(0) = u``, ``p(0) = 0``, ``p(k+1) = (p(k) + a(k)) mod 139``
+and ``a(k+1) = (a(k) + u) mod 139``.
+
+The exponential table holds, at address p (0 to 138), the 32-bit word
+``{E_q[15:0], E_i[15:0]}`` with ``E_i = round(32767 cos(2 pi p / 139))`` and
+``E_q = round(-32767 sin(2 pi p / 139))`` (round half away from zero). The
+table is loaded over the register ring (section on slice registers in the
+interface specification). Addresses 139 to 255 are unused.
+
+For input subcarrier ``Y = Y_i + j Y_q`` (16-bit signed) and table entry
+``E`` the rotator computes ``Y conj(E)``:
+
+.. code::
+
+   re = Y_i E_i + Y_q E_q
+   im = Y_q E_i - Y_i E_q
+   x_i = sat16((re + 2^15) >>> 16)
+   x_q = sat16((im + 2^15) >>> 16)
+
+where ``>>>`` is an arithmetic shift and ``sat16`` limits to -32768 to 32767.
+
+Transform
+---------
+
+The transform input is ``x[n]`` for n = 0 to 138 and zero for n = 139 to
+255. The transform is the unscaled 256-point inverse DFT,
+``X[k] = sum x[n] exp(+j 2 pi n k / 256)``, computed by the radix-2-squared
+decimation-in-frequency decomposition with 24-bit signed I and Q, exactly as
+follows. Let a block of size L hold samples ``v[0..L-1]``. One radix-2-squared
+step at size L (L = 256, 64, 16, 4) is:
+
+1. First butterfly, for i = 0 to L/2 - 1: ``s[i] = v[i] + v[i + L/2]`` and
+   ``s[i + L/2] = v[i] - v[i + L/2]``.
+2. Trivial rotation: for i = 3L/4 to L - 1, ``s[i] = j s[i]``, that is
+   ``(re, im) = (-im, re)``.
+3. Second butterfly, within each half h (0, 1) at offset ``hL/2``, for
+   i = 0 to L/4 - 1: ``t[hL/2 + i] = s[hL/2 + i] + s[hL/2 + i + L/4]`` and
+   ``t[hL/2 + i + L/4] = s[hL/2 + i] - s[hL/2 + i + L/4]``.
+4. Twiddle, for L > 4: the sample at position ``i = (L/2) k1 + (L/4) k2 + n3``
+   (k1, k2 in 0, 1 and n3 in 0 to L/4 - 1) is multiplied by the coefficient
+   ``C = (c_r, c_i)`` for angle ``theta = 2 pi n3 (k1 + 2 k2) / L``, with
+   ``c_r = round(16384 cos theta)`` and ``c_i = round(16384 sin theta)``
+   (round half away from zero):
+
+   .. code::
+
+      out_r = (t_r c_r - t_i c_i + 2^13) >>> 14
+      out_i = (t_r c_i + t_i c_r + 2^13) >>> 14
+
+5. Each of the four quarters (L/4 samples) is then processed by the step of
+   size L/4, until L = 4, whose output is final.
+
+The 256 outputs leave in position order, which is bit-reversed frequency
+order: position j holds bin ``bitrev8(j)``. Positions 2m and 2m + 1 hold bins
+k and k + 128 with k = bitrev8(2m).
+
+No step can overflow 24 bits: every output component is bounded by the sum
+of the input magnitudes, 139 x 2^15 x sqrt(2) < 2^23. The twiddle is applied
+even where it is exactly 1 (c = 16384), which leaves the value unchanged.
+
+Power and accumulation
+----------------------
+
+For each output bin the lane computes
+``pw = min((X_i^2 + X_q^2) >> 15, 2^28 - 1)`` (28 bits). A full-scale
+preamble (every subcarrier at amplitude 32767) gives a peak of about
+2^27.2. The profile of beam b and occasion o holds, per bin,
+``P[b][o][k] = pw`` after repetition 0 and
+``P = min(P + pw, 2^32 - 1)`` after each later repetition.
+
+Slice combined profile and done beat
+------------------------------------
+
+When the last repetition of an occasion is accumulated in every beam, the
+slice sends a *done* beat for that occasion with its slot number and an
+error flag (any sticky ingress error of the slot). On the detector's STREAM
+command for occasion o, the slice sends 256 profile beats, one a cycle, in
+bin order 0, 128, 1, 129, ..., 127, 255, each holding
+``S[k] = sum over the 8 beams of P[b][o][k]`` (35 bits).
+
+Detector combined profile and noise
+-----------------------------------
+
+The detector adds the four slices' beats of equal occasion and bin and
+stores ``C[k] = (S_0[k] + S_1[k] + S_2[k] + S_3[k]) >> 5`` (the 37-bit sum
+fits 32 bits after the shift, so no saturation occurs). The noise floor is
+``N = (sum over k of C[k]) >> 8`` and the threshold is
+``T = max(THR_MIN, (N x THR_MULT) >> 4)``, with the register fields of the
+interface specification.
+
+Search
+------
+
+Let W be the window count and L the window length, both registers, with
+W x L at most 256. Bin k belongs to window ``k div L`` if ``k < W x L`` and to
+no window otherwise. A detection is the bin k with the largest ``C[k]`` among
+bins that lie in a window with no detection yet in this occasion and have
+``C[k] > T``. Ties go to the lowest k. When no bin qualifies, or after
+MAX_DET detections, the occasion ends.
+
+Interpolation
+-------------
+
+With ``a = C[(k - 1) mod 256]``, ``b = C[k]`` and ``c = C[(k + 1) mod 256]``,
+taken from the profile as it stands at the detection, the curvature is
+``v = 2b - a - c``. If v is 0 or negative the fraction is 0. Otherwise the
+fraction in sixteenths of a bin is
+``f = sign(c - a) x min(8, floor(8 |c - a| / v))``, so f lies in -8 to 8
+and a positive f means the peak lies after bin k.
+
+Cancellation
+------------
+
+The kernel for fraction f is 17 unsigned 16-bit coefficients ``K_f[d]`` for
+offsets d = -8 to 8 (1.0 is 65536, so the largest value is 65535/65536). For
+the detection at bin k, each slice reads the power ``pk_b = P[b][o][k]`` of
+every beam, and then for d = -8 to 8, with ``j = (k + d) mod 256``, sets
+
+.. code::
+
+   P[b][o][j] = max(0, P[b][o][j] - ((pk_b x K_f[d]) >> 16))
+
+and returns the updated sum ``U[j] = sum over b of P[b][o][j]`` (35 bits).
+All reads of ``pk_b`` happen before any write. The detector then sets
+``C[j] = (U_0[j] + U_1[j] + U_2[j] + U_3[j]) >> 5`` for the 17 bins and
+starts the next search.
+
+Reports
+-------
+
+Each detection gives one report with the occasion, slot, window
+(``k div L``), bin k, fraction f and power ``min(C[k] >> 11, 2^21 - 1)``,
+with C[k] read before the cancellation. After the last detection of an
+occasion the detector sends one end report with the detection count, the
+noise floor and the error flags. The report formats are in the interface
+specification.
+
+Slot identity and release
+-------------------------
+
+Every done beat and every release carries the slot number. The detector
+serves an occasion when all four slices have sent its done beat with the
+same slot number. If the four slot numbers differ, the detector takes the
+newest (the one that the others trail by 1 to 7 modulo 16), releases the
+slices that trail it with a RELEASE naming their slot, sends an error report
+(code slot mismatch) for the trailing slot and waits for the trailing slices'
+done beats of the newest slot. A slice ignores a RELEASE whose occasion is
+not waiting for release or whose slot differs from its own.
+
+The time-out counts from the first done beat of an occasion. When TIMEOUT
+x 256 cycles pass without all four, the detector sends an error report (code
+time-out), releases the slices that did report (by their slot numbers) and
+forgets the occasion.
+
+After the detections of an occasion end, the detector sends RELEASE with the
+occasion's slot. A slice does not accept the next slot's beats for an
+occasion until that occasion is released (back-pressure at the stream). The
+detector serves occasions in cyclic order from the one after the last served,
+taking the first whose done set is complete.
+
+Configuration shadow and commit
+-------------------------------
+
+The roots, occasion count and repetition count are written into shadow
+registers. A write of COMMIT with slot number s arms every addressed slice,
+which copies the shadow into its active configuration at the next slot mark
+of slot s. The host broadcasts COMMIT to all four slices in one ring write,
+so every slice takes the new values at the same slot. A slot mark with any
+other number keeps the active values. After reset the active and shadow
+values are those of the register table in the interface specification.
+
+Units and pipelines
+===================
+
+Every SRAM has a register on each input and on its output, placed beside its
+pins, so that no cycle holds both an SRAM access and a wire across a
+partition. Every multiplier is cut into stages of about 500 ps of logic at
+SS (section on budgets).
+
+Slice
+-----
+
+Samples enter at the north edge and the profiles leave at the east edge.
+
+==================  ============================================================
+Unit                Function
+==================  ============================================================
+slice_ingress       stream handshake, tag check, slot mark, one 16-beat FIFO per
+                    lane, transform q to lane ``q mod LANES``
+lane_rotator        root index by two modulo-139 accumulators, table read,
+                    product with the conjugate, 3 stages after the table
+lane_ifft           256-point radix-2-squared delay-feedback transform, natural
+                    order in, bit-reversed order out, three twiddle multipliers
+lane_power          squares and scaling to 28 bits
+slice_profile       16 profile SRAMs, pairing of bins k and k + 128, read-modify-
+                    write accumulation, done beats
+slice_combine       STREAM command: combined profile, one bin a cycle
+slice_cancel        CANCEL command: peak power read, kernel multiply,
+                    subtraction and updated sums
+slice_regs          shadow and active configuration, commit, status, table access
+==================  ============================================================
+
+Ingress rules
+~~~~~~~~~~~~~
+
+The ingress keeps the expected position q and pair. A beat whose tag names
+an occasion at or above the occasion count, a beam above 7 or a pair code of
+70 to 111 is a *tag error*. A beat for the expected transform with a pair
+above the expected one completes the missing pairs with zeros. A beat for
+the expected transform with a lower pair is dropped. A beat for a later
+transform of the slot completes the current transform with zeros and inserts
+an all-zero transform for each skipped one. A beat for an earlier transform
+is dropped. Each of these sets its sticky status bit. A slot mark always
+starts a new slot. An unfinished slot is abandoned: its occasions that have
+not sent done are freed without a done beat, and the sticky bit is set.
+After reset and after a tag error the ingress drops beats until a slot mark.
+Because the ingress completes every transform in order, two lanes never work
+on one profile SRAM.
+
+A beat for an occasion that still waits for its release from the previous
+slot is held (ready low) until the release.
+
+Transform lanes
+~~~~~~~~~~~~~~~
+
+A lane takes one subcarrier a cycle from its FIFO for n = 0 to 138 and then
+inserts zeros for n = 139 to 255 without waiting for input. Every stage of
+the delay-feedback transform lets its stored results leave every cycle,
+whether or not new samples arrive, and new samples fill the freed entries.
+A pause in the stream in the middle of a transform therefore never holds
+the previous transform's results inside the lane. The first stage's delay of
+128 complex samples is held in a ``sram_1r1w_128x64``, the rest in flops.
+
+Profile accumulation
+~~~~~~~~~~~~~~~~~~~~
+
+Beam b and occasion o go to SRAM ``4 (b mod 4) + o``, at address
+``128 (b div 4) + (k mod 128)``. Each 64-bit word holds bin k in bits 31:0
+and bin k + 128 in bits 63:32. A lane writes one word every two cycles, so a
+single-port SRAM serves the read and the write of its read-modify-write.
+Repetition 0 writes without reading. The kit SRAMs have no write mask, so a
+write that changes one bin writes back the other as read.
+
+Because each occasion owns four SRAMs, the stream and cancellations of one
+occasion run while the lanes accumulate the others. The price is that a
+cancellation reads and writes two beams in each SRAM, four accesses for each
+bin.
+
+Cancellation pipeline
+~~~~~~~~~~~~~~~~~~~~~
+
+The CANCEL beat names the occasion and the peak bin, and 17 COEF beats follow
+it on consecutive cycles. The slice reads the 8 peak powers (two reads in each
+of the occasion's four SRAMs), then for each offset reads both beams of each
+SRAM, multiplies, subtracts, writes back and sends the updated sum, one bin
+every four cycles. The first updated sum leaves the slice at most 12 cycles
+after the CANCEL beat enters the slice's command input register.
+
+Detector
+--------
+
+==================  ============================================================
+Unit                Function
+==================  ============================================================
+det_combiner        one 8-entry FIFO per slice, pops when all four hold a beat,
+                    checks occasion and bin agreement, adds, done beat capture
+det_profile         2 combined-profile SRAMs, occasions 0 and 2 in one and 1 and
+                    3 in the other, word m holds bins m and m + 128
+det_noise           noise floor and threshold of the occasion
+det_search          one scan of 128 words per detection
+det_interp          parabolic fraction with a sequential divider
+det_kernel          kernel SRAM, 5 words per fraction
+det_cancel_tx       CANCEL and COEF beats on the command bus
+det_report          48-bit reports, credit flow to the report queue
+det_ctrl            order of occasions and detections, slot agreement, time-out
+det_regs            windows, thresholds, kernel access, round-trip monitor
+==================  ============================================================
+
+The round-trip monitor counts cycles from the CANCEL beat leaving the
+detector's command output register to the first updated sum of each slice
+entering the combiner's input register, keeps the largest value per slice,
+and is read over the ring.
+
+Top
+---
+
+The top holds channel logic only: top_station (pipeline registers of the
+long buses), top_report_queue (32 entries of 48 bits, valid and ready at the
+port, credits to the detector), top_ring_hub (ring framing and forwarding at
+250 MHz, one Gray-pointer FIFO from ring_clk into clk for requests and one
+back for responses, and the configuration master) and top_reset (both reset
+synchronizers and the reset distribution). Synchronizers use the cell_sync2
+wrapper and clock gates the cell_clock_gate wrapper (ICG cells whose test
+enable is scan_en or test_mode).
+
+Memories
+========
+
+Every memory is a kit macro behind a wrapper module. No memory is built from
+flops beyond the FIFOs named here.
+
+==================  ====================  ===========  ===========  ==============
+Wrapper             Macro                 Per slice    Detector     Contents
+==================  ====================  ===========  ===========  ==============
+sram_sp_256x64      fakeram_256x64        16           2            profiles
+sram_sp_256x32      fakeram7_256x32       1 per lane   0            exponential
+sram_1r1w_128x64    fakeregfile_128x64    1 per lane   0            transform delay
+sram_sp_128x64      fakeram7_128x64       0            1            kernels
+==================  ====================  ===========  ===========  ==============
+
+All macros read synchronously: the data of an access at edge t is at the
+macro output after edge t and is registered at edge t + 1. The kit gives
+fakeram7_128x64 an empty stub and fakeregfile_128x64 a model with the wrong
+ports, so the project writes both models. The shipped fakeram models OR a
+write into the old word, which the sign-off simulation corrects. A write and
+a read of one address of the register file in one cycle return the old word.
+Every macro has only a typical Liberty view, so its timing carries a 10%
+derate and every figure that rests on it is an estimate.
+
+Clocks, resets and modes
+========================
+
+=================  ==============  ======  ==================================
+Name               Kind            Domain  Use
+=================  ==============  ======  ==================================
+``clk``            clock, 678 ps   main    partitions, stations, queue, hub core
+``ring_clk``       clock, 4.0 ns   ring    hub ring side, asynchronous to clk
+``rst_n``          reset, low      main    asynchronous assertion at the top
+``ring_rst_n``     reset, low      ring    asynchronous assertion at the top
+=================  ==============  ======  ==================================
+
+The top synchronizes rst_n once and sends the released reset to every
+partition through registers of equal depth (3), so that all partitions leave
+reset in the same cycle. Partition flops use it synchronously. ASAP7 scan
+flops have no asynchronous reset, so only the reset synchronizers use
+asynchronous flops, and they stay out of the scan chains.
+
+Reset of one domain alone
+-------------------------
+
+rst_n alone resets the slices, the detector, the stations, the report queue
+and the hub's core side. The ring side keeps forwarding other nodes' frames.
+It answers every request for this node that arrives while the core side is
+in reset with an error response, and it answers every request that it had
+accepted and not yet answered with an error response before discarding it.
+
+ring_rst_n alone resets the ring side. While it is asserted, ring_out is
+idle (frame low). Requests accepted before it are discarded without an
+answer, and a core-side access in flight completes in the partitions but its
+response is discarded.
+
+Either reset stops both crossing FIFOs on both sides. Each side stops its
+reads and writes when it sees the other side's reset through a synchronizer,
+and clears its pointers only after it has seen, through a synchronizer, that
+the other side has stopped. No stale entry is replayed.
+
+Minimum reset length
+--------------------
+
+rst_n must be held low for at least 64 clk cycles and ring_rst_n for at
+least 16 ring_clk cycles. The longer of the two bounds is the crossing
+handshake: a reset seen through a two-flop synchronizer in the other domain
+(3 cycles there), the stop acknowledged back (3 cycles), and the pointers
+cleared, which takes 6 ring_clk cycles (24 ns, 36 clk cycles) plus 6 clk
+cycles. The distribution depth adds 4 clk cycles. 64 clk cycles (43.4 ns)
+and 16 ring_clk cycles (64 ns) cover both with margin.
+
+Modes
+-----
+
+The two modes are ``func`` and ``shift``. In func, test_mode and scan_en are
+held at 0. In shift, both are held at 1, clk and ring_clk run at 10 ns, and
+the functional ports are timed with the test budgets of the limits. Chains
+never mix clk and ring_clk flops.
