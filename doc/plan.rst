@@ -314,6 +314,13 @@ A pause in the stream in the middle of a transform therefore never holds
 the previous transform's results inside the lane. The first stage's delay of
 128 complex samples is held in a ``sram_1r1w_128x64``, the rest in flops.
 
+A lane starts the next transform in the cycle after the previous
+transform's last zero whenever its FIFO holds the next beat. At full input
+rate a repetition of 32 transforms then takes exactly 16 x 256 = 4,096
+cycles with two lanes. The throughput limit (8,192 cycles divided by the
+lane count) leaves no room for a single idle cycle between transforms, so
+no stage of the ingress or the lane may insert one in steady state.
+
 Profile accumulation
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -455,3 +462,97 @@ The two modes are ``func`` and ``shift``. In func, test_mode and scan_en are
 held at 0. In shift, both are held at 1, clk and ring_clk run at 10 ns, and
 the functional ports are timed with the test budgets of the limits. Chains
 never mix clk and ring_clk flops.
+
+Budgets
+=======
+
+Stage budget
+------------
+
+A stage has 678 ps. The setup uncertainty takes 20 ps, the 5% late derate
+about 34 ps, and the clock-to-output and setup of an RVT scan flop (SDFHx1 at
+SS) about 130 ps. That leaves about 494 ps of logic and wire in a stage,
+which the RTL rounds to 500 ps. Flops and clock buffers are RVT or LVT,
+because SLVT flops alone would take most of the 28% SLVT cap. A station hop
+holds about 150 ps of buffered wire across one partition and one channel
+(about 200 um on M6).
+
+Rescan round trip
+-----------------
+
+The round trip is counted from the CANCEL beat leaving the detector's
+command output register to the farthest slice's first updated sum entering
+the combiner's input register. The following table gives the plan, 18
+cycles against the limit of 20.
+
+=========================================================  ======
+Step                                                       Cycles
+=========================================================  ======
+detector output register to u_slice0 input register        3
+slice, command input register to sum output register       12
+u_slice0 sum output to combiner input register             3
+Total                                                      18
+=========================================================  ======
+
+Report latency
+--------------
+
+Report latency is counted from the acceptance of a preamble's last
+subcarrier. After that beat a lane needs about 400 cycles to finish the
+transform and 140 more to drain it, so the done beat follows after about
+540 cycles. The detector then needs 256 cycles for the combined profile and,
+per detection, about 128 cycles of scan, 30 of interpolation and kernel
+reads, 68 of cancellation and 18 of round trip, so about 2,200 cycles for 8
+detections. One occasion thus reports within about 2,750 cycles (1.9 us)
+whatever the input pace.
+
+At full input rate the four occasions of the last repetition end 1,024
+cycles apart (8 transforms on 2 lanes), and the detector serves them one at a
+time. The last report of occasion 3 then leaves about 6,100 cycles (4.1 us)
+after its last subcarrier, against the limit of 10 us (14,746 cycles). The
+limit assumes that the uplink controller keeps rpt_ready high. A report
+held back at the port counts against the limit.
+
+Throughput
+----------
+
+A slice retires one repetition (32 transforms) in 32 x 256 / LANES cycles,
+4,096 with two lanes, against the limit of 8,192 / LANES. The testbench
+reports the figure as repetition_cycles.
+
+Static IR drop
+--------------
+
+The 3% static IR-drop limit per rail is shared out as 0.5% in each
+partition and 2.5% in the top grid, since the drops add. Power enters from
+the bump array above the block, each rail's bumps 50 um apart on 16 um
+pads, and the analysis is given feed points on the M9 straps under each pad.
+The SRAM rows draw about 2.1 W/mm2 from the SRAMs alone, so the M8 and M9
+mesh is densest over them. The IR figures per SRAM instance are 2.0 mW for a
+256x64, 1.2 mW for a 256x32 and 1.8 mW for a 128x64.
+
+Verification
+============
+
+The reference model (model/prach_model.py) is bit-exact to this
+specification. Its generator writes the stimulus, the configuration and the
+expected reports of every case into tests/cases/. The self-checking
+testbench prach_tb drives the streams and the ring, compares every report
+with the expected one and asserts the round-trip and report-latency limits
+in every run with traffic. Each partition is tested where it stands, by the
+top testbench.
+
+The sustained workload (4 occasions, 12 repetitions, 8 detections per
+occasion) prints the figures below.
+
+=====================  =========================================================
+Figure                 Meaning
+=====================  =========================================================
+repetition_cycles      cycles from the first accepted beat of one repetition to
+                       that of the next within a slot, after the first
+                       repetition, largest over the four streams
+lanes                  LANES
+rescan_cycles          largest round-trip monitor value over the four slices
+report_latency_ns      largest time from a preamble's last accepted subcarrier
+                       to its report's transfer
+=====================  =========================================================

@@ -1,0 +1,147 @@
+==============================================================================
+Dahlonega-PRACH design review
+==============================================================================
+
+.. sectnum::
+
+Findings
+========
+
+The plan was reviewed against the statement of work alone, before design
+work, by working concrete cases through it. A second review of the plan added
+cases S1 to S6. The table below gives each failing case, its severity, the
+fix now in the specification and the testbench run or sign-off run that
+covers it. Runs are named as the testbench selects them (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At full rate the next slot writes beam 0's SRAM from about 400 cycles
+       on, while the old slot's combined stream reads it from about 550 and
+       its cancellations run for another 6,000.
+     - high
+     - Each occasion owns four profile SRAMs. The next slot's occasion waits
+       at the ingress for the detector's release. A lane with no input
+       clocks in zeros.
+     - back_to_back
+   * - R2
+     - The detector started only after all four occasions, so with paced
+       input occasion 0 reported about 27 us after its last subcarrier.
+     - high
+     - A done beat per occasion, and the detector starts an occasion once all
+       four slices report it.
+     - paced
+   * - R3
+     - 12 repetitions of 32-bit power wrap, saturation makes the parabola's
+       denominator 0, and the 32-beam sum needs 37 bits.
+     - medium
+     - Power scaled to 28 bits, saturating accumulation, bits 36 to 5 stored
+       in the detector, fraction 0 when the curvature is not negative.
+     - full_scale
+   * - R4
+     - A ring read of the round-trip monitor returns on clk, and the ring
+       side would sample a changing word.
+     - low
+     - A second Gray-pointer FIFO from clk into ring_clk.
+     - ring
+   * - R5
+     - ring_rst_n alone clears one FIFO pointer and the other side replays
+       stale entries, and a pointer jump changes several Gray bits at once.
+     - high
+     - Either reset resets both sides of both FIFOs through a synchronizer,
+       frames for this node get an error status meanwhile, and the minimum
+       reset length covers the path.
+     - reset_cross, reset_min
+   * - R6
+     - Without a slot mark a reset in mid-slot leaves the repetition counter
+       out of phase for good, and the slices resume at different points.
+     - high
+     - Pair code 112 + s marks the first beat of slot s. After a reset or a
+       tag error the ingress drops beats until a mark.
+     - slot_reset
+   * - R7
+     - A repeated beam block puts both lanes on one SRAM, and a dropped block
+       means a done beat that never comes.
+     - medium
+     - The ingress completes every transform in order, with zeros for what is
+       missing and a sticky error bit, and det_ctrl has a time-out.
+     - malformed
+   * - R8
+     - One feed point per bump gave 2.7% of drop at the top against a 2.0%
+       share.
+     - high
+     - 0.5% per partition and 2.5% for the top, feed points on the M9 straps
+       under each bump pad, densest mesh over the SRAM rows.
+     - signoff ir at every level
+   * - R9
+     - Channels and SRAM pin channels are under 14 um, so the kit's tap
+       script leaves their rows without taps.
+     - medium
+     - The floorplan places a tap at each end of every short row segment.
+     - signoff early on every placed level
+   * - R10
+     - The stage budget assumed 70 ps of flop overhead, while SDFHx1 at SS
+       takes about 130 ps in RVT.
+     - medium
+     - About 500 ps of logic per stage, RVT or LVT flops, multipliers cut to
+       that budget, round trip recounted at 18 cycles.
+     - placed timing at every level, SLVT script
+   * - R11
+     - The outline's arithmetic did not follow the utilization definition.
+     - low
+     - 0.14 um2 a cell after scan and repair, and the outline fixed from
+       measured areas at RTL freeze.
+     - utilization script
+   * - S1
+     - Done and release carried no slot number. A rst_n pulse after slice 0
+       had taken a slot's mark but before the others had left slice 0 one
+       slot ahead for good, with normal-looking but wrong reports.
+     - high
+     - Every done beat and release carries the slot number. The detector
+       combines equal numbers only and releases the slices that trail.
+     - slot_reset
+   * - S2
+     - A pause in the middle of the next transform held the previous
+       transform's results inside the delay-feedback stages, so occasion 0
+       reported more than 11 us after its last subcarrier.
+     - high
+     - Every transform stage lets stored results leave every cycle whether
+       or not new samples arrive.
+     - paced
+   * - S3
+     - With separate synchronizers for a reset and a pointer, the core side
+       could see a cleared write pointer before the reset and pop a stale
+       request.
+     - high
+     - On either reset both sides stop, and each clears its pointers only
+       after it has seen through a synchronizer that the other has stopped.
+     - reset_cross, reset_min
+   * - S4
+     - A main reset discarded an accepted ring read without an answer, and
+       the ring master waited for ever.
+     - medium
+     - The ring side answers every accepted and unanswered request with an
+       error response when the core side is reset.
+     - reset_cross
+   * - S5
+     - Nothing could load the exponential table, so silicon would multiply
+       by random values.
+     - high
+     - TABLE_ADDR and TABLE_DATA in the slice registers, served only while
+       the lanes are idle. Every run loads the table over the ring from
+       random SRAM contents.
+     - every run
+   * - S6
+     - A root change during traffic reached the slices at different slots,
+       so one accumulated profile mixed two roots.
+     - medium
+     - Shadow roots and counts, applied by one broadcast COMMIT that names
+       the slot.
+     - root_change
