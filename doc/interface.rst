@@ -163,7 +163,7 @@ Detector registers
 =======  ============  ======  =======  ========================================
 Offset   Name          Access  Reset    Function
 =======  ============  ======  =======  ========================================
-0x000    WINDOW        rw      0x1040   6:0 window count W (1 to 64), 15:8
+0x000    WINDOW        rw      0x0F10   6:0 window count W (1 to 64), 15:8
                                         window length L minus 1 (L = 1 to 256)
 0x001    THR_MULT      rw      64       7:0 threshold multiplier, sixteenths
 0x002    THR_MIN       rw      0        23:0 threshold minimum

@@ -239,7 +239,8 @@ After the detections of an occasion end, the detector sends RELEASE with the
 occasion's slot. A slice does not accept the next slot's beats for an
 occasion until that occasion is released (back-pressure at the stream). The
 detector serves occasions in cyclic order from the one after the last served,
-taking the first whose done set is complete.
+taking the first whose done set is complete. After reset the detector
+starts with occasion 0.
 
 Configuration shadow and commit
 -------------------------------
@@ -297,6 +298,9 @@ is dropped. Each of these sets its sticky status bit. A slot mark always
 starts a new slot. An unfinished slot is abandoned: its occasions that have
 not sent done are freed without a done beat, and the sticky bit is set.
 After reset and after a tag error the ingress drops beats until a slot mark.
+A beat that arrives after the last transform of a slot is dropped until
+the next mark and sets STATUS bit 2. A mark beat is taken as pair 0 of the
+transform that its tag names.
 Because the ingress completes every transform in order, two lanes never work
 on one profile SRAM.
 

@@ -1,0 +1,258 @@
+#!/usr/bin/env python3
+# =============================================================================
+# test_model.py
+# Self-checks of the reference model
+# =============================================================================
+
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import make_cases as cases  # noqa: E402
+import prach_model as model  # noqa: E402
+
+
+# -----------------------------------------------------------------------------
+# Transform
+# -----------------------------------------------------------------------------
+
+def transform_inputs():
+    rng = np.random.default_rng(5)
+    inputs = []
+
+    impulse = np.zeros(model.SUBCARRIERS, dtype=np.int64)
+    impulse[0] = 32767
+    inputs.append(("impulse at 0", impulse, np.zeros_like(impulse)))
+
+    impulse = np.zeros(model.SUBCARRIERS, dtype=np.int64)
+    impulse[138] = -32768
+    inputs.append(("impulse at 138", impulse, -impulse))
+
+    corners = rng.choice([-32768, 32767], (2, model.SUBCARRIERS))
+    inputs.append(("full-scale corners", corners[0], corners[1]))
+
+    noise = np.clip(np.round(rng.normal(0, 8000, (2, model.SUBCARRIERS))), -32768, 32767)
+    inputs.append(("Gaussian", noise[0].astype(np.int64), noise[1].astype(np.int64)))
+
+    k = np.arange(model.SUBCARRIERS)
+    tone = 20000 * np.exp(2j * np.pi * k * 37.3 / model.BINS)
+    inputs.append(("tone at bin 37.3", np.round(tone.real).astype(np.int64),
+                   np.round(tone.imag).astype(np.int64)))
+    return inputs
+
+
+def check_transform_float():
+    """Within rounding of the float inverse DFT, in bit-reversed order."""
+    problems = []
+    for label, x_i, x_q in transform_inputs():
+        out_r, out_i = model.transform(x_i, x_q)
+        padded = np.zeros(model.BINS, dtype=complex)
+        padded[:model.SUBCARRIERS] = x_i + 1j * x_q
+        reference = np.fft.ifft(padded) * model.BINS
+        for position in range(model.BINS):
+            k = model.bitrev8(position)
+            error = abs(out_r[position] + 1j * out_i[position] - reference[k])
+            # Three twiddle stages, each with a coefficient error below
+            # 2^-14.5 of the value and a rounding error below one LSB.
+            limit = 2 ** -13 * np.abs(reference).max() + 2
+            if error > limit:
+                problems.append(f"{label}: position {position} (bin {k}) off by {error:.1f}")
+                break
+    return problems
+
+
+def reference_step(values, size):
+    """Steps 1 to 5 of the transform on Python integers, one sample at a time."""
+    half = size // 2
+    quarter = size // 4
+    s = list(values)
+    for i in range(half):
+        s[i] = (values[i][0] + values[i + half][0], values[i][1] + values[i + half][1])
+        s[i + half] = (values[i][0] - values[i + half][0], values[i][1] - values[i + half][1])
+    for i in range(3 * quarter, size):
+        s[i] = (-s[i][1], s[i][0])
+    t = list(s)
+    for h in (0, 1):
+        base = h * half
+        for i in range(quarter):
+            upper = s[base + i]
+            lower = s[base + i + quarter]
+            t[base + i] = (upper[0] + lower[0], upper[1] + lower[1])
+            t[base + i + quarter] = (upper[0] - lower[0], upper[1] - lower[1])
+    if size > 4:
+        for i in range(size):
+            k1, k2, n3 = i // half, (i // quarter) % 2, i % quarter
+            theta = 2 * math.pi * n3 * (k1 + 2 * k2) / size
+            c_r = model.round_half_away(16384 * math.cos(theta))
+            c_i = model.round_half_away(16384 * math.sin(theta))
+            t_r, t_i = t[i]
+            t[i] = ((t_r * c_r - t_i * c_i + 8192) >> 14, (t_r * c_i + t_i * c_r + 8192) >> 14)
+        out = []
+        for part in range(4):
+            out += reference_step(t[part * quarter:(part + 1) * quarter], quarter)
+        return out
+    return t
+
+
+def check_transform_exact():
+    """The vectorized transform equals a plain reading of the five steps."""
+    problems = []
+    for label, x_i, x_q in transform_inputs():
+        values = [(int(x_i[n]), int(x_q[n])) for n in range(model.SUBCARRIERS)]
+        values += [(0, 0)] * (model.BINS - model.SUBCARRIERS)
+        expected = reference_step(values, model.BINS)
+        out_r, out_i = model.transform(x_i, x_q)
+        for position in range(model.BINS):
+            if (int(out_r[position]), int(out_i[position])) != expected[position]:
+                problems.append(f"{label}: position {position} differs")
+                break
+    return problems
+
+
+# -----------------------------------------------------------------------------
+# Delay recovery
+# -----------------------------------------------------------------------------
+
+def check_delay():
+    """A single noise-free preamble is found within 1/16 bin of its delay."""
+    problems = []
+    root = 29
+    for sixteenths in range(16):
+        delay = 100 + sixteenths / 16
+        design = model.PrachModel()
+        config = (cases.table_writes() + cases.slice_writes([root], 1, 1)
+                  + cases.detector_writes(8, 32, 48) + cases.kernel_writes())
+        for address, data in config:
+            design.write(address, data)
+        preamble = cases.Preamble(3, delay, 8000, np.ones(model.SLICES * model.BEAMS))
+        slot = cases.Slot(1, [root], 1, [[preamble]], sigma=0.0)
+        blocks = cases.slot_blocks(np.random.default_rng(0), slot)
+        reports = design.run([cases.model_items(cases.flatten(b)) for b in blocks])
+
+        detections = [model.decode_report(word) for word in reports
+                      if model.decode_report(word)["kind"] == model.REPORT_DETECTION]
+        if len(detections) != 1:
+            problems.append(f"delay {delay}: {len(detections)} detections")
+            continue
+        estimate = detections[0]["bin"] + detections[0]["fraction"] / 16
+        if abs(estimate - delay) > 1 / 16:
+            problems.append(f"delay {delay:.4f}: estimate {estimate:.4f}, "
+                            f"error {16 * (estimate - delay):+.0f}/16 bin")
+    return problems
+
+
+# -----------------------------------------------------------------------------
+# Search rules
+# -----------------------------------------------------------------------------
+
+def check_search_rules():
+    """Eligibility by window and threshold, and the lowest bin on a tie."""
+    problems = []
+    window_count, window_length = 4, 8
+    combined = np.full(model.BINS, 10, dtype=np.int64)
+    combined[40] = 5000
+    combined[5] = 900
+    combined[12] = 900
+    combined[20] = 100
+
+    def expect(limit, used, wanted, label):
+        found = model.search(combined, limit, used, window_count, window_length)
+        if found != wanted:
+            problems.append(f"{label}: bin {found}, expected {wanted}")
+
+    expect(50, set(), 5, "tie between windows 0 and 1")
+    expect(50, {0}, 12, "window 0 used")
+    expect(50, {0, 1}, 20, "windows 0 and 1 used")
+    expect(100, {0, 1}, None, "value equal to the threshold")
+    expect(50, {0, 1, 2}, None, "bin beyond W x L")
+
+    combined[13] = 900
+    expect(50, {0}, 12, "tie inside window 1")
+    return problems
+
+
+# -----------------------------------------------------------------------------
+# Ingress rules
+# -----------------------------------------------------------------------------
+
+def slice_profile(beats):
+    item = model.Slice(0)
+    item.table = model.exponential_table() + [0] * (model.BINS - model.SUBCARRIERS)
+    for address, data in cases.slice_writes([40], 1, 3):
+        item.write(address & 0xFFF, data)
+    for tag, data in beats:
+        item.beat(tag, data)
+    return item
+
+
+def check_ingress():
+    """Missing pairs and blocks become zeros, repeats are dropped."""
+    problems = []
+    rng = np.random.default_rng(9)
+    preamble = cases.Preamble(2, 77.25, 6000, np.ones(model.SLICES * model.BEAMS))
+    slot = cases.Slot(3, [40], 1, [[preamble]], sigma=500.0)
+    blocks = cases.slot_blocks(rng, slot)[0]
+    clean = [(tag, data) for _, tag, data in cases.flatten(blocks)]
+
+    zeroed = []
+    broken = []
+    for index, (tag, data) in enumerate(clean):
+        beam, pair = divmod(index, model.PAIRS)
+        missing = beam == 5 or (beam == 2 and 30 <= pair <= 34)
+        zeroed.append((tag, 0 if missing else data))
+        if not missing:
+            broken.append((tag, data))
+        if beam == 0 and pair == 10:
+            broken.append((tag, data ^ 0x0123_4567_89AB_CDEF))
+    reference = slice_profile(zeroed)
+    result = slice_profile(broken)
+
+    if not np.array_equal(result.profile, reference.profile):
+        problems.append("profile differs from the zero-filled stream")
+    wanted = model.STATUS_MISSING_PAIRS | model.STATUS_MISSING_BLOCK | model.STATUS_REPEATED
+    if result.status != wanted:
+        problems.append(f"STATUS {result.status:#04x}, expected {wanted:#04x}")
+    if [record.error for record in result.done_records] != [True]:
+        problems.append("done record without the error flag")
+    if reference.done_records[0].error:
+        problems.append("error flag on the clean stream")
+    return problems
+
+
+# -----------------------------------------------------------------------------
+# Runner
+# -----------------------------------------------------------------------------
+
+CHECKS = [
+    ("transform against the float inverse DFT", check_transform_float),
+    ("transform against the plain five steps", check_transform_exact),
+    ("single preamble delay within 1/16 bin", check_delay),
+    ("search eligibility and tie rule", check_search_rules),
+    ("ingress zero fill and drops", check_ingress),
+]
+
+
+def main():
+    passed = failed = 0
+    for label, check in CHECKS:
+        try:
+            problems = check()
+        except Exception as error:  # a crash is a failure, never a pass
+            problems = [f"{type(error).__name__}: {error}"]
+        if problems:
+            failed += 1
+            print(f"FAIL  {label}")
+            for line in problems:
+                print(f"      {line}")
+        else:
+            passed += 1
+            print(f"PASS  {label}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
