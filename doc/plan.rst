@@ -35,13 +35,17 @@ four times.
 =================  ==============  =====================  ========  =========
 Level              Module          Instances              SRAMs     Layers
 =================  ==============  =====================  ========  =========
-``prach_slice``    prach_slice     u_slice0 to u_slice3   20        M1 to M6
+``prach_slice``    prach_slice     u_slice0 to u_slice3   18        M1 to M6
 ``prach_detector`` prach_detector  u_detector             3         M1 to M6
-``prach_top``      prach_top       top                    83 total  M7, M8-M9
+``prach_top``      prach_top       top                    75 total  M7, M8-M9
 =================  ==============  =====================  ========  =========
 
 The sizing parameter is ``LANES`` in ``prach_pkg``, the number of transform
-lanes in a slice (1 or 2). A slice holds 16 + 2 x LANES SRAMs.
+lanes in a slice (1 or 2). A slice holds 16 + 2 x LANES SRAMs. The first
+synthesis at full size gave 124,630 cells per slice with two lanes and
+74,513 with one, and 14,161 in the detector. Two lanes would make about
+520,000 cells in total and one lane about 320,000, so LANES is 1: 18 SRAMs
+per slice and 75 in total, and a slice retires a repetition in 8,192 cycles.
 
 Function
 ========
@@ -560,3 +564,91 @@ rescan_cycles          largest round-trip monitor value over the four slices
 report_latency_ns      largest time from a preamble's last accepted subcarrier
                        to its report's transfer
 =====================  =========================================================
+
+Floorplan
+=========
+
+Every partition stands against the north edge of the die, R0, from west to
+east u_slice0 to u_slice3 and u_detector, with vertical channels of 8.1 um
+between them, a south channel of 12.15 um and a top logic region of 20.5 um
+east of the detector. The cores below follow from the placed cell area at the
+utilization targets (standard cells including taps, buffers and clock cells,
+excluding fill and decap, over the core less the macro outlines). The
+figures come from the last placement runs of the run records Detector outline
+and Slice outline and scan order, and are estimates until the clock tree and
+routing are done.
+
+=================  ================  ============  ===========  ===========
+Level              Core (um)         Macros (um2)  Cells (um2)  Utilization
+=================  ================  ============  ===========  ===========
+``prach_slice``    244.62 x 205.20   12,500        22,679       60.2%
+``prach_detector`` 55.08 x 108.00    1,766         2,671        63.8%
+=================  ================  ============  ===========  ===========
+
+Each partition die adds 1.08 um on every side of its core. The top die is
+then 4 x 246.78 + 57.24 + 4 x 8.1 + 20.52 = 1,097 um wide and 207.36 +
+12.15 + 2.16 = 221.7 um tall, close to 5:1.
+
+In a slice, the 16 profile SRAMs stand in a north and a south row, 4.32 um
+inside the core edge, which leaves a strip of rows for the stream and
+configuration registers. The rows hold four pairs each, one pair for each
+occasion, and each pair is centred in its quarter of the width. The west SRAM
+of a pair is mirrored (MY), so that both face a 10.8 um pin channel where the
+wrapper registers sit. The central band between the rows holds the lanes and
+the rest of the logic. Each lane's table and delay SRAM lie turned (MYR90)
+in one strip across the middle of the band, pins to the north, lane 0 at the
+west end and lane 1 at the east end.
+
+In the detector the three SRAMs stand R0 in one column, 30.24 um from the
+west core edge, pins to the west. The combiner, noise and search logic fill
+the band west of them and the report logic the strip east of them.
+
+Rows keep 1.08 um east and west of every macro and 0.54 um north and south
+of it. Partitions route on M2 to M6 and carry their supply pins on M6. The
+scan ports of chain k lie on the south edge below the k-th column of flops.
+
+Port budgets
+============
+
+A hop runs from one register through at most one partition and one channel
+to the next register, and has 658 ps (678 ps less 20 ps of setup
+uncertainty). The following table gives the share of each part of a hop.
+
+==========================================================  ======
+Part of a hop                                               ps
+==========================================================  ======
+launch: scan flop clock-to-output, port buffer, short wire  130
+channel crossing of up to 12 um with one buffer             40
+feedthrough across one partition (M6, buffered)             348
+capture: port buffer, short wire, scan flop setup           100
+==========================================================  ======
+
+The feedthrough share is what is left, 658 - 130 - 40 - 40 - 100 = 348 ps,
+which holds the expected 150 ps of buffered wire with margin. The port
+delays follow from the table and count from the mean clock arrival at the
+registers. The following table gives them for both partitions.
+
+===========================================  =========  ======  ==============
+Ports                                        Delay      ps      Inside
+===========================================  =========  ======  ==============
+registered inputs (smp, cfg, sum, credit)    input      558     100 ps
+registered outputs (sum, rsp, cmd, rep)      output     528     130 ps
+thru_in_0 to _2, cmd_in_data                 input      170     348 ps across
+thru_out_0 to _2, cmd_out_data               output     140
+rst_n                                        input      170     488 ps tree
+scan ports and every port in shift           both       3,000
+===========================================  =========  ======  ==============
+
+The sums are consistent along the bus. A registered output of a slice
+(528 ps) covers a channel, the next slice's feedthrough and a second channel
+into a register (40 + 348 + 40 + 100). A detector sum input (558 ps) covers a
+launch, a channel, the last slice's feedthrough and a channel
+(130 + 40 + 348 + 40). The released reset comes from the top's last
+distribution register beside the partition's pin, so the reset tree inside
+the partition gets the rest of the cycle.
+
+Note that the command input of a slice feeds both the feedthrough and the
+slice's own command register, and one input delay cannot describe both. It
+is set for the feedthrough (170 ps). In u_slice0 the command arrives through
+u_slice1's feedthrough, so that hop is bounded only by flat timing across the
+levels, which must keep the command register beside the east edge.

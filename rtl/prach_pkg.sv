@@ -6,7 +6,7 @@
 package prach_pkg;
 
   // Sizing
-  localparam int LANES         = 2;
+  localparam int LANES         = 1;
   localparam int BEAMS         = 8;
   localparam int OCCASIONS     = 4;
   localparam int PAIRS         = 70;
