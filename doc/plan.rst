@@ -514,18 +514,22 @@ reads, 68 of cancellation and 18 of round trip, so about 2,200 cycles for 8
 detections. One occasion thus reports within about 2,750 cycles (1.9 us)
 whatever the input pace.
 
-At full input rate the four occasions of the last repetition end 1,024
-cycles apart (8 transforms on 2 lanes), and the detector serves them one at a
-time. The last report of occasion 3 then leaves about 6,100 cycles (4.1 us)
-after its last subcarrier, against the limit of 10 us (14,746 cycles). The
-limit assumes that the uplink controller keeps rpt_ready high. A report
+At full input rate with one lane the four occasions of the last repetition
+end 2,048 cycles apart (8 transforms of 256 cycles), and the detector serves
+them one at a time in about 2,200 cycles each. The backlog stays below 500
+cycles, and the last report of occasion 3 leaves about 3,300 cycles (2.2 us)
+after its last subcarrier, against the limit of 10 us (14,746 cycles). With
+two lanes the occasions would end 1,024 cycles apart and the last report
+would leave about 6,100 cycles (4.1 us) after its last subcarrier. The limit
+assumes that the uplink controller keeps rpt_ready high. A report
 held back at the port counts against the limit.
 
 Throughput
 ----------
 
 A slice retires one repetition (32 transforms) in 32 x 256 / LANES cycles,
-4,096 with two lanes, against the limit of 8,192 / LANES. The testbench
+8,192 with one lane, against the limit of 8,192 / LANES. The limit is met
+only if the lane never idles between transforms at full input rate. The testbench
 reports the figure as repetition_cycles.
 
 Static IR drop
