@@ -1,0 +1,98 @@
+# ============================================================================
+# synth.tcl
+# Synthesis of one level to an ASAP7 netlist
+# ============================================================================
+#
+# gatesyn tools/synth.tcl LEVEL FILE_LIST SDC OUT_DIR
+# LIB_FILES, LEF_FILES, BLACKBOXES and THREADS come from the environment.
+
+lassign $argv level file_list sdc_file out_dir
+file mkdir $out_dir
+set_thread_count $env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# The first file sets the units, so the standard cells (ps, fF) come before
+# the macros, whose views are in ns and pF.
+foreach lib $env(LIB_FILES) {
+    read_liberty $lib
+}
+foreach lef $env(LEF_FILES) {
+    read_lef $lef
+}
+
+# Cells without a scan twin
+set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
+
+# Latches, scan flops and clock gates come only from the RTL or the flow
+set_dont_use {DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_*}
+
+# SLVT flops and clock gates would take most of the SLVT share
+set_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+
+# Fractional-drive cells, as the kit's own flow bars them for routing
+set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------------
+# Registers
+# ----------------------------------------------------------------------------
+
+# Registers keep their RTL names and values, so that the checks against the
+# RTL can pair them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+set sources {}
+set list_channel [open $file_list r]
+foreach line [split [read $list_channel] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+        lappend sources $line
+    }
+}
+close $list_channel
+
+set rtl_options [list -top $level]
+foreach box [split [string trim [expr {[info exists env(BLACKBOXES)] ? $env(BLACKBOXES) : ""}]]] {
+    if {$box ne ""} {
+        lappend rtl_options -blackbox $box
+    }
+}
+read_rtl {*}$rtl_options {*}$sources
+link_design $level
+
+# An always-enabled clock gate would otherwise be folded away
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+if {[llength $gates]} {
+    set_dont_touch $gates
+}
+puts "clock gates kept: [llength $gates]"
+
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# Port budgets count from the mean clock arrival at the registers, so the
+# depth of the clock tree must not shorten the port paths
+set_layout_estimate -figures {latency 0 latency_growth 0}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synthesize -effort medium -stages $out_dir/stages
+
+write_netlist $out_dir/$level.v
+write_register_record $out_dir/registers.tsv
+
+report_results > $out_dir/results.rpt
+report_cell_usage -flat > $out_dir/cells.rpt
+report_checks -path_count 20 -format end > $out_dir/setup_ends.rpt
+report_checks -path_count 3 > $out_dir/setup_paths.rpt
+report_estimate -path_count 4 > $out_dir/estimate.rpt
+report_memories > $out_dir/memories.rpt
