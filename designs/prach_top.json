@@ -1,0 +1,109 @@
+{
+  "top": "prach_top",
+  "files": [
+    "rtl/prach_pkg.sv",
+    "rtl/cell_clock_gate.sv",
+    "rtl/sram_sp_256x64.sv",
+    "rtl/sram_sp_256x32.sv",
+    "rtl/sram_1r1w_128x64.sv",
+    "rtl/slice_lane_fifo.sv",
+    "rtl/slice_ingress.sv",
+    "rtl/lane_rotator.sv",
+    "rtl/lane_ifft_twiddle.sv",
+    "rtl/lane_ifft_stage.sv",
+    "rtl/lane_ifft_first.sv",
+    "rtl/lane_ifft.sv",
+    "rtl/lane_power.sv",
+    "rtl/slice_profile.sv",
+    "rtl/slice_combine.sv",
+    "rtl/slice_cancel.sv",
+    "rtl/slice_regs.sv",
+    "rtl/sram_sp_128x64.sv",
+    "rtl/det_combiner.sv",
+    "rtl/det_profile.sv",
+    "rtl/det_noise.sv",
+    "rtl/det_search.sv",
+    "rtl/det_interp.sv",
+    "rtl/det_kernel.sv",
+    "rtl/det_cancel_tx.sv",
+    "rtl/det_report.sv",
+    "rtl/det_ctrl.sv",
+    "rtl/det_regs.sv",
+    "rtl/prach_slice.sv",
+    "rtl/prach_detector.sv",
+    "rtl/cell_sync2.sv",
+    "rtl/cell_reset_sync2.sv",
+    "rtl/top_station.sv",
+    "rtl/top_report_queue.sv",
+    "rtl/top_ring_fifo.sv",
+    "rtl/top_ring_queue.sv",
+    "rtl/top_ring_port.sv",
+    "rtl/top_ring_link.sv",
+    "rtl/top_ring_master.sv",
+    "rtl/top_ring_hub.sv",
+    "rtl/top_reset.sv",
+    "rtl/prach_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.678,
+      "target_ns": 0.678
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "prach_tb",
+    "files": [
+      "tb/prach_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/prach_model.py",
+  "macros": [
+    "prach_slice",
+    "prach_detector",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_128x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/prach_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ]
+}

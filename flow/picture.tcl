@@ -1,0 +1,11 @@
+# ============================================================================
+# picture.tcl
+# Layout picture of a placed stage
+# ============================================================================
+
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)

@@ -1,0 +1,192 @@
+# ============================================================================
+# pins.tcl
+# Port placement by interface and edge
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+
+lassign [core_box] core_left core_bottom core_right core_top
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set die_left   [microns [$die xMin]]
+set die_bottom [microns [$die yMin]]
+set die_right  [microns [$die xMax]]
+set die_top    [microns [$die yMax]]
+
+# Ports of a pattern, bus bits in ascending order
+proc ports_of {pattern} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            lappend found [$bterm getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+# Spreads the ports evenly along an edge between two coordinates, or from a
+# start at a fixed pitch when one is given
+proc place_group {names edge layer from to {pitch 0}} {
+    if {![llength $names]} {
+        error "no ports for the group starting at $from on the $edge edge"
+    }
+    if {$pitch == 0} {
+        set pitch [expr {($to - $from) / double([llength $names])}]
+        set from  [expr {$from + $pitch / 2}]
+    }
+    set position $from
+    foreach name $names {
+        switch $edge {
+            north { set location [list $position $::die_top] }
+            south { set location [list $position $::die_bottom] }
+            west  { set location [list $::die_left $position] }
+            east  { set location [list $::die_right $position] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size {0.064 0.064} -force_to_die_boundary
+        set position [expr {$position + $pitch}]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# East and west buses
+# ----------------------------------------------------------------------------
+
+# The slices' sums, feedthrough lanes and command bus cross the die east to
+# west on M6 through the central band of the slices, which starts 46.32 um
+# above the core (edge strip and south SRAM row). Every partition uses the
+# same slots, so that a bit leaves one partition at the height where the next
+# takes it. Slot group g holds the sum that is g hops from its slice: own sum
+# (0) and lanes 0 to 2 (1 to 3), then the command bus (4).
+set bus_top [expr {$core_top - 46.32}]
+set slot_pitch 0.256
+proc slot_y {group bit} {
+    expr {$::bus_top - $::slot_pitch * (48 * $group + $bit + 1)}
+}
+proc place_bus {names edge group} {
+    place_group $names $edge M6 [slot_y $group 0] 0 -$::slot_pitch
+}
+
+# ----------------------------------------------------------------------------
+# Slice
+# ----------------------------------------------------------------------------
+
+if {$level eq "prach_slice"} {
+    place_bus [ports_of thru_in_0*]    west 0
+    place_bus [ports_of thru_in_1*]    west 1
+    place_bus [ports_of thru_in_2*]    west 2
+    place_bus [ports_of cmd_out_data*] west 4
+
+    place_bus [ports_of sum_data*]     east 0
+    place_bus [ports_of thru_out_0*]   east 1
+    place_bus [ports_of thru_out_1*]   east 2
+    place_bus [ports_of thru_out_2*]   east 3
+    place_bus [ports_of cmd_in_data*]  east 4
+
+    # Stream from the beamformer, straight above the slice
+    set stream [concat [ports_of smp_valid] [ports_of smp_ready] [ports_of smp_tag*] [ports_of smp_data*]]
+    place_group $stream north M5 [expr {$core_left + 20}] [expr {$core_right - 20}]
+
+    # Configuration from the south channel, west of the clock
+    set middle [expr {($core_left + $core_right) / 2}]
+    place_group [ports_of cfg_data*] south M5 [expr {$core_left + 4}] [expr {$middle - 30}]
+    place_group [ports_of rsp_data*] south M5 [expr {$middle + 30}] [expr {$core_right - 4}]
+    place_group [ports_of slice_id*] south M5 [expr {$middle - 8}] [expr {$middle - 4}]
+}
+
+# ----------------------------------------------------------------------------
+# Detector
+# ----------------------------------------------------------------------------
+
+if {$level eq "prach_detector"} {
+    place_bus [ports_of sum3_data*] west 0
+    place_bus [ports_of sum2_data*] west 1
+    place_bus [ports_of sum1_data*] west 2
+    place_bus [ports_of sum0_data*] west 3
+    place_bus [ports_of cmd_data*]  west 4
+
+    # Reports to the queue in the top logic region east of the detector
+    set report [concat [ports_of rep_valid] [ports_of rep_credit] [ports_of rep_data*]]
+    place_group $report east M6 [slot_y 1 0] [slot_y 0 0]
+
+    set middle [expr {($core_left + $core_right) / 2}]
+    place_group [ports_of cfg_data*] south M5 [expr {$core_left + 2}] [expr {$middle - 6}]
+    place_group [ports_of rsp_data*] south M5 [expr {$middle + 6}] [expr {$core_right - 2}]
+}
+
+# ----------------------------------------------------------------------------
+# Scan ports of a partition
+# ----------------------------------------------------------------------------
+
+# Chain k takes the k-th column of flops from the west, so its ports lie
+# below that column. They are on M3 to stay clear of the M5 bus pins.
+if {$level ne "prach_top"} {
+    set chains [llength [ports_of scan_in*]]
+    set column [expr {($core_right - $core_left) / $chains}]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set centre [expr {$core_left + ($chain + 0.5) * $column}]
+        place_group [list "scan_in\[$chain\]" "scan_out\[$chain\]"] south M3 \
+            [expr {$centre - 2}] [expr {$centre + 2}]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock, reset and test controls
+# ----------------------------------------------------------------------------
+
+# At the middle of the south edge, where the clock trunk of the top arrives
+if {$level ne "prach_top"} {
+    set middle [expr {($core_left + $core_right) / 2}]
+    place_group {clk rst_n scan_en test_mode} south M5 [expr {$middle - 2}] [expr {$middle + 2}]
+}
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+if {$level eq "prach_top"} {
+    # Each stream above its slice, in the slice's own pin order
+    foreach index {0 1 2 3} {
+        set slice [$block findInst u_slice$index]
+        set box [$slice getBBox]
+        set stream [concat [ports_of smp${index}_valid] [ports_of smp${index}_ready] \
+            [ports_of smp${index}_tag*] [ports_of smp${index}_data*]]
+        place_group $stream north M5 [expr {[microns [$box xMin]] + 21.08}] [expr {[microns [$box xMax]] - 21.08}]
+    }
+
+    # Reports and the ring within 100 um of the east end
+    set east_ports [concat [ports_of rpt_*] [ports_of ring_in_*] [ports_of ring_out_*] ring_clk ring_rst_n]
+    place_group $east_ports south M5 [expr {$core_right - 96}] [expr {$core_right - 4}]
+
+    set middle [expr {($core_left + $core_right) / 2}]
+    place_group {clk rst_n scan_en test_mode} south M5 [expr {$middle - 2}] [expr {$middle + 2}]
+
+    # Scan ports below the partition whose chain they serve, found by the
+    # instance that each port's net reaches
+    set below {}
+    foreach name [concat [ports_of scan_in*] [ports_of scan_out*]] {
+        set owner top
+        set net [[$block findBTerm $name] getNet]
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                set inst_name [[$iterm getInst] getName]
+                if {[regexp {^u_(slice[0-3]|detector)$} $inst_name]} {
+                    set owner $inst_name
+                }
+            }
+        }
+        dict lappend below $owner $name
+    }
+    dict for {owner names} $below {
+        if {$owner eq "top"} {
+            set from [expr {$core_right - 19}]
+            set to   [expr {$core_right - 1}]
+        } else {
+            set box  [[$block findInst $owner] getBBox]
+            set from [expr {[microns [$box xMin]] + 8}]
+            set to   [expr {[microns [$box xMin]] + 20}]
+        }
+        place_group $names south M5 $from $to
+    }
+}
+
+save_stage pins

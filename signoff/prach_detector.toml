@@ -1,0 +1,76 @@
+# ============================================================================
+# prach_detector.toml
+# Sign-off configuration of the detector partition
+# ============================================================================
+
+include = "signoff/prach_detector.limits.toml"
+design  = "designs/prach_detector.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/prach_detector/synth/prach_detector.v"
+def   = "$build/prach_detector/final.def"
+gds   = "$build/prach_detector/final.gds"
+
+# ----------------------------------------------------------------------------
+# SRAM macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/prach_detector.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/prach_detector.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets (plan, Port budgets)
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns  = [0.0, 0.170]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5.0
+
+[[timing.port]]
+name     = "*"
+modes    = ["func"]
+input_ns  = [0.0, 0.558]
+output_ns = [0.0, 0.528]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5.0
+
+[[timing.port]]
+name     = "*"
+modes    = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps the flops for scan flops and stitches 2 chains after global placement"
