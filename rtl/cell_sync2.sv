@@ -1,0 +1,24 @@
+// ============================================================================
+// cell_sync2.sv
+// Two-flop synchronizer for signals between clocks
+// ============================================================================
+
+module cell_sync2 #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] first_stage;
+  logic [WIDTH-1:0] second_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage  <= d;
+    second_stage <= first_stage;
+  end
+
+  assign q = second_stage;
+
+endmodule
