@@ -1,0 +1,1433 @@
+// ============================================================================
+// prach_tb.sv
+// Self-checking top-level testbench of prach_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module prach_tb;
+
+  import prach_pkg::*;
+
+  // ==========================================================================
+  // Limits and register map
+  // ==========================================================================
+
+  localparam int  RESCAN_LIMIT        = 20;
+  localparam int  RST_MIN_CYCLES      = 64;
+  localparam int  RING_RST_MIN_CYCLES = 16;
+  localparam real RING_PERIOD_NS      = 4.0;
+  localparam int  READY_GRACE         = 8;
+  localparam real WATCHDOG_NS         = 100000.0;
+  localparam real RUN_LIMIT_NS        = 2000000.0;
+  localparam real QUIET_NS            = 1000.0;
+  localparam int  CONFIG_DEPTH        = 4096;
+  localparam int  WINDOW              = 4;
+
+  localparam logic [11:0] ROOT0        = 12'h000;
+  localparam logic [11:0] OCC_COUNT    = 12'h004;
+  localparam logic [11:0] REP_COUNT    = 12'h005;
+  localparam logic [11:0] COMMIT       = 12'h006;
+  localparam logic [11:0] ACTIVE       = 12'h007;
+  localparam logic [11:0] STATUS       = 12'h008;
+  localparam logic [11:0] ACTIVE_COUNT = 12'h009;
+  localparam logic [11:0] TABLE_ADDR   = 12'h00A;
+  localparam logic [11:0] TABLE_DATA   = 12'h00B;
+  localparam logic [11:0] LANE_IDLE    = 12'h00C;
+
+  localparam logic [15:0] DET_WINDOW      = 16'h4000;
+  localparam logic [15:0] DET_THR_MULT    = 16'h4001;
+  localparam logic [15:0] DET_THR_MIN     = 16'h4002;
+  localparam logic [15:0] DET_MAX_DET     = 16'h4003;
+  localparam logic [15:0] DET_TIMEOUT     = 16'h4004;
+  localparam logic [15:0] DET_KERNEL_ADDR = 16'h4005;
+  localparam logic [15:0] DET_KERNEL_HI   = 16'h4006;
+  localparam logic [15:0] DET_KERNEL_LO   = 16'h4007;
+  localparam logic [15:0] DET_RTT0        = 16'h4008;
+  localparam logic [15:0] DET_STATUS      = 16'h400C;
+  localparam logic [15:0] DET_BUSY        = 16'h400D;
+
+  localparam logic [15:0] TOP_ID      = 16'h5000;
+  localparam logic [15:0] TOP_SCRATCH = 16'h5001;
+  localparam logic [15:0] TOP_QUEUE   = 16'h5002;
+
+  function automatic logic [15:0] slice_reg(input int slice, input logic [11:0] offset);
+    return {4'(slice), offset};
+  endfunction
+
+  function automatic logic [15:0] all_slices(input logic [11:0] offset);
+    return {TARGET_ALL_SLICES, offset};
+  endfunction
+
+  // ==========================================================================
+  // Ports and instances
+  // ==========================================================================
+
+  logic                 clk;
+  logic                 rst_n;
+  logic                 ring_clk;
+  logic                 ring_rst_n;
+  logic [SLICES-1:0]    smp_valid;
+  logic [SLICES-1:0]    smp_ready;
+  logic [63:0]          smp_data [SLICES];
+  logic [TAG_W-1:0]     smp_tag  [SLICES];
+  logic                 rpt_valid;
+  logic                 rpt_ready;
+  logic [REPORT_W-1:0]  rpt_data;
+  logic [RING_W-1:0]    ring_in_data;
+  logic                 ring_in_frame;
+  logic [RING_W-1:0]    ring_out_data;
+  logic                 ring_out_frame;
+  logic [CHAINS-1:0]    scan_out;
+  logic [SLICES-1:0]    stream_run;
+
+  prach_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .smp0_valid     (smp_valid[0]),
+    .smp0_ready     (smp_ready[0]),
+    .smp0_data      (smp_data[0]),
+    .smp0_tag       (smp_tag[0]),
+    .smp1_valid     (smp_valid[1]),
+    .smp1_ready     (smp_ready[1]),
+    .smp1_data      (smp_data[1]),
+    .smp1_tag       (smp_tag[1]),
+    .smp2_valid     (smp_valid[2]),
+    .smp2_ready     (smp_ready[2]),
+    .smp2_data      (smp_data[2]),
+    .smp2_tag       (smp_tag[2]),
+    .smp3_valid     (smp_valid[3]),
+    .smp3_ready     (smp_ready[3]),
+    .smp3_data      (smp_data[3]),
+    .smp3_tag       (smp_tag[3]),
+    .rpt_valid      (rpt_valid),
+    .rpt_ready      (rpt_ready),
+    .rpt_data       (rpt_data),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        ({CHAINS{1'b0}}),
+    .scan_out       (scan_out)
+  );
+
+  ring_bfm u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame)
+  );
+
+  stream_driver u_stream0 (
+    .clk       (clk),
+    .run       (stream_run[0]),
+    .smp_valid (smp_valid[0]),
+    .smp_ready (smp_ready[0]),
+    .smp_data  (smp_data[0]),
+    .smp_tag   (smp_tag[0])
+  );
+
+  stream_driver u_stream1 (
+    .clk       (clk),
+    .run       (stream_run[1]),
+    .smp_valid (smp_valid[1]),
+    .smp_ready (smp_ready[1]),
+    .smp_data  (smp_data[1]),
+    .smp_tag   (smp_tag[1])
+  );
+
+  stream_driver u_stream2 (
+    .clk       (clk),
+    .run       (stream_run[2]),
+    .smp_valid (smp_valid[2]),
+    .smp_ready (smp_ready[2]),
+    .smp_data  (smp_data[2]),
+    .smp_tag   (smp_tag[2])
+  );
+
+  stream_driver u_stream3 (
+    .clk       (clk),
+    .run       (stream_run[3]),
+    .smp_valid (smp_valid[3]),
+    .smp_ready (smp_ready[3]),
+    .smp_data  (smp_data[3]),
+    .smp_tag   (smp_tag[3])
+  );
+
+  report_monitor u_report (
+    .clk       (clk),
+    .smp_valid (smp_valid),
+    .smp_ready (smp_ready),
+    .smp_tag   ({smp_tag[3], smp_tag[2], smp_tag[1], smp_tag[0]}),
+    .rpt_valid (rpt_valid),
+    .rpt_ready (rpt_ready),
+    .rpt_data  (rpt_data)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string       test;
+  string       step;
+  string       case_dir;
+  real         period_ns;
+  real         ring_phase_ns;
+  real         progress_ns;
+  int          rescan_max;
+
+  logic [47:0] writes [CONFIG_DEPTH];
+  int          config_length;
+  int          mid_first;
+  int          mid_length;
+  logic [7:0]  slot_codes [64];
+  int          slot_count;
+
+  // ==========================================================================
+  // Verdict
+  // ==========================================================================
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL: %s (test %s, %s, %0t)", message, test, step, $realtime);
+    $error("%s", message);
+    $finish;
+  endfunction
+
+  function automatic int helper_errors();
+    return u_ring.errors + u_report.errors + u_stream0.errors + u_stream1.errors
+         + u_stream2.errors + u_stream3.errors;
+  endfunction
+
+  function automatic void check_helpers();
+    if (helper_errors() > 0)
+      fail($sformatf("%0d failed checks in the ring, stream or report helpers", helper_errors()));
+  endfunction
+
+  function automatic void pass();
+    check_helpers();
+    $display("BENCH PASS");
+    $finish;
+  endfunction
+
+  function automatic void begin_step(input string name);
+    step        = name;
+    u_ring.step = name;
+    progress_ns = $realtime;
+  endfunction
+
+  // ==========================================================================
+  // Clocks and watchdog
+  // ==========================================================================
+
+  task automatic drive_clk();
+    forever #(period_ns / 2.0) clk = ~clk;
+  endtask
+
+  // ring_clk keeps its 4.0 ns period. Against the 0.678 ns clk its edge moves
+  // by 68 ps a cycle, so the phase sweeps the whole clk period every 10
+  // ring cycles.
+  task automatic drive_ring_clk();
+    #(ring_phase_ns);
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  endtask
+
+  function automatic real latest_activity();
+    real latest;
+    latest = progress_ns;
+    if (u_ring.last_activity_ns > latest)    latest = u_ring.last_activity_ns;
+    if (u_report.last_activity_ns > latest)  latest = u_report.last_activity_ns;
+    if (u_stream0.last_activity_ns > latest) latest = u_stream0.last_activity_ns;
+    if (u_stream1.last_activity_ns > latest) latest = u_stream1.last_activity_ns;
+    if (u_stream2.last_activity_ns > latest) latest = u_stream2.last_activity_ns;
+    if (u_stream3.last_activity_ns > latest) latest = u_stream3.last_activity_ns;
+    return latest;
+  endfunction
+
+  task automatic watchdog();
+    forever begin
+      #1000.0;
+      if ($realtime - latest_activity() > WATCHDOG_NS)
+        fail("watchdog: no beat, report or ring frame for 100 us");
+      if ($realtime > RUN_LIMIT_NS)
+        fail("watchdog: run exceeded 2 ms of simulated time");
+      if (helper_errors() > 0)
+        check_helpers();
+    end
+  endtask
+
+  // Ports behind a reset must stay closed. The grace covers the reset
+  // synchronizer and the distribution registers.
+  int core_reset_edges;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      core_reset_edges = core_reset_edges + 1;
+    else
+      core_reset_edges = 0;
+    if (core_reset_edges > READY_GRACE) begin
+      if (smp_ready !== '0)
+        fail($sformatf("smpN_ready is %b during rst_n", smp_ready));
+      if (rpt_valid !== 1'b0)
+        fail("rpt_valid is high during rst_n");
+    end
+  end
+
+  // ==========================================================================
+  // Small helpers
+  // ==========================================================================
+
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_ring(input int cycles);
+    repeat (cycles) @(posedge ring_clk);
+  endtask
+
+  function automatic real random_ns(input real low, input real high);
+    return low + (high - low) * real'($urandom % 10000) / 10000.0;
+  endfunction
+
+  task automatic power_on();
+    begin_step("power-on reset");
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_clk(2 * RST_MIN_CYCLES);
+    wait_ring(2 * RING_RST_MIN_CYCLES);
+    #(random_ns(0.2, 3.8));
+    rst_n      = 1'b1;
+    ring_rst_n = 1'b1;
+    wait_ring(8);
+  endtask
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  task automatic load_writes(input string path, input int base, output int length);
+    for (int i = base; i < CONFIG_DEPTH; i++)
+      writes[i] = 48'hFFFF_FFFF_FFFE;
+    $readmemh(path, writes, base);
+    length = -1;
+    for (int i = base; i < CONFIG_DEPTH && length < 0; i++) begin
+      if (writes[i] == '1)
+        length = i - base;
+      else if (writes[i] == 48'hFFFF_FFFF_FFFE)
+        fail($sformatf("%s is missing or ends without its sentinel", path));
+    end
+    if (length <= 0)
+      fail($sformatf("%s holds no writes", path));
+  endtask
+
+  task automatic load_case(input string name);
+    begin_step({"loading case ", name});
+    case_dir = {"tests/cases/", name, "/"};
+    load_writes({case_dir, "config.hex"}, 0, config_length);
+    mid_first  = config_length + 1;
+    mid_length = 0;
+
+    u_stream0.load({case_dir, "stream0.hex"});
+    u_stream1.load({case_dir, "stream1.hex"});
+    u_stream2.load({case_dir, "stream2.hex"});
+    u_stream3.load({case_dir, "stream3.hex"});
+    u_report.load({case_dir, "expected.hex"});
+
+    for (int i = 0; i < 64; i++)
+      slot_codes[i] = 8'hFE;
+    $readmemh({case_dir, "slots.hex"}, slot_codes);
+    slot_count = -1;
+    for (int i = 0; i < 64 && slot_count < 0; i++)
+      if (slot_codes[i] == 8'hFF)
+        slot_count = i;
+      else if (slot_codes[i] == 8'hFE)
+        fail({case_dir, "slots.hex is missing or ends without its sentinel"});
+    check_helpers();
+    $display("NOTE case %s: %0d writes, %0d slots, %0d beats on stream 0, %0d reports",
+             name, config_length, slot_count, u_stream0.length, u_report.count);
+  endtask
+
+  function automatic bit slots_normal();
+    for (int i = 0; i < slot_count; i++)
+      if (slot_codes[i] != 8'h00)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Ordered writes, WINDOW deep
+  task automatic perform_writes(input int first, input int count);
+    int   seqs [$];
+    int   seq;
+    logic error;
+    logic [31:0] data;
+    for (int i = first; i < first + count; i++) begin
+      u_ring.wait_window(WINDOW);
+      u_ring.issue(1'b1, writes[i][47:32], writes[i][31:0], seq);
+      seqs.push_back(seq);
+    end
+    foreach (seqs[i]) begin
+      u_ring.await(seqs[i], error, data);
+      if (error)
+        fail($sformatf("configuration write %0d (%h <= %h) got an error response",
+                       i, writes[first + i][47:32], writes[first + i][31:0]));
+    end
+  endtask
+
+  task automatic configure();
+    begin_step("configuration");
+    perform_writes(0, config_length);
+  endtask
+
+  // The table and kernel SRAMs keep their contents through rst_n, so after a
+  // core reset only the register writes of config.hex are repeated.
+  function automatic bit memory_write(input logic [15:0] address);
+    if (address[15:12] == TARGET_DETECTOR)
+      return address[11:0] >= DET_KERNEL_ADDR[11:0] && address[11:0] <= DET_KERNEL_LO[11:0];
+    return address[11:0] == TABLE_ADDR || address[11:0] == TABLE_DATA;
+  endfunction
+
+  task automatic reconfigure();
+    begin_step("register writes of the configuration");
+    for (int i = 0; i < config_length; i++)
+      if (!memory_write(writes[i][47:32]))
+        perform_writes(i, 1);
+  endtask
+
+  // ==========================================================================
+  // Streams
+  // ==========================================================================
+
+  // Stream start, optionally up to the second mark
+  task automatic start_streams(input bit first_slot_only);
+    u_stream0.rewind();
+    u_stream1.rewind();
+    u_stream2.rewind();
+    u_stream3.rewind();
+    u_stream0.stop = first_slot_only ? u_stream0.mark_index(1) : u_stream0.length;
+    u_stream1.stop = first_slot_only ? u_stream1.mark_index(1) : u_stream1.length;
+    u_stream2.stop = first_slot_only ? u_stream2.mark_index(1) : u_stream2.length;
+    u_stream3.stop = first_slot_only ? u_stream3.mark_index(1) : u_stream3.length;
+    stream_run = '1;
+  endtask
+
+  function automatic bit streams_finished();
+    return u_stream0.finished && u_stream1.finished && u_stream2.finished && u_stream3.finished;
+  endfunction
+
+  function automatic int fewest_accepted();
+    int fewest;
+    fewest = u_stream0.accepted;
+    if (u_stream1.accepted < fewest) fewest = u_stream1.accepted;
+    if (u_stream2.accepted < fewest) fewest = u_stream2.accepted;
+    if (u_stream3.accepted < fewest) fewest = u_stream3.accepted;
+    return fewest;
+  endfunction
+
+  function automatic int stream_last_mark(input int stream);
+    case (stream)
+      0:       return u_stream0.last_mark;
+      1:       return u_stream1.last_mark;
+      2:       return u_stream2.last_mark;
+      default: return u_stream3.last_mark;
+    endcase
+  endfunction
+
+  task automatic wait_accepted(input int beats);
+    int start;
+    start = fewest_accepted();
+    while (fewest_accepted() < start + beats) begin
+      #100.0;
+      check_helpers();
+    end
+  endtask
+
+  task automatic wait_traffic_done();
+    begin_step("traffic");
+    while (!streams_finished() || !u_report.complete()) begin
+      #100.0;
+      check_helpers();
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Core reset
+  task automatic assert_core_reset();
+    stream_run = '0;
+    u_report.mode = u_report.IGNORE;
+    rst_n = 1'b0;
+  endtask
+
+  // A read is queued while the ring holds still, so that its first word is
+  // on the ring in the first ring cycle after the release.
+  task automatic release_with_read(input bit core, input bit ring, input logic [15:0] address,
+                                   output int seq);
+    u_ring.tx_hold = 1'b1;
+    u_ring.issue(1'b0, address, 32'h0, seq);
+    if (core)
+      rst_n = 1'b1;
+    if (ring)
+      ring_rst_n = 1'b1;
+    u_ring.tx_hold = 1'b0;
+    if (core)
+      u_report.mode = u_report.FORBID;
+  endtask
+
+  // Minimum lengths from the present instant. With both resets, rst_n is
+  // released first and the read follows ring_rst_n.
+  task automatic minimum_reset(input bit core, input bit ring, input logic [15:0] address,
+                               output int seq);
+    real core_ns;
+    real ring_ns;
+    core_ns = RST_MIN_CYCLES * period_ns;
+    ring_ns = RING_RST_MIN_CYCLES * RING_PERIOD_NS;
+    if (core)
+      assert_core_reset();
+    if (ring)
+      ring_rst_n = 1'b0;
+    if (core && ring) begin
+      #(core_ns);
+      rst_n = 1'b1;
+      #(ring_ns - core_ns);
+      release_with_read(1'b0, 1'b1, address, seq);
+      u_report.mode = u_report.FORBID;
+    end else if (core) begin
+      #(core_ns);
+      release_with_read(1'b1, 1'b0, address, seq);
+    end else begin
+      #(ring_ns);
+      release_with_read(1'b0, 1'b1, address, seq);
+    end
+  endtask
+
+  // ==========================================================================
+  // End of a traffic run
+  // ==========================================================================
+
+  // RTTn is cleared by its read. A value of 0 after an occasion with two
+  // detections means that the monitor missed a cancellation.
+  task automatic check_rescan();
+    logic [31:0] data;
+    rescan_max = 0;
+    for (int n = 0; n < SLICES; n++) begin
+      u_ring.read(DET_RTT0 + 16'(n), data);
+      if (data[7:0] > RESCAN_LIMIT)
+        fail($sformatf("RTT%0d is %0d cycles, above the limit of %0d", n, data[7:0], RESCAN_LIMIT));
+      if (data[7:0] == 0 && u_report.detections_max >= 2)
+        fail($sformatf("RTT%0d reads 0 after an occasion with %0d detections", n,
+                       u_report.detections_max));
+      if (int'(data[7:0]) > rescan_max)
+        rescan_max = int'(data[7:0]);
+    end
+  endtask
+
+  task automatic end_checks(input bit clean);
+    begin_step("end checks");
+    #(QUIET_NS);
+    check_helpers();
+    check_rescan();
+    u_ring.post_read(TOP_QUEUE, 32'h0, 32'h3F);
+    for (int n = 0; n < SLICES; n++) begin
+      if (stream_last_mark(n) >= 0)
+        u_ring.post_read(slice_reg(n, ACTIVE_COUNT), 32'(stream_last_mark(n)) << 8, 32'hF00);
+      u_ring.post_read(slice_reg(n, LANE_IDLE), 32'h1, 32'h1);
+      if (clean)
+        u_ring.post_read(slice_reg(n, STATUS), 32'h0, 32'h3F);
+    end
+    u_ring.post_read(DET_BUSY, 32'h0, 32'h1);
+    if (clean)
+      u_ring.post_read(DET_STATUS, 32'h0, 32'h7);
+    u_ring.wait_quiet();
+    check_helpers();
+    $display("FIGURE rescan_cycles %0d", rescan_max);
+    $display("FIGURE report_latency_ns %0d", $rtoi(u_report.latency_max_ns + 0.5));
+    $display("NOTE %0d reports checked, %0d with latency", u_report.next,
+             u_report.latency_count);
+  endtask
+
+  task automatic run_case(input string name, input bit clean);
+    load_case(name);
+    power_on();
+    configure();
+    u_report.restart(u_report.count);
+    start_streams(1'b0);
+    wait_traffic_done();
+    end_checks(clean && slots_normal());
+  endtask
+
+  // ==========================================================================
+  // Case runs
+  // ==========================================================================
+
+  task automatic test_workload();
+    int repetition;
+    run_case("workload", 1'b1);
+    repetition = u_stream0.repetition_cycles;
+    if (u_stream1.repetition_cycles > repetition) repetition = u_stream1.repetition_cycles;
+    if (u_stream2.repetition_cycles > repetition) repetition = u_stream2.repetition_cycles;
+    if (u_stream3.repetition_cycles > repetition) repetition = u_stream3.repetition_cycles;
+    if (repetition == 0)
+      fail("no repetition interval was measured");
+    $display("FIGURE repetition_cycles %0d", repetition);
+    $display("FIGURE lanes %0d", LANES);
+  endtask
+
+  // Slot 1 of the malformed case leaves these sticky bits: stream 0 a
+  // repeated and a missing block, stream 1 missing pairs, stream 2 a
+  // repeated pair.
+  task automatic test_malformed();
+    logic [5:0] status [SLICES];
+    status[0] = 6'b001100;
+    status[1] = 6'b000010;
+    status[2] = 6'b000100;
+    status[3] = 6'b000000;
+    run_case("malformed", 1'b0);
+    for (int n = 0; n < SLICES; n++)
+      u_ring.post_read(slice_reg(n, STATUS), {26'h0, status[n]}, 32'h3F);
+    u_ring.post_read(DET_STATUS, 32'h0, 32'h7);
+    for (int n = 0; n < SLICES; n++) begin
+      u_ring.post_write(slice_reg(n, STATUS), 32'h3F);
+      u_ring.post_read(slice_reg(n, STATUS), 32'h0, 32'h3F);
+    end
+    u_ring.wait_quiet();
+  endtask
+
+  // rst_n is pulsed early in slot 1, before its first report. The streams
+  // resume where they stopped, and the ingress must drop the rest of slot 1
+  // until the mark of slot 2.
+  task automatic test_slot_reset();
+    int seq;
+    logic error;
+    logic [31:0] data;
+    load_case("slot_reset");
+    power_on();
+    configure();
+    u_report.restart(u_report.count);
+    start_streams(1'b0);
+    begin_step("slot 1");
+    wait_accepted(300);
+    if (stream_last_mark(0) != 1)
+      fail("the reset point is not inside slot 1");
+
+    begin_step("rst_n pulse in slot 1");
+    assert_core_reset();
+    wait_clk(2 * RST_MIN_CYCLES);
+    release_with_read(1'b1, 1'b0, TOP_SCRATCH, seq);
+    u_ring.await(seq, error, data);
+    if (error || data != 32'h0)
+      fail("SCRATCH after rst_n is not 0 with an ok response");
+
+    begin_step("reset values after the pulse");
+    for (int n = 0; n < OCCASIONS; n++)
+      u_ring.post_read(slice_reg(0, ROOT0 + 12'(n)), 32'h1, 32'hFF);
+    u_ring.post_read(slice_reg(0, OCC_COUNT), 32'h4, 32'h7);
+    u_ring.post_read(slice_reg(0, REP_COUNT), 32'h1, 32'hF);
+    u_ring.post_read(DET_WINDOW, 32'h1040, 32'hFF7F);
+    u_ring.post_read(DET_THR_MULT, 32'd64, 32'hFF);
+    u_ring.post_read(DET_MAX_DET, 32'd8, 32'hF);
+    u_ring.wait_quiet();
+
+    reconfigure();
+    u_report.restart(u_report.count);
+    stream_run = '1;
+    wait_traffic_done();
+    end_checks(1'b0);
+  endtask
+
+  // config_mid.hex is performed after every stream has passed the mark of
+  // slot 1 and must finish before any stream reaches the mark of slot 2.
+  task automatic test_root_change();
+    logic [7:0] root [SLICES][2];
+    logic [15:0] address;
+    load_case("root_change");
+    load_writes({case_dir, "config_mid.hex"}, mid_first, mid_length);
+    for (int n = 0; n < SLICES; n++) begin
+      root[n][0] = 8'h01;
+      root[n][1] = 8'h01;
+    end
+    for (int i = mid_first; i < mid_first + mid_length; i++) begin
+      address = writes[i][47:32];
+      if (address[11:0] <= 12'h001)
+        for (int n = 0; n < SLICES; n++)
+          if (address[15:12] == 4'(n) || address[15:12] == TARGET_ALL_SLICES)
+            root[n][address[0]] = writes[i][7:0];
+    end
+
+    power_on();
+    configure();
+    u_report.restart(u_report.count);
+    u_report.ready_percent = 75;
+    start_streams(1'b0);
+    begin_step("slot 1");
+    wait_accepted(100);
+    for (int n = 0; n < SLICES; n++)
+      if (stream_last_mark(n) != 1)
+        fail($sformatf("stream %0d is not in slot 1", n));
+    begin_step("config_mid writes");
+    perform_writes(mid_first, mid_length);
+    for (int n = 0; n < SLICES; n++)
+      if (stream_last_mark(n) != 1)
+        fail($sformatf("stream %0d left slot 1 before config_mid finished", n));
+    wait_traffic_done();
+    end_checks(slots_normal());
+    for (int n = 0; n < SLICES; n++) begin
+      u_ring.read_expect(slice_reg(n, ACTIVE), {16'h0, root[n][1], root[n][0]}, 32'hFFFF);
+      u_ring.read_expect(slice_reg(n, COMMIT), 32'h0, 32'h10);
+    end
+  endtask
+
+  // rpt_ready is held low from the start until the queue reports 32 entries
+  // and for 400 cycles more, so the detector runs out of credits. Slot 2 is
+  // held for a shorter stretch from its first report, because a report held
+  // at the port counts against the latency limit.
+  task automatic test_backpressure();
+    logic [31:0] data;
+    int          first_slot;
+    int          polls;
+    load_case("backpressure");
+    power_on();
+    configure();
+    u_report.restart(u_report.count);
+    first_slot = u_report.leading(int'(u_report.expected[0][45:42]));
+    u_report.hold_low = 1'b1;
+    start_streams(1'b0);
+
+    begin_step("report queue filling");
+    polls = 0;
+    do begin
+      #200.0;
+      u_ring.read(TOP_QUEUE, data);
+      if (data[5:0] > 6'd32)
+        fail($sformatf("QUEUE reads %0d, above its 32 entries", data[5:0]));
+      polls++;
+      if (polls > 250)
+        fail($sformatf("the report queue never filled, QUEUE is %0d", data[5:0]));
+    end while (data[5:0] != 6'd32);
+    wait_clk(400);
+    u_ring.read_expect(TOP_QUEUE, 32'd32, 32'h3F);
+
+    begin_step("slot 2 held at the port");
+    u_report.stall_at      = first_slot;
+    u_report.ready_percent = 50;
+    u_report.hold_low      = 1'b0;
+    while (!u_report.hold_low)
+      #100.0;
+    wait_clk(1500);
+    u_ring.read(TOP_QUEUE, data);
+    if (data[5:0] > 6'd32)
+      fail($sformatf("QUEUE reads %0d, above its 32 entries", data[5:0]));
+    u_report.ready_percent = 70;
+    u_report.hold_low      = 1'b0;
+    wait_traffic_done();
+    end_checks(1'b1);
+  endtask
+
+  // ==========================================================================
+  // Ring
+  // ==========================================================================
+
+  task automatic send_other_frame(input int length);
+    logic [15:0] words [u_ring.MAX_FRAME];
+    logic [5:0]  node;
+    int          seq;
+    do
+      node = 6'($urandom);
+    while (node == RING_NODE);
+    for (int i = 0; i < length; i++)
+      words[i] = 16'($urandom);
+    words[0][13:8] = node;
+    u_ring.send_frame(words, length, seq);
+  endtask
+
+  task automatic send_bad_frame(input logic [1:0] kind, input int length);
+    logic [15:0] words [u_ring.MAX_FRAME];
+    int          seq;
+    logic        error;
+    logic [31:0] data;
+    words[0] = {kind, RING_NODE, 8'h00};
+    words[1] = TOP_SCRATCH;
+    for (int i = 2; i < length; i++)
+      words[i] = 16'($urandom);
+    u_ring.send_frame(words, length, seq);
+    u_ring.await(seq, error, data);
+    if (!error)
+      fail($sformatf("a frame of type %0d and %0d words got an ok response", kind, length));
+  endtask
+
+  task automatic test_ring();
+    int          seqs [$];
+    int          seq;
+    int          first;
+    int          peak;
+    int          frames;
+    logic        error;
+    logic [31:0] data;
+    logic [31:0] value;
+
+    power_on();
+    $display("NOTE ring_clk %0.1f ns from %0.3f ns, clk %0.3f ns", RING_PERIOD_NS,
+             ring_phase_ns, period_ns);
+
+    begin_step("identity and scratch");
+    u_ring.read_expect(TOP_ID, DESIGN_ID, '1);
+    u_ring.write(TOP_SCRATCH, 32'h1234_5678);
+    u_ring.read_expect(TOP_SCRATCH, 32'h1234_5678, '1);
+
+    begin_step("read after write, back to back");
+    for (int i = 0; i < 16; i++) begin
+      u_ring.wait_window(WINDOW - 1);
+      u_ring.issue(1'b1, TOP_SCRATCH, {16'hA5C3, 16'(i * 4099)}, seq);
+      u_ring.issue(1'b0, TOP_SCRATCH, 32'h0, seq);
+      seqs.push_back(seq);
+    end
+    foreach (seqs[i]) begin
+      u_ring.await(seqs[i], error, data);
+      if (error || data != {16'hA5C3, 16'(i * 4099)})
+        fail($sformatf("read %0d after its write gave %h", i, data));
+    end
+    seqs.delete();
+
+    begin_step("every partition");
+    for (int n = 0; n < SLICES; n++)
+      u_ring.write(slice_reg(n, ROOT0), 32'(20 + 30 * n));
+    u_ring.write(DET_THR_MIN, 32'h00AB_CDEF);
+    u_ring.write(TOP_SCRATCH, 32'h0BAD_F00D);
+    for (int n = 0; n < SLICES; n++)
+      u_ring.read_expect(slice_reg(n, ROOT0), 32'(20 + 30 * n), 32'hFF);
+    u_ring.read_expect(DET_THR_MIN, 32'h00AB_CDEF, 32'hFF_FFFF);
+    u_ring.read_expect(TOP_SCRATCH, 32'h0BAD_F00D, '1);
+    u_ring.write(all_slices(ROOT0 + 12'h3), 32'd77);
+    for (int n = 0; n < SLICES; n++)
+      u_ring.read_expect(slice_reg(n, ROOT0 + 12'h3), 32'd77, 32'hFF);
+
+    begin_step("error responses");
+    u_ring.read_refused(16'h6000);
+    u_ring.read_refused(16'h7001);
+    u_ring.read_refused(16'h9000);
+    u_ring.read_refused(16'hF00A);
+    u_ring.read_refused(all_slices(ROOT0));
+    u_ring.read_refused(16'h5003);
+    u_ring.read_refused(16'h400E);
+    u_ring.read_refused(slice_reg(2, 12'h00D));
+    send_bad_frame(2'd0, 2);
+    send_bad_frame(RING_READ, 1);
+    send_bad_frame(RING_READ, 3);
+    send_bad_frame(RING_WRITE, 2);
+    send_bad_frame(RING_WRITE, 3);
+    send_bad_frame(RING_WRITE, 5);
+    u_ring.read_expect(TOP_SCRATCH, 32'h0BAD_F00D, '1);
+
+    begin_step("forwarding");
+    u_ring.gap_max = 4;
+    frames = u_ring.forwarded;
+    for (int i = 0; i < 80; i++) begin
+      if ($urandom % 3 == 0) begin
+        u_ring.wait_window(WINDOW - 1);
+        u_ring.issue(1'b0, TOP_ID, 32'h0, seq);
+        seqs.push_back(seq);
+      end else
+        send_other_frame(1 + int'($urandom % 16));
+    end
+    u_ring.wait_quiet();
+    foreach (seqs[i]) begin
+      u_ring.await(seqs[i], error, data);
+      if (error || data != DESIGN_ID)
+        fail("ID read among forwarded frames failed");
+    end
+    seqs.delete();
+    $display("NOTE %0d frames forwarded", u_ring.forwarded - frames);
+
+    // Responses can only leave in the gaps between these frames
+    begin_step("requests between long frames");
+    for (int i = 0; i < 12; i++) begin
+      u_ring.wait_window(WINDOW - 1);
+      u_ring.issue(1'b1, TOP_SCRATCH, 32'(i * 7919), seq);
+      send_other_frame(24);
+      u_ring.issue(1'b0, TOP_SCRATCH, 32'h0, seq);
+      seqs.push_back(seq);
+    end
+    u_ring.wait_quiet();
+    foreach (seqs[i]) begin
+      u_ring.await(seqs[i], error, data);
+      if (error || data != 32'(i * 7919))
+        fail($sformatf("read %0d between long frames gave %h", i, data));
+    end
+    seqs.delete();
+
+    begin_step("fifth unanswered request");
+    u_ring.gap_max = 1;
+    first = u_ring.requests;
+    for (int i = 0; i < 16; i++) begin
+      u_ring.issue(1'b0, TOP_ID, 32'h0, seq);
+      seqs.push_back(seq);
+    end
+    foreach (seqs[i]) begin
+      u_ring.await(seqs[i], error, data);
+      if (!error && data != DESIGN_ID)
+        fail("ID read in the burst gave wrong data");
+    end
+    seqs.delete();
+    u_ring.check_request_limit(first, u_ring.requests - 1, peak);
+    if (peak < 4)
+      fail($sformatf("the burst never held 4 unanswered requests (at most %0d)", peak));
+
+    begin_step("moving phase");
+    for (int i = 0; i < 40; i++) begin
+      wait_ring(int'($urandom % 11));
+      value = $urandom;
+      u_ring.issue(1'b1, TOP_SCRATCH, value, seq);
+      u_ring.issue(1'b0, TOP_SCRATCH, 32'h0, seq);
+      u_ring.await(seq, error, data);
+      if (error || data != value)
+        fail($sformatf("read after write at phase step %0d gave %h", i, data));
+    end
+    u_ring.wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Resets in mid-traffic
+  // ==========================================================================
+
+  // Reads of TABLE_DATA, which increment TABLE_ADDR, sent back to back until
+  // the hub holds the target number of unanswered requests.
+  task automatic burst_until(input int target, output int first, output int last);
+    int seq;
+    first = u_ring.requests;
+    for (int i = 0; i < 16; i++) begin
+      u_ring.issue(1'b0, slice_reg(i % SLICES, TABLE_DATA), 32'h0, seq);
+      last = seq;
+      u_ring.wait_sent();
+      if (u_ring.unanswered() >= target)
+        return;
+    end
+    fail($sformatf("the hub never held %0d unanswered requests", target));
+  endtask
+
+  task automatic read_table_addresses(output logic [7:0] address [SLICES]);
+    logic [31:0] data;
+    for (int n = 0; n < SLICES; n++) begin
+      u_ring.read(slice_reg(n, TABLE_ADDR), data);
+      address[n] = data[7:0];
+    end
+  endtask
+
+  // Requests in flight at ring_rst_n are discarded, except that the one in
+  // the partitions completes. The reads that took effect must be the first
+  // ones of the burst in order, and nothing may change after the release.
+  task automatic ring_reset_in_traffic(input int target, input int round);
+    logic [7:0]  base     [SLICES];
+    logic [7:0]  after    [SLICES];
+    logic [7:0]  later    [SLICES];
+    logic [31:0] marker;
+    logic [31:0] data;
+    logic        error;
+    int          first;
+    int          last;
+    int          answered;
+    int          executed;
+    int          seq;
+
+    begin_step($sformatf("ring_rst_n with %0d unanswered requests", target));
+    marker = 32'hA5A5_0000 + 32'(round);
+    for (int n = 0; n < SLICES; n++) begin
+      base[n] = 8'(16 * (n + 1) + round);
+      u_ring.write(slice_reg(n, TABLE_ADDR), 32'(base[n]));
+    end
+    u_ring.write(TOP_SCRATCH, marker);
+
+    burst_until(target, first, last);
+    answered = 0;
+    for (int s = first; s <= last; s++)
+      if (u_ring.state[s] == u_ring.ANSWERED)
+        answered++;
+    #(random_ns(0.1, 0.6));
+    ring_rst_n = 1'b0;
+    wait_ring(RING_RST_MIN_CYCLES + 4);
+    #(random_ns(0.2, 3.8));
+    release_with_read(1'b0, 1'b1, TOP_SCRATCH, seq);
+    u_ring.await(seq, error, data);
+    if (error || data != marker)
+      fail($sformatf("first read after ring_rst_n gave %h, error %b", data, error));
+
+    read_table_addresses(after);
+    executed = 0;
+    for (int n = 0; n < SLICES; n++)
+      executed += int'(8'(after[n] - base[n]));
+    if (executed < answered || executed > last - first + 1)
+      fail($sformatf("%0d reads of the burst took effect, %0d were answered of %0d",
+                     executed, answered, last - first + 1));
+    for (int n = 0; n < SLICES; n++)
+      if (8'(after[n] - base[n]) != 8'((executed + SLICES - 1 - n) / SLICES))
+        fail($sformatf("reads that took effect are not the first %0d of the burst", executed));
+
+    #2000.0;
+    read_table_addresses(later);
+    for (int n = 0; n < SLICES; n++)
+      if (later[n] != after[n])
+        fail($sformatf("slice %0d TABLE_ADDR moved from %h to %h after the ring reset", n,
+                       after[n], later[n]));
+    u_ring.read_expect(TOP_SCRATCH, marker, '1);
+    $display("NOTE ring reset: %0d requests in the burst, %0d answered, %0d took effect",
+             last - first + 1, answered, executed);
+  endtask
+
+  // Every request accepted before rst_n gets exactly one response. A response
+  // that starts more than 6 ring cycles after rst_n falls, time for the
+  // ring side's synchronizer and output registers, must be an error.
+  task automatic core_reset_in_traffic(input int target);
+    logic [7:0]  after [SLICES];
+    logic [31:0] data;
+    logic        error;
+    int          first;
+    int          last;
+    int          during [$];
+    int          seq;
+    int unsigned asserted;
+
+    begin_step($sformatf("rst_n with %0d unanswered requests", target));
+    burst_until(target, first, last);
+    #(random_ns(0.1, 0.6));
+    assert_core_reset();
+    asserted = u_ring.cycle;
+
+    wait_ring(5);
+    send_other_frame(6);
+    for (int i = 0; i < 3; i++) begin
+      u_ring.issue(1'b0, TOP_SCRATCH, 32'h0, seq);
+      during.push_back(seq);
+    end
+    u_ring.wait_sent();
+    wait_clk(300);
+    #(random_ns(0.1, 0.6));
+    release_with_read(1'b1, 1'b0, TOP_SCRATCH, seq);
+    u_ring.await(seq, error, data);
+    if (error || data != 32'h0)
+      fail($sformatf("first read after rst_n gave %h, error %b", data, error));
+
+    for (int s = first; s <= last; s++) begin
+      u_ring.await(s, error, data);
+      if (!error && u_ring.rsp_first[s] > asserted + 6)
+        fail($sformatf("request %0d of the burst got an ok response %0d ring cycles after rst_n",
+                       s - first, u_ring.rsp_first[s] - asserted));
+    end
+    if (!u_ring.rsp_error[last])
+      fail("the read pending at rst_n got an ok response");
+    foreach (during[i]) begin
+      u_ring.await(during[i], error, data);
+      if (!error)
+        fail("a request during rst_n got an ok response");
+    end
+    u_ring.wait_quiet();
+
+    read_table_addresses(after);
+    for (int n = 0; n < SLICES; n++)
+      if (after[n] != 8'h0)
+        fail($sformatf("slice %0d TABLE_ADDR is %h after rst_n", n, after[n]));
+    #2000.0;
+    read_table_addresses(after);
+    for (int n = 0; n < SLICES; n++)
+      if (after[n] != 8'h0)
+        fail($sformatf("slice %0d TABLE_ADDR became %h after rst_n", n, after[n]));
+    u_ring.read_expect(TOP_SCRATCH, 32'h0, '1);
+  endtask
+
+  // Slot 1 of root_change as traffic
+  task automatic test_reset_cross();
+    int reports;
+    load_case("root_change");
+    reports = u_report.leading(int'(u_report.expected[0][45:42]));
+    power_on();
+    configure();
+
+    u_report.restart(reports);
+    start_streams(1'b1);
+    wait_accepted(300);
+    ring_reset_in_traffic(3, 1);
+    wait_accepted(300);
+    ring_reset_in_traffic(4, 2);
+    wait_traffic_done();
+
+    for (int target = 3; target <= 4; target++) begin
+      reconfigure();
+      u_report.restart(reports);
+      start_streams(1'b1);
+      wait_accepted(300);
+      core_reset_in_traffic(target);
+    end
+
+    reconfigure();
+    u_report.restart(reports);
+    start_streams(1'b1);
+    wait_traffic_done();
+    end_checks(1'b1);
+  endtask
+
+  // ==========================================================================
+  // Minimum resets
+  // ==========================================================================
+
+  // After each reset the read of SCRATCH, queued for the first ring cycle
+  // after the release, must be answered ok with the value that the reset
+  // leaves, and a write and read must then work.
+  task automatic check_after_reset(input int seq, input bit core, input logic [31:0] old_value,
+                                   input logic [31:0] new_value, input bit new_known,
+                                   inout logic [31:0] value);
+    logic        error;
+    logic [31:0] data;
+    u_ring.await(seq, error, data);
+    if (error)
+      fail("the read in the first ring cycle after the release got an error response");
+    if (core && data != 32'h0)
+      fail($sformatf("SCRATCH is %h after rst_n", data));
+    if (!core && new_known && data != new_value)
+      fail($sformatf("SCRATCH is %h after ring_rst_n, its answered write was %h", data, new_value));
+    if (!core && data != old_value && data != new_value)
+      fail($sformatf("SCRATCH is %h after ring_rst_n, neither %h nor %h", data, old_value,
+                     new_value));
+    value = ~data;
+    u_ring.write(TOP_SCRATCH, value);
+    u_ring.read_expect(TOP_SCRATCH, value, '1);
+  endtask
+
+  task automatic test_reset_min();
+    int          reports;
+    int          transfer;
+    int          seq;
+    int          read_seq;
+    bit          core;
+    bit          ring;
+    logic        error;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] written;
+    string       names [3];
+
+    names[0] = "ring_rst_n";
+    names[1] = "rst_n";
+    names[2] = "rst_n and ring_rst_n";
+    load_case("root_change");
+    reports = u_report.leading(int'(u_report.expected[0][45:42]));
+    power_on();
+    configure();
+
+    // Sweep length
+    begin_step("transfer of one request");
+    u_ring.issue(1'b1, TOP_SCRATCH, 32'h0, seq);
+    u_ring.await(seq, error, data);
+    transfer = int'(u_ring.rsp_last[seq] - u_ring.req_cycle[seq]);
+    value = 32'h0;
+    $display("NOTE one write takes %0d ring cycles from its last word to its response's last",
+             transfer);
+
+    for (int variant = 0; variant < 3; variant++) begin
+      core = (variant != 0);
+      ring = (variant != 1);
+
+      begin_step({"minimum ", names[variant], " at a random point"});
+      #(random_ns(1.0, 400.0));
+      minimum_reset(core, ring, TOP_SCRATCH, read_seq);
+      check_after_reset(read_seq, core, value, value, 1'b1, value);
+
+      for (int k = 0; k <= transfer; k++) begin
+        begin_step($sformatf("minimum %s, ring cycle %0d of the transfer", names[variant], k));
+        written = {8'hC0 + 8'(variant), 8'(k), 16'h5A5A};
+        u_ring.issue(1'b1, TOP_SCRATCH, written, seq);
+        while (u_ring.req_cycle[seq] == 0 || u_ring.cycle < u_ring.req_cycle[seq] + k)
+          @(posedge ring_clk);
+        #(random_ns(0.1, 3.9));
+        minimum_reset(core, ring, TOP_SCRATCH, read_seq);
+        check_after_reset(read_seq, core, value, written,
+                          u_ring.state[seq] == u_ring.ANSWERED && !u_ring.rsp_error[seq], value);
+        if (!ring)
+          u_ring.await(seq, error, data);
+      end
+
+      // Short slot
+      begin_step({"short slot with minimum ", names[variant]});
+      if (core)
+        reconfigure();
+      u_report.restart(reports);
+      start_streams(1'b1);
+      #(random_ns(200.0, 3000.0));
+      minimum_reset(core, ring, TOP_SCRATCH, read_seq);
+      check_after_reset(read_seq, core, value, value, 1'b1, value);
+      if (core) begin
+        reconfigure();
+        u_report.restart(reports);
+        start_streams(1'b1);
+      end
+      wait_traffic_done();
+      end_checks(1'b1);
+    end
+  endtask
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  task automatic check_reset_values();
+    for (int n = 0; n < SLICES; n++) begin
+      for (int r = 0; r < OCCASIONS; r++)
+        u_ring.post_read(slice_reg(n, ROOT0 + 12'(r)), 32'h1, 32'hFF);
+      u_ring.post_read(slice_reg(n, OCC_COUNT), 32'h4, 32'h7);
+      u_ring.post_read(slice_reg(n, REP_COUNT), 32'h1, 32'hF);
+      u_ring.post_read(slice_reg(n, COMMIT), 32'h0, 32'h1F);
+      u_ring.post_read(slice_reg(n, ACTIVE), 32'h0101_0101, '1);
+      u_ring.post_read(slice_reg(n, STATUS), 32'h0, 32'h3F);
+      u_ring.post_read(slice_reg(n, ACTIVE_COUNT), 32'h14, 32'hF7);
+      u_ring.post_read(slice_reg(n, TABLE_ADDR), 32'h0, 32'hFF);
+      u_ring.post_read(slice_reg(n, LANE_IDLE), 32'h1, 32'h1);
+    end
+    u_ring.post_read(DET_WINDOW, 32'h1040, 32'hFF7F);
+    u_ring.post_read(DET_THR_MULT, 32'd64, 32'hFF);
+    u_ring.post_read(DET_THR_MIN, 32'h0, 32'hFF_FFFF);
+    u_ring.post_read(DET_MAX_DET, 32'd8, 32'hF);
+    u_ring.post_read(DET_TIMEOUT, 32'h100, 32'hFFFF);
+    u_ring.post_read(DET_KERNEL_ADDR, 32'h0, 32'h7F);
+    u_ring.post_read(DET_KERNEL_HI, 32'h0, '1);
+    for (int n = 0; n < SLICES; n++)
+      u_ring.post_read(DET_RTT0 + 16'(n), 32'h0, 32'hFF);
+    u_ring.post_read(DET_STATUS, 32'h0, 32'h7);
+    u_ring.post_read(DET_BUSY, 32'h0, 32'h1);
+    u_ring.post_read(TOP_ID, DESIGN_ID, '1);
+    u_ring.post_read(TOP_SCRATCH, 32'h0, '1);
+    u_ring.post_read(TOP_QUEUE, 32'h0, 32'h3F);
+    u_ring.wait_quiet();
+  endtask
+
+  task automatic check_slice_rules(input int n);
+    logic [31:0] entry;
+    entry = 32'h1357_0000 + 32'(n);
+    u_ring.post_write_refused(slice_reg(n, ROOT0), 32'd0);
+    u_ring.post_write_refused(slice_reg(n, ROOT0 + 12'h1), 32'd139);
+    u_ring.post_write(slice_reg(n, ROOT0 + 12'h2), 32'd138);
+    u_ring.post_read(slice_reg(n, ROOT0), 32'd1, 32'hFF);
+    u_ring.post_read(slice_reg(n, ROOT0 + 12'h1), 32'd1, 32'hFF);
+    u_ring.post_read(slice_reg(n, ROOT0 + 12'h2), 32'd138, 32'hFF);
+    u_ring.post_write_refused(slice_reg(n, OCC_COUNT), 32'd0);
+    u_ring.post_write_refused(slice_reg(n, OCC_COUNT), 32'd5);
+    u_ring.post_read(slice_reg(n, OCC_COUNT), 32'd4, 32'h7);
+    u_ring.post_write(slice_reg(n, OCC_COUNT), 32'd1);
+    u_ring.post_read(slice_reg(n, OCC_COUNT), 32'd1, 32'h7);
+    u_ring.post_write_refused(slice_reg(n, REP_COUNT), 32'd0);
+    u_ring.post_write_refused(slice_reg(n, REP_COUNT), 32'd13);
+    u_ring.post_write(slice_reg(n, REP_COUNT), 32'd12);
+    u_ring.post_read(slice_reg(n, REP_COUNT), 32'd12, 32'hF);
+    u_ring.post_write_refused(slice_reg(n, ACTIVE), 32'h0);
+    u_ring.post_write_refused(slice_reg(n, ACTIVE_COUNT), 32'h0);
+    u_ring.post_write_refused(slice_reg(n, LANE_IDLE), 32'h0);
+    u_ring.post_read_refused(slice_reg(n, 12'h00D));
+    u_ring.post_read_refused(slice_reg(n, 12'hFFF));
+    u_ring.post_write(slice_reg(n, COMMIT), 32'd3);
+    u_ring.post_read(slice_reg(n, COMMIT), 32'h13, 32'h1F);
+    u_ring.post_write(slice_reg(n, COMMIT), 32'd5);
+    u_ring.post_read(slice_reg(n, COMMIT), 32'h15, 32'h1F);
+    u_ring.post_write(slice_reg(n, TABLE_ADDR), 32'd200);
+    u_ring.post_write(slice_reg(n, TABLE_DATA), entry);
+    u_ring.post_read(slice_reg(n, TABLE_ADDR), 32'd201, 32'hFF);
+    u_ring.post_write(slice_reg(n, TABLE_ADDR), 32'd200);
+    u_ring.post_read(slice_reg(n, TABLE_DATA), entry, '1);
+    u_ring.post_read(slice_reg(n, TABLE_ADDR), 32'd201, 32'hFF);
+  endtask
+
+  task automatic check_access_rules();
+    for (int n = 0; n < SLICES; n++)
+      check_slice_rules(n);
+
+    u_ring.post_write(all_slices(ROOT0 + 12'h1), 32'd55);
+    for (int n = 0; n < SLICES; n++)
+      u_ring.post_read(slice_reg(n, ROOT0 + 12'h1), 32'd55, 32'hFF);
+    u_ring.post_read_refused(all_slices(ROOT0 + 12'h1));
+    u_ring.post_write(all_slices(TABLE_ADDR), 32'd210);
+    u_ring.post_write(all_slices(TABLE_DATA), 32'hCAFE_F00D);
+    for (int n = 0; n < SLICES; n++) begin
+      u_ring.post_read(slice_reg(n, TABLE_ADDR), 32'd211, 32'hFF);
+      u_ring.post_write(slice_reg(n, TABLE_ADDR), 32'd210);
+      u_ring.post_read(slice_reg(n, TABLE_DATA), 32'hCAFE_F00D, '1);
+    end
+
+    u_ring.post_write(DET_WINDOW, 32'h0F10);
+    u_ring.post_read(DET_WINDOW, 32'h0F10, 32'hFF7F);
+    u_ring.post_write_refused(DET_WINDOW, 32'h1010);
+    u_ring.post_read(DET_WINDOW, 32'h0F10, 32'hFF7F);
+    u_ring.post_write(DET_WINDOW, 32'h0040);
+    u_ring.post_read(DET_WINDOW, 32'h0040, 32'hFF7F);
+    u_ring.post_write(DET_THR_MULT, 32'd200);
+    u_ring.post_read(DET_THR_MULT, 32'd200, 32'hFF);
+    u_ring.post_write(DET_THR_MIN, 32'h00C0_FFEE);
+    u_ring.post_read(DET_THR_MIN, 32'h00C0_FFEE, 32'hFF_FFFF);
+    u_ring.post_write(DET_MAX_DET, 32'd3);
+    u_ring.post_read(DET_MAX_DET, 32'd3, 32'hF);
+    u_ring.post_write(DET_TIMEOUT, 32'h0000_1234);
+    u_ring.post_read(DET_TIMEOUT, 32'h1234, 32'hFFFF);
+
+    u_ring.post_write(DET_KERNEL_ADDR, 32'd100);
+    u_ring.post_write(DET_KERNEL_HI, 32'hAAAA_5555);
+    u_ring.post_write(DET_KERNEL_LO, 32'h1234_5678);
+    u_ring.post_read(DET_KERNEL_ADDR, 32'd101, 32'h7F);
+    u_ring.post_write(DET_KERNEL_ADDR, 32'd100);
+    u_ring.post_write(DET_KERNEL_HI, 32'h0);
+    u_ring.post_read(DET_KERNEL_LO, 32'h1234_5678, '1);
+    u_ring.post_read(DET_KERNEL_HI, 32'hAAAA_5555, '1);
+    u_ring.post_read(DET_KERNEL_ADDR, 32'd101, 32'h7F);
+    u_ring.post_write_refused(DET_BUSY, 32'h0);
+    u_ring.post_write(DET_STATUS, 32'h7);
+    u_ring.post_read(DET_STATUS, 32'h0, 32'h7);
+
+    u_ring.post_write_refused(TOP_ID, 32'h0);
+    u_ring.post_write_refused(TOP_QUEUE, 32'h0);
+    u_ring.post_read(TOP_ID, DESIGN_ID, '1);
+    u_ring.post_write(TOP_SCRATCH, 32'hFFFF_FFFF);
+    u_ring.post_read(TOP_SCRATCH, 32'hFFFF_FFFF, '1);
+    u_ring.wait_quiet();
+  endtask
+
+  // LANE_IDLE is read on both sides of a TABLE_DATA write to an unused
+  // entry. Only when both reads agree is the outcome of the write decided.
+  task automatic check_table_refusal();
+    int          seq [3];
+    logic        error [3];
+    logic [31:0] data [3];
+    begin_step("TABLE_DATA write while the lanes work");
+    u_ring.write(slice_reg(2, TABLE_ADDR), 32'd220);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      u_ring.issue(1'b0, slice_reg(2, LANE_IDLE), 32'h0, seq[0]);
+      u_ring.issue(1'b1, slice_reg(2, TABLE_DATA), 32'h0BAD_0BAD, seq[1]);
+      u_ring.issue(1'b0, slice_reg(2, LANE_IDLE), 32'h0, seq[2]);
+      for (int i = 0; i < 3; i++)
+        u_ring.await(seq[i], error[i], data[i]);
+      if (data[0][0] == 1'b1 && data[2][0] == 1'b1 && error[1])
+        fail("a TABLE_DATA write with all lanes idle was refused");
+      if (data[0][0] == 1'b0 && data[2][0] == 1'b0) begin
+        if (!error[1])
+          fail("a TABLE_DATA write while the lanes work got an ok response");
+        u_ring.read_expect(slice_reg(2, STATUS), 32'h20, 32'h20);
+        u_ring.write(slice_reg(2, STATUS), 32'h20);
+        u_ring.read_expect(slice_reg(2, STATUS), 32'h0, 32'h20);
+        return;
+      end
+      #500.0;
+    end
+    fail("LANE_IDLE never read 0 twice around a TABLE_DATA write during traffic");
+  endtask
+
+  task automatic check_kernel_refusal();
+    int          seq [3];
+    logic        error [3];
+    logic [31:0] data [3];
+    int          polls;
+    begin_step("KERNEL_LO read while an occasion is in detection");
+    u_ring.write(DET_KERNEL_ADDR, 32'd100);
+    polls = 0;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      do begin
+        u_ring.read(DET_BUSY, data[0]);
+        polls++;
+        if (polls > 20000)
+          fail("BUSY never read 1 during traffic");
+      end while (data[0][0] == 1'b0);
+      u_ring.issue(1'b0, DET_BUSY, 32'h0, seq[0]);
+      u_ring.issue(1'b0, DET_KERNEL_LO, 32'h0, seq[1]);
+      u_ring.issue(1'b0, DET_BUSY, 32'h0, seq[2]);
+      for (int i = 0; i < 3; i++)
+        u_ring.await(seq[i], error[i], data[i]);
+      if (data[0][0] == 1'b1 && data[2][0] == 1'b1) begin
+        if (!error[1])
+          fail("a KERNEL_LO read while BUSY got an ok response");
+        return;
+      end
+    end
+    fail("BUSY never read 1 twice around a KERNEL_LO read");
+  endtask
+
+  task automatic test_registers();
+    int reports;
+    int seq;
+    logic error;
+    logic [31:0] data;
+
+    power_on();
+    begin_step("reset values");
+    check_reset_values();
+    begin_step("access rules");
+    check_access_rules();
+
+    begin_step("reset values after rst_n");
+    assert_core_reset();
+    wait_clk(2 * RST_MIN_CYCLES);
+    release_with_read(1'b1, 1'b0, TOP_SCRATCH, seq);
+    u_ring.await(seq, error, data);
+    if (error || data != 32'h0)
+      fail("SCRATCH is not 0 after rst_n");
+    check_reset_values();
+
+    load_case("root_change");
+    reports = u_report.leading(int'(u_report.expected[0][45:42]));
+    configure();
+    u_report.restart(reports);
+    start_streams(1'b1);
+    wait_accepted(200);
+    check_table_refusal();
+    check_kernel_refusal();
+    wait_traffic_done();
+    end_checks(1'b1);
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    clk              = 1'b0;
+    ring_clk         = 1'b0;
+    rst_n            = 1'b0;
+    ring_rst_n       = 1'b0;
+    stream_run       = '0;
+    core_reset_edges = 0;
+    rescan_max       = 0;
+    config_length    = 0;
+    mid_first        = 0;
+    mid_length       = 0;
+    slot_count       = 0;
+    progress_ns      = 0.0;
+    step             = "start";
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.678;
+    ring_phase_ns = random_ns(0.0, RING_PERIOD_NS);
+
+    fork
+      drive_clk();
+      drive_ring_clk();
+      watchdog();
+    join_none
+
+    // The helpers set up their own state at time 0
+    #1.0;
+    case (test)
+      "workload":     test_workload();
+      "back_to_back": run_case("back_to_back", 1'b1);
+      "paced":        run_case("paced", 1'b1);
+      "full_scale":   run_case("full_scale", 1'b1);
+      "malformed":    test_malformed();
+      "slot_reset":   test_slot_reset();
+      "root_change":  test_root_change();
+      "backpressure": test_backpressure();
+      "ring":         test_ring();
+      "reset_cross":  test_reset_cross();
+      "reset_min":    test_reset_min();
+      "registers":    test_registers();
+      default:        fail({"unknown test ", test});
+    endcase
+    pass();
+  end
+
+endmodule
