@@ -15,23 +15,30 @@ PYTHON      ?= python3
 DESIGN_DIR  ?= designs
 
 LEVELS      := slice detector top
-STAGES      := floorplan macros pins taps pdn scan place
+STAGES      := floorplan macros pins taps pdn scan place cts route
 
 # ----------------------------------------------------------------------------
 # Kit views
 # ----------------------------------------------------------------------------
 
-# Slow corner Liberty of the three flavours, standard cells first since the
-# first file sets the units, then the SRAM macros (typical view only)
+# Liberty of the three flavours at one corner (SS, TT or FF), standard cells
+# first since the first file sets the units, then the SRAM macros, which have
+# a typical view only
 LIB_DIR   := $(KIT_DIR)/lib/NLDM
-CELL_LIBS := $(foreach vt,RVT LVT SLVT,\
-               $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-MACROS    := fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64
-LIB_FILES := $(CELL_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+cell_libs = $(foreach vt,RVT LVT SLVT,\
+               $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+MACROS      := fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64
+MACRO_LIBS  := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+LIB_FILES   := $(call cell_libs,SS) $(MACRO_LIBS)
+corner_libs_slow    := $(LIB_FILES)
+corner_libs_typical := $(call cell_libs,TT) $(MACRO_LIBS)
+corner_libs_fast    := $(call cell_libs,FF) $(MACRO_LIBS)
+CORNERS     := slow typical fast
+
 LEF_FILES := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef)
@@ -49,6 +56,21 @@ density_detector := 0.70
 density_top      := 0.60
 
 blackboxes_top := prach_slice prach_detector
+PARTITIONS     := slice detector
+
+# Libraries of a level. The top sees each partition through its abstract and
+# its slow timing view, whose contents go into the top's stage hashes.
+partition_views = $(foreach level,$(PARTITIONS),$(BUILD_ROOT)/$(module_$(level))/views/$(module_$(level))$(1))
+lefs_slice    := $(LEF_FILES)
+lefs_detector := $(LEF_FILES)
+lefs_top       = $(LEF_FILES) $(call partition_views,.lef)
+libs_slice    := $(LIB_FILES)
+libs_detector := $(LIB_FILES)
+libs_top       = $(LIB_FILES) $(call partition_views,_slow.lib)
+fast_libs_slice    := $(corner_libs_fast)
+fast_libs_detector := $(corner_libs_fast)
+fast_libs_top       = $(corner_libs_fast) $(call partition_views,_fast.lib)
+views_top      = $(call partition_views,.lef) $(call partition_views,_slow.lib)
 
 # RTL files of a level, from its design description
 design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_DIR)/$(1).json"))["files"]))')
@@ -93,8 +115,9 @@ synth-$(1): $$($(1)_netlist)
 
 # Layout stages, each from the database of the one before
 $(1)_environment = LEVEL=$(module_$(1)) LEVEL_DIR=$$($(1)_dir) KIT_DIR=$$(KIT_DIR) FLOW_DIR=$$(FLOW_DIR) \
-    LEF_FILES="$$(LEF_FILES)" LIB_FILES="$$(LIB_FILES)" NETLIST=$$($(1)_netlist) \
-    SDC_FILE=constraints/$(module_$(1)).func.sdc PLACE_DENSITY=$$(density_$(1))
+    LEF_FILES="$$(lefs_$(1))" LIB_FILES="$$(libs_$(1))" NETLIST=$$($(1)_netlist) \
+    SDC_FILE=constraints/$(module_$(1)).func.sdc PLACE_DENSITY=$$(density_$(1)) \
+    REPAIR_SETTINGS=$$(REPAIR_SETTINGS) CTS_SETTINGS=$$(CTS_SETTINGS)
 
 $$(eval $$(call stage_rules,$(1),floorplan,synth,floorplan.tcl))
 $$(eval $$(call stage_rules,$(1),macros,floorplan,macros_$(1).tcl))
@@ -102,16 +125,36 @@ $$(eval $$(call stage_rules,$(1),pins,macros,pins.tcl))
 $$(eval $$(call stage_rules,$(1),taps,pins,taps.tcl))
 $$(eval $$(call stage_rules,$(1),pdn,taps,pdn.tcl))
 $$(eval $$(call stage_rules,$(1),scan,pdn,scan.tcl))
-$$(eval $$(call stage_rules,$(1),place,scan,place.tcl scan.tcl))
+$$(eval $$(call stage_rules,$(1),place,scan,place.tcl scan.tcl optimize.tcl reports.tcl ../$$(REPAIR_SETTINGS)))
+$$(eval $$(call stage_rules,$(1),cts,place,cts.tcl optimize.tcl ../$$(REPAIR_SETTINGS) ../$$(CTS_SETTINGS)))
+$$(eval $$(call stage_rules,$(1),route,cts,global_route.tcl optimize.tcl))
+endef
+
+# Views of a placed partition, one session for each corner
+define view_rules
+$$($(1)_dir)/views.hash: $$($(1)_dir)/place.hash FORCE
+	$$(call update_hash,$$($(1)_dir)/place.hash $(FLOW_DIR)/common.tcl $(FLOW_DIR)/views.tcl constraints/$(module_$(1)).func.sdc,$$(PNR_VERSION_LINE) $$(foreach corner,$$(CORNERS),$$(corner_libs_$$(corner))))
+
+$$($(1)_dir)/views/$(module_$(1)).lef: $$($(1)_dir)/views.hash $$($(1)_dir)/place.odb
+	@echo "views $(module_$(1))"; mkdir -p $$(@D)
+	@set -e; $$(foreach corner,$$(CORNERS),$$($(1)_environment) LIB_FILES="$$(corner_libs_$$(corner))" \
+	    VIEW_CORNER=$$(corner) STAGE=views IN_DB=$$($(1)_dir)/place.odb \
+	    $$(call PLACE_ROUTE,$(FLOW_DIR)/views.tcl,$$($(1)_dir)/views/$$(corner).log) > /dev/null;)
+
+$$(addprefix $$($(1)_dir)/views/$(module_$(1))_,$$(addsuffix .lib,$$(CORNERS))): $$($(1)_dir)/views/$(module_$(1)).lef
+
+views-$(1): $$($(1)_dir)/views/$(module_$(1)).lef
+.PHONY: views-$(1)
 endef
 
 # $(1) level, $(2) stage, $(3) stage before, $(4) scripts
 define stage_rules
-$$($(1)_dir)/$(2).hash: $$($(1)_dir)/$(3).hash FORCE
-	$$(call update_hash,$$($(1)_dir)/$(3).hash $(FLOW_DIR)/common.tcl $(addprefix $(FLOW_DIR)/,$(4)) constraints/$(module_$(1)).func.sdc,$$(PNR_VERSION_LINE) $$(LEF_FILES) $$(LIB_FILES) $$(density_$(1)))
+$$($(1)_dir)/$(2).hash: $$($(1)_dir)/$(3).hash $(if $(filter synth,$(3)),$$(views_$(1))) FORCE
+	$$(call update_hash,$$($(1)_dir)/$(3).hash $(FLOW_DIR)/common.tcl $(addprefix $(FLOW_DIR)/,$(4)) constraints/$(module_$(1)).func.sdc $(if $(filter synth,$(3)),$$(views_$(1))),$$(PNR_VERSION_LINE) $$(lefs_$(1)) $$(libs_$(1)) $$(density_$(1)))
 
 $$($(1)_dir)/$(2).odb: $$($(1)_dir)/$(2).hash $(if $(filter synth,$(3)),$$($(1)_netlist),$$($(1)_dir)/$(3).odb)
 	@echo "$(2) $(module_$(1))"; $$($(1)_environment) STAGE=$(2) IN_DB=$(if $(filter synth,$(3)),,$$($(1)_dir)/$(3).odb) \
+	    $(if $(filter cts route,$(2)),FAST_LIB_FILES="$$(fast_libs_$(1))") \
 	    $$(call PLACE_ROUTE,$(FLOW_DIR)/$(firstword $(4)),$$($(1)_dir)/$(2).log) > /dev/null
 
 $(2)-$(1): $$($(1)_dir)/$(2).odb
@@ -119,6 +162,7 @@ $(2)-$(1): $$($(1)_dir)/$(2).odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 
 .PHONY: $(addprefix synth-,$(LEVELS))
 
@@ -126,18 +170,30 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Checks
 # ----------------------------------------------------------------------------
 
-# The project's own checks on a placed level
+# The project's own checks on a placed level, and the verdicts of the
+# placement reports on constraints, macros and supplies
 check-%: $(BUILD_ROOT)/prach_%/place.odb
 	$(PYTHON) scripts/slvt_share.py $(BUILD_ROOT)/prach_$*/place.def
-	CHECK_DB=$< LEVEL=prach_$* $(call PLACE_ROUTE,scripts/utilization.tcl,$(BUILD_ROOT)/prach_$*/check_utilization.log)
 	CHECK_DB=$< LEVEL=prach_$* $(call PLACE_ROUTE,scripts/conformance.tcl,$(BUILD_ROOT)/prach_$*/check_conformance.log)
+	$(PYTHON) scripts/check_reports.py $(BUILD_ROOT)/prach_$*
 
 # Constraints and taps of a placed level, as sign-off judges them early
 early-%: $(BUILD_ROOT)/prach_%/place.odb
-	signoff run signoff/prach_$*.toml --early $(BUILD_ROOT)/prach_$*/place.def --out $(BUILD_ROOT)/signoff/prach_$*.early
+	signoff run signoff/prach_$*.toml -D build=$(BUILD_ROOT) --early $(BUILD_ROOT)/prach_$*/place.def \
+	    --out $(BUILD_ROOT)/signoff/early_$*
+
+# Every level from synthesis through placement, with its checks. Run it with
+# -j 2: the partitions go side by side and the top follows their views.
+ci: $(addprefix ci-,$(LEVELS))
+	@echo "ci: every level placed and checked"
+
+ci-%: check-% early-%
+	@echo "ci-$*: passed"
+
+.PHONY: ci
 
 # Layout picture of a placed level, drawn by OpenROAD's viewer
 picture-%: $(BUILD_ROOT)/prach_%/place.odb
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" PICTURE_DEF=$(BUILD_ROOT)/prach_$*/place.def \
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(lefs_$*)" PICTURE_DEF=$(BUILD_ROOT)/prach_$*/place.def \
 	    PICTURE_PNG=$(BUILD_ROOT)/prach_$*/place.png PICTURE_RESOLUTION=0.1 \
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD_ROOT)/prach_$*/picture.log 2>&1

@@ -37,7 +37,7 @@ set_timing_derate -late  -net_delay  1.05
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
 # ----------------------------------------------------------------------------
@@ -62,11 +62,18 @@ set_output_delay {*}$outside -max 300 $report_outputs
 set_output_delay {*}$outside -min 0   $report_outputs
 
 # Scan ports carry nothing in functional mode. They are timed with the
-# report budget so that no path from them is left unconstrained.
-set_input_delay  {*}$outside -max 300 [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
-set_output_delay {*}$outside -max 300 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0   [get_ports scan_out*]
+# report budget so that no path from them is left unconstrained, chain 19
+# against ring_clk, whose flops it shifts.
+set clk_scan_inputs  {}
+set clk_scan_outputs {}
+for {set chain 0} {$chain < 19} {incr chain} {
+    set clk_scan_inputs  [concat $clk_scan_inputs [get_ports "scan_in\[$chain\]"]]
+    set clk_scan_outputs [concat $clk_scan_outputs [get_ports "scan_out\[$chain\]"]]
+}
+set_input_delay  {*}$outside -max 300 $clk_scan_inputs
+set_input_delay  {*}$outside -min 0   $clk_scan_inputs
+set_output_delay {*}$outside -max 300 $clk_scan_outputs
+set_output_delay {*}$outside -min 0   $clk_scan_outputs
 
 # ----------------------------------------------------------------------------
 # Register ring, on ring_clk
@@ -77,6 +84,11 @@ set_input_delay  {*}$ring_outside -max 1600 [get_ports ring_in_*]
 set_input_delay  {*}$ring_outside -min 0    [get_ports ring_in_*]
 set_output_delay {*}$ring_outside -max 1600 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0    [get_ports ring_out_*]
+
+set_input_delay  {*}$ring_outside -max 300 [get_ports scan_in[19]]
+set_input_delay  {*}$ring_outside -min 0   [get_ports scan_in[19]]
+set_output_delay {*}$ring_outside -max 300 [get_ports scan_out[19]]
+set_output_delay {*}$ring_outside -min 0   [get_ports scan_out[19]]
 
 # ----------------------------------------------------------------------------
 # Clock crossings and asynchronous resets

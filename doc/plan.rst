@@ -447,6 +447,20 @@ idle (frame low). Requests accepted before it are discarded without an
 answer, and a core-side access in flight completes in the partitions but its
 response is discarded.
 
+A reset takes effect through the synchronizer and the distribution
+registers, so the outputs of a domain reach their reset values within 4
+edges of its clock after the reset is asserted (smpN_ready and rpt_valid
+low, ring_out_frame low). The same path delays the release.
+
+The ring side leaves reset on the sixth ring_clk edge after ring_rst_n
+rises. A frame that starts before that edge is discarded without an answer,
+exactly as during the reset. From then on, requests for this node get an
+error response until both crossings have restarted, and requests that start
+16 or more ring_clk cycles after the release of either reset are served
+normally. After rst_n rises, requests for this node likewise get an error
+response until the crossings have restarted. A request is never left without
+an answer once the ring side is out of reset.
+
 Either reset stops both crossing FIFOs on both sides. Each side stops its
 reads and writes when it sees the other side's reset through a synchronizer,
 and clears its pointers only after it has seen, through a synchronizer, that
@@ -572,44 +586,124 @@ report_latency_ns      largest time from a preamble's last accepted subcarrier
 Floorplan
 =========
 
-Every partition stands against the north edge of the die, R0, from west to
-east u_slice0 to u_slice3 and u_detector, with vertical channels of 8.1 um
-between them, a south channel of 12.15 um and a top logic region of 20.5 um
-east of the detector. The cores below follow from the placed cell area at the
-utilization targets (standard cells including taps, buffers and clock cells,
-excluding fill and decap, over the core less the macro outlines). The
-figures come from the last placement runs of the run records Detector outline
-and Slice outline and scan order, and are estimates until the clock tree and
-routing are done.
+Outline
+-------
+
+Every partition stands against the north edge of the core, R0, from west to
+east u_slice0 to u_slice3 and u_detector. Vertical channels of 8.10 um lie
+between them, a south channel of 11.88 um runs below them, and the top logic
+region of 20.52 um lies east of the detector. Each partition die adds 1.08 um
+on every side of its core, and so does the top die.
+
+The partition cores follow from the placed cell area at the utilization
+targets (standard cells including taps, buffers and clock cells, excluding
+fill and decap, over the core less the macro outlines). The figures in the
+table below come from the last placement of the run records Slice at one lane
+and Detector outline. They are estimates until the clock tree and routing are
+done.
 
 =================  ================  ============  ===========  ===========
 Level              Core (um)         Macros (um2)  Cells (um2)  Utilization
 =================  ================  ============  ===========  ===========
-``prach_slice``    244.62 x 205.20   12,500        22,679       60.2%
-``prach_detector`` 55.08 x 108.00    1,766         2,671        63.8%
+``prach_slice``    203.58 x 170.10   11,868        13,711       60.2%
+``prach_detector`` 55.08 x 108.00    1,766         2,686        64.2%
 =================  ================  ============  ===========  ===========
 
-Each partition die adds 1.08 um on every side of its core. The top die is
-then 4 x 246.78 + 57.24 + 4 x 8.1 + 20.52 = 1,097 um wide and 207.36 +
-12.15 + 2.16 = 221.7 um tall, close to 5:1.
+A slice at 60% needs 11,868 + 13,711 / 0.60 = 34,720 um2 of core. With a
+slice core of W x H, the die is 4 (W + 2.16) + 57.24 + 4 x 8.10 + 20.52 +
+2.16 um wide and H + 2.16 + 11.88 + 2.16 um tall. A 5:1 die and the core
+area give H of about 170 um and W of about 204 um, which round to 630 rows
+and 3,770 sites. The top die is then 935.28 x 186.30 um (5.02:1).
 
-In a slice, the 16 profile SRAMs stand in a north and a south row, 4.32 um
-inside the core edge, which leaves a strip of rows for the stream and
-configuration registers. The rows hold four pairs each, one pair for each
-occasion, and each pair is centred in its quarter of the width. The west SRAM
-of a pair is mirrored (MY), so that both face a 10.8 um pin channel where the
-wrapper registers sit. The central band between the rows holds the lanes and
-the rest of the logic. Each lane's table and delay SRAM lie turned (MYR90)
-in one strip across the middle of the band, pins to the north, lane 0 at the
-west end and lane 1 at the east end.
+Slice
+-----
 
-In the detector the three SRAMs stand R0 in one column, 30.24 um from the
-west core edge, pins to the west. The combiner, noise and search logic fill
-the band west of them and the report logic the strip east of them.
+The 16 profile SRAMs stand in a north and a south row, 4.32 um inside the
+core edge, which leaves a strip of rows for the stream and configuration
+registers. Each row holds four pairs, one for each occasion, and each pair is
+centred in its quarter of the width. The west SRAM of a pair is mirrored
+(MY), so that both face a 10.8 um pin channel where the wrapper registers
+sit.
 
-Rows keep 1.08 um east and west of every macro and 0.54 um north and south
-of it. Partitions route on M2 to M6 and carry their supply pins on M6. The
-scan ports of chain k lie on the south edge below the k-th column of flops.
+The central band between the rows (77.46 um) holds the lane and the rest of
+the logic. The lane's table and delay SRAMs stand upright as a pair in the
+middle of the band, the table mirrored (MY) and the delay R0, with their
+centres at one height and a 10.8 um pin channel between them. Their M4 pins
+are reached along M4 from the registers in that channel, as in the profile
+pairs.
+
+The east and west bus pins are on M6 in five groups of 48 slots at 0.256 um,
+from 46.32 um below the core top downwards: the own sum (group 0), the
+feedthrough lanes 0 to 2 (groups 1 to 3) and the command bus (group 4).
+Every partition uses the same slots, so that a bit leaves one partition at
+the height where the next takes it.
+
+Detector
+--------
+
+The three SRAMs stand R0 in one column, 30.24 um from the west core edge,
+pins to the west. The combiner, noise and search logic fill the band west of
+them and the report logic the strip east of them. The sum and command pins
+use the slots of the slices. The detector is 62.10 um shorter than a slice,
+and the room below it belongs to the top logic region.
+
+Top
+---
+
+Stations are fenced where the bus plan puts them. The following table gives
+their places.
+
+=====================  ==============================================================
+Stations               Place
+=====================  ==============================================================
+u_station_*_ch12       ch 1-2, over the height of the bus pins
+u_station_*_ch23       ch 2-3, over the height of the bus pins
+u_station_cfg_sK       south channel, 24 um wide, below the configuration pins of
+                       u_sliceK
+u_station_rspN_sK      south channel, 24 um wide, below the response pins of u_sliceK
+=====================  ==============================================================
+
+The placer keeps every cell that is not in a fence out of it, so the fences
+are no larger than the stations need. The report queue, the ring hub and the
+reset distribution are not fenced. The placer puts the queue and hub east of
+u_slice3, below and beside the detector, next to their pins.
+
+The top pins are placed as follows. Each smpN group lies on the north edge
+above u_sliceN, in the slice's own order. rpt, ring_in, ring_out, ring_clk and
+ring_rst_n lie on the south edge within 50 um of the east end. The scan ports
+of each partition lie on the south edge below its west end, and those of the
+top's own chains just west of the report pins. clk, rst_n, scan_en and
+test_mode lie at the middle of the south edge.
+
+Rows keep 1.08 um east and west of every macro and partition and 0.54 um
+north and south of it. Every row segment, the short ones in channels and
+beside macros included, has a tap at each end.
+
+Power grid
+----------
+
+The following table gives the supply straps of each level.
+
+=========  ===============================  ======  ========  ==========
+Level      Layer                            Width   Pitch     Cut pitch
+=========  ===============================  ======  ========  ==========
+partition  M1, M2 rails                     0.018   0.54
+partition  M5 straps, over the SRAM bars    0.120   5.4
+partition  M6 straps, the supply pins       0.288   5.4
+top        M7 straps                        0.544   10.8      0.34 x 0.08
+                                                              (to M6)
+top        M8 straps                        1.6     25.0
+top        M9 straps, the supply pins       1.6     25.0      0.114
+                                                              (to M8)
+=========  ===============================  ======  ========  ==========
+
+Scan
+----
+
+The scan ports of chain k of a partition lie on its south edge below the
+k-th column of flops. The top's own chains (18 on clk and 19 on ring_clk)
+run west through the south half of the top's flops and back east through the
+north half, so that both ends lie at their ports at the east end.
 
 Port budgets
 ============

@@ -14,8 +14,21 @@ set kit_dir   $::env(KIT_DIR)
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+
+# The slow corner alone, or the slow and the fast corner in the stages that
+# repair hold
+if {[info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne ""} {
+    define_corners slow fast
+    foreach lib $::env(LIB_FILES) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -29,7 +42,11 @@ if {$::env(IN_DB) ne ""} {
     link_design $level
 }
 
+# The reading of the constraints is kept apart, so that a name that matches
+# nothing can be found in it later
+log_begin $level_dir/$::env(STAGE).sdc.log
 read_sdc $::env(SDC_FILE)
+log_end
 source $kit_dir/setRC.tcl
 
 # ----------------------------------------------------------------------------

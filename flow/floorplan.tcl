@@ -16,7 +16,7 @@ set row_height  0.270
 set margin      1.08
 
 set core_sizes {
-    prach_slice    {244.62 205.20}
+    prach_slice    {203.58 170.10}
     prach_detector { 55.08 108.00}
 }
 
@@ -24,7 +24,7 @@ if {$level eq "prach_top"} {
     # Partitions west to east against the north edge, channels between them,
     # the south channel below and the top logic region at the east end
     set channel        8.10
-    set south_channel 12.15
+    set south_channel 11.88
     set east_region   20.52
     set slice_master    [[ord::get_db] findMaster prach_slice]
     set detector_master [[ord::get_db] findMaster prach_detector]

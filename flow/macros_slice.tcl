@@ -51,29 +51,28 @@ foreach inst $profile {
 # Lane SRAMs
 # ----------------------------------------------------------------------------
 
-# Each lane's exponential table and transform delay lie turned on their side
-# in one strip across the middle of the central band, pins to the north,
-# where the lane logic sits. Lane 0 takes the west half and lane 1 the east.
-set lane_gap      2.16
-set table_length  42.00
-set delay_length  33.60
-set strip_height   8.36
-set strip_length  [expr {$table_length + $lane_gap + $delay_length}]
+# The lane's exponential table and transform delay stand upright as a pair in
+# the middle of the central band, the table mirrored, so that both face one
+# pin channel as the profile pairs do. Their M4 pins are then reached along
+# M4 from the channel's registers, which turned macros would not allow.
+set table_width  8.36
+set table_height 42.00
+set delay_height 33.60
 
 set tables [macros_of fakeram7_256x32]
 set delays [macros_of fakeregfile_128x64]
-if {[llength $tables] != [llength $delays] || [llength $tables] < 1 || [llength $tables] > 2} {
-    error "expected one table and one delay SRAM per lane, found [llength $tables] and [llength $delays]"
+if {[llength $tables] != 1 || [llength $delays] != 1} {
+    error "expected one table and one delay SRAM, found [llength $tables] and [llength $delays]"
 }
 
 set band_bottom [expr {$south_y + $sram_height}]
 set band_top    $north_y
-set strip_y     [expr {($band_bottom + $band_top - $strip_height) / 2}]
-set lane_x      [list [expr {$core_left + $edge_strip}] [expr {$core_right - $edge_strip - $strip_length}]]
+set lane_width  [expr {2 * $table_width + $pin_channel}]
+set lane_x [expr {round((($core_left + $core_right - $lane_width) / 2) / 0.054) * 0.054}]
+set lane_y [expr {round((($band_bottom + $band_top - $table_height) / 2) / 0.27) * 0.27}]
 
-foreach table $tables delay $delays x [lrange $lane_x 0 [expr {[llength $tables] - 1}]] {
-    place_at $table $x $strip_y MYR90
-    place_at $delay [expr {$x + $table_length + $lane_gap}] $strip_y MYR90
-}
+place_at [lindex $tables 0] $lane_x $lane_y MY
+place_at [lindex $delays 0] [expr {$lane_x + $table_width + $pin_channel}] \
+    [expr {$lane_y + ($table_height - $delay_height) / 2}] R0
 
 save_stage macros

@@ -31,4 +31,96 @@ foreach name $order {
     set x [expr {$x + [microns [[$inst getMaster] getWidth]] + $channel}]
 }
 
+# ----------------------------------------------------------------------------
+# Station fences
+# ----------------------------------------------------------------------------
+
+# Bus stations are fenced where the bus plan puts them. A station named chAB
+# sits in the vertical channel between u_sliceA and u_sliceB, at the height of
+# the bus pins on the facing edges. Stations named sK sit in the south channel
+# below the configuration or response pins of u_sliceK. The placer keeps
+# every other cell out of a fence, so the fences are no larger than that.
+proc fence {name box members} {
+    set block  [ord::get_db_block]
+    set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts [format "%-24s %4d cells  %8.3f %8.3f %8.3f %8.3f" $name [llength $members] {*}$box]
+}
+
+proc box_of {name} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+
+# Extent of a partition's pins whose names match a pattern
+proc pin_span {name pattern} {
+    set inst [[ord::get_db_block] findInst $name]
+    lassign [$inst getLocation] origin_x origin_y
+    set xs {}
+    set ys {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {![string match $pattern [$mterm getName]]} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                lappend xs [expr {$origin_x + ([$shape xMin] + [$shape xMax]) / 2}]
+                lappend ys [expr {$origin_y + ([$shape yMin] + [$shape yMax]) / 2}]
+            }
+        }
+    }
+    if {![llength $xs]} {
+        error "$name has no pins matching $pattern"
+    }
+    lmap value [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                     [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]] {microns $value}
+}
+
+set stations {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_station_([a-z]+)[0-9]*_(ch[0-9][0-9]|s[0-9])[./]} [$inst getName] -> bus place]} {
+        dict lappend stations $place $bus $inst
+    }
+}
+if {![dict size $stations]} {
+    error "no station cells found"
+}
+
+set band_margin  2.0
+set south_width 24.0
+dict for {place members} $stations {
+    if {[regexp {^ch([0-9])([0-9])$} $place -> west east]} {
+        lassign [box_of u_slice$west] - - channel_left -
+        lassign [box_of u_slice$east] channel_right - - -
+        lassign [pin_span u_slice$west thru_out_*] - low - high
+        lassign [pin_span u_slice$west cmd_out_data*] - cmd_low - -
+        set box [list $channel_left [expr {min($low, $cmd_low) - $band_margin}] \
+                      $channel_right [expr {$high + $band_margin}]]
+        fence stations_$place $box [lmap {kind inst} $members {set inst}]
+        continue
+    }
+    regexp {^s([0-9])$} $place -> index
+    lassign [box_of u_slice$index] - slice_bottom - -
+    foreach bus {cfg rsp} {
+        set group_members {}
+        foreach {kind inst} $members {
+            if {$kind eq $bus} {
+                lappend group_members $inst
+            }
+        }
+        lassign [pin_span u_slice$index ${bus}_data*] left - right -
+        set centre [expr {($left + $right) / 2}]
+        set box [list [expr {$centre - $south_width / 2}] $core_bottom \
+                      [expr {$centre + $south_width / 2}] $slice_bottom]
+        fence stations_${place}_$bus $box $group_members
+    }
+}
+
 save_stage macros

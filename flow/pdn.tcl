@@ -34,12 +34,6 @@ if {$level ne "prach_top"} {
     define_pdn_grid -name sram -voltage_domains CORE -macro -default \
         -orient {R0 R180 MX MY} -halo {1.0 0.5 1.0 0.5}
     add_pdn_connect -grid sram -layers {M4 M5}
-
-    # The lane SRAMs lie turned, so their M4 bars run north to south beside
-    # the M5 straps, and only the M6 straps cross them
-    define_pdn_grid -name sram_turned -voltage_domains CORE -macro -default \
-        -orient {R90 R270 MXR90 MYR90} -halo {1.0 0.5 1.0 0.5}
-    add_pdn_connect -grid sram_turned -layers {M4 M6}
 }
 
 # ----------------------------------------------------------------------------
@@ -50,7 +44,7 @@ if {$level ne "prach_top"} {
 # and M9 mesh spreads the bump current. The cut pitches keep the via arrays
 # within the kit's V6 and V8 spacing rules.
 if {$level eq "prach_top"} {
-    define_pdn_grid -name core -voltage_domains CORE
+    define_pdn_grid -name core -voltage_domains CORE -pins M9
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0

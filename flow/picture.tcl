@@ -8,4 +8,10 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+# Supply straps would hide the cells under them
+set options [list -resolution $::env(PICTURE_RESOLUTION) \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+    lappend options -area $::env(PICTURE_AREA)
+}
+save_image {*}$options $::env(PICTURE_PNG)

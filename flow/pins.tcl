@@ -153,15 +153,17 @@ if {$level eq "prach_top"} {
         place_group $stream north M5 [expr {[microns [$box xMin]] + 21.08}] [expr {[microns [$box xMax]] - 21.08}]
     }
 
-    # Reports and the ring within 100 um of the east end
+    # Reports and the ring at the east end of the south edge, within 50 um of
+    # the corner, which leaves the stretch west of them for scan ports
     set east_ports [concat [ports_of rpt_*] [ports_of ring_in_*] [ports_of ring_out_*] ring_clk ring_rst_n]
-    place_group $east_ports south M5 [expr {$core_right - 96}] [expr {$core_right - 4}]
+    place_group $east_ports south M5 [expr {$core_right - 50}] [expr {$core_right - 4}]
 
     set middle [expr {($core_left + $core_right) / 2}]
     place_group {clk rst_n scan_en test_mode} south M5 [expr {$middle - 2}] [expr {$middle + 2}]
 
     # Scan ports below the partition whose chain they serve, found by the
-    # instance that each port's net reaches
+    # instance that each port's net reaches. The top's own two chains take
+    # the stretch between the detector's ports and the report pins.
     set below {}
     foreach name [concat [ports_of scan_in*] [ports_of scan_out*]] {
         set owner top
@@ -178,12 +180,12 @@ if {$level eq "prach_top"} {
     }
     dict for {owner names} $below {
         if {$owner eq "top"} {
-            set from [expr {$core_right - 19}]
-            set to   [expr {$core_right - 1}]
+            set from [expr {$core_right - 64}]
+            set to   [expr {$core_right - 54}]
         } else {
             set box  [[$block findInst $owner] getBBox]
-            set from [expr {[microns [$box xMin]] + 8}]
-            set to   [expr {[microns [$box xMin]] + 20}]
+            set from [expr {[microns [$box xMin]] + 2}]
+            set to   [expr {[microns [$box xMin]] + 14}]
         }
         place_group $names south M5 $from $to
     }

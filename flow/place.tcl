@@ -5,24 +5,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/scan.tcl
-
-# ----------------------------------------------------------------------------
-# Settings
-# ----------------------------------------------------------------------------
-
-# Partitions end on M6, and the top owns M7 over them
-if {$level eq "prach_top"} {
-    set_routing_layers -signal M2-M7 -clock M4-M7
-} else {
-    set_routing_layers -signal M2-M6 -clock M4-M6
-}
-
-# Fractional-drive cells crowd the pins, as in synthesis
-set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
-
-# A fanout bound makes repair build a tree for scan_en, which reaches every
-# scan flop and is held constant by case analysis in functional mode
-set_max_fanout 24 [current_design]
+source $::env(FLOW_DIR)/optimize.tcl
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -64,5 +47,6 @@ report_checks -path_delay max -group_path_count 10 -format end > $report_dir/pla
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $report_dir/place_setup_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
 report_design_area > $report_dir/place_area.rpt
+source $::env(FLOW_DIR)/reports.tcl
 
 save_stage place

@@ -42,8 +42,12 @@ proc swap_scan_flops {} {
         }
         set location [$inst getLocation]
         set orient   [$inst getOrient]
+        set group    [$inst getGroup]
         odb::dbInst_destroy $inst
         set scan_flop [odb::dbInst_create $block $twin $name]
+        if {$group ne "NULL"} {
+            $group addInst $scan_flop
+        }
         $scan_flop setOrient $orient
         $scan_flop setLocation {*}$location
         dict for {pin net} $nets {
@@ -160,19 +164,32 @@ proc compare_scan_ports {first second} {
     return [expr {$first_x < $second_x ? -1 : 1}]
 }
 
-# Up the west half and down the east half, in bands
+# Up the west half and down the east half, in bands. The top's chains run
+# along the die instead, west through its south half and back east through
+# its north half, so that they start and end at their ports at the east end.
 proc column_order {column band} {
-    set xs [lsort -integer [lmap inst $column {lindex [$inst getLocation] 0}]]
-    set middle [lindex $xs [expr {[llength $xs] / 2}]]
-    set up {}
-    set down {}
+    set along_x [expr {$::level eq "prach_top"}]
+    set east [[[ord::get_db_block] getCoreArea] xMax]
+    set places {}
     foreach inst $column {
         lassign [$inst getLocation] x y
-        set row [expr {$y / $band}]
-        if {$x < $middle} {
-            lappend up [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+        if {$along_x} {
+            lappend places [list [expr {$east - $x}] $y $inst]
         } else {
-            lappend down [list [expr {-$row}] [expr {$row % 2 ? $x : -$x}] $inst]
+            lappend places [list $y $x $inst]
+        }
+    }
+    set across [lsort -integer [lmap place $places {lindex $place 1}]]
+    set middle [lindex $across [expr {[llength $across] / 2}]]
+    set up {}
+    set down {}
+    foreach place $places {
+        lassign $place along cross inst
+        set row [expr {$along / $band}]
+        if {$cross < $middle} {
+            lappend up [list $row [expr {$row % 2 ? -$cross : $cross}] $inst]
+        } else {
+            lappend down [list [expr {-$row}] [expr {$row % 2 ? $cross : -$cross}] $inst]
         }
     }
     set order {}

@@ -23,12 +23,13 @@ proc um {value} {
 # Macro orientation
 # ----------------------------------------------------------------------------
 
-# Profile SRAMs of a slice pair up: each mirrored one has an unmirrored one
-# 10.8 um east of it at the same height, so that their pins face one channel.
-# Lane SRAMs lie turned with pins north, and the detector's stand upright.
+# SRAMs of a slice pair up: each mirrored one has an unmirrored one 10.8 um
+# east of it with the same centre height, so that their pins face one
+# channel. The detector's stand upright.
 set allowed {
-    prach_slice    {fakeram_256x64 {MY R0} fakeram7_256x32 MYR90 fakeregfile_128x64 MYR90}
+    prach_slice    {fakeram_256x64 {MY R0} fakeram7_256x32 MY fakeregfile_128x64 R0}
     prach_detector {fakeram_256x64 R0 fakeram7_128x64 R0}
+    prach_top      {prach_slice R0 prach_detector R0}
 }
 set macros {}
 foreach inst [$block getInsts] {
@@ -48,26 +49,82 @@ if {$level eq "prach_slice"} {
     set mirrored {}
     set upright {}
     foreach inst $macros {
-        if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
-            continue
-        }
         set box [$inst getBBox]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
         if {[$inst getOrient] eq "MY"} {
-            lappend mirrored [list [$box xMax] [$box yMin] [$inst getName]]
+            lappend mirrored [list [$box xMax] $centre [$inst getName]]
         } else {
-            dict set upright "[$box xMin],[$box yMin]" [$inst getName]
+            dict set upright "[$box xMin],$centre" [$inst getName]
         }
     }
-    if {[llength $mirrored] != 8 || [dict size $upright] != 8} {
-        fail "profile SRAMs are not 8 mirrored and 8 upright"
+    if {[llength $mirrored] != 9 || [dict size $upright] != 9} {
+        fail "slice SRAMs are not 9 mirrored and 9 upright"
     }
     foreach item $mirrored {
-        lassign $item east y name
-        set partner "[expr {$east + round(10.8 * $dbu)}],$y"
+        lassign $item east centre name
+        set partner "[expr {$east + round(10.8 * $dbu)}],$centre"
         if {![dict exists $upright $partner]} {
             fail "$name has no partner across a 10.8 um pin channel"
         }
     }
+}
+
+# Partitions of the top stand west to east against the north edge of the
+# core, with channels of at most 12 um between them
+if {$level eq "prach_top"} {
+    set core [$block getCoreArea]
+    set previous_east ""
+    foreach name {u_slice0 u_slice1 u_slice2 u_slice3 u_detector} {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            fail "partition $name not found"
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box yMax] != [$core yMax]} {
+            fail "$name does not stand against the north edge of the core"
+        }
+        if {$previous_east ne ""} {
+            set channel [um [expr {[$box xMin] - $previous_east}]]
+            if {$channel <= 0 || $channel > 12.0} {
+                fail [format "the channel west of %s is %.2f um, not above 0 and at most 12" $name $channel]
+            }
+        }
+        set previous_east [$box xMax]
+    }
+    set south [um [expr {[[[$block findInst u_slice0] getBBox] yMin] - [$core yMin]}]]
+    if {$south > 12.0} {
+        fail [format "the south channel is %.2f um, above 12" $south]
+    }
+}
+
+# Fenced cells lie inside their region
+set outside_fence 0
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+        continue
+    }
+    set boxes [$region getBoundaries]
+    foreach inst [$group getInsts] {
+        set box [$inst getBBox]
+        set inside 0
+        foreach fence $boxes {
+            if {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax]
+                && [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} {
+                set inside 1
+            }
+        }
+        if {!$inside} {
+            incr outside_fence
+            if {$outside_fence <= 5} {
+                fail "[$inst getName] lies outside its fence [$group getName]"
+            }
+        }
+    }
+}
+if {$outside_fence > 5} {
+    fail "$outside_fence cells in all lie outside their fences"
 }
 
 # ----------------------------------------------------------------------------
@@ -121,6 +178,11 @@ set sides {
         cfg_data*      south  rsp_data*   south  scan_*         south
         clk            south  rst_n       south  test_mode      south
     }
+    prach_top {
+        smp*           north  rpt_*       south  ring_*         south
+        scan_*         south  clk         south  rst_n          south
+        test_mode      south
+    }
 }
 set die [$block getDieArea]
 foreach bterm [$block getBTerms] {
@@ -151,8 +213,12 @@ foreach bterm [$block getBTerms] {
     if {$side ne $expected} {
         fail "port $name is on the $side side, not $expected"
     }
-    if {[[$box getTechLayer] getRoutingLevel] > 6} {
+    if {$level ne "prach_top" && [[$box getTechLayer] getRoutingLevel] > 6} {
         fail "port $name is on $layer, above M6"
+    }
+    if {$level eq "prach_top" && [regexp {^(rpt_|ring_)} $name]
+        && [$die xMax] - [$box xMin] > round(100 * $dbu)} {
+        fail "port $name lies more than 100 um from the east end"
     }
 }
 
@@ -166,10 +232,13 @@ set limits [read [set channel [open signoff/$level.limits.toml]]]
 close $channel
 regexp {top_layer\s*=\s*"(M[0-9])"} $limits -> top_layer
 regexp {top_supply_layer\s*=\s*"(M[0-9])"} $limits -> supply_layer
-set settings [read [set channel [open flow/place.tcl]]]
+set settings [read [set channel [open flow/optimize.tcl]]]
 close $channel
-if {![regexp {\} else \{\s*set_routing_layers -signal M2-(M[0-9]) -clock M4-(M[0-9])} $settings -> signal_top clock_top]} {
-    fail "no partition routing layers found in flow/place.tcl"
+set layer_pattern [expr {$level eq "prach_top"
+    ? {prach_top"\} \{\s*set_routing_layers -signal M2-(M[0-9]) -clock M4-(M[0-9])}
+    : {\} else \{\s*set_routing_layers -signal M2-(M[0-9]) -clock M4-(M[0-9])}}]
+if {![regexp $layer_pattern $settings -> signal_top clock_top]} {
+    fail "no routing layers for $level found in flow/optimize.tcl"
     set signal_top none
     set clock_top none
 }
@@ -288,6 +357,36 @@ foreach bterm [$block getBTerms] {
     }
     incr chains
     set net [$bterm getNet]
+
+    # At the top, chains 0 to 17 run inside the partitions: slice N owns
+    # chains 4N to 4N + 3 and the detector chains 16 and 17
+    set partition_pins {}
+    if {$net ne "NULL"} {
+        foreach iterm [lindex [reached $net] 0] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend partition_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $partition_pins]} {
+        set expected [expr {$index < 16 ? "u_slice[expr {$index / 4}]/scan_in\[[expr {$index % 4}]\]"
+                                        : "u_detector/scan_in\[[expr {$index - 16}]\]"}]
+        if {$partition_pins ne [list $expected]} {
+            fail "scan_in\[$index\] reaches $partition_pins, not $expected"
+        }
+        set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+        set driver [expr {$out_net eq "NULL" ? "NULL" : [$out_net getFirstOutput]}]
+        while {$driver ne "NULL" && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+            set input_net [[[$driver getInst] findITerm A] getNet]
+            set driver [expr {$input_net eq "NULL" ? "NULL" : [$input_net getFirstOutput]}]
+        }
+        set expected [string map {scan_in scan_out} $expected]
+        if {$driver eq "NULL" || "[[$driver getInst] getName]/[[$driver getMTerm] getName]" ne $expected} {
+            fail "scan_out\[$index\] is not driven by $expected"
+        }
+        puts "chain $index: inside [lindex [split $expected /] 0]"
+        continue
+    }
     set length 0
     set roots {}
     set last ""
@@ -339,6 +438,12 @@ foreach bterm [$block getBTerms] {
         }
     }
     puts "chain $index: $length flops, clock [dict keys $roots]"
+    if {$level eq "prach_top"} {
+        set wanted [dict get {18 clk 19 ring_clk} $index]
+        if {[dict keys $roots] ne [list $wanted]} {
+            fail "chain $index is clocked by [dict keys $roots], not $wanted"
+        }
+    }
 }
 if {$chains == 0} {
     fail "no scan inputs"

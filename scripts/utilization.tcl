@@ -48,12 +48,16 @@ set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 puts [format "core %.1f um2, macros %.1f um2, %d cells of %.1f um2: utilization %.1f%%" \
     $core_area $macro_area $cells $cell_area $utilization]
 
+# The top has no utilization target, only its partitions
 set level $::env(LEVEL)
-if {![dict exists $targets $level]} {
+if {$level eq "prach_top"} {
+    puts "prach_top has no utilization target; the figure is for the record"
+} elseif {![dict exists $targets $level]} {
     error "no utilization target for $level"
+} else {
+    set target [dict get $targets $level]
+    if {abs($utilization - $target) > $tolerance} {
+        error [format "FAIL: utilization %.1f%% is not within %.0f points of %.0f%%" $utilization $tolerance $target]
+    }
+    puts [format "PASS: utilization %.1f%% is within %.0f points of %.0f%%" $utilization $tolerance $target]
 }
-set target [dict get $targets $level]
-if {abs($utilization - $target) > $tolerance} {
-    error [format "FAIL: utilization %.1f%% is not within %.0f points of %.0f%%" $utilization $tolerance $target]
-}
-puts [format "PASS: utilization %.1f%% is within %.0f points of %.0f%%" $utilization $tolerance $target]

@@ -6,12 +6,14 @@
 include = "signoff/prach_top.limits.toml"
 design  = "designs/prach_top.json"
 
+# stage = "place" judges the placed layout where a check allows it
 [vars]
 build = "build"
+stage = "final"
 
 [files]
 synth = "$build/prach_top/synth/prach_top.v"
-def   = "$build/prach_top/final.def"
+def   = "$build/prach_top/$stage.def"
 gds   = "$build/prach_top/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -59,6 +61,57 @@ name = "shift"
 sdc  = ["constraints/prach_top.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Ports beyond the specification's budgets
+# ----------------------------------------------------------------------------
+
+# Scan ports carry nothing in functional mode and take the report budget
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.300]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Clocks, asynchronous resets and the test controls, which case analysis
+# holds in functional mode, need only their drivers
+[[timing.port]]
+name      = "clk"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "ring_clk"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*rst_n"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan_en"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "test_mode"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
@@ -81,8 +134,9 @@ reason = "Gray write pointers of the hub's request and response FIFOs, one bit c
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_hub.u_ring_link.state", "u_ring_hub.u_core_link.state"]
-reason = "stop and clear handshake of the two sides of the hub, each a level held until the other side answers"
+from   = ["u_ring_hub.u_ring_link.request", "u_ring_hub.u_ring_link.engaged",
+          "u_ring_hub.u_core_link.request", "u_ring_hub.u_core_link.engaged"]
+reason = "stop and clear handshake of the two sides of the hub, each a registered level held until the other side answers"
 
 [[crossing]]
 scheme = "qualified"

@@ -28,6 +28,11 @@ SYNTHESIZE = gatesyn --run-record $(4)/run.json tools/synth.tcl $(1) $(2) $(3) $
 # PLACE_ROUTE SCRIPT LOG
 PLACE_ROUTE = laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1)
 
+# Repair and clock tree options of laypnr beyond OpenROAD's, read by the
+# placement and tree stages
+REPAIR_SETTINGS := tools/repair_settings.tcl
+CTS_SETTINGS    := tools/cts_settings.tcl
+
 SIMULATE = poppy sim
 PROVE    = eqcheck --config
 
