@@ -452,9 +452,11 @@ registers, so the outputs of a domain reach their reset values within 4
 edges of its clock after the reset is asserted (smpN_ready and rpt_valid
 low, ring_out_frame low). The same path delays the release.
 
-The ring side leaves reset on the sixth ring_clk edge after ring_rst_n
-rises. A frame that starts before that edge is discarded without an answer,
-exactly as during the reset. From then on, requests for this node get an
+The ring side leaves reset between the fourth and the eighth ring_clk edge
+after ring_rst_n rises, since its release passes a synchronizer. A frame
+that starts within 4 cycles of the release is discarded without an answer,
+exactly as during the reset, and a frame that starts 8 or more cycles after
+it is answered. Either outcome is allowed in between. From then on, requests for this node get an
 error response until both crossings have restarted, and requests that start
 16 or more ring_clk cycles after the release of either reset are served
 normally. After rst_n rises, requests for this node likewise get an error
