@@ -32,13 +32,57 @@
   "bench": {
     "top": "prach_tb",
     "files": [
+      "rtl/cell_clock_gate.sv",
+      "rtl/sram_sp_256x32.sv",
+      "rtl/sram_1r1w_128x64.sv",
+      "rtl/slice_lane_fifo.sv",
+      "rtl/slice_ingress.sv",
+      "rtl/lane_rotator.sv",
+      "rtl/lane_ifft_twiddle.sv",
+      "rtl/lane_ifft_stage.sv",
+      "rtl/lane_ifft_first.sv",
+      "rtl/lane_ifft.sv",
+      "rtl/lane_power.sv",
+      "rtl/slice_profile.sv",
+      "rtl/slice_combine.sv",
+      "rtl/slice_cancel.sv",
+      "rtl/slice_regs.sv",
+      "rtl/prach_slice.sv",
+      "rtl/cell_sync2.sv",
+      "rtl/cell_reset_sync2.sv",
+      "rtl/top_station.sv",
+      "rtl/top_report_queue.sv",
+      "rtl/top_ring_fifo.sv",
+      "rtl/top_ring_queue.sv",
+      "rtl/top_ring_port.sv",
+      "rtl/top_ring_link.sv",
+      "rtl/top_ring_master.sv",
+      "rtl/top_ring_hub.sv",
+      "rtl/top_reset.sv",
+      "rtl/prach_top.sv",
+      "tb/ring_bfm.sv",
+      "tb/stream_driver.sv",
+      "tb/report_monitor.sv",
       "tb/prach_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=back_to_back",
+      "+test=paced",
+      "+test=full_scale",
+      "+test=malformed",
+      "+test=slot_reset",
+      "+test=root_change",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=registers",
+      "+test=reset_cross",
+      "+test=reset_min"
     ],
     "instance": "dut.u_detector"
   },

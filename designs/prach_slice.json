@@ -36,13 +36,53 @@
   "bench": {
     "top": "prach_tb",
     "files": [
+      "rtl/sram_sp_128x64.sv",
+      "rtl/det_combiner.sv",
+      "rtl/det_profile.sv",
+      "rtl/det_noise.sv",
+      "rtl/det_search.sv",
+      "rtl/det_interp.sv",
+      "rtl/det_kernel.sv",
+      "rtl/det_cancel_tx.sv",
+      "rtl/det_report.sv",
+      "rtl/det_ctrl.sv",
+      "rtl/det_regs.sv",
+      "rtl/prach_detector.sv",
+      "rtl/cell_sync2.sv",
+      "rtl/cell_reset_sync2.sv",
+      "rtl/top_station.sv",
+      "rtl/top_report_queue.sv",
+      "rtl/top_ring_fifo.sv",
+      "rtl/top_ring_queue.sv",
+      "rtl/top_ring_port.sv",
+      "rtl/top_ring_link.sv",
+      "rtl/top_ring_master.sv",
+      "rtl/top_ring_hub.sv",
+      "rtl/top_reset.sv",
+      "rtl/prach_top.sv",
+      "tb/ring_bfm.sv",
+      "tb/stream_driver.sv",
+      "tb/report_monitor.sv",
       "tb/prach_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=back_to_back",
+      "+test=paced",
+      "+test=full_scale",
+      "+test=malformed",
+      "+test=slot_reset",
+      "+test=root_change",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=registers",
+      "+test=reset_cross",
+      "+test=reset_min"
     ],
     "instance": "dut.u_slice0"
   },

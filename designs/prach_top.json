@@ -65,13 +65,29 @@
   "bench": {
     "top": "prach_tb",
     "files": [
+      "tb/ring_bfm.sv",
+      "tb/stream_driver.sv",
+      "tb/report_monitor.sv",
       "tb/prach_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=back_to_back",
+      "+test=paced",
+      "+test=full_scale",
+      "+test=malformed",
+      "+test=slot_reset",
+      "+test=root_change",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=registers",
+      "+test=reset_cross",
+      "+test=reset_min"
     ]
   },
   "spec": "doc/plan.rst",
