@@ -192,8 +192,10 @@ ci-%: check-% early-%
 
 .PHONY: ci
 
-# Layout picture of a placed level, drawn by OpenROAD's viewer
-picture-%: $(BUILD_ROOT)/prach_%/place.odb
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(lefs_$*)" PICTURE_DEF=$(BUILD_ROOT)/prach_$*/place.def \
-	    PICTURE_PNG=$(BUILD_ROOT)/prach_$*/place.png PICTURE_RESOLUTION=0.1 \
+# Layout picture of a level after a stage (placement unless PICTURE_STAGE
+# names another), drawn by OpenROAD's viewer
+PICTURE_STAGE ?= place
+picture-%: $(BUILD_ROOT)/prach_%/$(PICTURE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(lefs_$*)" PICTURE_DEF=$(BUILD_ROOT)/prach_$*/$(PICTURE_STAGE).def \
+	    PICTURE_PNG=$(BUILD_ROOT)/prach_$*/$(PICTURE_STAGE).png PICTURE_RESOLUTION=0.1 \
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD_ROOT)/prach_$*/picture.log 2>&1

@@ -49,10 +49,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Sum buses from the slices and the other registered inputs, 100 ps from pin
-# to register
+# to register. The earliest arrival is the launching port register's
+# clock-to-output at FF (about 30 ps), which keeps hold padding out of the
+# 100 ps.
 set registered_inputs [get_ports {sum0_data* sum1_data* sum2_data* sum3_data* cfg_data* rep_credit scan_in*}]
 set_input_delay {*}$outside -max 558 $registered_inputs
-set_input_delay {*}$outside -min 0   $registered_inputs
+set_input_delay {*}$outside -min 30  $registered_inputs
 
 # The released reset fans out to every control register. The top's last
 # reset register sits beside the pin, so the tree gets the rest of the cycle.

@@ -48,10 +48,12 @@ set_load 5.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Registered inputs, 100 ps from pin to register
+# Registered inputs, 100 ps from pin to register. The earliest arrival is
+# the launching port register's clock-to-output at FF (about 30 ps), which
+# keeps hold padding out of the 100 ps.
 set registered_inputs [get_ports {slice_id* smp_valid smp_data* smp_tag* cfg_data* scan_in*}]
 set_input_delay {*}$outside -max 558 $registered_inputs
-set_input_delay {*}$outside -min 0   $registered_inputs
+set_input_delay {*}$outside -min 30  $registered_inputs
 
 # The released reset fans out to every control register. The top's last
 # reset register sits beside the pin, so the tree gets the rest of the cycle.

@@ -600,9 +600,9 @@ on every side of its core, and so does the top die.
 The partition cores follow from the placed cell area at the utilization
 targets (standard cells including taps, buffers and clock cells, excluding
 fill and decap, over the core less the macro outlines). The figures in the
-table below come from the last placement of the run records Slice at one lane
-and Detector outline. They are estimates until the clock tree and routing are
-done.
+table below come from the runs "slice, repair settings" and "detector,
+current RTL" of the run table (run record Slice at one lane). They are
+estimates until the clock tree and routing are done.
 
 =================  ================  ============  ===========  ===========
 Level              Core (um)         Macros (um2)  Cells (um2)  Utilization
@@ -746,6 +746,16 @@ launch, a channel, the last slice's feedthrough and a channel
 (130 + 40 + 348 + 40). The released reset comes from the top's last
 distribution register beside the partition's pin, so the reset tree inside
 the partition gets the rest of the cycle.
+
+The delays above are the latest arrivals. The earliest arrival at a
+registered input is 30 ps, the clock-to-output of the launching port register
+at FF, and every other earliest arrival is 0. With an earliest arrival of 0,
+hold at FF would need about 50 ps of delay on every registered input, which
+the 100 ps inside the partition cannot hold at SS once the 5% derates act on
+the clock tree.
+
+At the top, the scan ports carry nothing in functional mode and are timed
+with the report budget (300 ps each way), chain 19 against ring_clk.
 
 Note that the command input of a slice feeds both the feedthrough and the
 slice's own command register, and one input delay cannot describe both. It

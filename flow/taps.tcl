@@ -10,8 +10,8 @@ source $::env(FLOW_DIR)/common.tcl
 # ----------------------------------------------------------------------------
 
 # The rows keep 1.08 um east and west of every macro and 0.54 um north and
-# south of it,
-# which leaves room for pin access and is the keep-out that placement sees.
+# south of it, which leaves room for pin access and is the keep-out that
+# placement sees
 set tap_master TAPCELL_ASAP7_75t_R
 tapcell \
     -distance 25 \
@@ -24,9 +24,10 @@ tapcell \
 # Short rows
 # ----------------------------------------------------------------------------
 
-# The tap command leaves row segments shorter than 14 um bare (the pin
-# channels and the gaps beside macros), and their cells would then lie too far
-# from a tap. Each such segment gets a tap at both ends.
+# Every row segment shorter than 14 um (pin channels, gaps beside macros and
+# partitions) must hold a tap at both ends, or its cells could lie too far
+# from one. The tap command's end caps normally give them, and any end left
+# bare gets a tap here.
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster $tap_master]
 set tap_width [$master getWidth]
@@ -41,12 +42,14 @@ foreach inst [$block getInsts] {
 }
 
 set added 0
+set short_rows 0
 foreach row [$block getRows] {
     set box [$row getBBox]
     set width [expr {[$box xMax] - [$box xMin]}]
     if {$width >= $short_limit} {
         continue
     }
+    incr short_rows
     set y [$box yMin]
     set left  [$box xMin]
     set right [expr {[$box xMax] - $tap_width}]
@@ -62,6 +65,6 @@ foreach row [$block getRows] {
         incr added
     }
 }
-puts "taps added on short rows: $added"
+puts "short row segments: $short_rows, taps added at their ends: $added"
 
 save_stage taps

@@ -84,7 +84,7 @@ load_ff  = 5.0
 [[timing.port]]
 name     = "*"
 modes    = ["func"]
-input_ns  = [0.0, 0.558]
+input_ns  = [0.030, 0.558]
 output_ns = [0.0, 0.528]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5.0
