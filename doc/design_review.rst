@@ -9,9 +9,13 @@ Findings
 
 The plan was reviewed against the statement of work alone, before design
 work, by working concrete cases through it. A second review of the plan added
-cases S1 to S6. The table below gives each failing case, its severity, the
-fix now in the specification and the testbench run or sign-off run that
-covers it. Runs are named as the testbench selects them (``+test=NAME``).
+cases S1 to S6. Cases K1 to K6 were found while the RTL, the model and the
+testbench were written, and they are not fixed. The table below gives each
+failing case, its severity, the fix now in the specification or the reason
+for none, and the testbench run or sign-off run that covers it. Runs are
+named as the testbench selects them (``+test=NAME``). The runs slot_reset,
+reset_cross and reset_min stand as misses in the testbench's list of pending
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +149,49 @@ covers it. Runs are named as the testbench selects them (``+test=NAME``).
      - Shadow roots and counts, applied by one broadcast COMMIT that names
        the slot.
      - root_change
+   * - K1
+     - Missing pairs in beam 7 of an occasion's last repetition come after
+       the transform's first beat, where the done beat's error flag is
+       taken, so the end report shows no ingress error.
+     - medium
+     - None. The specification describes the flag as built and lists the
+       case as a known limitation.
+     - no run
+   * - K2
+     - A mark or a tag error inside an occasion's last transform abandons
+       the slot, but the occasion still sends its done beat for data
+       completed with zeros, and the detector reports on it.
+     - medium
+     - None. The occasion is already committed to its done beat when its
+       last transform starts. Listed as a known limitation.
+     - no run
+   * - K3
+     - The tag holds no repetition. A lost end of a repetition makes the
+       slice drop most of the next one and lose the rest of the slot,
+       which then ends on the detector's time-out or slot mismatch.
+     - medium
+     - None. A repetition field in the tag would change the stream format.
+       Listed as a known limitation.
+     - no run
+   * - K4
+     - A slice that never answers a STREAM or a CANCEL stops the detector
+       until rst_n.
+     - low
+     - None. The detector's sequence never sends a command that a slice
+       ignores. Listed as a known limitation.
+     - no run
+   * - K5
+     - A combiner FIFO overflow leaves one slice a beat behind the others
+       until rst_n, and a disagreement is added at slice 0's bin. Only
+       STATUS bit 2 shows either.
+     - low
+     - None. Listed as a known limitation.
+     - no run
+   * - K6
+     - A ring master that keeps more than 4 requests to this node
+       unanswered while error responses wait loses a request without an
+       answer.
+     - low
+     - None. The interface specification states the limit for the ring
+       master. Listed as a known limitation.
+     - no run

@@ -36,10 +36,13 @@ scan_out               out    20     .           scan chain outputs
 
 A transfer happens on a clk edge where valid and ready are both high. While
 the logic behind a port is in reset, smpN_ready and rpt_valid are low, and
-ring requests for this node are answered with an error response.
+ring requests for this node are answered with an error response. The report
+queue holds 32 reports, and rpt_valid and rpt_data come straight from flops.
 
 Stream beat
 -----------
+
+A stream beat carries the fields below.
 
 ==========  ======================================================
 Bits        Field
@@ -56,7 +59,7 @@ tag 11:9    beam
 Report
 ------
 
-The report kind is in bits 41:40.
+A report holds the fields below for each kind, which is in bits 41:40.
 
 ==========  =================  =================  =================
 Bits        Detection (0)      End (1)            Error (2)
@@ -72,15 +75,17 @@ Bits        Detection (0)      End (1)            Error (2)
 
 The end report's detection count is in bits 37:34 (bits 39:38 are 0) and its
 noise floor field is ``min(N >> 11, 2^21 - 1)``. Its error flags are bit 21
-for an ingress error flag on any done beat of the occasion. Error codes are
-1 for a time-out and 2 for a slot mismatch. The reports of one occasion
-leave in detection order, followed by its end report.
+for an ingress error flag on any done beat of the occasion. An error
+report's code lies in bits 37:34 in the same way, 1 for a time-out and 2 for
+a slot mismatch. The reports of one occasion leave in detection order,
+followed by its end report. Error reports can leave between them.
 
 Register ring
 =============
 
 The ring carries 16-bit words. A frame is the run of words while
-ring_in_frame is high. This node's number is ``RING_NODE`` = 5.
+ring_in_frame is high. This node's number is ``RING_NODE`` = 5. A request
+frame holds the words below.
 
 ======  =================================================================
 Word    Request frame
@@ -94,20 +99,30 @@ Word    Request frame
 A read request is 2 words and a write request 4. A response frame is 4
 words: word 0 holds type 3, the node and the request's tag; word 1 holds
 the status in bit 0 (0 ok, 1 error); words 2 and 3 hold read data 31:16 and
-15:0 (0 for writes and errors).
+15:0 (0 for writes and errors). Frames on ring_in must be separated by at
+least one word with ring_in_frame low, and the hub keeps at least one such
+word between the frames on ring_out.
 
 The hub removes requests for this node from the ring and forwards every other
-frame unchanged, word by word, in order. A response frame is sent only in a
+frame unchanged, word by word, in order. A response frame (type 3) is always
+forwarded, even when it names this node. A response frame is sent only in a
 gap between forwarded frames, and a frame that arrives while a response is
-sent is delayed, not dropped. The hub accepts up to 4 requests that are not
-yet answered. A request beyond that gets an immediate error response.
-Requests are served in arrival order, so a read after a write to one address
-returns the written value. Responses can leave in a different order from
-the requests only where an error response is immediate. A frame of an
-unknown type or a wrong length for this node gets an error response.
+sent is delayed, not dropped.
+
+The hub accepts up to 4 requests that are not yet answered. A request beyond
+that gets an immediate error response. Requests are served in arrival order,
+so a read after a write to one address returns the written value. Responses
+can leave in a different order from the requests only where an error
+response is immediate. A frame of an unknown type or a wrong length for this
+node gets an immediate error response too. Up to 4 immediate error responses
+can wait, and a frame for this node that arrives while 4 wait is dropped
+without an answer. A ring master that keeps at most 4 requests to this node
+unanswered never meets this case.
 
 Address map
 -----------
+
+Address bits 15:12 select the target as below.
 
 ==============  ===================================================
 Address 15:12   Target
@@ -121,44 +136,67 @@ other           error
 
 Bits 11:0 are the register offset. An offset that names no register gives
 an error response. A write to a read-only register gives an error response.
+The hub answers a broadcast read, an unknown target and every top register
+access itself, and sends no configuration beat for them.
+
+A write ignores the bits outside a register's fields, and range checks
+apply to the fields alone (a ROOT0 write of 0x101 sets root 1). Reads return
+0 in those bits. In a w1c register a write of 1 clears the bit, and a bit
+that is set in the cycle of its clear stays set.
 
 Slice registers
 ---------------
 
-=======  ============  ======  ======  ==========================================
-Offset   Name          Access  Reset   Function
-=======  ============  ======  ======  ==========================================
-0x000    ROOT0         rw      1       7:0 root of occasion 0 (shadow), 1 to 138
-0x001    ROOT1         rw      1       root of occasion 1 (shadow)
-0x002    ROOT2         rw      1       root of occasion 2 (shadow)
-0x003    ROOT3         rw      1       root of occasion 3 (shadow)
-0x004    OCC_COUNT     rw      4       2:0 occasion count, 1 to 4 (shadow)
-0x005    REP_COUNT     rw      1       3:0 repetition count, 1 to 12 (shadow)
-0x006    COMMIT        rw      0       write: 3:0 slot s, arms the copy at the
-                                       mark of slot s; read: 4 armed, 3:0 slot
-0x007    ACTIVE        ro      .       the active values: 7:0 ROOT0, 15:8 ROOT1,
-                                       23:16 ROOT2, 31:24 ROOT3
-0x008    STATUS        w1c     0       sticky: 0 tag error, 1 missing pairs,
-                                       2 repeated pair or block, 3 missing block,
-                                       4 abandoned slot, 5 table write refused
-0x009    ACTIVE_COUNT  ro      .       2:0 occasion count, 7:4 repetition count,
-                                       11:8 slot number of the last mark
-0x00A    TABLE_ADDR    rw      0       7:0 table address
-0x00B    TABLE_DATA    rw      .       31:16 E_q, 15:0 E_i at TABLE_ADDR in every
-                                       lane's table, then TABLE_ADDR increments
-0x00C    LANE_IDLE     ro      .       0 all lanes idle (no transform started or
-                                       in progress)
-=======  ============  ======  ======  ==========================================
+The slice registers are listed below.
+
+=======  ============  ======  ==========  ==========================================
+Offset   Name          Access  Reset       Function
+=======  ============  ======  ==========  ==========================================
+0x000    ROOT0         rw      1           7:0 root of occasion 0 (shadow), 1 to 138
+0x001    ROOT1         rw      1           root of occasion 1 (shadow)
+0x002    ROOT2         rw      1           root of occasion 2 (shadow)
+0x003    ROOT3         rw      1           root of occasion 3 (shadow)
+0x004    OCC_COUNT     rw      4           2:0 occasion count, 1 to 4 (shadow)
+0x005    REP_COUNT     rw      1           3:0 repetition count, 1 to 12 (shadow)
+0x006    COMMIT        rw      0           write: 3:0 slot s, arms the copy at the
+                                           mark of slot s; read: 4 armed, 3:0 slot
+0x007    ACTIVE        ro      0x01010101  the active values: 7:0 ROOT0, 15:8 ROOT1,
+                                           23:16 ROOT2, 31:24 ROOT3
+0x008    STATUS        w1c     0           sticky: 0 tag error, 1 missing pairs,
+                                           2 repeated pair or block, 3 missing block,
+                                           4 abandoned slot, 5 table write refused
+0x009    ACTIVE_COUNT  ro      0x014       2:0 occasion count, 7:4 repetition count,
+                                           11:8 slot number of the last mark
+0x00A    TABLE_ADDR    rw      0           7:0 table address
+0x00B    TABLE_DATA    rw      .           31:16 E_q, 15:0 E_i at TABLE_ADDR in every
+                                           lane's table, then TABLE_ADDR increments
+0x00C    LANE_IDLE     ro      1           0 every lane idle (rotator between
+                                           transforms, lane FIFO empty)
+=======  ============  ======  ==========  ==========================================
 
 A write of a value outside a field's range (root 0 or above 138, occasion
 count 0 or above 4, repetition count 0 or above 12) gives an error response
-and changes nothing. A TABLE_DATA write while any lane is not idle is refused
-with an error response and sets STATUS bit 5. A TABLE_DATA read returns lane
-0's entry and also increments TABLE_ADDR. A COMMIT write while armed replaces
-the armed slot number.
+and changes nothing. A COMMIT write while armed replaces the armed slot
+number.
+
+A TABLE_DATA write while any lane is not idle is refused with an error
+response and sets STATUS bit 5. Samples already inside a lane's pipeline do
+not make it busy. LANE_IDLE does not see beats still in the ingress, so the
+tables must be loaded while the slice's stream is stopped. Because slice 0
+alone answers a broadcast write, a table write refused in another slice
+shows only in that slice's STATUS bit 5.
+
+A TABLE_DATA read returns lane 0's entry and also increments TABLE_ADDR. It
+is served while transforms run. A table access wins the table SRAM, and a
+transform's read that meets it waits one cycle, so neither is lost. A read
+whose data the lane does not return within 4 cycles gets an error response.
+A refused write or a failed read leaves TABLE_ADDR unchanged, and TABLE_ADDR
+wraps from 255 to 0.
 
 Detector registers
 ------------------
+
+The detector registers are listed below.
 
 =======  ============  ======  =======  ========================================
 Offset   Name          Access  Reset    Function
@@ -182,12 +220,25 @@ Offset   Name          Access  Reset    Function
 0x00A    RTT2          rc      0        slice 2
 0x00B    RTT3          rc      0        slice 3
 0x00C    STATUS        w1c     0        sticky: 0 time-out, 1 slot mismatch,
-                                        2 combiner disagreement
-0x00D    BUSY          ro      .        0 an occasion is in detection
+                                        2 combiner disagreement or FIFO overflow
+0x00D    BUSY          ro      0        0 an occasion is in detection
 =======  ============  ======  =======  ========================================
 
-W x L above 256 is an error response. RTTn reads clear the register (rc).
-A KERNEL_LO access while BUSY is set is refused with an error response.
+A WINDOW write with W of 0 or above 64 or with W x L above 256, and a
+MAX_DET write of 0 or above 8, get an error response and change nothing.
+W, L and MAX_DET are taken when an occasion starts, and THR_MULT and THR_MIN
+when its threshold is computed after its combined profile. A later write
+applies from the next occasion. A TIMEOUT write applies at once to the sets
+that wait.
+
+RTTn reads clear the register (rc), and a write to RTTn gets an error
+response. A round trip measured in the cycle of the read is kept. The value
+stops at 255.
+
+A KERNEL_LO access while BUSY is set is refused with an error response and
+leaves KERNEL_ADDR unchanged. KERNEL_ADDR and KERNEL_HI can be written at
+any time, and KERNEL_ADDR wraps from 127 to 0.
+
 The kernel of fraction f (-8 to 8) occupies words ``5 (f + 8)`` to
 ``5 (f + 8) + 4``, and ``K_f[d]`` lies in word ``5 (f + 8) + (d + 8) div 4``,
 bits ``16 ((d + 8) mod 4) + 15`` down to ``16 ((d + 8) mod 4)``. Words 85 to
@@ -196,12 +247,15 @@ bits ``16 ((d + 8) mod 4) + 15`` down to ``16 ((d + 8) mod 4)``. Words 85 to
 Top registers
 -------------
 
+The top registers are listed below.
+
 =======  ============  ======  ===========  ====================================
 Offset   Name          Access  Reset        Function
 =======  ============  ======  ===========  ====================================
 0x000    ID            ro      0x50524348   design identity
 0x001    SCRATCH       rw      0            31:0 free
-0x002    QUEUE         ro      .            5:0 reports in the queue
+0x002    QUEUE         ro      0            5:0 reports in the queue, 0 to 32,
+                                            the one at rpt_data included
 =======  ============  ======  ===========  ====================================
 
 Partition buses
@@ -212,6 +266,8 @@ plan document).
 
 Sum bus (48 bits, slice to detector)
 ------------------------------------
+
+The sum bus carries the fields below. Bits that a kind does not use are 0.
 
 ==========  ========================================================
 Bits        Field
@@ -228,11 +284,13 @@ cycle.
 Command bus (32 bits, detector to slices)
 -----------------------------------------
 
+The command bus carries the fields below.
+
 ==========  ========================================================
 Bits        Field
 ==========  ========================================================
 31:29       kind: 0 idle, 1 STREAM, 2 CANCEL, 3 COEF, 4 RELEASE
-28:27       occasion
+28:27       occasion (every kind but idle)
 7:0         peak bin (CANCEL)
 20:16       coefficient index d + 8 (COEF)
 15:0        coefficient (COEF)
@@ -240,10 +298,14 @@ Bits        Field
 ==========  ========================================================
 
 A CANCEL beat is followed on the next 17 cycles by the COEF beats of index 0
-to 16 in order.
+to 16 in order. A slice ignores a STREAM that arrives while its stream is
+running and a CANCEL that arrives while its cancellation is running. The
+detector's sequence sends neither.
 
 Configuration bus (56 bits, hub to every partition)
 ---------------------------------------------------
+
+The configuration bus carries the fields below.
 
 ==========  ========================================================
 Bits        Field
@@ -258,6 +320,8 @@ Bits        Field
 Response bus (40 bits, each partition to the hub)
 -------------------------------------------------
 
+The response bus carries the fields below.
+
 ==========  ========================================================
 Bits        Field
 ==========  ========================================================
@@ -270,7 +334,9 @@ Bits        Field
 A partition answers each valid configuration beat addressed to it with
 exactly one response beat, within 8 cycles. A broadcast write is answered by
 slice 0 alone. The hub has one access in flight at a time and gives an
-error response after 64 cycles without an answer.
+error response after 64 cycles without an answer. It masks each partition's
+response bus with its valid bit before it combines them, so the other bits
+of an idle bus are free.
 
 Report bus (50 bits, detector to report queue)
 ----------------------------------------------
@@ -287,9 +353,11 @@ N. Sums flow east and commands west. Slice k's sum leaves on ``sum_data``
 (east edge) and enters slice k + 1 on ``thru_in_0``. Feedthrough lane j
 carries the sum of slice k - 1 - j from ``thru_in_j`` (west edge) to
 ``thru_out_j`` (east edge) through buffers and no register, and the top joins
-``thru_out_j`` of slice k to ``thru_in_(j+1)`` of slice k + 1. The command
-bus enters at ``cmd_in_data`` (east edge), is registered for the slice's own
-use and leaves unregistered at ``cmd_out_data`` (west edge).
+``thru_out_j`` of slice k to ``thru_in_(j+1)`` of slice k + 1. Only the
+thru_in lanes of u_slice0 are tied to 0, so thru_in_1 and thru_in_2 of
+u_slice1 and thru_in_2 of u_slice2 carry constant zeros. The command bus
+enters at ``cmd_in_data`` (east edge), is registered for the slice's own use
+and leaves unregistered at ``cmd_out_data`` (west edge).
 
 prach_slice
 -----------
@@ -320,25 +388,26 @@ rsp_data               out    40     response bus, registered
 prach_detector
 --------------
 
-=====================  =====  =====  =========================================
-Port                   Dir    Width  Function
-=====================  =====  =====  =========================================
-clk                    in     1      main clock
-rst_n                  in     1      released reset, used synchronously
-scan_en                in     1      scan shift enable
-test_mode              in     1      test mode
-scan_in                in     2      scan chain inputs
-scan_out               out    2      scan chain outputs
-sum0_data to sum3_data in     48     sum buses of slices 0 to 3
-cmd_data               out    32     command bus, registered
-cfg_data               in     56     configuration bus
-rsp_data               out    40     response bus, registered
-rep_valid              out    1      report valid
-rep_data               out    48     report
-rep_credit             in     1      one credit returned
-=====================  =====  =====  =========================================
+======================  =====  =====  =========================================
+Port                    Dir    Width  Function
+======================  =====  =====  =========================================
+clk                     in     1      main clock
+rst_n                   in     1      released reset, used synchronously
+scan_en                 in     1      scan shift enable
+test_mode               in     1      test mode
+scan_in                 in     2      scan chain inputs
+scan_out                out    2      scan chain outputs
+sum0_data to sum3_data  in     48     sum buses of slices 0 to 3
+cmd_data                out    32     command bus, registered
+cfg_data                in     56     configuration bus
+rsp_data                out    40     response bus, registered
+rep_valid               out    1      report valid
+rep_data                out    48     report
+rep_credit              in     1      one credit returned
+======================  =====  =====  =========================================
 
-Every partition input is registered at the partition's edge before any
-logic, and every output comes from a register, except the feedthroughs and
+Every partition input except clk, rst_n, scan_en, test_mode and scan_in
+is registered at the partition's edge before any logic (slice_id included),
+and every output comes from a register, except the feedthroughs and
 ``cmd_out_data``. Scan outputs are tied low in the RTL and stitched by the
 flow.

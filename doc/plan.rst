@@ -32,13 +32,13 @@ Levels and sizing
 The design is built at three levels. The slice is hardened once and placed
 four times.
 
-=================  ==============  =====================  ========  =========
-Level              Module          Instances              SRAMs     Layers
-=================  ==============  =====================  ========  =========
-``prach_slice``    prach_slice     u_slice0 to u_slice3   18        M1 to M6
-``prach_detector`` prach_detector  u_detector             3         M1 to M6
-``prach_top``      prach_top       top                    75 total  M7, M8-M9
-=================  ==============  =====================  ========  =========
+==================  ==============  =====================  ========  =========
+Level               Module          Instances              SRAMs     Layers
+==================  ==============  =====================  ========  =========
+``prach_slice``     prach_slice     u_slice0 to u_slice3   18        M1 to M6
+``prach_detector``  prach_detector  u_detector             3         M1 to M6
+``prach_top``       prach_top       top                    75 total  M7, M8-M9
+==================  ==============  =====================  ========  =========
 
 The sizing parameter is ``LANES`` in ``prach_pkg``, the number of transform
 lanes in a slice (1 or 2). A slice holds 16 + 2 x LANES SRAMs. The first
@@ -105,6 +105,8 @@ For input subcarrier ``Y = Y_i + j Y_q`` (16-bit signed) and table entry
    x_q = sat16((im + 2^15) >>> 16)
 
 where ``>>>`` is an arithmetic shift and ``sat16`` limits to -32768 to 32767.
+With the table words above, ``|Y| |E|`` stays below 2^31 and sat16 never
+acts. It can act only for other words, such as -32768 in both halves.
 
 Transform
 ---------
@@ -149,20 +151,27 @@ Power and accumulation
 ----------------------
 
 For each output bin the lane computes
-``pw = min((X_i^2 + X_q^2) >> 15, 2^28 - 1)`` (28 bits). A full-scale
-preamble (every subcarrier at amplitude 32767) gives a peak of about
-2^27.2. The profile of beam b and occasion o holds, per bin,
-``P[b][o][k] = pw`` after repetition 0 and
-``P = min(P + pw, 2^32 - 1)`` after each later repetition.
+``pw = min((X_i^2 + X_q^2) >> 15, 2^28 - 1)`` (28 bits). A preamble with
+every subcarrier at amplitude 32767 gives a peak of about 2^27.2, and one
+whose I and Q both reach full scale is limited to 2^28 - 1. The profile of
+beam b and occasion o holds, per bin, ``P[b][o][k] = pw`` after
+repetition 0 and ``P = min(P + pw, 2^32 - 1)`` after each later repetition.
+The profile limit is never reached in use, because
+12 x (2^28 - 1) < 2^32 - 1, so the lane limit is the only one that acts.
 
 Slice combined profile and done beat
 ------------------------------------
 
 When the last repetition of an occasion is accumulated in every beam, the
 slice sends a *done* beat for that occasion with its slot number and an
-error flag (any sticky ingress error of the slot). On the detector's STREAM
-command for occasion o, the slice sends 256 profile beats, one a cycle, in
-bin order 0, 128, 1, 129, ..., 127, 255, each holding
+error flag. The flag is taken with the first beat of the occasion's last
+transform (beam 7 of the last repetition). It is set if any ingress error
+of the slot came before that beat or is found at it. An error of an
+abandoned slot does not set the flag in the next slot. Done beats of
+occasions that complete together leave in occasion order.
+
+On the detector's STREAM command for occasion o, the slice sends 256 profile
+beats, one a cycle, in bin order 0, 128, 1, 129, ..., 127, 255, each holding
 ``S[k] = sum over the 8 beams of P[b][o][k]`` (35 bits).
 
 Detector combined profile and noise
@@ -195,6 +204,10 @@ fraction in sixteenths of a bin is
 ``f = sign(c - a) x min(8, floor(8 |c - a| / v))``, so f lies in -8 to 8
 and a positive f means the peak lies after bin k.
 
+The parabola is fitted to power and f is truncated toward zero, so the
+fraction is biased by up to 2/16 bin. A noise-free preamble is reported
+within 2/16 bin of its delay, not within 1/16.
+
 Cancellation
 ------------
 
@@ -226,25 +239,38 @@ Slot identity and release
 -------------------------
 
 Every done beat and every release carries the slot number. The detector
-serves an occasion when all four slices have sent its done beat with the
-same slot number. If the four slot numbers differ, the detector takes the
-newest (the one that the others trail by 1 to 7 modulo 16), releases the
-slices that trail it with a RELEASE naming their slot, sends an error report
-(code slot mismatch) for the trailing slot and waits for the trailing slices'
-done beats of the newest slot. A slice ignores a RELEASE whose occasion is
-not waiting for release or whose slot differs from its own.
+collects the done beats of each occasion in a *set* and serves the occasion
+when all four slices have sent its done beat with the same slot number.
+A slice ignores a RELEASE whose occasion is not waiting for release or whose
+slot differs from its own.
 
-The time-out counts from the first done beat of an occasion. When TIMEOUT
-x 256 cycles pass without all four, the detector sends an error report (code
-time-out), releases the slices that did report (by their slot numbers) and
-forgets the occasion.
+If the four slot numbers differ, the detector takes the newest, the one that
+every other slot trails by 0 to 7 modulo 16. If no slot is newest in this way,
+the slot of the done beat that completed the set is taken. For each distinct
+trailing slot the detector sends a RELEASE naming that slot and then an error
+report (code slot mismatch) for it, slot by slot in the order of the lowest
+slice that holds each. The slices of the newest slot stay in the set, the
+set's time-out restarts, and the detector waits for the other slices' done
+beats of the newest slot.
+
+The time-out counts from the first done beat of a set. When TIMEOUT x 256
+cycles pass without all four, the detector sends an error report (code
+time-out) with the slot of that first done beat, then releases the slices that
+did report with one RELEASE for each distinct slot, and forgets the set.
+Sets that need a mismatch or time-out treatment are taken one at a time,
+lowest occasion first.
 
 After the detections of an occasion end, the detector sends RELEASE with the
-occasion's slot. A slice does not accept the next slot's beats for an
-occasion until that occasion is released (back-pressure at the stream). The
-detector serves occasions in cyclic order from the one after the last served,
-taking the first whose done set is complete. After reset the detector
-starts with occasion 0.
+occasion's slot and then the end report. A slice does not accept the next
+slot's beats for an occasion until that occasion is released (back-pressure
+at the stream). Done beats that arrive for an occasion while it is served
+start its next set. The detector serves occasions in cyclic order from the
+one after the last served, taking the first whose set is complete and
+agreed. After reset the detector starts with occasion 0.
+
+When the occasion being served and the treatment of another set both have a
+command or a report ready, the occasion goes first. Error reports can
+therefore leave between the reports of the occasion being served.
 
 Configuration shadow and commit
 -------------------------------
@@ -254,8 +280,42 @@ registers. A write of COMMIT with slot number s arms every addressed slice,
 which copies the shadow into its active configuration at the next slot mark
 of slot s. The host broadcasts COMMIT to all four slices in one ring write,
 so every slice takes the new values at the same slot. A slot mark with any
-other number keeps the active values. After reset the active and shadow
-values are those of the register table in the interface specification.
+other number keeps the active values. A shadow or COMMIT write that meets
+the copy in one cycle acts after it. The copy then takes the old shadow
+values, and a COMMIT write leaves the slice armed with its new slot number.
+After reset the active and shadow values are those of the register table in the
+interface specification.
+
+Known limitations
+-----------------
+
+The design as built has the following limitations.
+
+1. An ingress error inside an occasion's last transform, after its first
+   beat, does not set the error flag of that occasion's done beat (missing
+   pairs in beam 7 of the last repetition, for example). It sets STATUS and
+   the flags of the slot's later occasions.
+2. When a mark or a tag error cuts a slot short after an occasion's last
+   transform has started, the occasion still sends its done beat. Its
+   beam 7 holds zeros for the rest of that transform, and by item 1 the end
+   report can show no ingress error.
+3. When the end of a repetition is lost, the slice drops the next
+   repetition's beats up to the lost position and places the later ones one
+   repetition early. The slot is then abandoned at the next mark, and the
+   slice's occasions whose last transform had not started end on the
+   detector's time-out or slot mismatch. A repeated last block of a repetition makes the
+   next repetition all zeros up to that block, and the slot's last repetition
+   is dropped.
+4. The detector has no time-out on the slices' answers. If a slice never
+   sends the profile beats of a STREAM or the updated sums of a CANCEL, the
+   detector waits until rst_n.
+5. A combiner FIFO overflow drops the beat and sets STATUS bit 2, and that
+   slice's beats then stay one behind the others in the combiner until
+   rst_n. Four beats that disagree set the same bit and are added at slice
+   0's bin. Neither event shows in the reports.
+6. The hub holds at most 4 immediate error responses. A frame for this node
+   that arrives while 4 wait is dropped without an answer (interface
+   specification, section Register ring).
 
 Units and pipelines
 ===================
@@ -291,25 +351,49 @@ slice_regs          shadow and active configuration, commit, status, table acces
 Ingress rules
 ~~~~~~~~~~~~~
 
-The ingress keeps the expected position q and pair. A beat whose tag names
-an occasion at or above the occasion count, a beam above 7 or a pair code of
-70 to 111 is a *tag error*. A beat for the expected transform with a pair
-above the expected one completes the missing pairs with zeros. A beat for
-the expected transform with a lower pair is dropped. A beat for a later
-transform of the slot completes the current transform with zeros and inserts
-an all-zero transform for each skipped one. A beat for an earlier transform
-is dropped. Each of these sets its sticky status bit. A slot mark always
-starts a new slot. An unfinished slot is abandoned: its occasions that have
-not sent done are freed without a done beat, and the sticky bit is set.
-After reset and after a tag error the ingress drops beats until a slot mark.
-A beat that arrives after the last transform of a slot is dropped until
-the next mark and sets STATUS bit 2. A mark beat is taken as pair 0 of the
-transform that its tag names.
-Because the ingress completes every transform in order, two lanes never work
-on one profile SRAM.
+The ingress keeps the expected position q and pair. The tag holds no
+repetition, so every beat is placed in the repetition that the ingress
+expects. A beat whose tag names an occasion at or above the occasion count
+or a pair code of 70 to 111 is a *tag error*. The following table gives the
+treatment of each kind of beat and the sticky STATUS bit that it sets.
 
-A beat for an occasion that still waits for its release from the previous
-slot is held (ready low) until the release.
+===============================  ============================================  ======
+Beat                             Treatment                                     STATUS
+===============================  ============================================  ======
+tag error                        current transform completed with zeros, then  0
+                                 beats dropped until a slot mark
+expected transform, higher pair  missing pairs completed with zeros            1
+expected transform, lower pair   dropped                                       2
+later transform of the slot      current transform completed with zeros, an    1, 3
+                                 all-zero transform inserted for each skipped
+                                 one, pairs before the beat zeroed
+earlier transform of the slot    dropped                                       2
+beat after the slot's last pair  dropped until the next slot mark              2
+slot mark before the slot ends   slot abandoned, current transform completed   4
+                                 with zeros
+===============================  ============================================  ======
+
+For a beat of a later transform, zeros inside a started transform (the
+current one or the beat's own) set bit 1, and a wholly missing transform
+sets bit 3. A transform cut short by a tag error or a mark sets bit 0 or
+bit 4 alone.
+
+After reset the ingress drops beats until a slot mark. A slot mark always
+starts a new slot, and the mark beat is taken as pair 0 of the transform
+that its tag names. When a mark abandons a slot, which it also does after a
+tag error, the occasions whose last transform (beam 7 of the last
+repetition) has not started are freed without a done beat. An occasion whose
+last transform has started still sends its done beat, for data completed
+with zeros (section Known limitations).
+
+Because the tag holds no repetition, a repeated last block of a repetition
+counts as a later transform in the next repetition. When the end of a
+repetition is lost, the next repetition's beats are dropped as earlier
+transforms until a tag matches the expected transform again.
+
+Because the ingress completes every transform in order, two lanes never work
+on one profile SRAM. A beat for an occasion that still waits for its release
+from the previous slot is held (ready low) until the release.
 
 Transform lanes
 ~~~~~~~~~~~~~~~
@@ -384,7 +468,8 @@ Top
 
 The top holds channel logic only: top_station (pipeline registers of the
 long buses), top_report_queue (32 entries of 48 bits, valid and ready at the
-port, credits to the detector), top_ring_hub (ring framing and forwarding at
+port, credits to the detector, and an output register that drives rpt_valid
+and rpt_data straight from flops), top_ring_hub (ring framing and forwarding at
 250 MHz, one Gray-pointer FIFO from ring_clk into clk for requests and one
 back for responses, and the configuration master) and top_reset (both reset
 synchronizers and the reset distribution). Synchronizers use the cell_sync2
@@ -450,18 +535,25 @@ response is discarded.
 A reset takes effect through the synchronizer and the distribution
 registers, so the outputs of a domain reach their reset values within 4
 edges of its clock after the reset is asserted (smpN_ready and rpt_valid
-low, ring_out_frame low). The same path delays the release.
+low, ring_out_frame low). Inside a partition, smp_ready and the other
+control outputs take their reset values at the first clk edge at which the
+partition's rst_n is low. The same path delays the release.
+
+A reset clears registers only. The SRAMs keep their contents across rst_n,
+so the exponential tables and the kernels need not be loaded again,
+and the profiles are overwritten by repetition 0 of the next slot.
 
 The ring side leaves reset between the fourth and the eighth ring_clk edge
 after ring_rst_n rises, since its release passes a synchronizer. A frame
 that starts within 4 cycles of the release is discarded without an answer,
 exactly as during the reset, and a frame that starts 8 or more cycles after
-it is answered. Either outcome is allowed in between. From then on, requests for this node get an
-error response until both crossings have restarted, and requests that start
-16 or more ring_clk cycles after the release of either reset are served
-normally. After rst_n rises, requests for this node likewise get an error
-response until the crossings have restarted. A request is never left without
-an answer once the ring side is out of reset.
+it is answered. Either outcome is allowed in between. From then on,
+requests for this node get an error response until both crossings have
+restarted, and requests that start 16 or more ring_clk cycles after the
+release of either reset are served normally. After rst_n rises, requests for this node likewise get an error
+response until the crossings have restarted. Once the ring side is out of
+reset, a request is left without an answer only in the case of limitation 6
+(section Known limitations).
 
 Either reset stops both crossing FIFOs on both sides. Each side stops its
 reads and writes when it sees the other side's reset through a synchronizer,
@@ -540,6 +632,10 @@ would leave about 6,100 cycles (4.1 us) after its last subcarrier. The limit
 assumes that the uplink controller keeps rpt_ready high. A report
 held back at the port counts against the limit.
 
+The limit applies to detection and end reports. Error reports are outside
+it, because a time-out at the reset value of TIMEOUT alone lasts 65,536
+cycles (44 us).
+
 Throughput
 ----------
 
@@ -563,12 +659,28 @@ Verification
 ============
 
 The reference model (model/prach_model.py) is bit-exact to this
-specification. Its generator writes the stimulus, the configuration and the
-expected reports of every case into tests/cases/. The self-checking
-testbench prach_tb drives the streams and the ring, compares every report
-with the expected one and asserts the round-trip and report-latency limits
-in every run with traffic. Each partition is tested where it stands, by the
-top testbench.
+specification outside the cases of the table below. Its generator writes
+the stimulus, the configuration and the expected reports of every case into
+tests/cases/. The self-checking testbench prach_tb drives the streams and
+the ring, compares every report with the expected one and asserts the
+round-trip and report-latency limits in every run with traffic. Each
+partition is tested where it stands, by the top testbench.
+
+The following table gives the cases in which the model departs from this
+specification. A case that reaches one needs its expected reports taken
+from the rules here.
+
+==================================  ==============================================
+Case                                Model
+==================================  ==============================================
+done flag (limitation 1)            counts the errors up to the beat that
+                                    completes the occasion
+cut last transform (limitation 2)   sends no done beat for the occasion
+next transform after a partial one  sets STATUS bit 3 instead of bit 1
+several trailing slots              sends the slot-mismatch reports in ascending
+                                    slot order
+time-out, no newest slot            not modelled, the case is refused
+==================================  ==============================================
 
 The sustained workload (4 occasions, 12 repetitions, 8 detections per
 occasion) prints the figures below.
