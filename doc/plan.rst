@@ -550,8 +550,10 @@ exactly as during the reset, and a frame that starts 8 or more cycles after
 it is answered. Either outcome is allowed in between. From then on,
 requests for this node get an error response until both crossings have
 restarted, and requests that start 16 or more ring_clk cycles after the
-release of either reset are served normally. After rst_n rises, requests for this node likewise get an error
-response until the crossings have restarted. Once the ring side is out of
+release of either reset are served normally. After rst_n rises, a request for this node that starts within 16
+ring_clk cycles gets either an error response or a normal answer, because
+the crossings can restart before the request reaches the core side. Both
+outcomes are allowed, and the answer of a normal response is correct. Once the ring side is out of
 reset, a request is left without an answer only in the case of limitation 6
 (section Known limitations).
 

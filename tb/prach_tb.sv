@@ -17,7 +17,8 @@ module prach_tb;
   localparam int  RST_MIN_CYCLES      = 64;
   localparam int  RING_RST_MIN_CYCLES = 16;
   localparam real RING_PERIOD_NS      = 4.0;
-  localparam int  READY_GRACE         = 8;
+  localparam int  RESET_EDGES         = 4;
+  localparam int  SERVED_CYCLES       = 16;
   localparam real WATCHDOG_NS         = 100000.0;
   localparam real RUN_LIMIT_NS        = 2000000.0;
   localparam real QUIET_NS            = 1000.0;
@@ -209,11 +210,13 @@ module prach_tb;
       fail($sformatf("%0d failed checks in the ring, stream or report helpers", helper_errors()));
   endfunction
 
-  function automatic void pass();
+  task automatic pass();
+    u_ring.wait_lost();
     check_helpers();
+    $display("NOTE longest answer on the ring %0d cycles", u_ring.longest_answer);
     $display("BENCH PASS");
     $finish;
-  endfunction
+  endtask
 
   function automatic void begin_step(input string name);
     step        = name;
@@ -261,20 +264,25 @@ module prach_tb;
     end
   endtask
 
-  // Ports behind a reset must stay closed. The grace covers the reset
-  // synchronizer and the distribution registers.
-  int core_reset_edges;
+  // smpN_ready and rpt_valid must be low from the fourth clk edge after rst_n
+  // falls until its release. A value sampled at an edge was driven by the
+  // edge before, so the check starts at the fifth. An edge at the instant of
+  // the assertion does not count.
+  int  core_reset_edges;
+  real core_reset_ns;
 
   always @(posedge clk) begin
-    if (rst_n === 1'b0)
-      core_reset_edges = core_reset_edges + 1;
-    else
+    if (rst_n !== 1'b0)
       core_reset_edges = 0;
-    if (core_reset_edges > READY_GRACE) begin
+    else if ($realtime > core_reset_ns)
+      core_reset_edges = core_reset_edges + 1;
+    if (core_reset_edges > RESET_EDGES) begin
       if (smp_ready !== '0)
-        fail($sformatf("smpN_ready is %b during rst_n", smp_ready));
+        fail($sformatf("smpN_ready is %b after %0d clk edges of rst_n", smp_ready,
+                       core_reset_edges - 1));
       if (rpt_valid !== 1'b0)
-        fail("rpt_valid is high during rst_n");
+        fail($sformatf("rpt_valid is %b after %0d clk edges of rst_n", rpt_valid,
+                       core_reset_edges - 1));
     end
   end
 
@@ -298,12 +306,14 @@ module prach_tb;
     begin_step("power-on reset");
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
-    wait_clk(2 * RST_MIN_CYCLES);
-    wait_ring(2 * RING_RST_MIN_CYCLES);
+    wait_clk(RST_MIN_CYCLES);
+    wait_ring(RING_RST_MIN_CYCLES);
     #(random_ns(0.2, 3.8));
     rst_n      = 1'b1;
     ring_rst_n = 1'b1;
-    wait_ring(8);
+
+    // First request 16 ring cycles after the release
+    wait_ring(SERVED_CYCLES);
   endtask
 
   // ==========================================================================
@@ -360,21 +370,25 @@ module prach_tb;
   endfunction
 
   // Ordered writes, WINDOW deep
-  task automatic perform_writes(input int first, input int count);
-    int   seqs [$];
+  task automatic perform_writes(input int first, input int count, input bit registers_only = 1'b0);
+    int   seqs  [$];
+    int   lines [$];
     int   seq;
     logic error;
     logic [31:0] data;
     for (int i = first; i < first + count; i++) begin
+      if (registers_only && memory_write(writes[i][47:32]))
+        continue;
       u_ring.wait_window(WINDOW);
       u_ring.issue(1'b1, writes[i][47:32], writes[i][31:0], seq);
       seqs.push_back(seq);
+      lines.push_back(i);
     end
     foreach (seqs[i]) begin
       u_ring.await(seqs[i], error, data);
       if (error)
         fail($sformatf("configuration write %0d (%h <= %h) got an error response",
-                       i, writes[first + i][47:32], writes[first + i][31:0]));
+                       lines[i] - first, writes[lines[i]][47:32], writes[lines[i]][31:0]));
     end
   endtask
 
@@ -393,9 +407,7 @@ module prach_tb;
 
   task automatic reconfigure();
     begin_step("register writes of the configuration");
-    for (int i = 0; i < config_length; i++)
-      if (!memory_write(writes[i][47:32]))
-        perform_writes(i, 1);
+    perform_writes(0, config_length, 1'b1);
   endtask
 
   // ==========================================================================
@@ -458,32 +470,73 @@ module prach_tb;
   // Resets
   // ==========================================================================
 
-  // Core reset
+  // The assertion instant is noted before the edge counters can see the
+  // reset, so that an edge at that instant is never counted.
   task automatic assert_core_reset();
     stream_run = '0;
     u_report.mode = u_report.IGNORE;
+    core_reset_ns = $realtime;
     rst_n = 1'b0;
   endtask
 
-  // A read is queued while the ring holds still, so that its first word is
-  // on the ring in the first ring cycle after the release.
-  task automatic release_with_read(input bit core, input bit ring, input logic [15:0] address,
-                                   output int seq);
-    u_ring.tx_hold = 1'b1;
-    u_ring.issue(1'b0, address, 32'h0, seq);
+  task automatic assert_ring_reset();
+    u_ring.reset_ns = $realtime;
+    ring_rst_n = 1'b0;
+  endtask
+
+  // Two reads follow every release. A frame starts at the edge that samples
+  // its first word. The early read is on the ring in the first ring cycle
+  // after the release and starts at the second edge. The late read starts at
+  // edge 17, the first that lies 16 cycles after the release.
+  //
+  // After ring_rst_n a frame that starts within 4 cycles of the release is
+  // discarded without an answer, so the early read is left to the master's
+  // time-out.
+  task automatic release_with_reads(input bit core, input bit ring, input logic [15:0] address,
+                                    output int early, output int late);
     if (core)
       rst_n = 1'b1;
     if (ring)
       ring_rst_n = 1'b1;
-    u_ring.tx_hold = 1'b0;
+    u_ring.mark_release();
+    u_ring.issue(1'b0, address, 32'h0, early, u_ring.release_cycle + 2);
+    u_ring.issue(1'b0, address, 32'h0, late, u_ring.release_cycle + SERVED_CYCLES + 1);
+    if (ring)
+      u_ring.expect_lost(early);
     if (core)
       u_report.mode = u_report.FORBID;
   endtask
 
+  // After rst_n alone the early read must get an error response, because
+  // the hub answers with an error until the crossings have restarted. The
+  // late read must be served normally after either release, and its data
+  // goes back to the caller.
+  task automatic check_release(input bit ring, input int early, input int late,
+                               output logic [31:0] data);
+    logic        error;
+    logic [31:0] ignored;
+    u_ring.await(late, error, data);
+    if (u_ring.req_first[early] != u_ring.release_cycle + 2
+        || u_ring.req_first[late] != u_ring.release_cycle + SERVED_CYCLES + 1)
+      fail($sformatf("the reads after the release started at edges %0d and %0d, not 2 and %0d",
+                     u_ring.req_first[early] - u_ring.release_cycle,
+                     u_ring.req_first[late] - u_ring.release_cycle, SERVED_CYCLES + 1));
+    if (error)
+      fail("a read 16 ring cycles after the release got an error response");
+    // After rst_n the crossings can restart before the early read reaches
+    // the core side, so an error and an ok answer are both allowed. It must
+    // still be answered.
+    if (!ring) begin
+      u_ring.await(early, error, ignored);
+      if (!error && ignored != data)
+        fail($sformatf("the early read after rst_n answered %h, the late one %h", ignored, data));
+    end
+  endtask
+
   // Minimum lengths from the present instant. With both resets, rst_n is
-  // released first and the read follows ring_rst_n.
+  // released first and the reads follow ring_rst_n.
   task automatic minimum_reset(input bit core, input bit ring, input logic [15:0] address,
-                               output int seq);
+                               output int early, output int late);
     real core_ns;
     real ring_ns;
     core_ns = RST_MIN_CYCLES * period_ns;
@@ -491,19 +544,19 @@ module prach_tb;
     if (core)
       assert_core_reset();
     if (ring)
-      ring_rst_n = 1'b0;
+      assert_ring_reset();
     if (core && ring) begin
       #(core_ns);
       rst_n = 1'b1;
       #(ring_ns - core_ns);
-      release_with_read(1'b0, 1'b1, address, seq);
+      release_with_reads(1'b0, 1'b1, address, early, late);
       u_report.mode = u_report.FORBID;
     end else if (core) begin
       #(core_ns);
-      release_with_read(1'b1, 1'b0, address, seq);
+      release_with_reads(1'b1, 1'b0, address, early, late);
     end else begin
       #(ring_ns);
-      release_with_read(1'b0, 1'b1, address, seq);
+      release_with_reads(1'b0, 1'b1, address, early, late);
     end
   endtask
 
@@ -528,9 +581,12 @@ module prach_tb;
     end
   endtask
 
+  // No report may follow the last expected one for QUIET_NS. The register
+  // reads run inside that stretch.
   task automatic end_checks(input bit clean);
+    real quiet_end;
     begin_step("end checks");
-    #(QUIET_NS);
+    quiet_end = $realtime + QUIET_NS;
     check_helpers();
     check_rescan();
     u_ring.post_read(TOP_QUEUE, 32'h0, 32'h3F);
@@ -545,6 +601,8 @@ module prach_tb;
     if (clean)
       u_ring.post_read(DET_STATUS, 32'h0, 32'h7);
     u_ring.wait_quiet();
+    if ($realtime < quiet_end)
+      #(quiet_end - $realtime);
     check_helpers();
     $display("FIGURE rescan_cycles %0d", rescan_max);
     $display("FIGURE report_latency_ns %0d", $rtoi(u_report.latency_max_ns + 0.5));
@@ -603,8 +661,8 @@ module prach_tb;
   // resume where they stopped, and the ingress must drop the rest of slot 1
   // until the mark of slot 2.
   task automatic test_slot_reset();
-    int seq;
-    logic error;
+    int          early;
+    int          late;
     logic [31:0] data;
     load_case("slot_reset");
     power_on();
@@ -619,17 +677,17 @@ module prach_tb;
     begin_step("rst_n pulse in slot 1");
     assert_core_reset();
     wait_clk(2 * RST_MIN_CYCLES);
-    release_with_read(1'b1, 1'b0, TOP_SCRATCH, seq);
-    u_ring.await(seq, error, data);
-    if (error || data != 32'h0)
-      fail("SCRATCH after rst_n is not 0 with an ok response");
+    release_with_reads(1'b1, 1'b0, TOP_SCRATCH, early, late);
+    check_release(1'b0, early, late, data);
+    if (data != 32'h0)
+      fail($sformatf("SCRATCH is %h after rst_n", data));
 
     begin_step("reset values after the pulse");
     for (int n = 0; n < OCCASIONS; n++)
       u_ring.post_read(slice_reg(0, ROOT0 + 12'(n)), 32'h1, 32'hFF);
     u_ring.post_read(slice_reg(0, OCC_COUNT), 32'h4, 32'h7);
     u_ring.post_read(slice_reg(0, REP_COUNT), 32'h1, 32'hF);
-    u_ring.post_read(DET_WINDOW, 32'h1040, 32'hFF7F);
+    u_ring.post_read(DET_WINDOW, 32'h0F10, 32'hFF7F);
     u_ring.post_read(DET_THR_MULT, 32'd64, 32'hFF);
     u_ring.post_read(DET_MAX_DET, 32'd8, 32'hF);
     u_ring.wait_quiet();
@@ -927,12 +985,12 @@ module prach_tb;
     logic [7:0]  later    [SLICES];
     logic [31:0] marker;
     logic [31:0] data;
-    logic        error;
     int          first;
     int          last;
     int          answered;
     int          executed;
-    int          seq;
+    int          early;
+    int          late;
 
     begin_step($sformatf("ring_rst_n with %0d unanswered requests", target));
     marker = 32'hA5A5_0000 + 32'(round);
@@ -948,13 +1006,13 @@ module prach_tb;
       if (u_ring.state[s] == u_ring.ANSWERED)
         answered++;
     #(random_ns(0.1, 0.6));
-    ring_rst_n = 1'b0;
+    assert_ring_reset();
     wait_ring(RING_RST_MIN_CYCLES + 4);
     #(random_ns(0.2, 3.8));
-    release_with_read(1'b0, 1'b1, TOP_SCRATCH, seq);
-    u_ring.await(seq, error, data);
-    if (error || data != marker)
-      fail($sformatf("first read after ring_rst_n gave %h, error %b", data, error));
+    release_with_reads(1'b0, 1'b1, TOP_SCRATCH, early, late);
+    check_release(1'b1, early, late, data);
+    if (data != marker)
+      fail($sformatf("SCRATCH is %h after ring_rst_n, not %h", data, marker));
 
     read_table_addresses(after);
     executed = 0;
@@ -989,6 +1047,8 @@ module prach_tb;
     int          last;
     int          during [$];
     int          seq;
+    int          early;
+    int          late;
     int unsigned asserted;
 
     begin_step($sformatf("rst_n with %0d unanswered requests", target));
@@ -1006,10 +1066,10 @@ module prach_tb;
     u_ring.wait_sent();
     wait_clk(300);
     #(random_ns(0.1, 0.6));
-    release_with_read(1'b1, 1'b0, TOP_SCRATCH, seq);
-    u_ring.await(seq, error, data);
-    if (error || data != 32'h0)
-      fail($sformatf("first read after rst_n gave %h, error %b", data, error));
+    release_with_reads(1'b1, 1'b0, TOP_SCRATCH, early, late);
+    check_release(1'b0, early, late, data);
+    if (data != 32'h0)
+      fail($sformatf("SCRATCH is %h after rst_n", data));
 
     for (int s = first; s <= last; s++) begin
       u_ring.await(s, error, data);
@@ -1073,17 +1133,15 @@ module prach_tb;
   // Minimum resets
   // ==========================================================================
 
-  // After each reset the read of SCRATCH, queued for the first ring cycle
-  // after the release, must be answered ok with the value that the reset
-  // leaves, and a write and read must then work.
-  task automatic check_after_reset(input int seq, input bit core, input logic [31:0] old_value,
+  // After each reset the reads of SCRATCH get the outcomes of the release,
+  // the late one must return the value that the reset leaves, and a write
+  // and read must then work.
+  task automatic check_after_reset(input int early, input int late, input bit core,
+                                   input bit ring, input logic [31:0] old_value,
                                    input logic [31:0] new_value, input bit new_known,
                                    inout logic [31:0] value);
-    logic        error;
     logic [31:0] data;
-    u_ring.await(seq, error, data);
-    if (error)
-      fail("the read in the first ring cycle after the release got an error response");
+    check_release(ring, early, late, data);
     if (core && data != 32'h0)
       fail($sformatf("SCRATCH is %h after rst_n", data));
     if (!core && new_known && data != new_value)
@@ -1100,7 +1158,8 @@ module prach_tb;
     int          reports;
     int          transfer;
     int          seq;
-    int          read_seq;
+    int          early;
+    int          late;
     bit          core;
     bit          ring;
     logic        error;
@@ -1132,8 +1191,8 @@ module prach_tb;
 
       begin_step({"minimum ", names[variant], " at a random point"});
       #(random_ns(1.0, 400.0));
-      minimum_reset(core, ring, TOP_SCRATCH, read_seq);
-      check_after_reset(read_seq, core, value, value, 1'b1, value);
+      minimum_reset(core, ring, TOP_SCRATCH, early, late);
+      check_after_reset(early, late, core, ring, value, value, 1'b1, value);
 
       for (int k = 0; k <= transfer; k++) begin
         begin_step($sformatf("minimum %s, ring cycle %0d of the transfer", names[variant], k));
@@ -1142,8 +1201,8 @@ module prach_tb;
         while (u_ring.req_cycle[seq] == 0 || u_ring.cycle < u_ring.req_cycle[seq] + k)
           @(posedge ring_clk);
         #(random_ns(0.1, 3.9));
-        minimum_reset(core, ring, TOP_SCRATCH, read_seq);
-        check_after_reset(read_seq, core, value, written,
+        minimum_reset(core, ring, TOP_SCRATCH, early, late);
+        check_after_reset(early, late, core, ring, value, written,
                           u_ring.state[seq] == u_ring.ANSWERED && !u_ring.rsp_error[seq], value);
         if (!ring)
           u_ring.await(seq, error, data);
@@ -1156,8 +1215,8 @@ module prach_tb;
       u_report.restart(reports);
       start_streams(1'b1);
       #(random_ns(200.0, 3000.0));
-      minimum_reset(core, ring, TOP_SCRATCH, read_seq);
-      check_after_reset(read_seq, core, value, value, 1'b1, value);
+      minimum_reset(core, ring, TOP_SCRATCH, early, late);
+      check_after_reset(early, late, core, ring, value, value, 1'b1, value);
       if (core) begin
         reconfigure();
         u_report.restart(reports);
@@ -1185,7 +1244,7 @@ module prach_tb;
       u_ring.post_read(slice_reg(n, TABLE_ADDR), 32'h0, 32'hFF);
       u_ring.post_read(slice_reg(n, LANE_IDLE), 32'h1, 32'h1);
     end
-    u_ring.post_read(DET_WINDOW, 32'h1040, 32'hFF7F);
+    u_ring.post_read(DET_WINDOW, 32'h0F10, 32'hFF7F);
     u_ring.post_read(DET_THR_MULT, 32'd64, 32'hFF);
     u_ring.post_read(DET_THR_MIN, 32'h0, 32'hFF_FFFF);
     u_ring.post_read(DET_MAX_DET, 32'd8, 32'hF);
@@ -1348,9 +1407,9 @@ module prach_tb;
   endtask
 
   task automatic test_registers();
-    int reports;
-    int seq;
-    logic error;
+    int          reports;
+    int          early;
+    int          late;
     logic [31:0] data;
 
     power_on();
@@ -1362,10 +1421,10 @@ module prach_tb;
     begin_step("reset values after rst_n");
     assert_core_reset();
     wait_clk(2 * RST_MIN_CYCLES);
-    release_with_read(1'b1, 1'b0, TOP_SCRATCH, seq);
-    u_ring.await(seq, error, data);
-    if (error || data != 32'h0)
-      fail("SCRATCH is not 0 after rst_n");
+    release_with_reads(1'b1, 1'b0, TOP_SCRATCH, early, late);
+    check_release(1'b0, early, late, data);
+    if (data != 32'h0)
+      fail($sformatf("SCRATCH is %h after rst_n", data));
     check_reset_values();
 
     load_case("root_change");

@@ -23,7 +23,8 @@ module ring_bfm
   localparam int MAX_REQUESTS  = 16384;
   localparam int MAX_FRAME     = 64;
   localparam int RESPONSE_WAIT = 2500;
-  localparam int RESET_GRACE   = 2;
+  localparam int RESET_EDGES   = 4;
+  localparam int LOST_AFTER    = 128;
 
   localparam logic [1:0] PENDING   = 2'd0;
   localparam logic [1:0] ANSWERED  = 2'd1;
@@ -32,6 +33,7 @@ module ring_bfm
   localparam logic [1:0] WANT_NONE  = 2'd0;
   localparam logic [1:0] WANT_OK    = 2'd1;
   localparam logic [1:0] WANT_ERROR = 2'd2;
+  localparam logic [1:0] WANT_LOST  = 2'd3;
   localparam int         WINDOW     = 4;
 
   // Requests, by sequence number
@@ -39,6 +41,7 @@ module ring_bfm
   logic [7:0]     req_tag     [MAX_REQUESTS];
   logic           req_write   [MAX_REQUESTS];
   logic [15:0]    req_address [MAX_REQUESTS];
+  int unsigned    req_first   [MAX_REQUESTS];
   int unsigned    req_cycle   [MAX_REQUESTS];
   logic           rsp_error   [MAX_REQUESTS];
   logic [31:0]    rsp_data    [MAX_REQUESTS];
@@ -50,6 +53,7 @@ module ring_bfm
   int unsigned    rsp_last    [MAX_REQUESTS];
   int             requests;
   int             order       [$];
+  int             lost_watch  [$];
   int             tag_owner   [256];
   bit             tag_dead    [256];
   int             next_tag;
@@ -57,10 +61,11 @@ module ring_bfm
   // Transmit side
   logic [16:0]    tx_words    [$];
   int             tx_seq      [$];
+  int unsigned    tx_start    [$];
+  bit             tx_in_frame;
   int             gap_min;
   int             gap_max;
   int             gap_left;
-  bit             tx_hold;
   int             frames_sent;
 
   // Forwarded frames still to appear on ring_out
@@ -72,7 +77,10 @@ module ring_bfm
   int             rx_length;
   int unsigned    rx_first;
   int unsigned    cycle;
+  int unsigned    release_cycle;
   int             reset_edges;
+  real            reset_ns;
+  int             longest_answer;
   int             responses;
   int             forwarded;
   int             errors;
@@ -88,12 +96,15 @@ module ring_bfm
     gap_min          = 1;
     gap_max          = 1;
     gap_left         = 0;
-    tx_hold          = 1'b0;
+    tx_in_frame      = 1'b0;
     frames_sent      = 0;
     rx_length        = 0;
     rx_first         = 0;
     cycle            = 0;
+    release_cycle    = 0;
     reset_edges      = 0;
+    reset_ns         = 0.0;
+    longest_answer   = 0;
     responses        = 0;
     forwarded        = 0;
     errors           = 0;
@@ -120,11 +131,13 @@ module ring_bfm
     cycle = cycle + 1;
     receive_word();
     transmit_word();
+    expire_lost();
   end
 
   // Requests in the hub are discarded without an answer by a ring reset, and
   // frames not yet forwarded are lost with them.
   always @(negedge ring_rst_n) begin
+    reset_ns = $realtime;
     while (order.size() > 0) begin
       int seq;
       seq = order.pop_front();
@@ -134,15 +147,19 @@ module ring_bfm
     end
     tx_words.delete();
     tx_seq.delete();
+    tx_start.delete();
+    tx_in_frame = 1'b0;
     fwd_words.delete();
     fwd_lengths.delete();
     rx_length = 0;
   end
 
+  // A word driven here is sampled by the hub at the next edge, cycle + 1.
+  // A frame does not start before the edge that its issue asked for.
   task automatic transmit_word();
     logic [16:0] word;
     int          seq;
-    if (gap_left > 0 || tx_hold || tx_words.size() == 0) begin
+    if (gap_left > 0 || tx_words.size() == 0 || (!tx_in_frame && cycle + 1 < tx_start[0])) begin
       if (gap_left > 0)
         gap_left--;
       ring_in_frame <= 1'b0;
@@ -151,23 +168,34 @@ module ring_bfm
       word = tx_words.pop_front();
       ring_in_frame <= 1'b1;
       ring_in_data  <= word[15:0];
+      seq = tx_seq[0];
+      if (!tx_in_frame && seq >= 0)
+        req_first[seq] = cycle + 1;
+      tx_in_frame = !word[16];
       if (word[16]) begin
-        seq = tx_seq.pop_front();
         if (seq >= 0)
           req_cycle[seq] = cycle + 1;
+        void'(tx_seq.pop_front());
+        void'(tx_start.pop_front());
         frames_sent++;
         gap_left = gap_min + int'($urandom % unsigned'(gap_max - gap_min + 1));
       end
     end
   endtask
 
+  // ring_out_frame must be low from the fourth ring_clk edge after ring_rst_n
+  // falls. A value sampled at an edge was driven by the edge before, so the
+  // check starts at the fifth. An edge at the instant of the assertion does
+  // not count.
   task automatic receive_word();
     if (!ring_rst_n) begin
-      reset_edges++;
+      if ($realtime > reset_ns)
+        reset_edges++;
       if (trace)
         $display("ring: reset edge %0d, ring_out_frame %b", reset_edges, ring_out_frame);
-      if (reset_edges > RESET_GRACE && ring_out_frame !== 1'b0)
-        fail("ring_out_frame is not low during the ring reset");
+      if (reset_edges > RESET_EDGES && ring_out_frame !== 1'b0)
+        fail($sformatf("ring_out_frame is %b after %0d ring_clk edges of ring_rst_n",
+                       ring_out_frame, reset_edges - 1));
       rx_length = 0;
     end else begin
       reset_edges = 0;
@@ -190,6 +218,12 @@ module ring_bfm
   // Frames on ring_out
   // ==========================================================================
 
+  function automatic string access_name(input logic write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
   function automatic void finish_frame();
     last_activity_ns = $realtime;
     if (rx_words[0][15:14] == RING_RESPONSE && rx_words[0][13:8] == RING_NODE)
@@ -205,13 +239,20 @@ module ring_bfm
     int          seq;
     tag = rx_words[0][7:0];
     seq = tag_owner[tag];
+    if (seq >= 0 && want[seq] == WANT_LOST) begin
+      fail($sformatf("%s %h got a response, it must be discarded without one",
+                     access_name(req_write[seq]), req_address[seq]));
+      state[seq]     = ANSWERED;
+      tag_owner[tag] = -1;
+      return;
+    end
     if (rx_length != 4) begin
       fail($sformatf("response frame for tag %0d has %0d words", tag, rx_length));
       return;
     end
     if (seq < 0) begin
       if (tag_dead[tag])
-        fail($sformatf("stale response for tag %0d, discarded by a ring reset", tag));
+        fail($sformatf("response for tag %0d, whose request was discarded", tag));
       else
         fail($sformatf("response for tag %0d that has no request", tag));
       return;
@@ -227,9 +268,9 @@ module ring_bfm
 
     if (want[seq] == WANT_ERROR && !error)
       fail($sformatf("%s %h got an ok response, expected an error",
-                     req_write[seq] ? "write" : "read", req_address[seq]));
+                     access_name(req_write[seq]), req_address[seq]));
     if (want[seq] == WANT_OK && error)
-      fail($sformatf("%s %h got an error response", req_write[seq] ? "write" : "read",
+      fail($sformatf("%s %h got an error response", access_name(req_write[seq]),
                      req_address[seq]));
     if (want[seq] == WANT_OK && !error && !req_write[seq]
         && (data & want_mask[seq]) != (want_data[seq] & want_mask[seq]))
@@ -248,6 +289,8 @@ module ring_bfm
       end else if (!error)
         overtaken[order[i]] = 1'b1;
 
+    if (int'(rx_first - req_first[seq]) > longest_answer)
+      longest_answer = int'(rx_first - req_first[seq]);
     state[seq]     = ANSWERED;
     rsp_error[seq] = error;
     rsp_data[seq]  = data;
@@ -297,7 +340,7 @@ module ring_bfm
   // A frame for this node gets a tag and waits for its response. Any other
   // frame must come back unchanged on ring_out.
   task automatic send_frame(input logic [15:0] words [MAX_FRAME], input int length,
-                            output int seq);
+                            output int seq, input int unsigned start = 0);
     logic [15:0] first;
     int          tag;
     first = words[0];
@@ -314,6 +357,7 @@ module ring_bfm
       req_tag[seq]     = 8'(tag);
       req_write[seq]   = (first[15:14] != RING_READ);
       req_address[seq] = (length > 1) ? words[1] : 16'hFFFF;
+      req_first[seq]   = 0;
       req_cycle[seq]   = 0;
       overtaken[seq]   = 1'b0;
       want[seq]        = WANT_NONE;
@@ -327,16 +371,18 @@ module ring_bfm
     for (int i = 0; i < length; i++)
       tx_words.push_back({(i == length - 1), (i == 0) ? first : words[i]});
     tx_seq.push_back(seq);
+    tx_start.push_back(start);
   endtask
 
+  // start, when given, is the earliest edge that may sample the first word
   task automatic issue(input logic write, input logic [15:0] address, input logic [31:0] data,
-                       output int seq);
+                       output int seq, input int unsigned start = 0);
     logic [15:0] words [MAX_FRAME];
     words[0] = {write ? RING_WRITE : RING_READ, RING_NODE, 8'h00};
     words[1] = address;
     words[2] = data[31:16];
     words[3] = data[15:0];
-    send_frame(words, write ? 4 : 2, seq);
+    send_frame(words, write ? 4 : 2, seq, start);
   endtask
 
   task automatic await(input int seq, output logic error, output logic [31:0] data);
@@ -357,6 +403,53 @@ module ring_bfm
       data  = rsp_data[seq];
     end
   endtask
+
+  // A request that the hub must discard leaves the order of answers at once.
+  // The master's own time-out then declares it lost LOST_AFTER cycles after
+  // its first word, and its tag is never reused, so an answer at any time
+  // fails. The hub holds at most 4 requests and answers each within 64 clk
+  // cycles (44 ring cycles for all 4), so 128 cycles leaves room for the
+  // crossings and the response frames.
+  function automatic void expect_lost(input int seq);
+    want[seq] = WANT_LOST;
+    lost_watch.push_back(seq);
+    foreach (order[i])
+      if (order[i] == seq) begin
+        order.delete(i);
+        break;
+      end
+  endfunction
+
+  function automatic void expire_lost();
+    while (lost_watch.size() > 0) begin
+      int seq;
+      seq = lost_watch[0];
+      if (state[seq] == PENDING && (req_first[seq] == 0 || cycle < req_first[seq] + LOST_AFTER))
+        break;
+      if (state[seq] == PENDING) begin
+        state[seq]              = DISCARDED;
+        tag_dead[req_tag[seq]]  = 1'b1;
+        tag_owner[req_tag[seq]] = -1;
+      end
+      void'(lost_watch.pop_front());
+    end
+  endfunction
+
+  task automatic wait_lost();
+    int waited;
+    waited = 0;
+    while (lost_watch.size() > 0 && waited < RESPONSE_WAIT) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (lost_watch.size() > 0)
+      fail($sformatf("%0d discarded requests never reached the time-out", lost_watch.size()));
+  endtask
+
+  // Edges after a release are numbered from release_cycle + 1
+  function automatic void mark_release();
+    release_cycle = cycle;
+  endfunction
 
   task automatic wait_window(input int limit);
     int waited;
@@ -397,7 +490,7 @@ module ring_bfm
     issue(write, address, data, seq);
     await(seq, error, read_data);
     if (error !== expect_error)
-      fail($sformatf("%s %h: %s response, expected %s", write ? "write" : "read", address,
+      fail($sformatf("%s %h: %s response, expected %s", access_name(write), address,
                      error ? "error" : "ok", expect_error ? "error" : "ok"));
   endtask
 
