@@ -39,6 +39,11 @@ corner_libs_typical := $(call cell_libs,TT) $(MACRO_LIBS)
 corner_libs_fast    := $(call cell_libs,FF) $(MACRO_LIBS)
 CORNERS     := slow typical fast
 
+# Cell layouts for the stream. The fake SRAMs have no layout of their own.
+CELL_GDS        := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+KLAYOUT_PYTHON  ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
 LEF_FILES := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef)
@@ -71,6 +76,9 @@ fast_libs_slice    := $(corner_libs_fast)
 fast_libs_detector := $(corner_libs_fast)
 fast_libs_top       = $(corner_libs_fast) $(call partition_views,_fast.lib)
 views_top      = $(call partition_views,.lef) $(call partition_views,_slow.lib)
+gds_slice    := $(CELL_GDS)
+gds_detector := $(CELL_GDS)
+gds_top       = $(CELL_GDS) $(foreach level,$(PARTITIONS),$(BUILD_ROOT)/$(module_$(level))/final.gds)
 
 # RTL files of a level, from its design description
 design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_DIR)/$(1).json"))["files"]))')
@@ -128,17 +136,30 @@ $$(eval $$(call stage_rules,$(1),scan,pdn,scan.tcl))
 $$(eval $$(call stage_rules,$(1),place,scan,place.tcl scan.tcl optimize.tcl reports.tcl ../$$(REPAIR_SETTINGS)))
 $$(eval $$(call stage_rules,$(1),cts,place,cts.tcl optimize.tcl ../$$(REPAIR_SETTINGS) ../$$(CTS_SETTINGS)))
 $$(eval $$(call stage_rules,$(1),route,cts,global_route.tcl optimize.tcl))
+$$(eval $$(call stage_rules,$(1),droute,route,detail_route.tcl optimize.tcl))
+$$(eval $$(call stage_rules,$(1),eco,droute,eco.tcl optimize.tcl ../$$(REPAIR_SETTINGS)))
+$$(eval $$(call stage_rules,$(1),final,eco,final.tcl))
+
+# Stream of the final layout, cell and SRAM views merged by KLayout
+$$($(1)_dir)/final.gds: $$($(1)_dir)/final.odb $(FLOW_DIR)/merge_gds.py
+	@echo "gds $(module_$(1))"
+	@$$(KLAYOUT_PYTHON) $(FLOW_DIR)/merge_gds.py --def $$($(1)_dir)/final.def --out $$@ \
+	    --lefs $$(lefs_$(1)) --gds $$(gds_$(1)) --allow-empty '$$(GDS_ALLOW_EMPTY)' \
+	    > $$($(1)_dir)/gds.log 2>&1 || { tail -20 $$($(1)_dir)/gds.log; exit 1; }
+
+gds-$(1): $$($(1)_dir)/final.gds
+.PHONY: gds-$(1)
 endef
 
 # Views of a placed partition, one session for each corner
 define view_rules
-$$($(1)_dir)/views.hash: $$($(1)_dir)/place.hash FORCE
-	$$(call update_hash,$$($(1)_dir)/place.hash $(FLOW_DIR)/common.tcl $(FLOW_DIR)/views.tcl constraints/$(module_$(1)).func.sdc,$$(PNR_VERSION_LINE) $$(foreach corner,$$(CORNERS),$$(corner_libs_$$(corner))))
+$$($(1)_dir)/views.hash: $$($(1)_dir)/final.hash FORCE
+	$$(call update_hash,$$($(1)_dir)/final.hash $(FLOW_DIR)/common.tcl $(FLOW_DIR)/views.tcl constraints/$(module_$(1)).func.sdc,$$(PNR_VERSION_LINE) $$(foreach corner,$$(CORNERS),$$(corner_libs_$$(corner))))
 
-$$($(1)_dir)/views/$(module_$(1)).lef: $$($(1)_dir)/views.hash $$($(1)_dir)/place.odb
+$$($(1)_dir)/views/$(module_$(1)).lef: $$($(1)_dir)/views.hash $$($(1)_dir)/final.odb
 	@echo "views $(module_$(1))"; mkdir -p $$(@D)
 	@set -e; $$(foreach corner,$$(CORNERS),$$($(1)_environment) LIB_FILES="$$(corner_libs_$$(corner))" \
-	    VIEW_CORNER=$$(corner) STAGE=views IN_DB=$$($(1)_dir)/place.odb \
+	    VIEW_CORNER=$$(corner) STAGE=views IN_DB=$$($(1)_dir)/final.odb \
 	    $$(call PLACE_ROUTE,$(FLOW_DIR)/views.tcl,$$($(1)_dir)/views/$$(corner).log) > /dev/null;)
 
 $$(addprefix $$($(1)_dir)/views/$(module_$(1))_,$$(addsuffix .lib,$$(CORNERS))): $$($(1)_dir)/views/$(module_$(1)).lef
@@ -154,7 +175,7 @@ $$($(1)_dir)/$(2).hash: $$($(1)_dir)/$(3).hash $(if $(filter synth,$(3)),$$(view
 
 $$($(1)_dir)/$(2).odb: $$($(1)_dir)/$(2).hash $(if $(filter synth,$(3)),$$($(1)_netlist),$$($(1)_dir)/$(3).odb)
 	@echo "$(2) $(module_$(1))"; $$($(1)_environment) STAGE=$(2) IN_DB=$(if $(filter synth,$(3)),,$$($(1)_dir)/$(3).odb) \
-	    $(if $(filter cts route,$(2)),FAST_LIB_FILES="$$(fast_libs_$(1))") \
+	    $(if $(filter cts route droute eco final,$(2)),FAST_LIB_FILES="$$(fast_libs_$(1))") \
 	    $$(call PLACE_ROUTE,$(FLOW_DIR)/$(firstword $(4)),$$($(1)_dir)/$(2).log) > /dev/null
 
 $(2)-$(1): $$($(1)_dir)/$(2).odb
@@ -182,8 +203,13 @@ early-%: $(BUILD_ROOT)/prach_%/place.odb
 	signoff run signoff/prach_$*.toml -D build=$(BUILD_ROOT) --early $(BUILD_ROOT)/prach_$*/place.def \
 	    --out $(BUILD_ROOT)/signoff/early_$*
 
-# Every level from synthesis through placement, with its checks. Run it with
-# -j 2: the partitions go side by side and the top follows their views.
+# Router markers and slack of a routed level after its timing repair on
+# extracted parasitics. Misses fail unless signoff/pending lists them.
+routed-check-%: $(BUILD_ROOT)/prach_%/eco.odb
+	$(PYTHON) scripts/check_reports.py --routed $(BUILD_ROOT)/prach_$*
+
+# Every level from synthesis through placement, with its checks. Routing is
+# not in it yet: the top does not route (signoff/pending). Run it with -j 2.
 ci: $(addprefix ci-,$(LEVELS))
 	@echo "ci: every level placed and checked"
 
@@ -199,3 +225,12 @@ picture-%: $(BUILD_ROOT)/prach_%/$(PICTURE_STAGE).odb
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(lefs_$*)" PICTURE_DEF=$(BUILD_ROOT)/prach_$*/$(PICTURE_STAGE).def \
 	    PICTURE_PNG=$(BUILD_ROOT)/prach_$*/$(PICTURE_STAGE).png PICTURE_RESOLUTION=0.1 \
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD_ROOT)/prach_$*/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+
+# Everything that the continuous integration runs
+.PHONY: test
+test:
+	bash scripts/run_tests.sh

@@ -41,19 +41,27 @@ puts "SRAM clock pins set aside: [llength $sram_clock_pins]"
 # ----------------------------------------------------------------------------
 
 # Clock wires are estimated on M5, whose resistance is a third of the
-# platform's default estimate. The tree is built of LVT buffers, which cut
-# its insertion delay and with it the share that the 5% derates take.
+# platform's default estimate. The tree is built of SLVT buffers, which cut
+# its insertion delay and with it the share that the 5% derates take: at
+# about 280 ps of LVT tree the window between setup and hold at a registered
+# input closed at SS, at about 225 ps in SLVT it stays open by some 8 ps.
 set_wire_rc -clock -layer M5
 
+# Leaves drive up to 40 clock pins at a 50 ps slew, which takes a level out of
+# the tree. The fanout bound of 24 is meant for scan_en and is lifted while
+# the tree is built.
 set tree_options {}
 if {[info exists ::env(CTS_SETTINGS)] && $::env(CTS_SETTINGS) ne ""} {
     source $::env(CTS_SETTINGS)
 }
+set_max_fanout 48 [current_design]
 clock_tree_synthesis \
-    -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable \
+    -root_buf BUFx24_ASAP7_75t_SL \
+    -buf_list {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+    -max_slew 50 \
+    -sink_clustering_size 40 \
     {*}$tree_options
+set_max_fanout 24 [current_design]
 
 # ----------------------------------------------------------------------------
 # SRAMs onto the register tree
@@ -155,9 +163,15 @@ report_clock_latency -digits 1 > $report_dir/cts_tree_latency.rpt
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# Registered inputs leave about 8 ps between their setup and hold limits at
+# SS, so the 10 ps hold margin of the other paths cannot be met there. A
+# second hold pass closes them with 2 ps and may take setup slack, which the
+# last setup pass wins back where the window allows.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 2 -allow_setup_violations
+repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
 

@@ -24,6 +24,18 @@ proc ports_of {pattern} {
     return [lsort -dictionary $found]
 }
 
+# Pin shapes are as wide as the layer's minimum wire, the only width of its
+# width table that a track takes, and 0.192 um long, which meets the minimum
+# area on M4 to M7. A square pin breaks the width table and the rule that
+# wires and pins join as rectangles.
+set pin_sizes {
+    M3 {0.018 0.192}
+    M4 {0.192 0.024}
+    M5 {0.024 0.192}
+    M6 {0.192 0.032}
+    M7 {0.032 0.192}
+}
+
 # Spreads the ports evenly along an edge between two coordinates, or from a
 # start at a fixed pitch when one is given
 proc place_group {names edge layer from to {pitch 0}} {
@@ -42,7 +54,8 @@ proc place_group {names edge layer from to {pitch 0}} {
             west  { set location [list $::die_left $position] }
             east  { set location [list $::die_right $position] }
         }
-        place_pin -pin_name $name -layer $layer -location $location -pin_size {0.064 0.064} -force_to_die_boundary
+        place_pin -pin_name $name -layer $layer -location $location -pin_size [dict get $::pin_sizes $layer] \
+            -force_to_die_boundary
         set position [expr {$position + $pitch}]
     }
 }

@@ -1,6 +1,6 @@
 # ============================================================================
 # views.tcl
-# Abstract and timing view of a placed partition
+# Abstract and timing view of a routed partition
 # ============================================================================
 
 # One session writes the view of one corner, with only that corner's Liberty
@@ -38,7 +38,9 @@ source $::env(FLOW_DIR)/common.tcl
 # Timing view
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+read_spef $::env(LEVEL_DIR)/final.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
 puts "timing view of $level at the $corner corner written"
 

@@ -32,8 +32,11 @@ top, top logic fenced     placement     -14,085   -1.74e7   -7.4       0.0976   
 top, stations fenced      placement     -201.9    -201.9    -9.4       not kept   none  not kept    857c686e00
 top, chains along die     placement     +43.5     0         -9.4       not kept   none  not kept    857c686e00
 top, 11.88 um channel     placement     +49.0     0         -6.1       0.0947     none  2,314       2361b8d, 857c686e00
+slice, SLVT tree, routed  final (RC)    -3.6      -17.6     -1.3       20 tracks  0     not kept    ddaef2d
+detector, routed          final (RC)    +0.4      0         +4.6       1 track    0     not kept    8831f47
+top, routed views         detail route  -226.3    -18,295   -47.6      30,101     7,034 not kept    2361b8d
 ========================  ============  ========  ========  =========  =========  ====  ==========  ===================
 
 Each run that decided something has a record in this folder: Detector
-outline, Slice outline and scan order, Slice at one lane, Top placement, and
-Slice clock tree and global routing.
+outline, Slice outline and scan order, Slice at one lane, Top placement,
+Slice clock tree and global routing, and Partitions routed.

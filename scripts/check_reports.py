@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # check_reports.py
-# Constraint, macro and supply verdicts of a placed level
+# Verdicts of the placement and routing reports of a level
 # ============================================================================
 
 import argparse
@@ -73,27 +73,85 @@ def check_supply(path, failures):
         failures.append(f"{path.name}: missing '{line}'")
 
 
+def read_pending(path, failures):
+    lines = read_lines(path, failures)
+    if lines is None:
+        return set()
+    return {line.split()[0] for line in lines if line.strip() and not line.startswith("#")}
+
+
+def read_figure(lines, pattern, path, failures):
+    found = [re.fullmatch(pattern, line.strip()) for line in lines]
+    found = [match for match in found if match]
+    if len(found) != 1:
+        failures.append(f"{path.name}: expected one line like '{pattern}', found {len(found)}")
+        return None
+    return float(found[0].group(1))
+
+
+def check_routed(level_dir, pending, failures, notes):
+    """Router markers and slack of the routed level after its timing repair."""
+    level = level_dir.name
+    reports = level_dir / "reports"
+
+    summary_path = reports / "eco_summary.rpt"
+    lines = read_lines(summary_path, failures)
+    if lines is not None:
+        markers = read_figure(lines, r"router violations: (\d+)", summary_path, failures)
+        if markers is not None and markers > 0:
+            key = f"{level}_router_drc"
+            if key in pending:
+                notes.append(f"{key}: {markers:.0f} router violations, listed in signoff/pending")
+            else:
+                failures.append(f"{summary_path.name}: {markers:.0f} router violations")
+
+    slack_path = reports / "eco_wns.rpt"
+    lines = read_lines(slack_path, failures)
+    if lines is None:
+        return
+    for side, name in (("max", "setup"), ("min", "hold")):
+        slack = read_figure(lines, rf"worst slack {side} (-?[0-9.]+)", slack_path, failures)
+        if slack is None or slack >= 0:
+            continue
+        key = f"{level}_{name}"
+        if key in pending:
+            notes.append(f"{key}: {name} slack {slack:+.1f} ps, listed in signoff/pending")
+        else:
+            failures.append(f"{slack_path.name}: {name} slack {slack:+.1f} ps")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("level_dir", help="build folder of one level, holding its placement reports")
+    parser.add_argument("level_dir", help="build folder of one level, holding its reports")
+    parser.add_argument("--routed", action="store_true",
+                        help="also judge router markers and slack after the repair on extracted parasitics")
+    parser.add_argument("--pending", default="signoff/pending", help="list of open items, one key a line")
     arguments = parser.parse_args()
     level_dir = Path(arguments.level_dir)
     reports = level_dir / "reports"
 
     failures = []
+    notes = []
     check_setup(reports / "place_check_setup.rpt", failures)
     check_sdc_log(level_dir / "place.sdc.log", failures)
     check_macros(reports / "place_macros.rpt", failures)
     check_supply(reports / "place_supply.rpt", failures)
+    if arguments.routed:
+        pending = read_pending(Path(arguments.pending), failures)
+        check_routed(level_dir, pending, failures, notes)
+
+    for note in notes:
+        print(f"PENDING: {note}")
 
     for failure in failures[:40]:
         print(f"FAIL: {failure}")
     if len(failures) > 40:
         print(f"FAIL: {len(failures) - 40} more")
     if failures:
-        print(f"FAIL: {level_dir.name}: {len(failures)} faults in the placement reports")
+        print(f"FAIL: {level_dir.name}: {len(failures)} faults in its reports")
         return 1
-    print(f"PASS: {level_dir.name}: constraints, macros and supplies as reported after placement")
+    scope = "placement and routing" if arguments.routed else "placement"
+    print(f"PASS: {level_dir.name}: reports after {scope} as required")
     return 0
 
 

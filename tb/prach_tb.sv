@@ -306,8 +306,10 @@ module prach_tb;
     begin_step("power-on reset");
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
-    wait_clk(RST_MIN_CYCLES);
-    wait_ring(RING_RST_MIN_CYCLES);
+    fork
+      wait_clk(RST_MIN_CYCLES);
+      wait_ring(RING_RST_MIN_CYCLES);
+    join
     #(random_ns(0.2, 3.8));
     rst_n      = 1'b1;
     ring_rst_n = 1'b1;
@@ -453,7 +455,7 @@ module prach_tb;
     int start;
     start = fewest_accepted();
     while (fewest_accepted() < start + beats) begin
-      #100.0;
+      @(posedge clk);
       check_helpers();
     end
   endtask
@@ -461,7 +463,7 @@ module prach_tb;
   task automatic wait_traffic_done();
     begin_step("traffic");
     while (!streams_finished() || !u_report.complete()) begin
-      #100.0;
+      @(posedge clk);
       check_helpers();
     end
   endtask
@@ -507,14 +509,12 @@ module prach_tb;
       u_report.mode = u_report.FORBID;
   endtask
 
-  // After rst_n alone the early read must get an error response, because
-  // the hub answers with an error until the crossings have restarted. The
-  // late read must be served normally after either release, and its data
-  // goes back to the caller.
+  // The late read must be served normally after either release, and its
+  // data goes back to the caller.
   task automatic check_release(input bit ring, input int early, input int late,
                                output logic [31:0] data);
     logic        error;
-    logic [31:0] ignored;
+    logic [31:0] early_data;
     u_ring.await(late, error, data);
     if (u_ring.req_first[early] != u_ring.release_cycle + 2
         || u_ring.req_first[late] != u_ring.release_cycle + SERVED_CYCLES + 1)
@@ -525,11 +525,12 @@ module prach_tb;
       fail("a read 16 ring cycles after the release got an error response");
     // After rst_n the crossings can restart before the early read reaches
     // the core side, so an error and an ok answer are both allowed. It must
-    // still be answered.
+    // still be answered, and an ok answer must hold the late read's data.
     if (!ring) begin
-      u_ring.await(early, error, ignored);
-      if (!error && ignored != data)
-        fail($sformatf("the early read after rst_n answered %h, the late one %h", ignored, data));
+      u_ring.await(early, error, early_data);
+      if (!error && early_data != data)
+        fail($sformatf("the early read after rst_n answered %h, the late one %h", early_data,
+                       data));
     end
   endtask
 
@@ -1090,7 +1091,11 @@ module prach_tb;
     for (int n = 0; n < SLICES; n++)
       if (after[n] != 8'h0)
         fail($sformatf("slice %0d TABLE_ADDR is %h after rst_n", n, after[n]));
-    #2000.0;
+
+    // The streams stand still here, so the second look is kept short. A
+    // replayed request would come when the crossings restart, within 16 ring
+    // cycles of the release.
+    #500.0;
     read_table_addresses(after);
     for (int n = 0; n < SLICES; n++)
       if (after[n] != 8'h0)

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_tests.sh
+# Every check of the continuous integration, with a tally
+# ============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+build=${BUILD_ROOT:-build}
+jobs=${JOBS:-2}
+mkdir -p "$build/tests"
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    if "$@" > "$build/tests/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $name (log in $build/tests/$name.log)"
+    fi
+    tail -n 15 "$build/tests/$name.log"
+}
+
+# The top's draw of mutants covers every module, so the partitions run the
+# bench alone
+checks_of() {
+    if [ "$1" = prach_top ]; then echo lock,design,bench,mutants; else echo lock,design,bench; fi
+}
+
+# Model and cases
+step model bash scripts/check_model.sh
+
+# Testbench at every level, by the sign-off command
+for level in prach_top prach_slice prach_detector; do
+    step "bench_$level" signoff run "signoff/$level.toml" --only "$(checks_of "$level")" --out "$build/signoff/bench_$level"
+done
+
+# Flow at full size, early sign-off and the project's layout checks
+step flow make -j"$jobs" ci
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
