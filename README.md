@@ -20,7 +20,7 @@ The picture is the placed top level (run "top, 11.88 um channel" of
 runs/README.rst), drawn by `flow/picture.tcl` and reduced in size.
 
 **The design is not signed off.** It is placed at every level, and the
-slice and the detector have gone further (see Status).
+slice and the detector are routed to GDS outside CI (see Status).
 
 ## Targets and results
 
@@ -43,7 +43,10 @@ and are estimates.
 | SLVT share per level | <= 28% | under 10% at every placed level | scripts/slvt_share.py |
 | Outline | 5:1, channels <= 12 um | 935.28 x 186.30 um (5.02:1), channels 8.10 and 11.88 um | runs: top placement |
 | Static IR drop | 3% per rail | not yet measured | |
-| Hold at FF, sign-off timing, DRC, LVS | sign-off | not yet run | |
+| Routed slice, SS and FF with extracted parasitics | slack >= 0 | setup -3.6 ps, hold -1.3 ps, 0 router markers | runs: partitions routed |
+| Routed detector, SS and FF with extracted parasitics | slack >= 0 | setup +0.4 ps, hold +4.6 ps, 0 router markers | runs: partitions routed |
+| Routed top | routes clean | does not route (about 30,000 tracks of overflow) | runs: partitions routed |
+| Sign-off timing, DRC, LVS, IR at every level | SIGNOFF PASS | not yet run in full | |
 
 The bench figures come from `signoff run signoff/prach_top.toml --only
 lock,design,bench` on the commit that added this README.
@@ -65,12 +68,16 @@ Closed:
   early sign-off run, the conformance, SLVT and report checks.
 
 Open:
-- Clock trees, routing, GDS and the full sign-off run at every level, flat
+- Timing closure of the routed slice (port paths, a few ps), routing of the
+  top, whose channels between the partition abstracts overflow, CI through
+  detailed routing, and the full sign-off run at every level, flat
   timing, IR drop, scan shift simulation, equivalence in CI, coverage, the
   bus plan document and RTL freeze.
 - The known limitations of the design (doc/plan.rst, section Known
   limitations).
-- signoff/pending lists every open item that CI runs into.
+- Mutants: 20 of 30 of the whole draw are caught at the top level, against
+  26 needed. The survivors need directed tests.
+- signoff/pending lists every open item, with its figure.
 
 ## Use
 
