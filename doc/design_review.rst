@@ -195,3 +195,12 @@ runs.
      - None. The interface specification states the limit for the ring
        master. Listed as a known limitation.
      - no run
+
+Open coverage
+=============
+
+Case S1 is covered at the top level only by a rst_n pulse in the middle of a
+slot on all four streams at once (run slot_reset), and at the detector by its
+unit test's slot-mismatch scenario. A top-level run that resets after stream
+0 alone has taken a slot's mark, with the other streams behind, is not yet
+in the testbench.
