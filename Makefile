@@ -208,10 +208,11 @@ early-%: $(BUILD_ROOT)/prach_%/place.odb
 routed-check-%: $(BUILD_ROOT)/prach_%/eco.odb
 	$(PYTHON) scripts/check_reports.py --routed $(BUILD_ROOT)/prach_$*
 
-# Every level from synthesis through placement, with its checks. Routing is
-# not in it yet: the top does not route (signoff/pending). Run it with -j 2.
-ci: $(addprefix ci-,$(LEVELS))
-	@echo "ci: every level placed and checked"
+# The partitions from synthesis through placement, with their checks. The
+# top's placement reads the views of the routed partitions, which CI does not
+# build yet, so the top is left out. Run it with -j 2.
+ci: ci-slice ci-detector
+	@echo "ci: partitions placed and checked"
 
 ci-%: check-% early-%
 	@echo "ci-$*: passed"

@@ -32,6 +32,8 @@
   "bench": {
     "top": "prach_tb",
     "files": [
+      "tb/models/fakeregfile_128x64.sv",
+      "tb/models/fakeram7_256x32.sv",
       "rtl/cell_clock_gate.sv",
       "rtl/sram_sp_256x32.sv",
       "rtl/sram_1r1w_128x64.sv",

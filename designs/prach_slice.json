@@ -36,6 +36,7 @@
   "bench": {
     "top": "prach_tb",
     "files": [
+      "tb/models/fakeram7_128x64.sv",
       "rtl/sram_sp_128x64.sv",
       "rtl/det_combiner.sv",
       "rtl/det_profile.sv",

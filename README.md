@@ -83,8 +83,10 @@ Open:
 
 The test command is `make test`, which `.ci/run` calls after installing what
 it needs. It checks the model and the committed cases, runs the sign-off
-command's lock, design and bench checks at every level, and runs the flow at
-full size with its checks (`make ci`). Stages rerun when the content of
+command's lock, design and bench checks at every level (with mutants at the
+top), and runs the partitions' flow at full size through placement with its
+checks (`make ci`). The top's flow is not in CI yet, because its placement
+reads views of the routed partitions. Stages rerun when the content of
 their inputs changes. `make synth-slice`, `make place-slice` and the other
 stage targets build one level.
 
