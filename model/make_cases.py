@@ -601,6 +601,100 @@ def backpressure():
     return build_standard("backpressure", slots, expected_count=72)
 
 
+EDGES_ROOTS = [29, 113]
+EDGES_SLOT = 2
+EDGES_WINDOWS = (56, 4)
+
+
+def edges():
+    """Bits and neighbours that the other cases leave alone.
+
+    Occasion 0 has its only preamble beyond the windows, so it ends without a
+    detection and its last profile beat (bin 255) is large. Occasion 1 has a
+    strong preamble on the first bin of window 8, whose cancellation must
+    clear its skirt in windows 7 and 9, and a weak one in window 3 whose
+    combined value is THR_MIN + 1.
+    """
+    name = "edges"
+    rng = case_rng(name)
+    table = model.exponential_table()
+    beams = model.SLICES * model.BEAMS
+    outside = Preamble(None, 252.0, 8000, random_gains(rng))
+    strong = Preamble(8, 32.0, 16000, random_gains(rng))
+    weak = Preamble(3, 12.25, 1500, random_gains(rng))
+    preambles = [[outside], [strong, weak]]
+    noise = rng.normal(0, 1000.0, (len(EDGES_ROOTS), beams, 2, model.SUBCARRIERS))
+
+    def signal(occasion, beam):
+        values = noise[occasion, beam, 0] + 1j * noise[occasion, beam, 1]
+        for preamble in preambles[occasion]:
+            values = values + preamble_signal(EDGES_ROOTS[occasion], preamble, beam)
+        return values
+
+    def power(occasion, beam):
+        values = signal(occasion, beam)
+        return model.beam_power(quantize(values.real), quantize(values.imag),
+                                EDGES_ROOTS[occasion], table)
+
+    def slice_sums(occasion):
+        return np.array([sum(power(occasion, model.BEAMS * n + b) for b in range(model.BEAMS))
+                         for n in range(model.SLICES)])
+
+    # The noise of each slice's last beam is drawn again until every slice
+    # sum at the weak peak is odd and their total is a multiple of 32, so
+    # that the lowest bit of each slice sum decides whether the peak passes
+    # THR_MIN.
+    peak = round(weak.delay)
+    sums = slice_sums(1)
+    for n in range(model.SLICES):
+        beam = model.BEAMS * n + model.BEAMS - 1
+        while (sums[n][peak] % 2 == 0
+               or (n == model.SLICES - 1 and sums[:, peak].sum() % 32 != 0)):
+            sums[n] -= power(1, beam)
+            noise[1, beam] = rng.normal(0, 1000.0, (2, model.SUBCARRIERS))
+            sums[n] += power(1, beam)
+    weak_value = int(sums[:, peak].sum()) >> 5
+    thr_min = weak_value - 1
+
+    last_bin = int(slice_sums(0)[:, model.BINS - 1].sum()) >> 5
+    if last_bin < 1 << 17:
+        raise CaseError(f"{name}: occasion 0 ends on bin 255 at only {last_bin}")
+    skirt = int(sums[:, strong.window * EDGES_WINDOWS[1] - 1].sum()) >> 5
+    if skirt < 24 * weak_value:
+        raise CaseError(f"{name}: the skirt in window 7 ({skirt}) is not 24 times the weak "
+                        f"peak ({weak_value})")
+
+    config = (table_writes() + slice_writes(EDGES_ROOTS, 1, EDGES_SLOT)
+              + detector_writes(*EDGES_WINDOWS, 8, thr_min) + kernel_writes())
+    slot = Slot(EDGES_SLOT, EDGES_ROOTS, 1, preambles, signal=signal)
+    blocks = slot_blocks(rng, slot)
+    streams = [flatten(blocks[n]) for n in range(model.SLICES)]
+
+    trace = []
+    (reports,) = run_model(config, [[model_items(s) for s in streams]], trace)
+    for entry in trace:
+        where = f"{name} occasion {entry['occasion']}"
+        for detection in entry["detections"]:
+            if detection["ties"] != 1:
+                raise CaseError(f"{where}: tie at bin {detection['bin']}")
+            if detection["bin"] == peak:
+                if detection["value"] != detection["threshold"] + 1:
+                    raise CaseError(f"{where}: weak peak {detection['value']} against "
+                                    f"threshold {detection['threshold']}")
+            elif detection["value"] * 100 <= detection["threshold"] * 101:
+                raise CaseError(f"{where}: bin {detection['bin']} within 1% of the threshold")
+        end = entry["end"]
+        if end is not None and end["value"] * 100 >= end["threshold"] * 99:
+            raise CaseError(f"{where}: open window within 1% of the threshold")
+    check_detections(name, reports, {(EDGES_SLOT, 0): [], (EDGES_SLOT, 1): [strong, weak]})
+    if len(reports) != 4:
+        raise CaseError(f"{name}: {len(reports)} reports, 4 planned")
+    notes = [f"THR_MIN {thr_min}, weak peak {weak_value} at bin {peak}, skirt {skirt} "
+             f"at bin {strong.window * EDGES_WINDOWS[1] - 1}, occasion 0 bin 255 {last_bin}"]
+    write_case(name, config, streams, reports, [SLOT_NORMAL], notes)
+    return len(reports)
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "back_to_back": back_to_back,
@@ -610,6 +704,7 @@ CASE_BUILDERS = {
     "slot_reset": slot_reset,
     "root_change": root_change,
     "backpressure": backpressure,
+    "edges": edges,
 }
 
 

@@ -24,6 +24,8 @@ module prach_tb;
   localparam real QUIET_NS            = 1000.0;
   localparam int  CONFIG_DEPTH        = 4096;
   localparam int  WINDOW              = 4;
+  localparam int  PAUSE_BEATS         = 35;
+  localparam int  OFFER_CYCLES        = 300;
 
   localparam logic [11:0] ROOT0        = 12'h000;
   localparam logic [11:0] OCC_COUNT    = 12'h004;
@@ -442,6 +444,15 @@ module prach_tb;
     return fewest;
   endfunction
 
+  function automatic int stream_position(input int stream);
+    case (stream)
+      0:       return u_stream0.position;
+      1:       return u_stream1.position;
+      2:       return u_stream2.position;
+      default: return u_stream3.position;
+    endcase
+  endfunction
+
   function automatic int stream_last_mark(input int stream);
     case (stream)
       0:       return u_stream0.last_mark;
@@ -636,6 +647,49 @@ module prach_tb;
       fail("no repetition interval was measured");
     $display("FIGURE repetition_cycles %0d", repetition);
     $display("FIGURE lanes %0d", LANES);
+  endtask
+
+  // The edges case follows in the same run. Its tables and kernels equal
+  // those loaded for full_scale, so only its register writes are made.
+  task automatic test_full_scale();
+    run_case("full_scale", 1'b1);
+    load_case("edges");
+    reconfigure();
+    u_report.restart(u_report.count);
+    start_streams(1'b0);
+    wait_traffic_done();
+    end_checks(1'b1);
+  endtask
+
+  // Stream 3 stops inside the last transform of slot 1 while the others run
+  // on into slot 2. Slot 1's occasion 3 then lacks slice 3's done beat, so it
+  // can be neither served nor released, and every slice must hold back slot
+  // 2's occasion 3. A slice that placed those beats would overwrite the
+  // unserved profiles, which the reports of slot 1 then show.
+  task automatic test_back_to_back();
+    int offered [SLICES - 1];
+    load_case("back_to_back");
+    offered[0] = u_stream0.occasion_index(1, 2'd3);
+    offered[1] = u_stream1.occasion_index(1, 2'd3);
+    offered[2] = u_stream2.occasion_index(1, 2'd3);
+    power_on();
+    configure();
+    u_report.restart(u_report.count);
+    start_streams(1'b0);
+    u_stream3.stop = u_stream3.mark_index(1) - PAUSE_BEATS;
+
+    begin_step("stream 3 paused in the last transform of slot 1");
+    for (int n = 0; n < SLICES - 1; n++)
+      while (stream_position(n) < offered[n]) begin
+        @(posedge clk);
+        check_helpers();
+      end
+    while (!u_stream3.finished)
+      @(posedge clk);
+    wait_clk(OFFER_CYCLES);
+    u_stream3.stop = u_stream3.length;
+    wait_traffic_done();
+    end_checks(1'b1);
   endtask
 
   // Slot 1 of the malformed case leaves these sticky bits: stream 0 a
@@ -1284,6 +1338,8 @@ module prach_tb;
     u_ring.post_write_refused(slice_reg(n, REP_COUNT), 32'd13);
     u_ring.post_write(slice_reg(n, REP_COUNT), 32'd12);
     u_ring.post_read(slice_reg(n, REP_COUNT), 32'd12, 32'hF);
+    u_ring.post_read(slice_reg(n, ACTIVE_COUNT), 32'h14, 32'hF7);
+    u_ring.post_read(slice_reg(n, ACTIVE), 32'h0101_0101, '1);
     u_ring.post_write_refused(slice_reg(n, ACTIVE), 32'h0);
     u_ring.post_write_refused(slice_reg(n, ACTIVE_COUNT), 32'h0);
     u_ring.post_write_refused(slice_reg(n, LANE_IDLE), 32'h0);
@@ -1355,16 +1411,18 @@ module prach_tb;
 
   // LANE_IDLE is read on both sides of a TABLE_DATA write to an unused
   // entry. Only when both reads agree is the outcome of the write decided.
-  task automatic check_table_refusal();
+  // The refused write's data has STATUS bit 5 set, and only a write to
+  // STATUS may clear it.
+  task automatic check_table_refusal(input int slice);
     int          seq [3];
     logic        error [3];
     logic [31:0] data [3];
-    begin_step("TABLE_DATA write while the lanes work");
-    u_ring.write(slice_reg(2, TABLE_ADDR), 32'd220);
+    begin_step($sformatf("TABLE_DATA write to slice %0d while the lanes work", slice));
+    u_ring.write(slice_reg(slice, TABLE_ADDR), 32'd220);
     for (int attempt = 0; attempt < 8; attempt++) begin
-      u_ring.issue(1'b0, slice_reg(2, LANE_IDLE), 32'h0, seq[0]);
-      u_ring.issue(1'b1, slice_reg(2, TABLE_DATA), 32'h0BAD_0BAD, seq[1]);
-      u_ring.issue(1'b0, slice_reg(2, LANE_IDLE), 32'h0, seq[2]);
+      u_ring.issue(1'b0, slice_reg(slice, LANE_IDLE), 32'h0, seq[0]);
+      u_ring.issue(1'b1, slice_reg(slice, TABLE_DATA), 32'h0BAD_0BAD, seq[1]);
+      u_ring.issue(1'b0, slice_reg(slice, LANE_IDLE), 32'h0, seq[2]);
       for (int i = 0; i < 3; i++)
         u_ring.await(seq[i], error[i], data[i]);
       if (data[0][0] == 1'b1 && data[2][0] == 1'b1 && error[1])
@@ -1372,9 +1430,9 @@ module prach_tb;
       if (data[0][0] == 1'b0 && data[2][0] == 1'b0) begin
         if (!error[1])
           fail("a TABLE_DATA write while the lanes work got an ok response");
-        u_ring.read_expect(slice_reg(2, STATUS), 32'h20, 32'h20);
-        u_ring.write(slice_reg(2, STATUS), 32'h20);
-        u_ring.read_expect(slice_reg(2, STATUS), 32'h0, 32'h20);
+        u_ring.read_expect(slice_reg(slice, STATUS), 32'h20, 32'h20);
+        u_ring.write(slice_reg(slice, STATUS), 32'h20);
+        u_ring.read_expect(slice_reg(slice, STATUS), 32'h0, 32'h20);
         return;
       end
       #500.0;
@@ -1438,7 +1496,8 @@ module prach_tb;
     u_report.restart(reports);
     start_streams(1'b1);
     wait_accepted(200);
-    check_table_refusal();
+    check_table_refusal(2);
+    check_table_refusal(3);
     check_kernel_refusal();
     wait_traffic_done();
     end_checks(1'b1);
@@ -1478,9 +1537,9 @@ module prach_tb;
     #1.0;
     case (test)
       "workload":     test_workload();
-      "back_to_back": run_case("back_to_back", 1'b1);
+      "back_to_back": test_back_to_back();
       "paced":        run_case("paced", 1'b1);
-      "full_scale":   run_case("full_scale", 1'b1);
+      "full_scale":   test_full_scale();
       "malformed":    test_malformed();
       "slot_reset":   test_slot_reset();
       "root_change":  test_root_change();

@@ -96,6 +96,14 @@ module stream_driver
     return length;
   endfunction
 
+  // Position of the first beat of an occasion after the n-th slot mark
+  function automatic int occasion_index(input int n, input logic [1:0] occasion);
+    for (int i = mark_index(n); i < length; i++)
+      if (beats[i][72:71] == occasion)
+        return i;
+    return length;
+  endfunction
+
   function automatic void rewind();
     position  = 0;
     wait_left = -1;
