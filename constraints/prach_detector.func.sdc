@@ -48,13 +48,22 @@ set_load 5.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Sum buses from the slices and the other registered inputs, 100 ps from pin
-# to register. The earliest arrival is the launching port register's
-# clock-to-output at FF (about 30 ps), which keeps hold padding out of the
-# 100 ps.
-set registered_inputs [get_ports {sum0_data* sum1_data* sum2_data* sum3_data* cfg_data* rep_credit scan_in*}]
-set_input_delay {*}$outside -max 558 $registered_inputs
-set_input_delay {*}$outside -min 30  $registered_inputs
+# Sum buses from the slices through the last slice's feedthrough, 100 ps
+# from pin to register. The earliest arrival is the launching register's
+# clock-to-output at FF (about 30 ps), and the feedthrough only adds to it.
+set sum_inputs [get_ports {sum0_data* sum1_data* sum2_data* sum3_data*}]
+set_input_delay {*}$outside -max 558 $sum_inputs
+set_input_delay {*}$outside -min 30  $sum_inputs
+
+# Configuration from its station below the pins and the credit from the
+# report queue beside the east edge. Hold padding goes inside the detector.
+set station_inputs [get_ports {cfg_data* rep_credit}]
+set_input_delay {*}$outside -max 300 $station_inputs
+set_input_delay {*}$outside -min 0   $station_inputs
+
+# Scan inputs from the chip's pins on the south edge, 300 ps at the pin
+set_input_delay {*}$outside -max 320 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0   [get_ports scan_in*]
 
 # The released reset fans out to every control register. The top's last
 # reset register sits beside the pin, so the tree gets the rest of the cycle.

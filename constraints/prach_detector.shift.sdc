@@ -53,3 +53,7 @@ set_input_delay  {*}$outside -max 3000 [all_inputs -no_clocks]
 set_input_delay  {*}$outside -min 0    [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]
+
+# The sums come from the slices' registers through the last slice's
+# feedthrough in shift mode too, so their earliest arrival stays 30 ps
+set_input_delay  {*}$outside -min 30   [get_ports {sum0_data* sum1_data* sum2_data* sum3_data*}]

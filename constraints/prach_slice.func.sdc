@@ -48,20 +48,33 @@ set_load 5.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Registered inputs, 100 ps from pin to register. The earliest arrival is
-# the launching port register's clock-to-output at FF (about 30 ps), which
-# keeps hold padding out of the 100 ps.
-set registered_inputs [get_ports {slice_id* smp_valid smp_data* smp_tag* cfg_data* scan_in*}]
-set_input_delay {*}$outside -max 558 $registered_inputs
-set_input_delay {*}$outside -min 30  $registered_inputs
+# Sample stream straight from the chip's pins above the slice: the
+# specification's 240 ps at the pin and 10 ps of pin stub. Hold padding of
+# the registered inputs goes inside the slice, where the cycle has room.
+set stream_inputs [get_ports {smp_valid smp_data* smp_tag*}]
+set_input_delay {*}$outside -max 250 $stream_inputs
+set_input_delay {*}$outside -min 0   $stream_inputs
+
+# Configuration from its station in the south channel below the pins
+set station_inputs [get_ports {slice_id* cfg_data*}]
+set_input_delay {*}$outside -max 300 $station_inputs
+set_input_delay {*}$outside -min 0   $station_inputs
+
+# Scan inputs from the chip's pins on the south edge, 300 ps at the pin
+set_input_delay {*}$outside -max 320 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0   [get_ports scan_in*]
 
 # The released reset fans out to every control register. The top's last
 # reset register sits beside the pin, so the tree gets the rest of the cycle.
 set_input_delay {*}$outside -max 170 [get_ports rst_n]
 set_input_delay {*}$outside -min 0   [get_ports rst_n]
 
+# Ready to the chip's pin above the slice
+set_output_delay {*}$outside -max 250 [get_ports smp_ready]
+set_output_delay {*}$outside -min 0   [get_ports smp_ready]
+
 # Registered outputs, 130 ps from register to pin
-set registered_outputs [get_ports {smp_ready sum_data* rsp_data* scan_out*}]
+set registered_outputs [get_ports {sum_data* rsp_data* scan_out*}]
 set_output_delay {*}$outside -max 528 $registered_outputs
 set_output_delay {*}$outside -min 0   $registered_outputs
 

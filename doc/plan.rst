@@ -839,34 +839,47 @@ capture: port buffer, short wire, scan flop setup           100
 
 The feedthrough share is what is left, 658 - 130 - 40 - 40 - 100 = 348 ps,
 which holds the expected 150 ps of buffered wire with margin. The port
-delays follow from the table and count from the mean clock arrival at the
-registers. The following table gives them for both partitions.
+delays follow from the table and from the neighbour of each port, and count
+from the mean clock arrival at the registers. The following table gives them
+for both partitions.
 
-===========================================  =========  ======  ==============
-Ports                                        Delay      ps      Inside
-===========================================  =========  ======  ==============
-registered inputs (smp, cfg, sum, credit)    input      558     100 ps
-registered outputs (sum, rsp, cmd, rep)      output     528     130 ps
-thru_in_0 to _2, cmd_in_data                 input      170     348 ps across
-thru_out_0 to _2, cmd_out_data               output     140
-rst_n                                        input      170     488 ps tree
-scan ports and every port in shift           both       3,000
-===========================================  =========  ======  ==============
+=============================================  =========  ======  ======  ==============
+Ports                                          Delay      Late    Early   Inside
+=============================================  =========  ======  ======  ==============
+slice smp_valid, smp_tag, smp_data             input      250     0       428 ps
+slice smp_ready                                output     250     0       428 ps
+slice cfg_data, slice_id; detector cfg_data,   input      300     0       378 ps
+rep_credit
+detector sum0_data to sum3_data                input      558     30      100 ps
+registered outputs (sum, rsp, cmd, rep)        output     528     0       130 ps
+scan_in in functional mode                     input      320     0       358 ps
+thru_in_0 to _2, cmd_in_data                   input      170     0       348 ps across
+thru_out_0 to _2, cmd_out_data                 output     140     0
+rst_n                                          input      170     0       488 ps tree
+every port in shift mode                       both       3,000   0
+=============================================  =========  ======  ======  ==============
 
-The sums are consistent along the bus. A registered output of a slice
-(528 ps) covers a channel, the next slice's feedthrough and a second channel
-into a register (40 + 348 + 40 + 100). A detector sum input (558 ps) covers a
-launch, a channel, the last slice's feedthrough and a channel
-(130 + 40 + 348 + 40). The released reset comes from the top's last
-distribution register beside the partition's pin, so the reset tree inside
-the partition gets the rest of the cycle.
+The sample streams reach the slices straight from the chip's pins above
+them, so a slice's stream ports take the specification's 240 ps and 10 ps of
+pin stub. The configuration bus and the report credit are registered in
+stations beside the pins (the south channel and the top logic region), whose
+clock-to-output and short wire stay well inside 300 ps. The sums are
+consistent along the bus. A registered output of a slice (528 ps) covers a
+channel, the next slice's feedthrough and a second channel into a register
+(40 + 348 + 40 + 100). A detector sum input (558 ps) covers a launch, a
+channel, the last slice's feedthrough and a channel (130 + 40 + 348 + 40).
+The released reset comes from the top's last distribution register beside the
+partition's pin, so the reset tree inside the partition gets the rest of the
+cycle.
 
-The delays above are the latest arrivals. The earliest arrival at a
-registered input is 30 ps, the clock-to-output of the launching port register
-at FF, and every other earliest arrival is 0. With an earliest arrival of 0,
-hold at FF would need about 50 ps of delay on every registered input, which
-the 100 ps inside the partition cannot hold at SS once the 5% derates act on
-the clock tree.
+Every earliest arrival is 0 but that of the detector's sum inputs. A sum is
+launched by a slice register and crosses the last slice's feedthrough, so it
+arrives no earlier than that register's clock-to-output at FF (about 30 ps),
+in both modes. At an input with an earliest arrival of 0, hold at FF needs
+about 50 ps of delay, which costs about three times as much at SS. With
+100 ps inside, the 5% derates on a tree of about 225 ps leave only some 8 ps
+between the setup and the hold limit, so the inputs that take hold padding
+have at least 300 ps inside.
 
 At the top, the scan ports carry nothing in functional mode and are timed
 with the report budget (300 ps each way), chain 19 against ring_clk.

@@ -88,8 +88,85 @@ proc place_at {inst x y orientation} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     $inst setOrient $orientation
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    if {[string match fake* [[$inst getMaster] getName]]} {
+        snap_pins_to_tracks $inst
+    }
     $inst setPlacementStatus FIRM
-    puts [format "%-44s %-6s %8.3f %8.3f" [$inst getName] $orientation $x $y]
+    lassign [$inst getLocation] placed_x placed_y
+    puts [format "%-44s %-6s %8.3f %8.3f" [$inst getName] $orientation [microns $placed_x] [microns $placed_y]]
+}
+
+# The router reaches an SRAM pin along a track of the pin's layer, so the
+# macro is moved by less than a pitch to put every pin on one. The pins'
+# centres are kept midway between the tracks of the layer above: with a
+# track over the pins, the router stacks vias on them at the macro's edge,
+# where neighbouring stacks break the spacing rules.
+proc snap_pins_to_tracks {inst} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set layer [$shape getTechLayer]
+                if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+                    set pin_layer $layer
+                    break
+                }
+            }
+            if {[info exists pin_layer]} {
+                break
+            }
+        }
+        if {[info exists pin_layer]} {
+            break
+        }
+    }
+    if {![info exists pin_layer]} {
+        error "[$inst getName] has no signal pin on a routing layer"
+    }
+    set pin_box [$iterm getBBox]
+    set centre_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set centre_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set upper [$tech findRoutingLayer [expr {[$pin_layer getRoutingLevel] + 1}]]
+    set shift_x 0
+    set shift_y 0
+    foreach layer [list $pin_layer $upper] {
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} {
+            error "no tracks on [$layer getName]"
+        }
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+            set tracks [$grid getGridY]
+            set shift_y [track_offset $tracks $centre_y]
+        } else {
+            set tracks [$grid getGridX]
+            set shift_x [track_offset $tracks $centre_x]
+        }
+        if {$layer eq $upper && [$layer getDirection] eq "VERTICAL"} {
+            set half_pitch [expr {([lindex $tracks 1] - [lindex $tracks 0]) / 2}]
+            set shift_x [expr {$shift_x < 0 ? $shift_x + $half_pitch : $shift_x - $half_pitch}]
+        }
+    }
+    lassign [$inst getLocation] location_x location_y
+    $inst setLocation [expr {$location_x + $shift_x}] [expr {$location_y + $shift_y}]
+}
+
+# Distance from a coordinate to the nearest track of a sorted list
+proc track_offset {tracks coordinate} {
+    set best ""
+    foreach track $tracks {
+        set distance [expr {$track - $coordinate}]
+        if {$best eq "" || abs($distance) < abs($best)} {
+            set best $distance
+        }
+        if {$track > $coordinate} {
+            break
+        }
+    }
+    return $best
 }
 
 # ----------------------------------------------------------------------------

@@ -14,10 +14,11 @@ set block [ord::get_db_block]
 
 # The tree builder would put the SRAMs on a tree of their own, clocked well
 # before the registers beside their pins. Their clock pins leave the net while
-# the tree is built and join the register tree afterwards.
+# the tree is built and join the register tree afterwards. Partitions stay on
+# the tree, which balances them by the insertion delay of their timing views.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![string match fake* [[$inst getMaster] getName]]} {
         continue
     }
     set found 0

@@ -15,9 +15,12 @@ set site_width  0.054
 set row_height  0.270
 set margin      1.08
 
+# The detector is 7 x 8.64 um (the common multiple of the row height and the
+# M4 and M6 pitches) lower than the slice, so that the bus pins of both land
+# on the same tracks when their north edges align at the top.
 set core_sizes {
     prach_slice    {203.58 170.10}
-    prach_detector { 55.08 108.00}
+    prach_detector { 55.08 109.62}
 }
 
 if {$level eq "prach_top"} {

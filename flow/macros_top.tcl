@@ -18,8 +18,11 @@ lassign [core_box] core_left core_bottom core_right core_top
 # logic region east of the detector the report queue and ring hub.
 set channel 8.10
 
+# Partition origins lie on a 0.192 um grid, the common multiple of the M4 to
+# M7 pitches, so that every partition pin is on a track of the top
 set order {u_slice0 u_slice1 u_slice2 u_slice3 u_detector}
 set block [ord::get_db_block]
+set grid 0.192
 set x $core_left
 foreach name $order {
     set inst [$block findInst $name]
@@ -27,7 +30,9 @@ foreach name $order {
         error "partition $name not found"
     }
     set height [microns [[$inst getMaster] getHeight]]
-    place_at $inst $x [expr {$core_top - $height}] R0
+    set x [expr {ceil($x / $grid - 1e-6) * $grid}]
+    set y [expr {floor(($core_top - $height) / $grid + 1e-6) * $grid}]
+    place_at $inst $x $y R0
     set x [expr {$x + [microns [[$inst getMaster] getWidth]] + $channel}]
 }
 

@@ -23,8 +23,41 @@ stitch_scan_chains
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
+# Every port that switches meets a buffer first. A top port that leads
+# straight into a partition meets the partition's own port buffer, and a
+# buffer of the top's would sit in a channel far from the pin.
+if {$level eq "prach_top"} {
+    set buffer_master [get_lib_cells BUFx4f_ASAP7_75t_R]
+    set index 0
+    foreach port [get_ports * -filter "direction != inout"] {
+        set name [get_full_name $port]
+        if {[llength [get_clocks -quiet $name]] || $name in {scan_en test_mode}} {
+            continue
+        }
+        set net [[[ord::get_db_block] findBTerm $name] getNet]
+        set into_partition 0
+        foreach iterm [$net getITerms] {
+            if {[string match prach_* [[[$iterm getInst] getMaster] getName]]} {
+                set into_partition 1
+            }
+        }
+        if {$into_partition} {
+            continue
+        }
+        insert_buffer -buffer_cell $buffer_master -net [get_full_name [get_nets -of_objects $port]] \
+            -buffer_name port_buffer -net_name port_net
+        incr index
+    }
+    puts "port buffers at the top: $index"
+} else {
+    buffer_ports -inputs -outputs
+}
+
+# scan_en is held at 0 by case analysis in functional mode, which would keep
+# its net unbuffered. It gets a buffer tree with slew to spare, since its
+# wires grow at routing.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports -slew_margin 15
 detailed_placement
 
 estimate_parasitics -placement

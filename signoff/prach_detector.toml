@@ -50,9 +50,23 @@ driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5.0
 
 [[timing.port]]
+name     = "sum*"
+modes    = ["func", "shift"]
+input_ns  = [0.030, 0.558]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5.0
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns  = [0.0, 0.320]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5.0
+
+[[timing.port]]
 name     = "*"
 modes    = ["func"]
-input_ns  = [0.030, 0.558]
+input_ns  = [0.0, 0.300]
 output_ns = [0.0, 0.528]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5.0
