@@ -861,9 +861,11 @@ every port in shift mode                       both       3,000   0
 
 The sample streams reach the slices straight from the chip's pins above
 them, so a slice's stream ports take the specification's 240 ps and 10 ps of
-pin stub. The configuration bus and the report credit are registered in
-stations beside the pins (the south channel and the top logic region), whose
-clock-to-output and short wire stay well inside 300 ps. The sums are
+pin stub. The configuration bus of a slice is registered in its station in the south
+channel below the pins, and the detector's configuration bus and the report
+credit come from registers of the ring hub and the report queue in the top
+logic region beside the detector. Their clock-to-output and short wire stay
+well inside 300 ps. The sums are
 consistent along the bus. A registered output of a slice (528 ps) covers a
 channel, the next slice's feedthrough and a second channel into a register
 (40 + 348 + 40 + 100). A detector sum input (558 ps) covers a launch, a
