@@ -4,6 +4,8 @@
 # ============================================================================
 
 include tools/tools.mk
+include tools/equivalence.mk
+include tools/scan_sim.mk
 
 SHELL       := /bin/bash
 BUILD_ROOT  ?= build
@@ -226,6 +228,77 @@ picture-%: $(BUILD_ROOT)/prach_%/$(PICTURE_STAGE).odb
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(lefs_$*)" PICTURE_DEF=$(BUILD_ROOT)/prach_$*/$(PICTURE_STAGE).def \
 	    PICTURE_PNG=$(BUILD_ROOT)/prach_$*/$(PICTURE_STAGE).png PICTURE_RESOLUTION=0.1 \
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD_ROOT)/prach_$*/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Scan shift, flat timing and IR drop
+# ----------------------------------------------------------------------------
+
+# Shift through every chain of a level's final netlist; the top's chains run
+# through the partitions' netlists. SCAN_FAULT names a broken copy that must
+# fail.
+SCAN_DIR         ?= $(BUILD_ROOT)/scan
+SCAN_CELL_MODELS := $(filter-out %/dff.v %/empty.v,$(wildcard $(KIT_DIR)/verilog/stdcell/*.v))
+scan_shift = $(PYTHON) scripts/scan_shift.py $(1) $(2) --out $(SCAN_DIR)/$(1)$(if $(SCAN_FAULT),_$(SCAN_FAULT)) \
+    --cell-models $(SCAN_CELL_MODELS) --macro-models $(wildcard tb/models/*.sv) \
+    --simulate "$(SCAN_SIMULATE)" $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
+
+scan-sim-slice: $(slice_dir)/final.odb
+	$(call scan_shift,prach_slice,$(slice_dir)/final.v)
+
+scan-sim-detector: $(detector_dir)/final.odb
+	$(call scan_shift,prach_detector,$(detector_dir)/final.v)
+
+scan-sim-top: $(SCAN_DIR)/prach_top/prach_top.v $(slice_dir)/final.odb $(detector_dir)/final.odb
+	$(call scan_shift,prach_top,$< $(slice_dir)/final.v $(detector_dir)/final.v)
+
+$(SCAN_DIR)/prach_top/prach_top.v: $(top_dir)/place.odb scripts/scan_shift.tcl
+	@mkdir -p $(@D)
+	SCAN_DB=$< SCAN_NETLIST=$@ $(call PLACE_ROUTE,scripts/scan_shift.tcl,$(@D)/netlist.log) > /dev/null
+
+.PHONY: scan-sim-slice scan-sim-detector scan-sim-top
+
+# Flat timing of the top with the partitions' netlists and parasitics, one
+# session for each mode and corner. Without the top's own extraction its
+# wires are estimated and the run ends with exit 2, which is no pass.
+FLAT_DIR  := $(BUILD_ROOT)/flat
+flat_runs := func_slow func_fast shift_slow shift_fast
+flat_word  = $(word $(2),$(subst _, ,$(1)))
+flat_top_netlist = $(if $(wildcard $(top_dir)/final.v),$(top_dir)/final.v,$(FLAT_DIR)/prach_top.v)
+
+$(FLAT_DIR)/prach_top.v: $(top_dir)/cts.odb scripts/top_netlist.tcl
+	@mkdir -p $(@D)
+	TOP_DB=$< OUT_DIR=$(FLAT_DIR) KIT_DIR=$(KIT_DIR) LEF_FILES="$(lefs_top)" LIB_FILES="$(libs_top)" \
+	    $(call PLACE_ROUTE,scripts/top_netlist.tcl,$(FLAT_DIR)/top_netlist.log) > /dev/null
+
+flat-timing: $(if $(wildcard $(top_dir)/final.v),$(top_dir)/final.odb,$(FLAT_DIR)/prach_top.v) \
+             $(slice_dir)/final.odb $(detector_dir)/final.odb
+	@mkdir -p $(FLAT_DIR); status=0; $(foreach run,$(flat_runs),DESIGN=prach_top REPORT_DIR=$(FLAT_DIR) \
+	    FLAT_MODE=$(call flat_word,$(run),1) FLAT_CORNER=$(call flat_word,$(run),2) \
+	    LIB_FILES="$(corner_libs_$(call flat_word,$(run),2))" SDC_FILE=constraints/prach_top.$(call flat_word,$(run),1).sdc \
+	    NETLISTS="$(flat_top_netlist) $(slice_dir)/final.v $(detector_dir)/final.v" \
+	    PARTITION_SPEFS="prach_slice $(slice_dir)/final.spef prach_detector $(detector_dir)/final.spef" \
+	    TOP_SPEF=$(wildcard $(top_dir)/final.spef) TOP_ESTIMATE=$(FLAT_DIR)/prach_top.estimate.spef \
+	    $(call PLACE_ROUTE,scripts/flat_timing.tcl,$(FLAT_DIR)/$(run).log) > /dev/null || status=$$?;) \
+	cat $(FLAT_DIR)/summary_*.txt; exit $$status
+
+.PHONY: flat-timing
+
+# Static IR drop of a routed level with the bump feed model at the top
+IR_DIR := $(BUILD_ROOT)/ir
+ir-slice ir-detector: ir-%: $(BUILD_ROOT)/prach_%/final.odb
+	@mkdir -p $(IR_DIR)/prach_$*
+	IR_DB=$< REPORT_DIR=$(IR_DIR)/prach_$* LEVEL=prach_$* KIT_DIR=$(KIT_DIR) LEF_FILES="$(lefs_$*)" \
+	    LIB_FILES="$(LIB_FILES)" SDC_FILE=constraints/prach_$*.func.sdc SPEF_FILE=$(BUILD_ROOT)/prach_$*/final.spef \
+	    $(call PLACE_ROUTE,scripts/ir_drop.tcl,$(IR_DIR)/prach_$*/ir.log) > /dev/null
+
+ir-top: $(top_dir)/final.odb ir-slice ir-detector
+	@mkdir -p $(IR_DIR)/prach_top
+	IR_DB=$< REPORT_DIR=$(IR_DIR)/prach_top LEVEL=prach_top KIT_DIR=$(KIT_DIR) LEF_FILES="$(lefs_top)" \
+	    LIB_FILES="$(libs_top)" SDC_FILE=constraints/prach_top.func.sdc SPEF_FILE=$(top_dir)/final.spef \
+	    PARTITION_RESULTS="$(wildcard $(IR_DIR)/prach_slice/*.result $(IR_DIR)/prach_detector/*.result)" \
+	    $(call PLACE_ROUTE,scripts/ir_drop.tcl,$(IR_DIR)/prach_top/ir.log) > /dev/null
+
+.PHONY: ir-slice ir-detector ir-top
 
 # ----------------------------------------------------------------------------
 # Tests
