@@ -88,3 +88,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps the flops for scan flops and stitches 2 chains after global placement"
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["sum0_data[35]", "sum1_data[35]", "sum2_data[35]", "sum3_data[35]"]
+reason = "bit 35 of the sum bus is unused in every kind of beat (interface specification, Sum bus) and always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the detector has no clock gate; the port stays so that both partitions have the same test interface"

@@ -165,6 +165,7 @@ module prach_tb;
 
   report_monitor u_report (
     .clk       (clk),
+    .rst_n     (rst_n),
     .smp_valid (smp_valid),
     .smp_ready (smp_ready),
     .smp_tag   ({smp_tag[3], smp_tag[2], smp_tag[1], smp_tag[0]}),
@@ -1527,10 +1528,18 @@ module prach_tb;
       period_ns = 0.678;
     ring_phase_ns = random_ns(0.0, RING_PERIOD_NS);
 
+    // The design's own assertions hold once the power-on reset has reached
+    // every register. From a random start the reset pipeline of the top
+    // releases the partitions for a few cycles before it clears them.
+    $assertoff(0, dut);
     fork
       drive_clk();
       drive_ring_clk();
       watchdog();
+      begin
+        @(posedge rst_n);
+        $asserton(0, dut);
+      end
     join_none
 
     // The helpers set up their own state at time 0

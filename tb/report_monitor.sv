@@ -11,6 +11,7 @@ module report_monitor
   parameter int DEPTH = 1024
 ) (
   input  logic                    clk,
+  input  logic                    rst_n,
   input  logic [SLICES-1:0]       smp_valid,
   input  logic [SLICES-1:0]       smp_ready,
   input  logic [SLICES*TAG_W-1:0] smp_tag,
@@ -42,7 +43,9 @@ module report_monitor
   int          errors;
   real         last_activity_ns;
 
-  // rpt_ready pattern
+  // rpt_ready pattern. Ready stays low until the power-on reset has been
+  // released, since rpt_valid is unknown until the reset reaches the queue.
+  bit          powered;
   bit          hold_low;
   int          ready_percent;
   int          stall_at;
@@ -65,6 +68,7 @@ module report_monitor
     received         = 0;
     errors           = 0;
     last_activity_ns = 0.0;
+    powered          = 1'b0;
     hold_low         = 1'b0;
     ready_percent    = 100;
     stall_at         = -1;
@@ -163,8 +167,11 @@ module report_monitor
       hold_low = 1'b1;
       stall_at = -1;
     end
-    rpt_ready <= !hold_low && (int'($urandom % 100) < ready_percent);
+    rpt_ready <= powered && !hold_low && (int'($urandom % 100) < ready_percent);
   end
+
+  always @(posedge rst_n)
+    powered = 1'b1;
 
   function automatic void note_beat(input int stream, input logic [TAG_W-1:0] tag);
     int slot;
