@@ -38,6 +38,8 @@ A transfer happens on a clk edge where valid and ready are both high. While
 the logic behind a port is in reset, smpN_ready and rpt_valid are low, and
 ring requests for this node are answered with an error response. The report
 queue holds 32 reports, and rpt_valid and rpt_data come straight from flops.
+While rpt_valid is low, rpt_data holds the last report transferred (its value
+before the first report after a reset is undefined).
 
 Stream beat
 -----------
@@ -334,9 +336,12 @@ Bits        Field
 A partition answers each valid configuration beat addressed to it with
 exactly one response beat, within 8 cycles. A broadcast write is answered by
 slice 0 alone. The hub has one access in flight at a time and gives an
-error response after 64 cycles without an answer. It masks each partition's
-response bus with its valid bit before it combines them, so the other bits
-of an idle bus are free.
+error response after 64 cycles without an answer. Since every partition
+answers within 8 cycles, legal traffic never reaches the time-out, which
+guards against a partition that does not answer. The hub masks each
+partition's response bus with its valid bit before it combines them, so the
+other bits of an idle bus are free. The fields of the configuration bus other
+than valid are free as well while valid is low.
 
 Report bus (50 bits, detector to report queue)
 ----------------------------------------------

@@ -393,7 +393,9 @@ transforms until a tag matches the expected transform again.
 
 Because the ingress completes every transform in order, two lanes never work
 on one profile SRAM. A beat for an occasion that still waits for its release
-from the previous slot is held (ready low) until the release.
+from the previous slot is held (ready low) until the release. Up to 8 beats
+can enter the input buffer before smpN_ready falls, and none of them is
+placed before the release.
 
 Transform lanes
 ~~~~~~~~~~~~~~~
