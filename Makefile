@@ -210,16 +210,29 @@ early-%: $(BUILD_ROOT)/prach_%/place.odb
 routed-check-%: $(BUILD_ROOT)/prach_%/eco.odb
 	$(PYTHON) scripts/check_reports.py --routed $(BUILD_ROOT)/prach_$*
 
-# The partitions from synthesis through placement, with their checks. The
-# top's placement reads the views of the routed partitions, which CI does not
-# build yet, so the top is left out. Run it with -j 2.
-ci: ci-slice ci-detector
-	@echo "ci: partitions placed and checked"
+# Every level from synthesis through detailed routing and its repair, with
+# the placement checks, the early sign-off run, the routed verdicts (router
+# markers and slack, failing unless signoff/pending lists them), the
+# equivalence proofs and the scan shift. The top waits for the partitions'
+# views. Run it with -j 2.
+ci: ci-slice ci-detector ci-top
+	@echo "ci: every level routed and checked"
 
-ci-%: check-% early-%
+ci-%: check-% early-% routed-check-% equiv-% scan-sim-%
 	@echo "ci-$*: passed"
 
 .PHONY: ci
+
+# Sign-off of every level from the GDS, outside CI. The sign-off command runs
+# one level at a time, since the slice alone takes about 30 GB.
+SIGNOFF_DIR := $(BUILD_ROOT)/signoff
+signoff: gds-slice gds-detector gds-top ir-top flat-timing scan-sim-slice scan-sim-detector scan-sim-top equiv
+	@mkdir -p $(SIGNOFF_DIR)
+	$(foreach level,detector slice top,signoff run signoff/prach_$(level).toml -D build=$(BUILD_ROOT) \
+	    --out $(SIGNOFF_DIR)/prach_$(level) > $(SIGNOFF_DIR)/prach_$(level).out 2>&1; \
+	    tail -n 3 $(SIGNOFF_DIR)/prach_$(level).out;)
+
+.PHONY: signoff
 
 # Layout picture of a level after a stage (placement unless PICTURE_STAGE
 # names another), drawn by OpenROAD's viewer
@@ -277,7 +290,7 @@ flat-timing: $(if $(wildcard $(top_dir)/final.v),$(top_dir)/final.odb,$(FLAT_DIR
 	    LIB_FILES="$(corner_libs_$(call flat_word,$(run),2))" SDC_FILE=constraints/prach_top.$(call flat_word,$(run),1).sdc \
 	    NETLISTS="$(flat_top_netlist) $(slice_dir)/final.v $(detector_dir)/final.v" \
 	    PARTITION_SPEFS="prach_slice $(slice_dir)/final.spef prach_detector $(detector_dir)/final.spef" \
-	    TOP_SPEF=$(wildcard $(top_dir)/final.spef) TOP_ESTIMATE=$(FLAT_DIR)/prach_top.estimate.spef \
+	    TOP_SPEF=$(wildcard $(top_dir)/final.spef) TOP_ESTIMATE=$(if $(wildcard $(top_dir)/final.spef),,$(FLAT_DIR)/prach_top.estimate.spef) \
 	    $(call PLACE_ROUTE,scripts/flat_timing.tcl,$(FLAT_DIR)/$(run).log) > /dev/null || status=$$?;) \
 	cat $(FLAT_DIR)/summary_*.txt; exit $$status
 

@@ -50,10 +50,13 @@ set outside [at_mean_arrival clk]
 
 # Sample stream straight from the chip's pins above the slice: the
 # specification's 240 ps at the pin and 10 ps of pin stub. Hold padding of
-# the registered inputs goes inside the slice, where the cycle has room.
+# the registered inputs goes inside the slice, where the cycle has room. The
+# earliest arrival of -25 ps covers the skew between the slices' registers
+# and the mean arrival over the whole block, which flat timing showed at
+# about 20 ps for u_slice0 at FF.
 set stream_inputs [get_ports {smp_valid smp_data* smp_tag*}]
 set_input_delay {*}$outside -max 250 $stream_inputs
-set_input_delay {*}$outside -min 0   $stream_inputs
+set_input_delay {*}$outside -min -25 $stream_inputs
 
 # Configuration from its station in the south channel below the pins
 set station_inputs [get_ports {slice_id* cfg_data*}]

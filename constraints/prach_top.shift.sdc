@@ -24,6 +24,10 @@ set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Both resets stay released while the tester shifts, so the reset
+# synchronizers' removal checks against the ports do not apply
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------

@@ -848,7 +848,7 @@ for both partitions.
 =============================================  =========  ======  ======  ==============
 Ports                                          Delay      Late    Early   Inside
 =============================================  =========  ======  ======  ==============
-slice smp_valid, smp_tag, smp_data             input      250     0       428 ps
+slice smp_valid, smp_tag, smp_data             input      250     -25     428 ps
 slice smp_ready                                output     250     0       428 ps
 slice cfg_data, slice_id; detector cfg_data,   input      300     0       378 ps
 rep_credit
@@ -876,7 +876,10 @@ The released reset comes from the top's last distribution register beside the
 partition's pin, so the reset tree inside the partition gets the rest of the
 cycle.
 
-Every earliest arrival is 0 but that of the detector's sum inputs. A sum is
+The stream inputs of a slice may change 25 ps before the mean clock
+arrival, which covers the skew between one slice's registers and the mean over
+the whole block (flat timing showed about 20 ps for u_slice0 at FF). Every
+other earliest arrival is 0 but that of the detector's sum inputs. A sum is
 launched by a slice register and crosses the last slice's feedthrough, so it
 arrives no earlier than that register's clock-to-output at FF (about 30 ps),
 in both modes. At an input with an earliest arrival of 0, hold at FF needs

@@ -29,13 +29,16 @@ if {$level eq "prach_top"} {
     set channel        8.10
     set south_channel 11.88
     set east_region   20.52
+    set west_strip     4.32
     set slice_master    [[ord::get_db] findMaster prach_slice]
     set detector_master [[ord::get_db] findMaster prach_detector]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set slice_width     [expr {[$slice_master getWidth] / double($dbu)}]
     set detector_width  [expr {[$detector_master getWidth] / double($dbu)}]
     set block_height    [expr {max([$slice_master getHeight], [$detector_master getHeight]) / double($dbu)}]
-    set core_width  [expr {4 * $slice_width + $detector_width + 4 * $channel + $east_region}]
+    # Each partition may move up to 0.576 um east onto the pin grid
+    set grid_allowance [expr {5 * 0.576}]
+    set core_width  [expr {4 * $slice_width + $detector_width + 4 * $channel + $east_region + $west_strip + $grid_allowance}]
     set core_height [expr {$block_height + $south_channel}]
 } else {
     lassign [dict get $core_sizes $level] core_width core_height

@@ -18,20 +18,26 @@ lassign [core_box] core_left core_bottom core_right core_top
 # logic region east of the detector the report queue and ring hub.
 set channel 8.10
 
-# Partition origins lie on a 0.192 um grid, the common multiple of the M4 to
-# M7 pitches, so that every partition pin is on a track of the top
+# Partition origins lie on the common multiple of the pitches of the layers
+# that their pins use across each axis (M3, M5 and M7 along x, M4 and M6
+# along y), so that every partition pin is on a track of the top
 set order {u_slice0 u_slice1 u_slice2 u_slice3 u_detector}
 set block [ord::get_db_block]
-set grid 0.192
-set x $core_left
+set grid_x 0.576
+set grid_y 0.192
+
+# A strip west of u_slice0 holds the tie cells of its unused west inputs,
+# which would otherwise be placed in the south channel and routed up the edge
+set west_strip 4.32
+set x [expr {$core_left + $west_strip}]
 foreach name $order {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "partition $name not found"
     }
     set height [microns [[$inst getMaster] getHeight]]
-    set x [expr {ceil($x / $grid - 1e-6) * $grid}]
-    set y [expr {floor(($core_top - $height) / $grid + 1e-6) * $grid}]
+    set x [expr {ceil($x / $grid_x - 1e-6) * $grid_x}]
+    set y [expr {floor(($core_top - $height) / $grid_y + 1e-6) * $grid_y}]
     place_at $inst $x $y R0
     set x [expr {$x + [microns [[$inst getMaster] getWidth]] + $channel}]
 }

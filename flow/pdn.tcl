@@ -20,12 +20,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2, M5 straps across the rows and over the SRAMs, whose
 # supply pins are M4 bars, and M6 straps that carry the supply pins for the
-# top's M7 straps.
+# top's M7 straps. The rails carry their cells' current to the nearest M5
+# strap, so the M5 pitch sets most of the drop: at 5.4 um the slice dropped
+# 1.2% beside its clock buffers against its 0.5% share.
 if {$level ne "prach_top"} {
     define_pdn_grid -name core -voltage_domains CORE -pins M6
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-    add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+    add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.300
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}

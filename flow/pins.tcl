@@ -174,34 +174,29 @@ if {$level eq "prach_top"} {
     set middle [expr {($core_left + $core_right) / 2}]
     place_group {clk rst_n scan_en test_mode} south M5 [expr {$middle - 2}] [expr {$middle + 2}]
 
-    # Scan ports below the partition whose chain they serve, found by the
-    # instance that each port's net reaches. The top's own two chains take
-    # the stretch between the detector's ports and the report pins.
-    set below {}
+    # A partition's scan port lies straight below the partition pin that it
+    # feeds, on the nearest M5 track. The top's own two chains take the
+    # stretch between the detector's ports and the report pins.
+    set own {}
     foreach name [concat [ports_of scan_in*] [ports_of scan_out*]] {
-        set owner top
+        set pin_x ""
         set net [[$block findBTerm $name] getNet]
         if {$net ne "NULL"} {
             foreach iterm [$net getITerms] {
-                set inst_name [[$iterm getInst] getName]
-                if {[regexp {^u_(slice[0-3]|detector)$} $inst_name]} {
-                    set owner $inst_name
+                if {[regexp {^u_(slice[0-3]|detector)$} [[$iterm getInst] getName]]} {
+                    set box [$iterm getBBox]
+                    set pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
                 }
             }
         }
-        dict lappend below $owner $name
-    }
-    dict for {owner names} $below {
-        if {$owner eq "top"} {
-            set from [expr {$core_right - 64}]
-            set to   [expr {$core_right - 54}]
-        } else {
-            set box  [[$block findInst $owner] getBBox]
-            set from [expr {[microns [$box xMin]] + 2}]
-            set to   [expr {[microns [$box xMin]] + 14}]
+        if {$pin_x eq ""} {
+            lappend own $name
+            continue
         }
-        place_group $names south M5 $from $to
+        set track_x [expr {0.012 + round(($pin_x - 0.012) / 0.048) * 0.048}]
+        place_group [list $name] south M5 $track_x 0 1
     }
+    place_group $own south M5 [expr {$core_right - 64}] [expr {$core_right - 54}]
 }
 
 save_stage pins

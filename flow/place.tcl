@@ -53,11 +53,12 @@ if {$level eq "prach_top"} {
     buffer_ports -inputs -outputs
 }
 
-# scan_en is held at 0 by case analysis in functional mode, which would keep
-# its net unbuffered. It gets a buffer tree with slew to spare, since its
-# wires grow at routing.
+# scan_en and test_mode are held by case analysis in functional mode, which
+# would keep their nets unbuffered. They get buffer trees with slew to spare,
+# since their wires grow at routing (test_mode's reached 321 ps against the
+# 320 ps limit with 15% in hand).
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin 15
+repair_design -case_ports -slew_margin 25
 detailed_placement
 
 estimate_parasitics -placement

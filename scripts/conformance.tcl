@@ -54,16 +54,26 @@ if {$level eq "prach_slice"} {
         if {[$inst getOrient] eq "MY"} {
             lappend mirrored [list [$box xMax] $centre [$inst getName]]
         } else {
-            dict set upright "[$box xMin],$centre" [$inst getName]
+            lappend upright [list [$box xMin] $centre [$inst getName]]
         }
     }
-    if {[llength $mirrored] != 9 || [dict size $upright] != 9} {
+    if {[llength $mirrored] != 9 || [llength $upright] != 9} {
         fail "slice SRAMs are not 9 mirrored and 9 upright"
     }
+
+    # Each macro moves by less than one M4 and one M5 pitch to put its pins on
+    # tracks, so a partner is accepted within 0.048 um of the exact place
+    set slack [expr {round(0.048 * $dbu)}]
     foreach item $mirrored {
         lassign $item east centre name
-        set partner "[expr {$east + round(10.8 * $dbu)}],$centre"
-        if {![dict exists $upright $partner]} {
+        set found 0
+        foreach other $upright {
+            lassign $other west other_centre
+            if {abs($west - $east - round(10.8 * $dbu)) <= $slack && abs($other_centre - $centre) <= $slack} {
+                set found 1
+            }
+        }
+        if {!$found} {
             fail "$name has no partner across a 10.8 um pin channel"
         }
     }
@@ -81,7 +91,10 @@ if {$level eq "prach_top"} {
             continue
         }
         set box [$inst getBBox]
-        if {[$box yMax] != [$core yMax]} {
+        # The origins lie on the 0.192 um pin grid, so a partition may stand
+        # up to one grid step below the core's edge
+        set gap [expr {[$box yMax] - [$core yMax]}]
+        if {$gap > 0 || $gap <= -[expr {round(0.192 * [[ord::get_db_tech] getDbUnitsPerMicron])}]} {
             fail "$name does not stand against the north edge of the core"
         }
         if {$previous_east ne ""} {

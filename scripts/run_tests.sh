@@ -40,8 +40,13 @@ for level in prach_top prach_slice prach_detector; do
     step "bench_$level" signoff run "signoff/$level.toml" --only "$(checks_of "$level")" --out "$build/signoff/bench_$level"
 done
 
-# Flow at full size, early sign-off and the project's layout checks
+# Flow at full size through detailed routing at every level, with the early
+# sign-off run, the project's layout checks, the routed verdicts, the
+# equivalence proofs and the scan shift
 step flow make -j"$jobs" ci
+
+# Flat timing of the routed top with the partitions' parasitics
+step flat_timing make flat-timing
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -122,12 +122,6 @@ modes  = ["func"]
 reason = "both resets assert asynchronously and are released by their own cell_reset_sync2"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "the tester holds both resets released while it shifts, and the shift constraints time them as ports"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring_hub.u_request_fifo.write_gray", "u_ring_hub.u_response_fifo.write_gray"]
 reason = "Gray write pointers of the hub's request and response FIFOs, one bit changing at a time"
