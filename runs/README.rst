@@ -2,15 +2,16 @@
 Runs
 ==============================================================================
 
-The runs below stopped at placement (SS, ideal clocks, 5% derates, 20 ps
-setup uncertainty, scan flops and clock gates in), where hold is shown before
-any hold repair or clock tree, and overflow is the global placer's final
-density overflow. The slice also reached the clock tree (SS and FF,
-propagated clocks, hold repaired) and global routing, where overflow is the
-router's in tracks. No run reached detailed routing, so no DRC count exists. Area is the
-standard-cell area of the placed design. The RTL column gives the commit, and
-for RTL that was not yet committed the first digits of the flow's hash of the
-synthesis inputs.
+The runs at placement are at SS with ideal clocks, 5% derates, 20 ps setup
+uncertainty, scan flops and clock gates, where hold is shown before any hold
+repair or clock tree, and overflow is the global placer's final density
+overflow. Runs at the clock tree and later are at SS (setup) and FF (hold)
+with propagated clocks and repaired hold, overflow is the global router's in
+tracks, and DRC is the detailed router's marker count. Runs marked "final
+(RC)" are timed on the kit's extraction after the repair stage. Area is the
+standard-cell area of the placed design unless noted. The RTL column gives
+the commit, and for RTL that was not yet committed the first digits of the
+flow's hash of the synthesis inputs.
 
 The following table lists the runs at two lanes and then those at one lane.
 
@@ -35,8 +36,13 @@ top, 11.88 um channel     placement     +49.0     0         -6.1       0.0947   
 slice, SLVT tree, routed  final (RC)    -3.6      -17.6     -1.3       20 tracks  0     not kept    ddaef2d
 detector, routed          final (RC)    +0.4      0         +4.6       1 track    0     not kept    8831f47
 top, routed views         detail route  -226.3    -18,295   -47.6      30,101     7,034 not kept    2361b8d
+slice, budgets and grid   final (RC)    +1.5      0         +8.6       55 tracks  0     26,352      be586a3
+detector, budgets, grid   final (RC)    +4.7      0         +8.8       1 track    0     4,544       be586a3
+top, balanced partitions  final (RC)    +35.3     0         +7.9       265        0     150,553     be586a3
 ========================  ============  ========  ========  =========  =========  ====  ==========  ===================
 
 Each run that decided something has a record in this folder: Detector
 outline, Slice outline and scan order, Slice at one lane, Top placement,
-Slice clock tree and global routing, and Partitions routed.
+Slice clock tree and global routing, Partitions routed, and Top routed. The
+areas of the last three rows are cell and macro areas with the partitions
+counted as blocks at the top, from the final stage's report.

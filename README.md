@@ -12,83 +12,88 @@ occasion. Registers are reached over a 16-bit register ring at 250 MHz.
 
 The design is built at three levels: `prach_slice` (hardened once, placed
 four times), `prach_detector` and `prach_top`. With one transform lane per
-slice it has about 322,000 cells and 75 SRAMs.
+slice it has about 326,000 cells and 75 SRAMs.
 
-![Placed top level: four slices and the detector against the north edge, stations in the channels, the south channel and the east top logic region](doc/images/prach_top_placed.png)
+![Routed top level: four slices and the detector against the north edge, stations in the channels, the south channel and the east top logic region](doc/images/prach_top_routed.png)
 
-The picture is the placed top level (run "top, 11.88 um channel" of
-runs/README.rst), drawn by `flow/picture.tcl` and reduced in size.
+The picture is the routed top level (run "Top routed" of runs/README.rst),
+drawn by `flow/picture.tcl` (`make picture-top PICTURE_STAGE=final`) and
+reduced in size. Supply straps are hidden.
 
-**The design is not signed off.** It is placed at every level, and the
-slice and the detector are routed to GDS outside CI (see Status).
+**The design is not signed off.** Every level is routed to GDS with no
+router marker, and flat timing across the levels passes in both modes at SS
+and FF. The sign-off command passes every physical check of the detector;
+the open items are listed under Status.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured so far, with the run that produced it. Timing figures at placement
-are at SS with ideal clocks, 5% derates, 20 ps setup uncertainty, scan flops
-and clock gates. They rest on typical-only SRAM timing with a 10% derate
-and are estimates.
+measured so far, with the run that produced it. Flow figures are from the
+build of commit be586a3 (run "Top routed" of runs/README.rst), at SS for
+setup and FF for hold, on the kit's extraction. Paths through the SRAMs rest
+on their typical-only timing with a 10% derate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, setup (slice) | 678 ps, slack >= 0 | +16.6 ps at placement | runs: slice at one lane |
-| Main clock at SS, setup (detector) | 678 ps, slack >= 0 | +29.8 ps at placement | runs: detector, current RTL |
-| Main clock at SS, setup (top) | 678 ps, slack >= 0 | +41.4 ps at placement | runs: top placement |
+| Main clock, slice (routed) | 678 ps, slack >= 0 | setup +1.5 ps, hold +8.6 ps, 0 router markers | runs: top routed |
+| Main clock, detector (routed) | 678 ps, slack >= 0 | setup +4.7 ps, hold +8.8 ps, 0 router markers | runs: top routed |
+| Main clock, top (routed, partition views) | 678 ps, slack >= 0 | setup +35.3 ps, hold +7.9 ps, 0 router markers | runs: top routed |
+| Flat timing across the levels, func and shift | slack >= 0 | func setup +3.0 ps (SS), hold +8.6 ps (FF); shift passes | `make flat-timing`, runs: top routed |
+| Sign-off slack, slice and detector | SIGNOFF slack PASS | pass at both (slice setup +12.2 ps, hold +8.2 ps; detector +10.3 and +5.5 ps) | signoff, build flow4 |
 | Slice throughput, repetition cycles x lanes | <= 8,192 | 8,192 (8,192 x 1) | bench, +test=workload |
 | Rescan round trip | <= 20 cycles | 18 cycles | bench, +test=workload |
 | Report latency | <= 10 us | 2,254 ns | bench, +test=workload |
-| Utilization, slices | 60% | 60.2% | runs: slice at one lane |
-| Utilization, detector | 64% | 64.3% | runs: detector, current RTL |
-| SLVT share per level | <= 28% | under 10% at every placed level | scripts/slvt_share.py |
-| Outline | 5:1, channels <= 12 um | 935.28 x 186.30 um (5.02:1), channels 8.10 and 11.88 um | runs: top placement |
-| Static IR drop | 3% per rail | not yet measured | |
-| Routed slice, SS and FF with extracted parasitics | slack >= 0 | setup -3.6 ps, hold -1.3 ps, 0 router markers | runs: partitions routed |
-| Routed detector, SS and FF with extracted parasitics | slack >= 0 | setup +0.4 ps, hold +4.6 ps, 0 router markers | runs: partitions routed |
-| Routed top | routes clean | does not route (about 30,000 tracks of overflow) | runs: partitions routed |
-| Sign-off timing, DRC, LVS, IR at every level | SIGNOFF PASS | not yet run in full | |
+| Utilization, slices | 60% | 61.0% | `make check-slice` |
+| Utilization, detector | 64% | 63.3% | `make check-detector` |
+| SLVT share per level | <= 28% | slice 18.1%, detector 9.1%, top 7.1% (placed) | scripts/slvt_share.py |
+| Outline | 5:1, channels <= 12 um | 942.52 x 186.30 um (175,591 um2, 5.06:1), channels 8.53 um | runs: top routed |
+| Static IR drop, partitions | 0.5% each of the 3% | detector passes; slice 0.93% (VDD) at TT | signoff ir |
+| Sign-off of every level | SIGNOFF PASS | not yet: see Status | |
 
-The bench figures come from `signoff run signoff/prach_top.toml --only
-lock,design,bench` on the commit that added this README.
+The bench figures come from the sign-off command's bench check at the top
+level on the same commit.
 
 ## Status
 
 Closed:
 - Specification (doc/plan.rst), interface specification
-  (doc/interface.rst), integration notes and the design review table.
+  (doc/interface.rst), integration notes, design review table and bus plan
+  (doc/bus_plan.rst), held to the placed design by the conformance check.
 - Bit-exact reference model (model/) and the generated test cases
   (tests/cases/), with self-checks.
-- RTL of every unit at full size, with LANES = 1 chosen after the first
-  full-size synthesis (124,630 cells per slice with two lanes, 74,513 with
-  one).
-- Top-level testbench: all 12 runs pass in the sign-off command's bench
-  check at the top level.
-- Synthesis and placement of all three levels with positive setup slack,
-  partition views by corner, and the CI flow through placement with the
-  early sign-off run, the conformance, SLVT and report checks.
+- RTL of every unit at full size (LANES = 1; 75,353 cells in a slice, 13,935
+  in the detector, 10,914 of the top's own: about 326,000 in total).
+- Top-level testbench: 12 runs pass at every level; at the top the mutant
+  check catches 26 of 30 and 16 of 20, and coverage passes.
+- Every level routed to GDS with scan chains, clock trees, port buffers and
+  an ECO repair stage; flat timing, equivalence of every level's netlists
+  (`make equiv`), scan shift through every chain (`make scan-sim-LEVEL`),
+  static IR drop (`make ir-LEVEL`) and the conformance checks.
+- Detector sign-off: every physical, timing and logic check passes.
 
-Open:
-- Timing closure of the routed slice (port paths, a few ps), routing of the
-  top, whose channels between the partition abstracts overflow, CI through
-  detailed routing, and the full sign-off run at every level, flat
-  timing, IR drop, scan shift simulation, equivalence in CI, coverage, the
-  bus plan document and RTL freeze.
+Open (each row of signoff/pending gives its figure):
+- Slice static IR drop (0.93% against its 0.5% share).
+- Mutants and coverage at the partition levels (slice 25 of 30 mutants;
+  detector 17 of 30 mutants, coverage 89.8% of lines and 85.8% of
+  branches).
+- The top's full sign-off run and the recorded sign-off figures
+  (runs/signoff.csv) of every level.
+- RTL freeze, and coverage in CI from freeze on.
 - The known limitations of the design (doc/plan.rst, section Known
   limitations).
-- Mutants: 20 of 30 of the whole draw are caught at the top level, against
-  26 needed. The survivors need directed tests.
-- signoff/pending lists every open item, with its figure.
 
 ## Use
 
 The test command is `make test`, which `.ci/run` calls after installing what
 it needs. It checks the model and the committed cases, runs the sign-off
 command's lock, design and bench checks at every level (with mutants at the
-top), and runs the partitions' flow at full size through placement with its
-checks (`make ci`). The top's flow is not in CI yet, because its placement
-reads views of the routed partitions. Stages rerun when the content of
-their inputs changes. `make synth-slice`, `make place-slice` and the other
-stage targets build one level.
+top), runs every level's flow at full size through detailed routing and its
+repair (`make ci`: placement checks, early sign-off, routed verdicts against
+signoff/pending, equivalence and scan shift), and flat timing. Stages rerun
+when the content of their inputs changes. `make signoff` builds every level
+to GDS and runs the sign-off command and the project's own checks; it runs
+outside CI. `make synth-slice`, `make route-top` and the other stage targets
+build one level.
 
 The flow needs the sign-off command `signoff` and the synthesis, layout,
 simulation and equivalence tools named in tools/README.rst, with the ASAP7
