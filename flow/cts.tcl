@@ -169,13 +169,8 @@ read_sdc $::env(SDC_FILE)
 # second hold pass closes them with 2 ps and may take setup slack, which the
 # last setup pass wins back where the window allows.
 estimate_parasitics -placement
-# At the top a stream port leads straight into a slice, whose own port
-# buffers carry the hold padding. A top buffer there would stand in a channel
-# far from the pin, so the top repairs hold to the small margin alone.
 repair_timing -setup -repair_tns 100
-if {$level ne "prach_top"} {
-    repair_timing -hold -hold_margin 10
-}
+repair_timing -hold -hold_margin 10
 repair_timing -hold -hold_margin 2 -allow_setup_violations
 repair_timing -setup -repair_tns 100
 detailed_placement

@@ -24,12 +24,14 @@ set core_sizes {
 }
 
 if {$level eq "prach_top"} {
-    # Partitions west to east against the north edge, channels between them,
-    # the south channel below and the top logic region at the east end
+    # Partitions west to east below a strip of rows for the stream ports'
+    # buffers, channels between them, the south channel below and the top
+    # logic region at the east end
     set channel        8.10
     set south_channel 11.88
     set east_region   20.52
     set west_strip     4.32
+    set north_strip    2.16
     set slice_master    [[ord::get_db] findMaster prach_slice]
     set detector_master [[ord::get_db] findMaster prach_detector]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -39,7 +41,7 @@ if {$level eq "prach_top"} {
     # Each partition may move up to 0.576 um east onto the pin grid
     set grid_allowance [expr {5 * 0.576}]
     set core_width  [expr {4 * $slice_width + $detector_width + 4 * $channel + $east_region + $west_strip + $grid_allowance}]
-    set core_height [expr {$block_height + $south_channel}]
+    set core_height [expr {$block_height + $south_channel + $north_strip}]
 } else {
     lassign [dict get $core_sizes $level] core_width core_height
 }

@@ -29,6 +29,10 @@ set grid_y 0.192
 # A strip west of u_slice0 holds the tie cells of its unused west inputs,
 # which would otherwise be placed in the south channel and routed up the edge
 set west_strip 4.32
+
+# A strip of rows above the partitions holds the buffers of the stream ports,
+# so that every chip port meets a buffer of the top beside its pin
+set north_strip 2.16
 set x [expr {$core_left + $west_strip}]
 foreach name $order {
     set inst [$block findInst $name]
@@ -37,7 +41,7 @@ foreach name $order {
     }
     set height [microns [[$inst getMaster] getHeight]]
     set x [expr {ceil($x / $grid_x - 1e-6) * $grid_x}]
-    set y [expr {floor(($core_top - $height) / $grid_y + 1e-6) * $grid_y}]
+    set y [expr {floor(($core_top - $north_strip - $height) / $grid_y + 1e-6) * $grid_y}]
     place_at $inst $x $y R0
     set x [expr {$x + [microns [[$inst getMaster] getWidth]] + $channel}]
 }

@@ -23,10 +23,3 @@ if {[info exists ::env(REPAIR_SETTINGS)] && $::env(REPAIR_SETTINGS) ne ""} {
 # A fanout bound makes repair build a tree for scan_en, which reaches every
 # scan flop and is held constant by case analysis in functional mode
 set_max_fanout 24 [current_design]
-
-# A stream port of the top leads straight into a slice, whose port buffers
-# carry the hold padding. Repair leaves these nets alone, since a top buffer
-# on them could only stand in a channel far from the pins.
-if {$level eq "prach_top"} {
-    set_dont_touch [get_nets -of_objects [get_ports {smp*}]]
-}

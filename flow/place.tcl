@@ -23,29 +23,28 @@ stitch_scan_chains
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
-# Every port that switches meets a buffer first. A top port that leads
-# straight into a partition meets the partition's own port buffer, and a
-# buffer of the top's would sit in a channel far from the pin.
+# Every port that switches meets a buffer first. At the top the buffers of
+# the stream ports stand in the north strip between the pins and the slices.
 if {$level eq "prach_top"} {
     set buffer_master [get_lib_cells BUFx4f_ASAP7_75t_R]
+    lassign [core_box] - - - core_top
     set index 0
     foreach port [get_ports * -filter "direction != inout"] {
         set name [get_full_name $port]
         if {[llength [get_clocks -quiet $name]] || $name in {scan_en test_mode}} {
             continue
         }
-        set net [[[ord::get_db_block] findBTerm $name] getNet]
-        set into_partition 0
-        foreach iterm [$net getITerms] {
-            if {[string match prach_* [[[$iterm getInst] getMaster] getName]]} {
-                set into_partition 1
-            }
-        }
-        if {$into_partition} {
+        set bterm [[ord::get_db_block] findBTerm $name]
+        if {[$bterm getSigType] in {POWER GROUND}} {
             continue
         }
+        set place {}
+        set pin_box [$bterm getBBox]
+        if {[microns [$pin_box yMin]] > $core_top} {
+            set place [list -location [list [microns [$pin_box xMin]] [expr {$core_top - 1.0}]]]
+        }
         insert_buffer -buffer_cell $buffer_master -net [get_full_name [get_nets -of_objects $port]] \
-            -buffer_name port_buffer -net_name port_net
+            -buffer_name port_buffer -net_name port_net {*}$place
         incr index
     }
     puts "port buffers at the top: $index"

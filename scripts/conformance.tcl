@@ -79,7 +79,7 @@ if {$level eq "prach_slice"} {
     }
 }
 
-# Partitions of the top stand west to east against the north edge of the
+# Partitions of the top stand west to east below the north strip of the
 # core, with channels of at most 12 um between them
 if {$level eq "prach_top"} {
     set core [$block getCoreArea]
@@ -91,11 +91,13 @@ if {$level eq "prach_top"} {
             continue
         }
         set box [$inst getBBox]
-        # The origins lie on the 0.192 um pin grid, so a partition may stand
-        # up to one grid step below the core's edge
-        set gap [expr {[$box yMax] - [$core yMax]}]
-        if {$gap > 0 || $gap <= -[expr {round(0.192 * [[ord::get_db_tech] getDbUnitsPerMicron])}]} {
-            fail "$name does not stand against the north edge of the core"
+        # Partitions stand below the 2.16 um strip of the stream port
+        # buffers, and their origins lie on the 0.192 um pin grid, so a
+        # partition may stand up to one grid step lower
+        set dbu_per_um [[ord::get_db_tech] getDbUnitsPerMicron]
+        set gap [expr {[$core yMax] - round(2.16 * $dbu_per_um) - [$box yMax]}]
+        if {$gap < 0 || $gap >= round(0.192 * $dbu_per_um)} {
+            fail "$name does not stand against the north strip of the core"
         }
         if {$previous_east ne ""} {
             set channel [um [expr {[$box xMin] - $previous_east}]]
