@@ -47,6 +47,8 @@ if {$level eq "prach_top"} {
             -buffer_name port_buffer -net_name port_net {*}$place
         incr index
     }
+    # Repair may otherwise remove a port buffer that costs setup slack
+    set_dont_touch [get_cells port_buffer*]
     puts "port buffers at the top: $index"
 } else {
     buffer_ports -inputs -outputs
