@@ -710,13 +710,14 @@ Outline
 Every partition stands against the north edge of the core, R0, from west to
 east u_slice0 to u_slice3 and u_detector. Vertical channels of at least
 8.10 um lie between them, a south channel of 11.88 um runs below them, the
-top logic region of 20.52 um lies east of the detector, and a strip of
-4.32 um west of u_slice0 holds the tie cells of its unused west inputs. Each
+top logic region of 20.52 um lies east of the detector, a strip of 4.32 um
+west of u_slice0 holds the tie cells of its unused west inputs, and a strip
+of 2.16 um above the partitions holds the buffers of the stream ports. Each
 partition die adds 1.08 um on every side of its core, and so does the top
 die. The partition origins lie on a grid of 0.576 um in x and 0.192 um in y,
 the common multiples of the pin layers' pitches, so that every partition pin
 is on a track of the top. A partition therefore stands up to 0.192 um below
-the core's north edge, and the channels come out at 8.53 um.
+the north strip, and the channels come out at 8.53 um.
 
 The partition cores follow from the placed cell area at the utilization
 targets (standard cells including taps, buffers and clock cells, excluding
@@ -737,11 +738,11 @@ slice core of W x H, the die is 4 (W + 2.16) + 57.24 + 4 x 8.10 + 20.52 +
 2.16 um wide and H + 2.16 + 11.88 + 2.16 um tall. A 5:1 die and the core
 area give H of about 170 um and W of about 204 um, which round to 630 rows
 and 3,770 sites. With the west strip and an allowance of 0.576 um for each
-partition on the pin grid, the top die is 942.52 x 186.30 um (5.06:1), an
-area of 175,591 um2. The detector core is 55.08 x 109.62 um, 7 x 8.64 um
+partition on the pin grid and the north strip, the top die is
+942.52 x 188.46 um (5.00:1), an area of 177,627 um2. The detector core is 55.08 x 109.62 um, 7 x 8.64 um
 lower than the slice's (8.64 um being the common multiple of the row height
 and the M4 and M6 pitches), so that its bus pins share the slices' M6 tracks.
-In the routed build of commit be586a3 the slice reached 61.0% and the
+In the routed build of commit 11a4878 the slice reached 61.0% and the
 detector 63.3% utilization at placement.
 
 Slice

@@ -36,9 +36,9 @@ top, 11.88 um channel     placement     +49.0     0         -6.1       0.0947   
 slice, SLVT tree, routed  final (RC)    -3.6      -17.6     -1.3       20 tracks  0     not kept    ddaef2d
 detector, routed          final (RC)    +0.4      0         +4.6       1 track    0     not kept    8831f47
 top, routed views         detail route  -226.3    -18,295   -47.6      30,101     7,034 not kept    2361b8d
-slice, budgets and grid   final (RC)    +1.5      0         +8.6       55 tracks  0     26,352      be586a3
-detector, budgets, grid   final (RC)    +4.7      0         +8.8       1 track    0     4,544       be586a3
-top, balanced partitions  final (RC)    +35.3     0         +7.9       265        0     150,553     be586a3
+slice, budgets and grid   final (RC)    +1.5      0         +8.6       55 tracks  0     26,352      11a4878
+detector, budgets, grid   final (RC)    +4.7      0         +8.8       1 track    0     4,544       11a4878
+top, balanced partitions  final (RC)    +25.2     0         +9.0       19         0     150,626     11a4878
 ========================  ============  ========  ========  =========  =========  ====  ==========  ===================
 
 Each run that decided something has a record in this folder: Detector

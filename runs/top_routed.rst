@@ -39,8 +39,11 @@ were not balanced against the top's.
 - The tree keeps the partitions' clock pins and balances them by the
   insertion delay of their timing views. Only the SRAMs leave the tree while
   it is built.
-- The top repairs hold to the 2 ps margin alone, since a top buffer on a
-  stream net stands far from its pin.
+- A 2.16 um strip of rows above the partitions holds a buffer for every
+  stream port beside its pin, so that the top's hold repair and the port
+  buffer of each chip port have room there. Without it the sign-off run of
+  the top, which times the partitions by their views, found 314 ports that
+  met a partition pin with no buffer.
 - Partition origins lie on a 0.576 by 0.192 um grid, the common multiple of
   the pin layers' pitches, and the detector is 1.62 um taller so that its bus
   pins share the slices' M6 tracks (the bus conformance check had found them
@@ -60,25 +63,25 @@ reports (SS setup, FF hold, with the partitions' slow and fast views).
 =======================  ==================  ==================
 Figure                   routed views        this run
 =======================  ==================  ==================
-global-route overflow    30,101 tracks       265 tracks
+global-route overflow    30,101 tracks       19 tracks
 router markers           7,034               0
-setup WNS (ps)           -226.3              +35.3
-hold WNS (ps)            -47.6               +7.9
+setup WNS (ps)           -226.3              +25.2
+hold WNS (ps)            -47.6               +9.0
 =======================  ==================  ==================
 
 Flat timing (``make flat-timing``) read the top's final netlist with its
 extraction and every partition's netlist with its extraction by instance.
 
-The following table gives the four sessions (commit be586a3, build folder
+The following table gives the four sessions (commit 11a4878, build folder
 ``flow4``). No endpoint fails.
 
 =====  ======  ================  ===============
 Mode   Corner  Setup WNS (ps)    Hold WNS (ps)
 =====  ======  ================  ===============
 func   SS      +2.99             +24.06
-func   FF      +149.56           +8.60
-shift  SS      +6,498            +24.06
-shift  FF      +6,681            +8.60
+func   FF      +161.76           +8.60
+shift  SS      +6,488            +24.06
+shift  FF      +6,679            +8.60
 =====  ======  ================  ===============
 
 Before the stream inputs of the slice allowed 25 ps of skew to the block's

@@ -29,7 +29,7 @@ the open items are listed under Status.
 
 The table gives each target of the specification against the figure
 measured so far, with the run that produced it. Flow figures are from the
-build of commit be586a3 (run "Top routed" of runs/README.rst), at SS for
+build of commit 11a4878 (run "Top routed" of runs/README.rst), at SS for
 setup and FF for hold, on the kit's extraction. Paths through the SRAMs rest
 on their typical-only timing with a 10% derate.
 
@@ -37,7 +37,7 @@ on their typical-only timing with a 10% derate.
 |---|---|---|---|
 | Main clock, slice (routed) | 678 ps, slack >= 0 | setup +1.5 ps, hold +8.6 ps, 0 router markers | runs: top routed |
 | Main clock, detector (routed) | 678 ps, slack >= 0 | setup +4.7 ps, hold +8.8 ps, 0 router markers | runs: top routed |
-| Main clock, top (routed, partition views) | 678 ps, slack >= 0 | setup +35.3 ps, hold +7.9 ps, 0 router markers | runs: top routed |
+| Main clock, top (routed, partition views) | 678 ps, slack >= 0 | setup +25.2 ps, hold +9.0 ps, 0 router markers | runs: top routed |
 | Flat timing across the levels, func and shift | slack >= 0 | func setup +3.0 ps (SS), hold +8.6 ps (FF); shift passes | `make flat-timing`, runs: top routed |
 | Sign-off slack, slice and detector | SIGNOFF slack PASS | pass at both (slice setup +12.2 ps, hold +8.2 ps; detector +10.3 and +5.5 ps) | signoff, build flow4 |
 | Slice throughput, repetition cycles x lanes | <= 8,192 | 8,192 (8,192 x 1) | bench, +test=workload |
@@ -45,8 +45,8 @@ on their typical-only timing with a 10% derate.
 | Report latency | <= 10 us | 2,254 ns | bench, +test=workload |
 | Utilization, slices | 60% | 61.0% | `make check-slice` |
 | Utilization, detector | 64% | 63.3% | `make check-detector` |
-| SLVT share per level | <= 28% | slice 18.1%, detector 9.1%, top 7.1% (placed) | scripts/slvt_share.py |
-| Outline | 5:1, channels <= 12 um | 942.52 x 186.30 um (175,591 um2, 5.06:1), channels 8.53 um | runs: top routed |
+| SLVT share per level | <= 28% | slice 18.1%, detector 9.1%, top 7.0% (placed) | scripts/slvt_share.py |
+| Outline | 5:1, channels <= 12 um | 942.52 x 188.46 um (177,627 um2, 5.00:1), channels 8.53 um | runs: top routed |
 | Static IR drop, partitions | 0.5% each of the 3% | detector passes; slice 0.93% (VDD) at TT | signoff ir |
 | Sign-off of every level | SIGNOFF PASS | not yet: see Status | |
 
