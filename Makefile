@@ -270,27 +270,30 @@ $(SCAN_DIR)/prach_top/prach_top.v: $(top_dir)/place.odb scripts/scan_shift.tcl
 
 .PHONY: scan-sim-slice scan-sim-detector scan-sim-top
 
+# The final stage writes its netlist and extraction beside its database
+$(BUILD_ROOT)/prach_%/final.v $(BUILD_ROOT)/prach_%/final.spef: $(BUILD_ROOT)/prach_%/final.odb
+	@test -f $@ || { echo "$@ was not written by the final stage"; exit 1; }
+
 # Flat timing of the top with the partitions' netlists and parasitics, one
 # session for each mode and corner. Without the top's own extraction its
 # wires are estimated and the run ends with exit 2, which is no pass.
 FLAT_DIR  := $(BUILD_ROOT)/flat
 flat_runs := func_slow func_fast shift_slow shift_fast
 flat_word  = $(word $(2),$(subst _, ,$(1)))
-flat_top_netlist = $(if $(wildcard $(top_dir)/final.v),$(top_dir)/final.v,$(FLAT_DIR)/prach_top.v)
+flat_top_netlist = $(top_dir)/final.v
 
 $(FLAT_DIR)/prach_top.v: $(top_dir)/cts.odb scripts/top_netlist.tcl
 	@mkdir -p $(@D)
 	TOP_DB=$< OUT_DIR=$(FLAT_DIR) KIT_DIR=$(KIT_DIR) LEF_FILES="$(lefs_top)" LIB_FILES="$(libs_top)" \
 	    $(call PLACE_ROUTE,scripts/top_netlist.tcl,$(FLAT_DIR)/top_netlist.log) > /dev/null
 
-flat-timing: $(if $(wildcard $(top_dir)/final.v),$(top_dir)/final.odb,$(FLAT_DIR)/prach_top.v) \
-             $(slice_dir)/final.odb $(detector_dir)/final.odb
+flat-timing: $(top_dir)/final.odb $(slice_dir)/final.odb $(detector_dir)/final.odb
 	@mkdir -p $(FLAT_DIR); status=0; $(foreach run,$(flat_runs),DESIGN=prach_top REPORT_DIR=$(FLAT_DIR) \
 	    FLAT_MODE=$(call flat_word,$(run),1) FLAT_CORNER=$(call flat_word,$(run),2) \
 	    LIB_FILES="$(corner_libs_$(call flat_word,$(run),2))" SDC_FILE=constraints/prach_top.$(call flat_word,$(run),1).sdc \
 	    NETLISTS="$(flat_top_netlist) $(slice_dir)/final.v $(detector_dir)/final.v" \
 	    PARTITION_SPEFS="prach_slice $(slice_dir)/final.spef prach_detector $(detector_dir)/final.spef" \
-	    TOP_SPEF=$(wildcard $(top_dir)/final.spef) TOP_ESTIMATE=$(if $(wildcard $(top_dir)/final.spef),,$(FLAT_DIR)/prach_top.estimate.spef) \
+	    TOP_SPEF=$(top_dir)/final.spef \
 	    $(call PLACE_ROUTE,scripts/flat_timing.tcl,$(FLAT_DIR)/$(run).log) > /dev/null || status=$$?;) \
 	cat $(FLAT_DIR)/summary_*.txt; exit $$status
 
