@@ -26,6 +26,8 @@ module prach_tb;
   localparam int  WINDOW              = 4;
   localparam int  PAUSE_BEATS         = 35;
   localparam int  OFFER_CYCLES        = 300;
+  localparam int  DONE_CYCLES         = 1000;
+  localparam int  TIMEOUT_UNIT        = 256;
 
   localparam logic [11:0] ROOT0        = 12'h000;
   localparam logic [11:0] OCC_COUNT    = 12'h004;
@@ -49,6 +51,8 @@ module prach_tb;
   localparam logic [15:0] DET_RTT0        = 16'h4008;
   localparam logic [15:0] DET_STATUS      = 16'h400C;
   localparam logic [15:0] DET_BUSY        = 16'h400D;
+
+  localparam logic [15:0] TIMEOUT_RESET   = 16'h0100;
 
   localparam logic [15:0] TOP_ID      = 16'h5000;
   localparam logic [15:0] TOP_SCRATCH = 16'h5001;
@@ -340,8 +344,11 @@ module prach_tb;
       fail($sformatf("%s holds no writes", path));
   endtask
 
+  // Loading sets each stream's stop to its new length, so the streams are
+  // halted first to keep a run that follows another case from resuming.
   task automatic load_case(input string name);
     begin_step({"loading case ", name});
+    stream_run = '0;
     case_dir = {"tests/cases/", name, "/"};
     load_writes({case_dir, "config.hex"}, 0, config_length);
     mid_first  = config_length + 1;
@@ -415,20 +422,43 @@ module prach_tb;
     perform_writes(0, config_length, 1'b1);
   endtask
 
+  // config.hex ends with the kernel writes. In the long cases the first
+  // occasion completes well after they end, so they are made while the
+  // streams run, which keeps the runs short. KERNEL_LO is refused while an
+  // occasion is in detection, so a kernel write made too late fails the run.
+  function automatic int kernel_first();
+    int first;
+    first = config_length;
+    while (first > 0 && writes[first - 1][47:44] == TARGET_DETECTOR
+           && memory_write(writes[first - 1][47:32]))
+      first--;
+    return first;
+  endfunction
+
+  task automatic configure_before_kernels();
+    begin_step("configuration up to the kernels");
+    perform_writes(0, kernel_first());
+  endtask
+
+  task automatic write_kernels();
+    begin_step("kernel writes during the streams");
+    perform_writes(kernel_first(), config_length - kernel_first());
+  endtask
+
   // ==========================================================================
   // Streams
   // ==========================================================================
 
-  // Stream start, optionally up to the second mark
-  task automatic start_streams(input bit first_slot_only);
+  // Stream start, every slot or the first slots only
+  task automatic start_streams(input int slots);
     u_stream0.rewind();
     u_stream1.rewind();
     u_stream2.rewind();
     u_stream3.rewind();
-    u_stream0.stop = first_slot_only ? u_stream0.mark_index(1) : u_stream0.length;
-    u_stream1.stop = first_slot_only ? u_stream1.mark_index(1) : u_stream1.length;
-    u_stream2.stop = first_slot_only ? u_stream2.mark_index(1) : u_stream2.length;
-    u_stream3.stop = first_slot_only ? u_stream3.mark_index(1) : u_stream3.length;
+    u_stream0.stop = (slots > 0) ? u_stream0.mark_index(slots) : u_stream0.length;
+    u_stream1.stop = (slots > 0) ? u_stream1.mark_index(slots) : u_stream1.length;
+    u_stream2.stop = (slots > 0) ? u_stream2.mark_index(slots) : u_stream2.length;
+    u_stream3.stop = (slots > 0) ? u_stream3.mark_index(slots) : u_stream3.length;
     stream_run = '1;
   endtask
 
@@ -623,12 +653,17 @@ module prach_tb;
              u_report.latency_count);
   endtask
 
-  task automatic run_case(input string name, input bit clean);
+  task automatic run_case(input string name, input bit clean, input bit late_kernels = 1'b0);
     load_case(name);
     power_on();
-    configure();
+    if (late_kernels)
+      configure_before_kernels();
+    else
+      configure();
     u_report.restart(u_report.count);
-    start_streams(1'b0);
+    start_streams(0);
+    if (late_kernels)
+      write_kernels();
     wait_traffic_done();
     end_checks(clean && slots_normal());
   endtask
@@ -637,9 +672,35 @@ module prach_tb;
   // Case runs
   // ==========================================================================
 
+  // THR_MIN and THR_MULT are raised after the first report of the last
+  // occasion. That occasion's threshold is already taken, so its reports
+  // must not change.
   task automatic test_workload();
     int repetition;
-    run_case("workload", 1'b1);
+    int last;
+    load_case("workload");
+    last = u_report.count - 1;
+    while (last > 0 && u_report.expected[last - 1][47:46] == u_report.expected[last][47:46])
+      last--;
+    power_on();
+    configure_before_kernels();
+    u_report.restart(u_report.count);
+    start_streams(0);
+    write_kernels();
+
+    begin_step("traffic up to the last occasion's first report");
+    while (u_report.next <= last) begin
+      @(posedge clk);
+      check_helpers();
+    end
+    begin_step("threshold writes during the last occasion");
+    u_ring.write(DET_THR_MIN, 32'h00FF_FFFF);
+    u_ring.write(DET_THR_MULT, 32'h0000_00FF);
+    if (u_report.next >= u_report.count)
+      fail("the last occasion ended before the threshold writes were answered");
+    wait_traffic_done();
+    end_checks(1'b1);
+
     repetition = u_stream0.repetition_cycles;
     if (u_stream1.repetition_cycles > repetition) repetition = u_stream1.repetition_cycles;
     if (u_stream2.repetition_cycles > repetition) repetition = u_stream2.repetition_cycles;
@@ -653,11 +714,11 @@ module prach_tb;
   // The edges case follows in the same run. Its tables and kernels equal
   // those loaded for full_scale, so only its register writes are made.
   task automatic test_full_scale();
-    run_case("full_scale", 1'b1);
+    run_case("full_scale", 1'b1, 1'b1);
     load_case("edges");
     reconfigure();
     u_report.restart(u_report.count);
-    start_streams(1'b0);
+    start_streams(0);
     wait_traffic_done();
     end_checks(1'b1);
   endtask
@@ -674,10 +735,11 @@ module prach_tb;
     offered[1] = u_stream1.occasion_index(1, 2'd3);
     offered[2] = u_stream2.occasion_index(1, 2'd3);
     power_on();
-    configure();
+    configure_before_kernels();
     u_report.restart(u_report.count);
-    start_streams(1'b0);
+    start_streams(0);
     u_stream3.stop = u_stream3.mark_index(1) - PAUSE_BEATS;
+    write_kernels();
 
     begin_step("stream 3 paused in the last transform of slot 1");
     for (int n = 0; n < SLICES - 1; n++)
@@ -695,13 +757,14 @@ module prach_tb;
 
   // Slot 1 of the malformed case leaves these sticky bits: stream 0 a
   // repeated and a missing block, stream 1 missing pairs, stream 2 a
-  // repeated pair.
+  // repeated pair. Stream 3 ends slot 2 with a tag error. The sets case
+  // follows without a reset.
   task automatic test_malformed();
     logic [5:0] status [SLICES];
     status[0] = 6'b001100;
     status[1] = 6'b000010;
     status[2] = 6'b000100;
-    status[3] = 6'b000000;
+    status[3] = 6'b000001;
     run_case("malformed", 1'b0);
     for (int n = 0; n < SLICES; n++)
       u_ring.post_read(slice_reg(n, STATUS), {26'h0, status[n]}, 32'h3F);
@@ -710,6 +773,92 @@ module prach_tb;
       u_ring.post_write(slice_reg(n, STATUS), 32'h3F);
       u_ring.post_read(slice_reg(n, STATUS), 32'h0, 32'h3F);
     end
+    u_ring.wait_quiet();
+    test_sets();
+  endtask
+
+  // A set times out TIMEOUT x 256 cycles after its first done beat, which
+  // follows the occasion's last beat on the slice that sent it. The bench
+  // allows DONE_CYCLES from that beat to the error report.
+  function automatic void check_timeout(input int index, input logic [15:0] timeout);
+    logic [47:0] report;
+    int          occasion;
+    int          slot;
+    bit          found;
+    real         earliest;
+    real         latest;
+    real         after;
+    report   = u_report.expected[index];
+    occasion = int'(report[47:46]);
+    slot     = int'(report[45:42]);
+    found    = 1'b0;
+    for (int s = 0; s < SLICES; s++)
+      if (u_report.has_beat[s][slot][occasion]) begin
+        if (!found || u_report.last_beat[s][slot][occasion] < earliest)
+          earliest = u_report.last_beat[s][slot][occasion];
+        if (!found || u_report.last_beat[s][slot][occasion] > latest)
+          latest = u_report.last_beat[s][slot][occasion];
+        found = 1'b1;
+      end
+    if (!found)
+      fail($sformatf("no beat of occasion %0d, slot %0d before its time-out", occasion, slot));
+    after = real'(int'(timeout) * TIMEOUT_UNIT) * period_ns;
+    $display("NOTE time-out of occasion %0d %0.1f ns after the latest last beat, TIMEOUT %0.1f ns",
+             occasion, u_report.taken_ns[index] - latest, after);
+    if (u_report.taken_ns[index] < earliest + after)
+      fail($sformatf("time-out of occasion %0d %0.1f ns after the earliest last beat, TIMEOUT %0.1f ns",
+                     occasion, u_report.taken_ns[index] - earliest, after));
+    if (u_report.taken_ns[index] > latest + after + DONE_CYCLES * period_ns)
+      fail($sformatf("time-out of occasion %0d %0.1f ns after the latest last beat, TIMEOUT %0.1f ns",
+                     occasion, u_report.taken_ns[index] - latest, after));
+  endfunction
+
+  // The streams stop at their second mark, so every set of slot 3 waits
+  // for slice 3 until it times out. config_mid.hex then commits the
+  // mismatched slots and sets TIMEOUT back to its reset value, because the
+  // set that slice 3 holds after the mismatch waits for a whole slot of the
+  // other slices.
+  task automatic test_sets();
+    logic [15:0] timeout;
+    int          timeouts;
+    load_case("sets");
+    load_writes({case_dir, "config_mid.hex"}, mid_first, mid_length);
+    timeout = TIMEOUT_RESET;
+    for (int i = 0; i < config_length; i++)
+      if (writes[i][47:32] == DET_TIMEOUT)
+        timeout = writes[i][15:0];
+    timeouts = 0;
+    while (timeouts < u_report.count && u_report.expected[timeouts][41:40] == REPORT_ERROR
+           && u_report.expected[timeouts][37:34] == ERROR_TIMEOUT)
+      timeouts++;
+    if (timeouts == 0)
+      fail("the sets case begins with no time-out");
+    reconfigure();
+    u_report.restart(u_report.count);
+    start_streams(1);
+
+    begin_step("time-out of the sets without slice 3");
+    while (u_report.next < timeouts) begin
+      @(posedge clk);
+      check_helpers();
+    end
+    for (int i = 0; i < timeouts; i++)
+      check_timeout(i, timeout);
+    begin_step("config_mid writes");
+    perform_writes(mid_first, mid_length);
+
+    begin_step("slot mismatch and service of the newest slot");
+    u_stream0.stop = u_stream0.length;
+    u_stream1.stop = u_stream1.length;
+    u_stream2.stop = u_stream2.length;
+    u_stream3.stop = u_stream3.length;
+    wait_traffic_done();
+    end_checks(1'b0);
+    u_ring.post_read(DET_STATUS, 32'h3, 32'h7);
+    for (int n = 0; n < SLICES; n++)
+      u_ring.post_read(slice_reg(n, STATUS), (n == SLICES - 1) ? 32'h10 : 32'h0, 32'h3F);
+    u_ring.post_write(DET_STATUS, 32'h3);
+    u_ring.post_read(DET_STATUS, 32'h0, 32'h7);
     u_ring.wait_quiet();
   endtask
 
@@ -724,7 +873,7 @@ module prach_tb;
     power_on();
     configure();
     u_report.restart(u_report.count);
-    start_streams(1'b0);
+    start_streams(0);
     begin_step("slot 1");
     wait_accepted(300);
     if (stream_last_mark(0) != 1)
@@ -778,7 +927,7 @@ module prach_tb;
     configure();
     u_report.restart(u_report.count);
     u_report.ready_percent = 75;
-    start_streams(1'b0);
+    start_streams(0);
     begin_step("slot 1");
     wait_accepted(100);
     for (int n = 0; n < SLICES; n++)
@@ -811,7 +960,7 @@ module prach_tb;
     u_report.restart(u_report.count);
     first_slot = u_report.leading(int'(u_report.expected[0][45:42]));
     u_report.hold_low = 1'b1;
-    start_streams(1'b0);
+    start_streams(0);
 
     begin_step("report queue filling");
     polls = 0;
@@ -1158,16 +1307,19 @@ module prach_tb;
     u_ring.read_expect(TOP_SCRATCH, 32'h0, '1);
   endtask
 
-  // Slot 1 of root_change as traffic
+  // Slots 1 and 2 of root_change as traffic for the ring resets, then slot
+  // 1 alone
   task automatic test_reset_cross();
     int reports;
+    int first_two;
     load_case("root_change");
-    reports = u_report.leading(int'(u_report.expected[0][45:42]));
+    reports   = u_report.leading(int'(u_report.expected[0][45:42]));
+    first_two = reports + u_report.leading(int'(u_report.expected[reports][45:42]), reports);
     power_on();
     configure();
 
-    u_report.restart(reports);
-    start_streams(1'b1);
+    u_report.restart(first_two);
+    start_streams(2);
     wait_accepted(300);
     ring_reset_in_traffic(3, 1);
     wait_accepted(300);
@@ -1177,14 +1329,14 @@ module prach_tb;
     for (int target = 3; target <= 4; target++) begin
       reconfigure();
       u_report.restart(reports);
-      start_streams(1'b1);
+      start_streams(1);
       wait_accepted(300);
       core_reset_in_traffic(target);
     end
 
     reconfigure();
     u_report.restart(reports);
-    start_streams(1'b1);
+    start_streams(1);
     wait_traffic_done();
     end_checks(1'b1);
   endtask
@@ -1273,14 +1425,14 @@ module prach_tb;
       if (core)
         reconfigure();
       u_report.restart(reports);
-      start_streams(1'b1);
-      #(random_ns(200.0, 3000.0));
+      start_streams(1);
+      #(random_ns(200.0, 2000.0));
       minimum_reset(core, ring, TOP_SCRATCH, early, late);
       check_after_reset(early, late, core, ring, value, value, 1'b1, value);
       if (core) begin
         reconfigure();
         u_report.restart(reports);
-        start_streams(1'b1);
+        start_streams(1);
       end
       wait_traffic_done();
       end_checks(1'b1);
@@ -1402,6 +1554,13 @@ module prach_tb;
     u_ring.post_write(DET_STATUS, 32'h7);
     u_ring.post_read(DET_STATUS, 32'h0, 32'h7);
 
+    // Settings after the writes to the other registers
+    u_ring.post_read(DET_WINDOW, 32'h0040, 32'hFF7F);
+    u_ring.post_read(DET_THR_MULT, 32'd200, 32'hFF);
+    u_ring.post_read(DET_THR_MIN, 32'h00C0_FFEE, 32'hFF_FFFF);
+    u_ring.post_read(DET_MAX_DET, 32'd3, 32'hF);
+    u_ring.post_read(DET_TIMEOUT, 32'h1234, 32'hFFFF);
+
     u_ring.post_write_refused(TOP_ID, 32'h0);
     u_ring.post_write_refused(TOP_QUEUE, 32'h0);
     u_ring.post_read(TOP_ID, DESIGN_ID, '1);
@@ -1495,7 +1654,7 @@ module prach_tb;
     reports = u_report.leading(int'(u_report.expected[0][45:42]));
     configure();
     u_report.restart(reports);
-    start_streams(1'b1);
+    start_streams(1);
     wait_accepted(200);
     check_table_refusal(2);
     check_table_refusal(3);
@@ -1547,7 +1706,7 @@ module prach_tb;
     case (test)
       "workload":     test_workload();
       "back_to_back": test_back_to_back();
-      "paced":        run_case("paced", 1'b1);
+      "paced":        run_case("paced", 1'b1, 1'b1);
       "full_scale":   test_full_scale();
       "malformed":    test_malformed();
       "slot_reset":   test_slot_reset();

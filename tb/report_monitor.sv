@@ -35,6 +35,7 @@ module report_monitor
   localparam int IGNORE = 2;
 
   logic [47:0] expected [DEPTH];
+  real         taken_ns [DEPTH];
   int          count;
   int          limit;
   int          next;
@@ -108,12 +109,12 @@ module report_monitor
       fail($sformatf("%s holds no reports or more than %0d", path, DEPTH - 1));
   endtask
 
-  // Number of leading expected reports of one slot
-  function automatic int leading(input int slot);
-    for (int i = 0; i < count; i++)
+  // Number of expected reports of one slot from a given one on
+  function automatic int leading(input int slot, input int first = 0);
+    for (int i = first; i < count; i++)
       if (int'(expected[i][45:42]) != slot)
-        return i;
-    return count;
+        return i - first;
+    return count - first;
   endfunction
 
   function automatic void clear_detections();
@@ -211,6 +212,7 @@ module report_monitor
           if (report !== expected[next])
             fail($sformatf("report %0d is %h (%s), expected %h (%s)", next, report,
                            describe(report), expected[next], describe(expected[next])));
+          taken_ns[next] = $realtime;
           next++;
         end
       default: ;
