@@ -39,7 +39,7 @@ on their typical-only timing with a 10% derate.
 | Main clock, detector (routed) | 678 ps, slack >= 0 | setup +4.7 ps, hold +8.8 ps, 0 router markers | runs: top routed |
 | Main clock, top (routed, partition views) | 678 ps, slack >= 0 | setup +25.2 ps, hold +9.0 ps, 0 router markers | runs: top routed |
 | Flat timing across the levels, func and shift | slack >= 0 | func setup +3.0 ps (SS), hold +8.6 ps (FF); shift passes | `make flat-timing`, runs: top routed |
-| Sign-off slack, slice and detector | SIGNOFF slack PASS | pass at both (slice setup +12.2 ps, hold +8.2 ps; detector +10.3 and +5.5 ps) | signoff, build flow4 |
+| Sign-off slack, every level | SIGNOFF slack PASS | pass: slice setup +9.6 ps, hold +8.5 ps; detector setup +10.3 ps, hold +5.5 ps; top setup +24.0 ps, hold +8.4 ps | `signoff run`, build of 11a4878 |
 | Slice throughput, repetition cycles x lanes | <= 8,192 | 8,192 (8,192 x 1) | bench, +test=workload |
 | Rescan round trip | <= 20 cycles | 18 cycles | bench, +test=workload |
 | Report latency | <= 10 us | 2,254 ns | bench, +test=workload |
@@ -47,8 +47,8 @@ on their typical-only timing with a 10% derate.
 | Utilization, detector | 64% | 63.3% | `make check-detector` |
 | SLVT share per level | <= 28% | slice 18.1%, detector 9.1%, top 7.0% (placed) | scripts/slvt_share.py |
 | Outline | 5:1, channels <= 12 um | 942.52 x 188.46 um (177,627 um2, 5.00:1), channels 8.53 um | runs: top routed |
-| Static IR drop, partitions | 0.5% each of the 3% | detector passes; slice 0.93% (VDD) at TT | signoff ir |
-| Sign-off of every level | SIGNOFF PASS | not yet: see Status | |
+| Static IR drop | 0.5% in each partition, 2.5% top grid | detector and top pass; slice 0.77% (VDD) at TT | signoff ir |
+| Sign-off of every level | SIGNOFF PASS | not yet. Top: every check passes but drc, levels and record. Detector: every physical, timing and logic check passes; bench, coverage and mutants pass with the final testbench in runs of their own, and gate-level runs were not repeated with it. Slice: every check passes but IR drop, electrical (27 pins over the slew limit) and record | `signoff run`, build of 11a4878 |
 
 The bench figures come from the sign-off command's bench check at the top
 level on the same commit.
@@ -63,21 +63,27 @@ Closed:
   (tests/cases/), with self-checks.
 - RTL of every unit at full size (LANES = 1; 75,353 cells in a slice, 13,935
   in the detector, 10,914 of the top's own: about 326,000 in total).
-- Top-level testbench: 12 runs pass at every level; at the top the mutant
-  check catches 26 of 30 and 16 of 20, and coverage passes.
+- Top-level testbench: 12 runs pass at every level, with coverage of lines
+  and branches above 97% and the mutant bars met at every level (top 26 of
+  30 and 16 of 20, slice 27 of 30, detector 28 of 30).
 - Every level routed to GDS with scan chains, clock trees, port buffers and
   an ECO repair stage; flat timing, equivalence of every level's netlists
   (`make equiv`), scan shift through every chain (`make scan-sim-LEVEL`),
   static IR drop (`make ir-LEVEL`) and the conformance checks.
-- Detector sign-off: every physical, timing and logic check passes.
+- Sign-off runs at every level: the top passes every check but DRC, levels
+  and record (its bench, mutants, coverage, gate-level runs, timing, IR,
+  LVS, crossings and electrical checks pass); the detector passes every
+  physical, timing and logic check, and the slice every check but IR drop,
+  slew and record.
 
 Open (each row of signoff/pending gives its figure):
-- Slice static IR drop (0.93% against its 0.5% share).
-- Mutants and coverage at the partition levels (slice 25 of 30 mutants;
-  detector 17 of 30 mutants, coverage 89.8% of lines and 85.8% of
-  branches).
-- The top's full sign-off run and the recorded sign-off figures
-  (runs/signoff.csv) of every level.
+- Slice static IR drop (0.77% against its 0.5% share) and 27 slice pins
+  over the slew limit after timing repair.
+- The top's DRC: V6 spacing in the top grid's stacked vias (a cut pitch on
+  the connection, as the partitions' M6-to-M7 vias have) and 24 M4 spacing
+  markers beside one SRAM's pins in u_slice1. The levels check follows the
+  partitions' own runs.
+- The recorded sign-off figures (runs/signoff.csv) of every level.
 - RTL freeze, and coverage in CI from freeze on.
 - The known limitations of the design (doc/plan.rst, section Known
   limitations).
