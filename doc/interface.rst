@@ -281,7 +281,9 @@ Bits        Field
 ==========  ========================================================
 
 Profile and updated-sum beats have priority. A done beat waits for an idle
-cycle.
+cycle. A slice sends an occasion's done beat within 1,000 clk cycles of
+accepting the last beat of that occasion's last transform, which the
+testbench uses to bound the time-out reports.
 
 Command bus (32 bits, detector to slices)
 -----------------------------------------
