@@ -83,7 +83,8 @@ runs.
      - high
      - 0.5% per partition and 2.5% for the top, feed points on the M9 straps
        under each bump pad, densest mesh over the SRAM rows.
-     - signoff ir at every level
+     - signoff ir at every level and ``make ir-LEVEL``: the top and the
+       detector pass, the slice drops 0.77% (open)
    * - R9
      - Channels and SRAM pin channels are under 14 um, so the kit's tap
        script leaves their rows without taps.
