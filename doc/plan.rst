@@ -908,3 +908,19 @@ slice's own command register, and one input delay cannot describe both. It
 is set for the feedthrough (170 ps). In u_slice0 the command arrives through
 u_slice1's feedthrough, so that hop is bounded only by flat timing across the
 levels, which must keep the command register beside the east edge.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ddaef2d, the last commit that changed rtl/. The
+full pass stood on it: every level synthesised, placed, routed and streamed
+to GDS, sign-off run at every level, flat timing in both modes at SS and FF,
+and line and branch coverage above 90% at every level. From freeze on:
+
+- every change under rtl/ names in its commit message the report, review
+  item or failing test that asks for it;
+- CI runs the sign-off command's coverage check at every level with the
+  bench (``make test``);
+- the outline (section Outline), the bus plan (doc/bus_plan.rst) and the port
+  budgets (section Port budgets) are those of the frozen RTL, and a change
+  that moves a cell count by more than 2% of a level reopens them.

@@ -26,16 +26,17 @@ step() {
     tail -n 15 "$build/tests/$name.log"
 }
 
-# The top's draw of mutants covers every module, so the partitions run the
-# bench alone
+# Coverage of lines and branches runs at every level since RTL freeze. The
+# top's draw of mutants covers every module, so the partitions run the bench
+# and coverage alone.
 checks_of() {
-    if [ "$1" = prach_top ]; then echo lock,design,bench,mutants; else echo lock,design,bench; fi
+    if [ "$1" = prach_top ]; then echo lock,design,bench,coverage,mutants; else echo lock,design,bench,coverage; fi
 }
 
 # Model and cases
 step model bash scripts/check_model.sh
 
-# Testbench at every level, by the sign-off command
+# Testbench and coverage at every level, by the sign-off command
 for level in prach_top prach_slice prach_detector; do
     step "bench_$level" signoff run "signoff/$level.toml" --only "$(checks_of "$level")" --out "$build/signoff/bench_$level"
 done
