@@ -49,6 +49,41 @@ read_sdc $::env(SDC_FILE)
 log_end
 source $kit_dir/setRC.tcl
 
+# Slew on the test nets. The functional constraints hold scan_en and
+# test_mode at 0, and the timer then gives their trees no slew at all (an
+# INVx1 with 22 fF read 34 ps, where sign-off reads 338 ps), so repair never
+# sees them. Repairs and reports of slew run with those ports released and
+# hold them again afterwards.
+proc held_test_ports {} {
+    set ports {}
+    foreach name {scan_en test_mode} {
+        set port [get_ports -quiet $name]
+        if {[llength $port]} {
+            lappend ports $port
+        }
+    }
+    return $ports
+}
+
+proc with_test_ports_released {script} {
+    set ports [held_test_ports]
+    foreach port $ports {
+        unset_case_analysis $port
+    }
+    set status [catch {uplevel 1 $script} result options]
+    foreach port $ports {
+        set_case_analysis 0 $port
+    }
+    return -options $options $result
+}
+
+proc write_electrical_counts {channel} {
+    with_test_ports_released {
+        puts $channel "slew violations: [sta::max_slew_violation_count]"
+        puts $channel "capacitance violations: [sta::max_capacitance_violation_count]"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Queries
 # ----------------------------------------------------------------------------

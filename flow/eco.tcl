@@ -38,11 +38,20 @@ report_checks -path_delay min -group_path_count 20 -format end >> $report_dir/ec
 
 # Edits go into an incremental global route, and the detailed router then
 # routes the nets whose pins were added or moved. Hold keeps the 2 ps margin
-# of the registered inputs.
+# of the registered inputs. Slew is repaired on the extracted wires before
+# and after timing repair, with the test ports released: the scan_en tree
+# broke the 320 ps limit at SS by up to 18 ps where only the placement stage
+# had repaired it, on estimated wires.
 global_route -start_incremental
+with_test_ports_released {
+    repair_design -slew_margin 10
+}
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 2
 repair_timing -setup -repair_tns 100
+with_test_ports_released {
+    repair_design -slew_margin 10
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -76,7 +85,11 @@ foreach corner {slow fast} {
 }
 report_checks -path_delay max -group_path_count 20 -format end > $report_dir/eco_setup_ends.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $report_dir/eco_hold_ends.rpt
+with_test_ports_released {
+    report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical.rpt
+}
 set channel [open $report_dir/eco_summary.rpt w]
 puts $channel "router violations: $violations"
 puts $channel "antenna violations: [check_antennas -report_file $report_dir/eco_antenna.rpt]"
+write_electrical_counts $channel
 close $channel

@@ -57,5 +57,7 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -for
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -format full_clock_expanded \
     > $report_dir/final_hold_paths.rpt
 report_clock_skew -digits 1 > $report_dir/final_skew.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
+with_test_ports_released {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
+}
 report_design_area > $report_dir/final_area.rpt

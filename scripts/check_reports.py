@@ -90,7 +90,8 @@ def read_figure(lines, pattern, path, failures):
 
 
 def check_routed(level_dir, pending, failures, notes):
-    """Router markers and slack of the routed level after its timing repair."""
+    """Router markers, slew and capacitance (test ports released) and slack
+    of the routed level after its timing repair."""
     level = level_dir.name
     reports = level_dir / "reports"
 
@@ -104,6 +105,15 @@ def check_routed(level_dir, pending, failures, notes):
                 notes.append(f"{key}: {markers:.0f} router violations, listed in signoff/pending")
             else:
                 failures.append(f"{summary_path.name}: {markers:.0f} router violations")
+
+        for kind in ("slew", "capacitance"):
+            count = read_figure(lines, rf"{kind} violations: (\d+)", summary_path, failures)
+            if count is not None and count > 0:
+                key = f"{level}:electrical"
+                if key in pending:
+                    notes.append(f"{key}: {count:.0f} {kind} violations, listed in signoff/pending")
+                else:
+                    failures.append(f"{summary_path.name}: {count:.0f} {kind} violations")
 
     slack_path = reports / "eco_wns.rpt"
     lines = read_lines(slack_path, failures)
