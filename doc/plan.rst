@@ -818,14 +818,28 @@ The following table gives the supply straps of each level.
 Level      Layer                            Width   Pitch     Cut pitch
 =========  ===============================  ======  ========  ==========
 partition  M1, M2 rails                     0.018   0.54
-partition  M5 straps, over the SRAM bars    0.120   5.4
+partition  M5 straps, over the SRAM bars    0.120   2.7
 partition  M6 straps, the supply pins       0.288   5.4
+top        M1, M2 rails in the channels     0.018   0.54      0.078
+                                                              (to M7)
 top        M7 straps                        0.544   10.8      0.34 x 0.08
                                                               (to M6)
 top        M8 straps                        1.6     25.0
 top        M9 straps, the supply pins       1.6     25.0      0.114
                                                               (to M8)
 =========  ===============================  ======  ========  ==========
+
+In a partition, an M5 strap that crosses an SRAM's M4 supply bars within
+0.1 um of the SRAM's pin column gets no via there: the via's M4 landing
+would stand 31 nm from the router's stub on the next signal pin, under the
+40 nm end-of-line spacing, and the SRAMs have no layout of their own to join
+the two. Each bar keeps the vias of the other straps that cross it.
+
+Every cell that drives a clock net (tree buffers and inverters, clock gates
+and the SRAM clock buffers) stands on an M5 strap pair of its row, within
+4 um of where the tree builder put it. A leaf buffer draws up to 90 uA, and
+1.5 um of rail between it and the nearest strap dropped 3.3 mV at TT, nearly
+the whole of a partition's share.
 
 Scan
 ----

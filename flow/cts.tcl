@@ -150,6 +150,144 @@ add_global_connection -net VDD -inst_pattern {sram_clock_buffer_.*} -pin_pattern
 add_global_connection -net VSS -inst_pattern {sram_clock_buffer_.*} -pin_pattern {^VSS$} -ground
 global_connect
 
+# ----------------------------------------------------------------------------
+# Clock buffers onto the straps
+# ----------------------------------------------------------------------------
+
+# A clock buffer draws its load's current every cycle, up to 90 uA for a leaf
+# that drives 40 registers. On a rail 1.5 um from the nearest M5 strap, such
+# as at the end of a row beside an SRAM, the rail alone dropped 3.3 mV of the
+# slice's 3.5 mV share at TT. Each clock buffer, inverter and gate is moved
+# onto the nearest strap pair that crosses its row, within 4 um, and the
+# other cells make room.
+proc strap_centres {} {
+    set centres {}
+    foreach name {VDD VSS} {
+        foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDY] <= [$box getDX]} {
+                    continue
+                }
+                lappend centres [$box xCenter]
+            }
+        }
+    }
+    # A VDD and a VSS strap 0.192 um apart form a pair, centred between them
+    set centres [lsort -integer -unique $centres]
+    set pairs {}
+    set reach [expr {round(0.3 * $::dbu)}]
+    for {set i 0} {$i < [llength $centres]} {incr i} {
+        set x [lindex $centres $i]
+        set next [lindex $centres [expr {$i + 1}]]
+        if {$next ne "" && $next - $x < $reach} {
+            lappend pairs [expr {($x + $next) / 2}]
+            incr i
+        } else {
+            lappend pairs $x
+        }
+    }
+    return $pairs
+}
+
+proc buffers_onto_straps {limit} {
+    # The tree's buffers and the SRAM clock buffers are legalized first, so
+    # that each stands in a row
+    detailed_placement
+    set block [ord::get_db_block]
+    set pairs [strap_centres]
+    if {![llength $pairs]} {
+        error "no M5 straps found for the clock buffers"
+    }
+    set rows {}
+    foreach row [$block getRows] {
+        lappend rows [$row getBBox] [[$row getSite] getWidth]
+    }
+    set reach [expr {round($limit * $::dbu)}]
+    set taken {}
+    set moved {}
+    set stayed 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master] && ![string match ICG* $master]} {
+            continue
+        }
+        set drives_clock 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set drives_clock 1
+            }
+        }
+        if {!$drives_clock} {
+            continue
+        }
+        set box [$inst getBBox]
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set row_box ""
+        foreach {candidate site} $rows {
+            if {[$candidate yMin] == [$box yMin] && [$candidate xMin] <= [$box xMin] && [$candidate xMax] >= [$box xMax]} {
+                set row_box $candidate
+                set site_width $site
+                break
+            }
+        }
+        if {$row_box eq ""} {
+            incr stayed
+            continue
+        }
+        set choices {}
+        foreach x $pairs {
+            set left [expr {[$row_box xMin] + round(double($x - $width / 2 - [$row_box xMin]) / $site_width) * $site_width}]
+            if {$left < [$row_box xMin] || $left + $width > [$row_box xMax] || abs($x - $centre) > $reach} {
+                continue
+            }
+            lappend choices [list [expr {abs($x - $centre)}] $left]
+        }
+        set placed 0
+        foreach choice [lsort -integer -index 0 $choices] {
+            set left [lindex $choice 1]
+            set right [expr {$left + $width}]
+            set clear 1
+            set spans {}
+            if {[dict exists $taken [$box yMin]]} {
+                set spans [dict get $taken [$box yMin]]
+            }
+            foreach span $spans {
+                if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
+                    set clear 0
+                    break
+                }
+            }
+            if {!$clear} {
+                continue
+            }
+            dict lappend taken [$box yMin] [list $left $right]
+            lassign [$inst getLocation] origin_x origin_y
+            $inst setLocation [expr {$left + $origin_x - [$box xMin]}] $origin_y
+            lappend moved $inst
+            set placed 1
+            break
+        }
+        if {!$placed} {
+            incr stayed
+        }
+    }
+    foreach inst $moved {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $moved {
+        $inst setPlacementStatus PLACED
+    }
+    puts "clock cells onto straps: [llength $moved] moved, $stayed left where they were"
+}
+
+# The top's own clock buffers stand in the channels under its M7 straps
+set ::dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+if {$level ne "prach_top"} {
+    buffers_onto_straps 4.0
+}
+
 set report_dir $level_dir/reports
 file mkdir $report_dir
 estimate_parasitics -placement

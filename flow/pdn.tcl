@@ -44,7 +44,9 @@ if {$level ne "prach_top"} {
 
 # M7 straps reach the partitions' M6 pins and the channel rails, and an M8
 # and M9 mesh spreads the bump current. The cut pitches keep the via arrays
-# within the kit's V6 and V8 spacing rules.
+# within the kit's V6 and V8 spacing rules: the stacked vias from the channel
+# rails to M7 took the technology LEF's 34 nm V6 spacing without one, which
+# the kit's deck reads as 24,768 V6 spacing errors.
 if {$level eq "prach_top"} {
     define_pdn_grid -name core -voltage_domains CORE -pins M9
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -53,7 +55,7 @@ if {$level eq "prach_top"} {
     add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 4.0
     add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 4.0
     add_pdn_connect -grid core -layers {M1 M2}
-    add_pdn_connect -grid core -layers {M2 M7}
+    add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
     add_pdn_connect -grid core -layers {M7 M8}
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -68,5 +70,223 @@ if {$level eq "prach_top"} {
 }
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# Straps at the row ends beside the SRAMs
+# ----------------------------------------------------------------------------
+
+# The rows stop 1.08 um short of each SRAM, and the M5 straps fall where
+# their pitch puts them, so a row end can lie up to 2.7 um from the strap
+# that feeds it. Cells there hang on a dead-end rail: the slice's worst drop
+# lay at such an end beside an SRAM. Where the nearest strap pair is more
+# than 0.9 um into the row, a pair is added 0.35 um from the row end, as
+# tall as the SRAM, with the vias that the nearest strap pair of the same
+# channel has at each rail and M6 strap it crosses.
+proc strap_boxes {net_name} {
+    set straps {}
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
+                lappend straps $box
+            }
+        }
+    }
+    return $straps
+}
+
+# The vias on a strap and the small patches that pdngen adds to join their
+# landings into rectangles, within a span of rows
+proc shapes_on_strap {net_name x y_min y_max} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set shapes {}
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box xCenter] != $x || [$box yCenter] < $y_min || [$box yCenter] > $y_max} {
+                continue
+            }
+            if {[$box isVia] || ([$box getDX] < $dbu && [$box getDY] < $dbu)} {
+                lappend shapes $box
+            }
+        }
+    }
+    return $shapes
+}
+
+proc copy_strap {net_name template shift y_min y_max} {
+    set block [ord::get_db_block]
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    set x [$template xCenter]
+    odb::dbSBox_create $swire [$template getTechLayer] [expr {[$template xMin] + $shift}] $y_min \
+        [expr {[$template xMax] + $shift}] $y_max STRIPE
+    set count 0
+    foreach shape [shapes_on_strap $net_name $x $y_min $y_max] {
+        if {[$shape isVia]} {
+            lassign [$shape getViaXY] via_x via_y
+            set master [$shape getTechVia]
+            if {$master eq "NULL"} {
+                set master [$shape getBlockVia]
+            }
+            odb::dbSBox_create $swire $master [expr {$via_x + $shift}] $via_y STRIPE
+            incr count
+        } else {
+            odb::dbSBox_create $swire [$shape getTechLayer] [expr {[$shape xMin] + $shift}] [$shape yMin] \
+                [expr {[$shape xMax] + $shift}] [$shape yMax] [$shape getWireShapeType]
+        }
+    }
+    return $count
+}
+
+proc add_row_end_straps {reach inset} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reach [expr {round($reach * $dbu)}]
+    set inset [expr {round($inset * $dbu)}]
+    set vdd_straps [strap_boxes VDD]
+    set vss_straps [strap_boxes VSS]
+    # Shifts keep the vias' M3 and M4 landings on their tracks too: 0.144 um
+    # is the least common multiple of the M3 (0.036) and M4, M5 (0.048) pitches
+    set pitch [expr {round(0.144 * $dbu)}]
+    set added 0
+    set vias 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set outline [$inst getBBox]
+        # Row ends east and west of the SRAM, among the rows beside it
+        set east ""
+        set west ""
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMax] <= [$outline yMin] || [$box yMin] >= [$outline yMax]} {
+                continue
+            }
+            if {[$box xMin] >= [$outline xMax] && ($east eq "" || [$box xMin] < $east)} {
+                set east [$box xMin]
+            }
+            if {[$box xMax] <= [$outline xMin] && ($west eq "" || [$box xMax] > $west)} {
+                set west [$box xMax]
+            }
+        }
+        foreach {side row_end} [list east $east west $west] {
+            if {$row_end eq ""} {
+                continue
+            }
+            # Nearest VDD strap into the row from this end, and its VSS partner
+            set template ""
+            foreach strap $vdd_straps {
+                set into [expr {$side eq "east" ? [$strap xMin] - $row_end : $row_end - [$strap xMax]}]
+                if {$into < 0 || [$strap yMin] > [$outline yMin] || [$strap yMax] < [$outline yMax]} {
+                    continue
+                }
+                if {$template eq "" || $into < $best} {
+                    set template $strap
+                    set best $into
+                }
+            }
+            if {$template eq "" || $best <= $reach} {
+                continue
+            }
+            set partner ""
+            foreach strap $vss_straps {
+                if {abs([$strap xCenter] - [$template xCenter]) < round(0.3 * $dbu)} {
+                    set partner $strap
+                }
+            }
+            if {$partner eq ""} {
+                error "no VSS strap beside the VDD strap at [$template xCenter]"
+            }
+            # Shift so that the pair's near edge stands about the inset from
+            # the row end
+            set pair_min [expr {min([$template xMin], [$partner xMin])}]
+            set pair_max [expr {max([$template xMax], [$partner xMax])}]
+            if {$side eq "east"} {
+                set shift [expr {$row_end + $inset - $pair_min}]
+            } else {
+                set shift [expr {$row_end - $inset - $pair_max}]
+            }
+            set shift [expr {round(double($shift) / $pitch) * $pitch}]
+            set y_min [$outline yMin]
+            set y_max [$outline yMax]
+            incr vias [copy_strap VDD $template $shift $y_min $y_max]
+            incr vias [copy_strap VSS $partner $shift $y_min $y_max]
+            incr added
+        }
+    }
+    puts "strap pairs added at row ends beside macros: $added, with $vias vias"
+}
+
+if {$level ne "prach_top"} {
+    add_row_end_straps 0.9 0.35
+}
+
+# ----------------------------------------------------------------------------
+# Supply vias beside SRAM pins
+# ----------------------------------------------------------------------------
+
+# An SRAM's signal pins are 24 nm squares on M4 at its edge, and its M4
+# supply bars end 24 nm from them. Where an M5 strap crosses a bar at that
+# edge, the via's M4 landing lies 31 nm from the router's stub on the pin,
+# which the kit's deck reads as M4 end-of-line spacing (40 nm), since the
+# SRAMs' layouts are empty and the pins do not join the two. Vias on the bars
+# within 0.1 um of the pin column are removed; each bar keeps the vias of
+# the other straps that cross it.
+proc remove_vias_beside_macro_pins {clearance} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set margin [expr {round($clearance * $dbu)}]
+    set bands {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+        set x_min {}
+        set x_max {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set box [$iterm getBBox]
+            if {$x_min eq "" || [$box xMin] < $x_min} { set x_min [$box xMin] }
+            if {$x_max eq "" || [$box xMax] > $x_max} { set x_max [$box xMax] }
+        }
+        if {$x_min eq ""} {
+            continue
+        }
+        set outline [$inst getBBox]
+        lappend bands [list [expr {$x_min - $margin}] [expr {$x_max + $margin}] [$outline yMin] [$outline yMax]]
+    }
+    set removed 0
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} {
+                    continue
+                }
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                if {[[$via getBottomLayer] getName] ne "M4"} {
+                    continue
+                }
+                foreach band $bands {
+                    lassign $band left right bottom top
+                    if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+                        odb::dbSBox_destroy $box
+                        incr removed
+                        break
+                    }
+                }
+            }
+        }
+    }
+    puts "supply vias removed beside macro pins: $removed"
+}
+
+if {$level ne "prach_top"} {
+    remove_vias_beside_macro_pins 0.1
+}
 
 save_stage pdn
