@@ -223,14 +223,32 @@ ci-%: check-% early-% routed-check-% equiv-% scan-sim-%
 
 .PHONY: ci
 
-# Sign-off of every level from the GDS, outside CI. The sign-off command runs
-# one level at a time, since the slice alone takes about 30 GB.
-SIGNOFF_DIR := $(BUILD_ROOT)/signoff
-signoff: gds-slice gds-detector gds-top ir-top flat-timing scan-sim-slice scan-sim-detector scan-sim-top equiv
+# Sign-off of every level from the GDS, outside CI. Once every level is built,
+# the project's own checks, the detector's run of the sign-off command and
+# the slice's run go side by side; the top's run follows, since its levels
+# check reads the partitions' runs. Every step runs whatever another gave,
+# and the target fails at the end if any step failed. SIGNOFF_FLAGS passes
+# options such as --record or -j to the command.
+SIGNOFF_DIR   := $(BUILD_ROOT)/signoff
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := equiv scan-sim-slice scan-sim-detector scan-sim-top flat-timing ir-slice ir-detector ir-top
+signoff_level = signoff run signoff/prach_$(1).toml -D build=$(BUILD_ROOT) $(SIGNOFF_FLAGS) \
+    --out $(SIGNOFF_DIR)/prach_$(1) > $(SIGNOFF_DIR)/prach_$(1).out 2>&1
+signoff:
 	@mkdir -p $(SIGNOFF_DIR)
-	$(foreach level,detector slice top,signoff run signoff/prach_$(level).toml -D build=$(BUILD_ROOT) \
-	    --out $(SIGNOFF_DIR)/prach_$(level) > $(SIGNOFF_DIR)/prach_$(level).out 2>&1; \
-	    tail -n 3 $(SIGNOFF_DIR)/prach_$(level).out;)
+	$(MAKE) --no-print-directory gds-slice gds-detector views-slice views-detector
+	$(MAKE) --no-print-directory gds-top
+	@status=0; \
+	{ for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_DIR)/$$step.log 2>&1; then echo "PASS  $$step"; \
+	    else echo "FAIL  $$step (log in $(SIGNOFF_DIR)/$$step.log)"; exit 1; fi; \
+	  done; } & own=$$!; \
+	{ $(call signoff_level,detector); } & detector=$$!; \
+	{ $(call signoff_level,slice); } & slice=$$!; \
+	wait $$own || status=1; wait $$detector || status=1; wait $$slice || status=1; \
+	$(call signoff_level,top) || status=1; \
+	for level in detector slice top; do tail -n 1 $(SIGNOFF_DIR)/prach_$$level.out; done; \
+	exit $$status
 
 .PHONY: signoff
 
@@ -299,19 +317,32 @@ flat-timing: $(top_dir)/final.odb $(slice_dir)/final.odb $(detector_dir)/final.o
 
 .PHONY: flat-timing
 
-# Static IR drop of a routed level with the bump feed model at the top
+# Static IR drop of a routed level with the bump feed model at the top. A
+# partition's run writes its power and worst drop for the top's model, and
+# its exit status beside them; ir-slice and ir-detector fail on that status,
+# while ir-top reads the figures whatever the partition's own verdict.
 IR_DIR := $(BUILD_ROOT)/ir
-ir-slice ir-detector: ir-%: $(BUILD_ROOT)/prach_%/final.odb
-	@mkdir -p $(IR_DIR)/prach_$*
-	IR_DB=$< REPORT_DIR=$(IR_DIR)/prach_$* LEVEL=prach_$* KIT_DIR=$(KIT_DIR) LEF_FILES="$(lefs_$*)" \
-	    LIB_FILES="$(LIB_FILES)" SDC_FILE=constraints/prach_$*.func.sdc SPEF_FILE=$(BUILD_ROOT)/prach_$*/final.spef \
-	    $(call PLACE_ROUTE,scripts/ir_drop.tcl,$(IR_DIR)/prach_$*/ir.log) > /dev/null
+ir_result = $(IR_DIR)/prach_$(1)/ir_prach_$(1).result
 
-ir-top: $(top_dir)/final.odb ir-slice ir-detector
+define ir_rules
+$$(call ir_result,$(1)): $$(BUILD_ROOT)/prach_$(1)/final.odb scripts/ir_drop.tcl
+	@mkdir -p $$(@D); rm -f $$@ $$(@D)/status
+	IR_DB=$$< REPORT_DIR=$$(@D) LEVEL=prach_$(1) KIT_DIR=$$(KIT_DIR) LEF_FILES="$$(lefs_$(1))" \
+	    LIB_FILES="$$(LIB_FILES)" SDC_FILE=constraints/prach_$(1).func.sdc SPEF_FILE=$$(BUILD_ROOT)/prach_$(1)/final.spef \
+	    $$(call PLACE_ROUTE,scripts/ir_drop.tcl,$$(@D)/ir.log) > /dev/null; echo $$$$? > $$(@D)/status
+	@test -f $$@ || { echo "$$@ was not written (log in $$(@D)/ir.log)"; exit 1; }
+
+ir-$(1): $$(call ir_result,$(1))
+	@tail -n 14 $$(IR_DIR)/prach_$(1)/ir.log | grep -E '^(Rail|VDD |VSS |IR drop)' || true
+	@test "$$$$(cat $$(IR_DIR)/prach_$(1)/status)" = 0 || { echo "ir-$(1): the drop exceeds its limit or the run failed (log in $$(IR_DIR)/prach_$(1)/ir.log)"; exit 1; }
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call ir_rules,$(level))))
+
+ir-top: $(top_dir)/final.odb $(call ir_result,slice) $(call ir_result,detector)
 	@mkdir -p $(IR_DIR)/prach_top
 	IR_DB=$< REPORT_DIR=$(IR_DIR)/prach_top LEVEL=prach_top KIT_DIR=$(KIT_DIR) LEF_FILES="$(lefs_top)" \
 	    LIB_FILES="$(libs_top)" SDC_FILE=constraints/prach_top.func.sdc SPEF_FILE=$(top_dir)/final.spef \
-	    PARTITION_RESULTS="$(wildcard $(IR_DIR)/prach_slice/*.result $(IR_DIR)/prach_detector/*.result)" \
+	    PARTITION_RESULTS="$(call ir_result,slice) $(call ir_result,detector)" \
 	    $(call PLACE_ROUTE,scripts/ir_drop.tcl,$(IR_DIR)/prach_top/ir.log) > /dev/null
 
 .PHONY: ir-slice ir-detector ir-top
