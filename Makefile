@@ -236,7 +236,7 @@ signoff_level = signoff run signoff/prach_$(1).toml -D build=$(BUILD_ROOT) $(SIG
     --out $(SIGNOFF_DIR)/prach_$(1) > $(SIGNOFF_DIR)/prach_$(1).out 2>&1
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
-	$(MAKE) --no-print-directory gds-slice gds-detector views-slice views-detector
+	$(MAKE) --no-print-directory -j2 gds-slice gds-detector views-slice views-detector
 	$(MAKE) --no-print-directory gds-top
 	@status=0; \
 	{ for step in $(SIGNOFF_STEPS); do \
