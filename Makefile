@@ -239,10 +239,10 @@ signoff:
 	$(MAKE) --no-print-directory -j2 gds-slice gds-detector views-slice views-detector
 	$(MAKE) --no-print-directory gds-top
 	@status=0; \
-	{ for step in $(SIGNOFF_STEPS); do \
+	{ failed=0; for step in $(SIGNOFF_STEPS); do \
 	    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_DIR)/$$step.log 2>&1; then echo "PASS  $$step"; \
-	    else echo "FAIL  $$step (log in $(SIGNOFF_DIR)/$$step.log)"; exit 1; fi; \
-	  done; } & own=$$!; \
+	    else echo "FAIL  $$step (log in $(SIGNOFF_DIR)/$$step.log)"; failed=1; fi; \
+	  done; exit $$failed; } & own=$$!; \
 	{ $(call signoff_level,detector); } & detector=$$!; \
 	{ $(call signoff_level,slice); } & slice=$$!; \
 	wait $$own || status=1; wait $$detector || status=1; wait $$slice || status=1; \
