@@ -824,10 +824,14 @@ top        M1, M2 rails in the channels     0.018   0.54      0.078
                                                               (to M7)
 top        M7 straps                        0.544   10.8      0.34 x 0.08
                                                               (to M6)
-top        M8 straps                        1.6     25.0
-top        M9 straps, the supply pins       1.6     25.0      0.114
+top        M8 straps                        1.8     7.2
+top        M9 straps, the supply pins       1.8     7.2       0.114
                                                               (to M8)
 =========  ===============================  ======  ========  ==========
+
+No signal is routed above M7, so the M8 and M9 straps are as wide as the
+kit's rules allow (2 um at most) and each rail covers a quarter of each
+layer: the bumps' current spreads there before it reaches the M7 straps.
 
 In a partition, an M5 strap that crosses an SRAM's M4 supply bars within
 0.1 um of the SRAM's pin column gets no via there: the via's M4 landing

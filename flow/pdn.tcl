@@ -47,13 +47,19 @@ if {$level ne "prach_top"} {
 # within the kit's V6 and V8 spacing rules: the stacked vias from the channel
 # rails to M7 took the technology LEF's 34 nm V6 spacing without one, which
 # the kit's deck reads as 24,768 V6 spacing errors.
+#
+# No signal is routed above M7, so M8 and M9 carry only the supply. With
+# 1.6 um straps 25 um apart, the bump feed model read 23.7 mV (3.8%) of drop
+# in the top grid beside the slices' supply pins against its 2.5% share;
+# with 1.8 um straps (the deck allows 2 um at most) 7.2 um apart, each rail
+# covers a quarter of each layer and the drop read 9.1 mV (1.4%).
 if {$level eq "prach_top"} {
     define_pdn_grid -name core -voltage_domains CORE -pins M9
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-    add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 4.0
-    add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 4.0
+    add_pdn_stripe -grid core -layer M8 -width 1.8   -spacing 1.8   -pitch 7.2  -offset 4.0
+    add_pdn_stripe -grid core -layer M9 -width 1.8   -spacing 1.8   -pitch 7.2  -offset 4.0
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
     add_pdn_connect -grid core -layers {M7 M8}
