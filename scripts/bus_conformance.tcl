@@ -333,8 +333,9 @@ set joins {
     u_slice0/cmd_out_data  {}                      none
 }
 
+# Timing repair may size a data inverter up to the clock inverter CKINVDC
 proc is_buffer {inst} {
-    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+    regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
 proc station_of {inst} {

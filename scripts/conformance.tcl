@@ -352,7 +352,7 @@ proc reached {net} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
                     lappend nets $output
@@ -391,7 +391,7 @@ foreach bterm [$block getBTerms] {
         }
         set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
         set driver [expr {$out_net eq "NULL" ? "NULL" : [$out_net getFirstOutput]}]
-        while {$driver ne "NULL" && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+        while {$driver ne "NULL" && [regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} {
             set input_net [[[$driver getInst] findITerm A] getNet]
             set driver [expr {$input_net eq "NULL" ? "NULL" : [$input_net getFirstOutput]}]
         }
