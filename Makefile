@@ -227,7 +227,9 @@ ci-%: check-% early-% routed-check-% equiv-% scan-sim-%
 # the project's own checks, the detector's run of the sign-off command and
 # the slice's run go side by side; the top's run follows, since its levels
 # check reads the partitions' runs. Every step runs whatever another gave,
-# and the target fails at the end if any step failed. SIGNOFF_FLAGS passes
+# and the target fails at the end if any step failed. A project check that
+# fails counts as open while signoff/pending lists it under the step's name,
+# and a listed step that passes fails. SIGNOFF_FLAGS passes
 # options such as --record or -j to the command.
 SIGNOFF_DIR   := $(BUILD_ROOT)/signoff
 SIGNOFF_FLAGS ?=
@@ -239,10 +241,7 @@ signoff:
 	$(MAKE) --no-print-directory -j2 gds-slice gds-detector views-slice views-detector
 	$(MAKE) --no-print-directory gds-top
 	@status=0; \
-	{ failed=0; for step in $(SIGNOFF_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_DIR)/$$step.log 2>&1; then echo "PASS  $$step"; \
-	    else echo "FAIL  $$step (log in $(SIGNOFF_DIR)/$$step.log)"; failed=1; fi; \
-	  done; exit $$failed; } & own=$$!; \
+	{ $(MAKE) --no-print-directory own-checks; } & own=$$!; \
 	{ $(call signoff_level,detector); } & detector=$$!; \
 	{ $(call signoff_level,slice); } & slice=$$!; \
 	wait $$own || status=1; wait $$detector || status=1; wait $$slice || status=1; \
@@ -251,6 +250,19 @@ signoff:
 	exit $$status
 
 .PHONY: signoff
+
+own-checks:
+	@mkdir -p $(SIGNOFF_DIR); failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  listed=0; grep -q "^$$step[[:space:]]" signoff/pending && listed=1; \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_DIR)/$$step.log 2>&1; then \
+	    if [ $$listed = 1 ]; then echo "FAIL  $$step passes: remove its row from signoff/pending"; failed=1; \
+	    else echo "PASS  $$step"; fi; \
+	  elif [ $$listed = 1 ]; then echo "OPEN  $$step (listed in signoff/pending, log in $(SIGNOFF_DIR)/$$step.log)"; \
+	  else echo "FAIL  $$step (log in $(SIGNOFF_DIR)/$$step.log)"; failed=1; fi; \
+	done; exit $$failed
+
+.PHONY: own-checks
 
 # Layout picture of a level after a stage (placement unless PICTURE_STAGE
 # names another), drawn by OpenROAD's viewer
