@@ -760,9 +760,14 @@ def edges():
 
 
 SETS_ROOTS = [23, 71, 104, 7]
-SETS_TIMEOUT = 16
 SETS_CUT = 3
+SETS_CUT_STREAM = 0
 SETS_MISMATCH = (4, 5, 5, 6)
+SETS_SPLIT = (7, 7, 7, 15)
+
+# Not a multiple of 16, so that a unit counter that is wrong in its low
+# four bits ends the time-out early
+SETS_TIMEOUT = 22
 
 
 def take_records(design):
@@ -785,14 +790,20 @@ def sets():
     """Time-out and slot mismatch, in three phases that the testbench runs
     one after the other.
 
-    In the first, every stream sends slot 3 with four occasions, but stream 3
+    In the first, every stream sends slot 3 with four occasions, but stream 0
     stops after three transforms, so every occasion times out with the done
-    beats of slices 0 to 2. config_mid.hex then commits one occasion for the
-    slots that follow and sets TIMEOUT back to its reset value. In the
-    second, streams 0 to 3 send slots 4, 5, 5 and 6, so the set is complete
-    without agreement, 6 is the newest slot and slots 4 and 5 are released
-    with an error report each. In the third, streams 0 to 2 send slot 6,
-    which completes the set that slice 3 holds.
+    beats of slices 1 to 3, and slice 0 abandons slot 3 at the next mark.
+    config_mid.hex then commits one occasion for the slots that follow and
+    sets TIMEOUT back to its reset value. In the second, streams 0 to 3 send
+    slots 4, 5, 5 and 6, so the set is complete without agreement, 6 is the
+    newest slot and slots 4 and 5 are released with an error report each. In
+    the third, streams 0 to 2 send slot 6, which completes the set that
+    slice 3 holds.
+
+    In the fourth, streams 0 to 2 send slot 7 and stream 3 slot 15. No slot
+    leads the other, and the testbench holds stream 3 until the other done
+    beats are in, so slot 15 completes the set and is kept. In the fifth,
+    streams 0 to 2 send slot 15, which is served.
     """
     name = "sets"
     rng = case_rng(name)
@@ -810,11 +821,18 @@ def sets():
         blocks[number] = slot_blocks(rng, Slot(number, roots, 1, [[]]))
     served = standard_slot(preamble_rng, 6, roots, 1, [1, 6], 4000)
     blocks[6] = slot_blocks(rng, served)
+    blocks[7] = slot_blocks(rng, Slot(7, roots, 1, [[]]))
+    served_split = standard_slot(preamble_rng, 15, roots, 1, [2, 5], 4000)
+    blocks[15] = slot_blocks(rng, served_split)
     cut = SETS_CUT * model.PAIRS
     last = model.SLICES - 1
-    phases = [[flatten(blocks[3][n]) for n in range(last)] + [flatten(blocks[3][last])[:cut]],
+    first = [flatten(blocks[3][n]) for n in range(model.SLICES)]
+    first[SETS_CUT_STREAM] = first[SETS_CUT_STREAM][:cut]
+    phases = [first,
               [flatten(blocks[number][n]) for n, number in enumerate(SETS_MISMATCH)],
-              [flatten(blocks[6][n]) for n in range(last)] + [[]]]
+              [flatten(blocks[6][n]) for n in range(last)] + [[]],
+              [flatten(blocks[number][n]) for n, number in enumerate(SETS_SPLIT)],
+              [flatten(blocks[15][n]) for n in range(last)] + [[]]]
     streams = [[beat for phase in phases for beat in phase[n]] for n in range(model.SLICES)]
 
     design = model.PrachModel()
@@ -855,12 +873,38 @@ def sets():
         raise CaseError(f"{name}: served with slots {[head.slot for head in heads]}")
     trace = []
     reports += design.detector.serve(0, heads, design.slices, trace)
-    check_margins(name, trace, {6})
-    check_detections(name, reports, {(6, 0): served.preambles[0]})
-    if len(reports) != 9:
-        raise CaseError(f"{name}: {len(reports)} reports, 9 planned")
-    notes = [f"TIMEOUT {SETS_TIMEOUT}, stream 3 stops after {SETS_CUT} transforms of slot 3"]
-    write_case(name, config, streams, reports, [SLOT_RELEASED, SLOT_RELEASED, SLOT_NORMAL],
+
+    # No newest slot: the slot of the beat that completed the set stays
+    feed(design, phases[3])
+    records = take_records(design)
+    heads = [records[n][0][0] for n in range(model.SLICES)]
+    slots = [head.slot for head in heads]
+    if model.newest_slot(slots) is not None:
+        raise CaseError(f"{name}: slot {model.newest_slot(slots)} leads {slots}")
+    newest = heads[last].slot
+    trailing = []
+    for head in heads:
+        if head.slot != newest and head.slot not in trailing:
+            trailing.append(head.slot)
+    reports += [model.error_report(0, number, model.ERROR_SLOT) for number in trailing]
+    kept = heads[last]
+
+    feed(design, phases[4])
+    records = take_records(design)
+    heads = [records[n][0][0] for n in range(last)] + [kept]
+    if any(head.slot != 15 for head in heads):
+        raise CaseError(f"{name}: served with slots {[head.slot for head in heads]}")
+    reports += design.detector.serve(0, heads, design.slices, trace)
+
+    check_margins(name, trace, {6, 15})
+    check_detections(name, reports, {(6, 0): served.preambles[0],
+                                     (15, 0): served_split.preambles[0]})
+    if len(reports) != 13:
+        raise CaseError(f"{name}: {len(reports)} reports, 13 planned")
+    notes = [f"TIMEOUT {SETS_TIMEOUT}, stream {SETS_CUT_STREAM} stops after {SETS_CUT} "
+             "transforms of slot 3"]
+    write_case(name, config, streams, reports,
+               [SLOT_RELEASED, SLOT_RELEASED, SLOT_NORMAL, SLOT_RELEASED, SLOT_NORMAL],
                notes, config_mid=config_mid)
     return len(reports)
 

@@ -814,10 +814,14 @@ module prach_tb;
   endfunction
 
   // The streams stop at their second mark, so every set of slot 3 waits
-  // for slice 3 until it times out. config_mid.hex then commits the
+  // for slice 0 until it times out. config_mid.hex then commits the
   // mismatched slots and sets TIMEOUT back to its reset value, because the
   // set that slice 3 holds after the mismatch waits for a whole slot of the
   // other slices.
+  //
+  // Slots 7 and 15 follow, and neither leads the other. Stream 3 is held
+  // back until the slot 7 done beats of slices 0 to 2 are in, so that its
+  // slot 15 completes the set and is the slot kept.
   task automatic test_sets();
     logic [15:0] timeout;
     int          timeouts;
@@ -837,7 +841,7 @@ module prach_tb;
     u_report.restart(u_report.count);
     start_streams(1);
 
-    begin_step("time-out of the sets without slice 3");
+    begin_step("time-out of the sets without slice 0");
     while (u_report.next < timeouts) begin
       @(posedge clk);
       check_helpers();
@@ -848,6 +852,18 @@ module prach_tb;
     perform_writes(mid_first, mid_length);
 
     begin_step("slot mismatch and service of the newest slot");
+    u_stream0.stop = u_stream0.mark_index(4);
+    u_stream1.stop = u_stream1.mark_index(4);
+    u_stream2.stop = u_stream2.mark_index(4);
+    u_stream3.stop = u_stream3.mark_index(2);
+    wait_clk(2);
+    while (!streams_finished()) begin
+      @(posedge clk);
+      check_helpers();
+    end
+
+    begin_step("slot mismatch without a newest slot");
+    wait_clk(DONE_CYCLES);
     u_stream0.stop = u_stream0.length;
     u_stream1.stop = u_stream1.length;
     u_stream2.stop = u_stream2.length;
@@ -856,7 +872,7 @@ module prach_tb;
     end_checks(1'b0);
     u_ring.post_read(DET_STATUS, 32'h3, 32'h7);
     for (int n = 0; n < SLICES; n++)
-      u_ring.post_read(slice_reg(n, STATUS), (n == SLICES - 1) ? 32'h10 : 32'h0, 32'h3F);
+      u_ring.post_read(slice_reg(n, STATUS), (n == 0) ? 32'h10 : 32'h0, 32'h3F);
     u_ring.post_write(DET_STATUS, 32'h3);
     u_ring.post_read(DET_STATUS, 32'h0, 32'h7);
     u_ring.wait_quiet();
