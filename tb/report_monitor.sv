@@ -60,6 +60,10 @@ module report_monitor
   real         latency_max_ns;
   int          latency_count;
 
+  // Last report transferred since the reset
+  logic [47:0] last_report;
+  bit          has_last;
+
   initial begin
     rpt_ready        = 1'b0;
     count            = 0;
@@ -75,6 +79,7 @@ module report_monitor
     stall_at         = -1;
     latency_max_ns   = 0.0;
     latency_count    = 0;
+    has_last         = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
       stream_slot[s] = -1;
       for (int n = 0; n < 16; n++)
@@ -163,6 +168,17 @@ module report_monitor
 
     if (rpt_valid === 1'b1 && rpt_ready === 1'b1)
       take_report(rpt_data);
+
+    // rpt_data holds the last report transferred while rpt_valid is low
+    if (rst_n !== 1'b1)
+      has_last = 1'b0;
+    else if (rpt_valid === 1'b1 && rpt_ready === 1'b1) begin
+      last_report = rpt_data;
+      has_last    = 1'b1;
+    end
+    else if (rpt_valid === 1'b0 && has_last && rpt_data !== last_report)
+      fail($sformatf("rpt_data %h while rpt_valid is low, last report transferred %h",
+                     rpt_data, last_report));
 
     if (stall_at >= 0 && received >= stall_at) begin
       hold_low = 1'b1;
