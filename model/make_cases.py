@@ -764,6 +764,7 @@ SETS_CUT = 3
 SETS_CUT_STREAM = 0
 SETS_MISMATCH = (4, 5, 5, 6)
 SETS_SPLIT = (7, 7, 7, 15)
+SETS_SPLIT_BIT = 9
 
 # Not a multiple of 16, so that a unit counter that is wrong in its low
 # four bits ends the time-out early
@@ -784,6 +785,57 @@ def feed(design, phase):
     for n, beats in enumerate(phase):
         for tag, data in model_items(beats):
             design.slices[n].beat(tag, data)
+
+
+def split_slot(roots, number):
+    """Slot 15 of sets, with preambles in windows 2 and 5.
+
+    The delay of the window 2 preamble is bisected within half a bin after
+    its peak bin until the fraction lies just below a step, where a peak
+    value smaller by 2^SETS_SPLIT_BIT (a curvature smaller by twice that)
+    already reaches the step, with that bit of the peak's value set. Its noise has its own
+    generator, so the search leaves the other slots as they were.
+    """
+    rng = case_rng("sets-split")
+    table = model.exponential_table()
+    beams = model.SLICES * model.BEAMS
+    preambles = standard_preambles(rng, [2, 5], 0, number, 4000)
+    noise = rng.normal(0, 1000.0, (2, beams, model.SUBCARRIERS))
+
+    def signal(occasion, beam):
+        values = noise[0, beam] + 1j * noise[1, beam]
+        for preamble in preambles:
+            values = values + preamble_signal(roots[occasion], preamble, beam)
+        return values
+
+    def combined():
+        sums = np.zeros((model.SLICES, model.BINS), dtype=np.int64)
+        for beam in range(beams):
+            values = signal(0, beam)
+            sums[beam // model.BEAMS] += model.beam_power(
+                quantize(values.real), quantize(values.imag), roots[0], table)
+        return model.combine(sums)
+
+    target = preambles[0]
+    peak = math.floor(target.delay)
+    smaller = 2 << SETS_SPLIT_BIT
+    for step in range(1, 8):
+        low, high = peak + 0.0, peak + 0.49
+        for _ in range(24):
+            target.delay = (low + high) / 2
+            curvature, slope = parabola(combined(), peak)
+            if 8 * slope < step * curvature:
+                low = target.delay
+            else:
+                high = target.delay
+        target.delay = low
+        values = combined()
+        curvature, slope = parabola(values, peak)
+        if (int(values[peak]) >> SETS_SPLIT_BIT & 1 and 0 < slope
+                and 8 * slope // curvature == step - 1
+                and 8 * slope // (curvature - smaller) >= step):
+            return Slot(number, roots, 1, [preambles], signal=signal), step
+    raise CaseError(f"sets: no delay near bin {peak} puts the fraction just below a step")
 
 
 def sets():
@@ -822,7 +874,7 @@ def sets():
     served = standard_slot(preamble_rng, 6, roots, 1, [1, 6], 4000)
     blocks[6] = slot_blocks(rng, served)
     blocks[7] = slot_blocks(rng, Slot(7, roots, 1, [[]]))
-    served_split = standard_slot(preamble_rng, 15, roots, 1, [2, 5], 4000)
+    served_split, split_step = split_slot(roots, 15)
     blocks[15] = slot_blocks(rng, served_split)
     cut = SETS_CUT * model.PAIRS
     last = model.SLICES - 1
@@ -902,7 +954,9 @@ def sets():
     if len(reports) != 13:
         raise CaseError(f"{name}: {len(reports)} reports, 13 planned")
     notes = [f"TIMEOUT {SETS_TIMEOUT}, stream {SETS_CUT_STREAM} stops after {SETS_CUT} "
-             "transforms of slot 3"]
+             "transforms of slot 3",
+             f"Slot 15 window 2 delay {served_split.preambles[0][0].delay:.6f}, "
+             f"fraction just below {split_step}"]
     write_case(name, config, streams, reports,
                [SLOT_RELEASED, SLOT_RELEASED, SLOT_NORMAL, SLOT_RELEASED, SLOT_NORMAL],
                notes, config_mid=config_mid)
