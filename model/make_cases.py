@@ -305,7 +305,8 @@ def check_files(folder, config, streams, reports):
         raise CaseError(f"{folder}: expected.hex does not read back")
 
 
-def write_case(name, config, streams, reports, slot_codes, notes=(), config_mid=None):
+def write_case(name, config, streams, reports, slot_codes, notes=(), config_mid=None,
+               config_late=None):
     folder = os.path.join(CASES, name)
     os.makedirs(folder, exist_ok=True)
     write_hex(os.path.join(folder, "config.hex"),
@@ -313,6 +314,9 @@ def write_case(name, config, streams, reports, slot_codes, notes=(), config_mid=
     if config_mid is not None:
         write_hex(os.path.join(folder, "config_mid.hex"),
                   [(address << 32) | data for address, data in config_mid], 12)
+    if config_late is not None:
+        write_hex(os.path.join(folder, "config_late.hex"),
+                  [(address << 32) | data for address, data in config_late], 12)
     for n, beats in enumerate(streams):
         write_hex(os.path.join(folder, f"stream{n}.hex"),
                   [(gap << 80) | (tag << 64) | data for gap, tag, data in beats], 24)
@@ -761,9 +765,9 @@ def edges():
 
 SETS_ROOTS = [23, 71, 104, 7]
 SETS_CUT = 3
-SETS_CUT_STREAM = 0
 SETS_MISMATCH = (4, 5, 5, 6)
 SETS_SPLIT = (7, 7, 7, 15)
+SETS_PARTIAL = 14
 SETS_SPLIT_BIT = 9
 
 # Not a multiple of 16, so that a unit counter that is wrong in its low
@@ -788,24 +792,27 @@ def feed(design, phase):
 
 
 def split_slot(roots, number):
-    """Slot 15 of sets, with preambles in windows 2 and 5.
+    """Slot 7 of sets, four occasions with preambles in windows 2 and 5 of
+    occasion 0.
 
     The delay of the window 2 preamble is bisected within half a bin after
     its peak bin until the fraction lies just below a step, where a peak
     value smaller by 2^SETS_SPLIT_BIT (a curvature smaller by twice that)
-    already reaches the step, with that bit of the peak's value set. Its noise has its own
-    generator, so the search leaves the other slots as they were.
+    already reaches the step, with that bit of the peak's value set. Its
+    noise has its own generator, so the search leaves the other slots as
+    they were.
     """
     rng = case_rng("sets-split")
     table = model.exponential_table()
     beams = model.SLICES * model.BEAMS
     preambles = standard_preambles(rng, [2, 5], 0, number, 4000)
-    noise = rng.normal(0, 1000.0, (2, beams, model.SUBCARRIERS))
+    noise = rng.normal(0, 1000.0, (len(roots), 2, beams, model.SUBCARRIERS))
 
     def signal(occasion, beam):
-        values = noise[0, beam] + 1j * noise[1, beam]
-        for preamble in preambles:
-            values = values + preamble_signal(roots[occasion], preamble, beam)
+        values = noise[occasion, 0, beam] + 1j * noise[occasion, 1, beam]
+        if occasion == 0:
+            for preamble in preambles:
+                values = values + preamble_signal(roots[occasion], preamble, beam)
         return values
 
     def combined():
@@ -819,6 +826,7 @@ def split_slot(roots, number):
     target = preambles[0]
     peak = math.floor(target.delay)
     smaller = 2 << SETS_SPLIT_BIT
+    plan = [preambles] + [[] for _ in roots[1:]]
     for step in range(1, 8):
         low, high = peak + 0.0, peak + 0.49
         for _ in range(24):
@@ -834,28 +842,47 @@ def split_slot(roots, number):
         if (int(values[peak]) >> SETS_SPLIT_BIT & 1 and 0 < slope
                 and 8 * slope // curvature == step - 1
                 and 8 * slope // (curvature - smaller) >= step):
-            return Slot(number, roots, 1, [preambles], signal=signal), step
+            return Slot(number, roots, 1, plan, signal=signal), step
     raise CaseError(f"sets: no delay near bin {peak} puts the fraction just below a step")
 
 
+def mismatch_reports(name, heads, completing):
+    """Slot-mismatch reports of one set, trailing slots by lowest slice.
+
+    Where no slot leads, the slot of the slice whose done beat completed the
+    set is kept.
+    """
+    slots = [head.slot for head in heads]
+    newest = model.newest_slot(slots)
+    if newest is None:
+        newest = slots[completing]
+    trailing = []
+    for slot in slots:
+        if slot != newest and slot not in trailing:
+            trailing.append(slot)
+    return newest, trailing
+
+
 def sets():
-    """Time-out and slot mismatch, in three phases that the testbench runs
+    """Time-out and slot mismatch, in five phases that the testbench runs
     one after the other.
 
-    In the first, every stream sends slot 3 with four occasions, but stream 0
+    In the first, every stream sends slot 3 with four occasions, but stream 3
     stops after three transforms, so every occasion times out with the done
-    beats of slices 1 to 3, and slice 0 abandons slot 3 at the next mark.
-    config_mid.hex then commits one occasion for the slots that follow and
-    sets TIMEOUT back to its reset value. In the second, streams 0 to 3 send
-    slots 4, 5, 5 and 6, so the set is complete without agreement, 6 is the
-    newest slot and slots 4 and 5 are released with an error report each. In
-    the third, streams 0 to 2 send slot 6, which completes the set that
-    slice 3 holds.
+    beats of slices 0 to 2. config_mid.hex then commits one occasion for the
+    slots that follow and sets TIMEOUT back to its reset value. In the
+    second, streams 0 to 3 send slots 4, 5, 5 and 6, so the set is complete
+    without agreement, 6 is the newest slot and slots 4 and 5 are released
+    with an error report each. In the third, streams 0 to 2 send slot 6,
+    which completes the set that slice 3 holds.
 
-    In the fourth, streams 0 to 2 send slot 7 and stream 3 slot 15. No slot
-    leads the other, and the testbench holds stream 3 until the other done
-    beats are in, so slot 15 completes the set and is kept. In the fifth,
-    streams 0 to 2 send slot 15, which is served.
+    config_late.hex commits four occasions for slot 7 in slices 0 to 2 and
+    for slot 15 in slice 3. In the fourth phase, stream 0 sends three
+    transforms of slot 14 and then slot 7, streams 1 and 2 slot 7 and
+    stream 3 slot 15. No slot leads the other, and the testbench holds
+    stream 0 back by more than an occasion, so slice 0 completes every set
+    and slot 7 is kept. In the fifth, stream 3 sends slot 7, and the four
+    occasions are served.
     """
     name = "sets"
     rng = case_rng(name)
@@ -866,6 +893,8 @@ def sets():
     config_mid = [(ALL_SLICES | OCC_COUNT, 1)]
     config_mid += [((n << 12) | COMMIT, number) for n, number in enumerate(SETS_MISMATCH)]
     config_mid.append((DETECTOR | TIMEOUT, 0x100))
+    config_late = [(ALL_SLICES | OCC_COUNT, len(SETS_ROOTS))]
+    config_late += [((n << 12) | COMMIT, number) for n, number in enumerate(SETS_SPLIT)]
 
     roots = SETS_ROOTS[:1]
     blocks = {3: slot_blocks(rng, Slot(3, SETS_ROOTS, 1, [[] for _ in SETS_ROOTS]))}
@@ -873,18 +902,18 @@ def sets():
         blocks[number] = slot_blocks(rng, Slot(number, roots, 1, [[]]))
     served = standard_slot(preamble_rng, 6, roots, 1, [1, 6], 4000)
     blocks[6] = slot_blocks(rng, served)
-    blocks[7] = slot_blocks(rng, Slot(7, roots, 1, [[]]))
-    served_split, split_step = split_slot(roots, 15)
-    blocks[15] = slot_blocks(rng, served_split)
+    blocks[SETS_PARTIAL] = slot_blocks(rng, Slot(SETS_PARTIAL, roots, 1, [[]]))
+    blocks[15] = slot_blocks(rng, Slot(15, SETS_ROOTS, 1, [[] for _ in SETS_ROOTS]))
+    served_split, split_step = split_slot(SETS_ROOTS, 7)
+    blocks[7] = slot_blocks(rng, served_split)
     cut = SETS_CUT * model.PAIRS
     last = model.SLICES - 1
-    first = [flatten(blocks[3][n]) for n in range(model.SLICES)]
-    first[SETS_CUT_STREAM] = first[SETS_CUT_STREAM][:cut]
-    phases = [first,
+    phases = [[flatten(blocks[3][n]) for n in range(last)] + [flatten(blocks[3][last])[:cut]],
               [flatten(blocks[number][n]) for n, number in enumerate(SETS_MISMATCH)],
               [flatten(blocks[6][n]) for n in range(last)] + [[]],
-              [flatten(blocks[number][n]) for n, number in enumerate(SETS_SPLIT)],
-              [flatten(blocks[15][n]) for n in range(last)] + [[]]]
+              [flatten(blocks[SETS_PARTIAL][0])[:cut] + flatten(blocks[7][0])]
+              + [flatten(blocks[number][n]) for n, number in enumerate(SETS_SPLIT) if n > 0],
+              [[] for _ in range(last)] + [flatten(blocks[7][last])]]
     streams = [[beat for phase in phases for beat in phase[n]] for n in range(model.SLICES)]
 
     design = model.PrachModel()
@@ -907,11 +936,7 @@ def sets():
     feed(design, phases[1])
     records = take_records(design)
     heads = [records[n][0][0] for n in range(model.SLICES)]
-    newest = model.newest_slot([head.slot for head in heads])
-    trailing = []
-    for head in heads:
-        if head.slot != newest and head.slot not in trailing:
-            trailing.append(head.slot)
+    newest, trailing = mismatch_reports(name, heads, last)
     if newest != 6 or trailing != [4, 5]:
         raise CaseError(f"{name}: newest slot {newest}, trailing {trailing}")
     reports += [model.error_report(0, number, model.ERROR_SLOT) for number in trailing]
@@ -925,41 +950,42 @@ def sets():
         raise CaseError(f"{name}: served with slots {[head.slot for head in heads]}")
     trace = []
     reports += design.detector.serve(0, heads, design.slices, trace)
+    for address, data in config_late:
+        design.write(address, data)
 
-    # No newest slot: the slot of the beat that completed the set stays
+    # No newest slot: slice 0 completes every set and its slot 7 stays
     feed(design, phases[3])
     records = take_records(design)
-    heads = [records[n][0][0] for n in range(model.SLICES)]
-    slots = [head.slot for head in heads]
-    if model.newest_slot(slots) is not None:
-        raise CaseError(f"{name}: slot {model.newest_slot(slots)} leads {slots}")
-    newest = heads[last].slot
-    trailing = []
-    for head in heads:
-        if head.slot != newest and head.slot not in trailing:
-            trailing.append(head.slot)
-    reports += [model.error_report(0, number, model.ERROR_SLOT) for number in trailing]
-    kept = heads[last]
+    kept = []
+    for o in range(len(SETS_ROOTS)):
+        heads = [records[n][o][0] for n in range(model.SLICES)]
+        newest, trailing = mismatch_reports(name, heads, 0)
+        if model.newest_slot([head.slot for head in heads]) is not None or trailing != [15]:
+            raise CaseError(f"{name}: occasion {o} keeps slot {newest}, trailing {trailing}")
+        reports += [model.error_report(o, number, model.ERROR_SLOT) for number in trailing]
+        kept.append(heads[:last])
 
     feed(design, phases[4])
     records = take_records(design)
-    heads = [records[n][0][0] for n in range(last)] + [kept]
-    if any(head.slot != 15 for head in heads):
-        raise CaseError(f"{name}: served with slots {[head.slot for head in heads]}")
-    reports += design.detector.serve(0, heads, design.slices, trace)
+    for o in range(len(SETS_ROOTS)):
+        heads = kept[o] + [records[last][o][0]]
+        if any(head.slot != 7 for head in heads):
+            raise CaseError(f"{name}: served with slots {[head.slot for head in heads]}")
+        reports += design.detector.serve(o, heads, design.slices, trace)
 
-    check_margins(name, trace, {6, 15})
+    check_margins(name, trace, {6, 7})
     check_detections(name, reports, {(6, 0): served.preambles[0],
-                                     (15, 0): served_split.preambles[0]})
-    if len(reports) != 13:
-        raise CaseError(f"{name}: {len(reports)} reports, 13 planned")
-    notes = [f"TIMEOUT {SETS_TIMEOUT}, stream {SETS_CUT_STREAM} stops after {SETS_CUT} "
-             "transforms of slot 3",
-             f"Slot 15 window 2 delay {served_split.preambles[0][0].delay:.6f}, "
+                                     **{(7, o): served_split.preambles[o]
+                                        for o in range(len(SETS_ROOTS))}})
+    if len(reports) != 19:
+        raise CaseError(f"{name}: {len(reports)} reports, 19 planned")
+    notes = [f"TIMEOUT {SETS_TIMEOUT}, stream 3 stops after {SETS_CUT} transforms of slot 3",
+             f"Slot 7 window 2 delay {served_split.preambles[0][0].delay:.6f}, "
              f"fraction just below {split_step}"]
     write_case(name, config, streams, reports,
-               [SLOT_RELEASED, SLOT_RELEASED, SLOT_NORMAL, SLOT_RELEASED, SLOT_NORMAL],
-               notes, config_mid=config_mid)
+               [SLOT_RELEASED, SLOT_RELEASED, SLOT_NORMAL, SLOT_INTERRUPTED, SLOT_RELEASED,
+                SLOT_NORMAL],
+               notes, config_mid=config_mid, config_late=config_late)
     return len(reports)
 
 

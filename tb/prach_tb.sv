@@ -814,19 +814,26 @@ module prach_tb;
   endfunction
 
   // The streams stop at their second mark, so every set of slot 3 waits
-  // for slice 0 until it times out. config_mid.hex then commits the
+  // for slice 3 until it times out. config_mid.hex then commits the
   // mismatched slots and sets TIMEOUT back to its reset value, because the
   // set that slice 3 holds after the mismatch waits for a whole slot of the
   // other slices.
   //
-  // Slots 7 and 15 follow, and neither leads the other. Stream 3 is held
-  // back until the slot 7 done beats of slices 0 to 2 are in, so that its
-  // slot 15 completes the set and is the slot kept.
+  // config_late.hex is written once every stream stands at the mark after
+  // slot 6. Slots 7 and 15 follow, and neither leads the other. Stream 0 is
+  // held back by more than an occasion, so that slice 0 completes every set
+  // and its slot 7 is kept. Stream 3 sends its own slot 7 only after the
+  // four mismatch reports, which fixes the order of the reports.
   task automatic test_sets();
     logic [15:0] timeout;
     int          timeouts;
+    int          late_first;
+    int          late_length;
+    int          errors_end;
     load_case("sets");
     load_writes({case_dir, "config_mid.hex"}, mid_first, mid_length);
+    late_first = mid_first + mid_length + 1;
+    load_writes({case_dir, "config_late.hex"}, late_first, late_length);
     timeout = TIMEOUT_RESET;
     for (int i = 0; i < config_length; i++)
       if (writes[i][47:32] == DET_TIMEOUT)
@@ -837,11 +844,15 @@ module prach_tb;
       timeouts++;
     if (timeouts == 0)
       fail("the sets case begins with no time-out");
+    errors_end = 0;
+    for (int i = 0; i < u_report.count; i++)
+      if (u_report.expected[i][41:40] == REPORT_ERROR)
+        errors_end = i + 1;
     reconfigure();
     u_report.restart(u_report.count);
     start_streams(1);
 
-    begin_step("time-out of the sets without slice 0");
+    begin_step("time-out of the sets without slice 3");
     while (u_report.next < timeouts) begin
       @(posedge clk);
       check_helpers();
@@ -852,27 +863,41 @@ module prach_tb;
     perform_writes(mid_first, mid_length);
 
     begin_step("slot mismatch and service of the newest slot");
-    u_stream0.stop = u_stream0.mark_index(4);
-    u_stream1.stop = u_stream1.mark_index(4);
-    u_stream2.stop = u_stream2.mark_index(4);
+    u_stream0.stop = u_stream0.mark_index(3);
+    u_stream1.stop = u_stream1.mark_index(3);
+    u_stream2.stop = u_stream2.mark_index(3);
     u_stream3.stop = u_stream3.mark_index(2);
     wait_clk(2);
     while (!streams_finished()) begin
       @(posedge clk);
       check_helpers();
     end
+    begin_step("config_late writes");
+    perform_writes(late_first, late_length);
 
     begin_step("slot mismatch without a newest slot");
-    wait_clk(DONE_CYCLES);
-    u_stream0.stop = u_stream0.length;
     u_stream1.stop = u_stream1.length;
     u_stream2.stop = u_stream2.length;
+    u_stream3.stop = u_stream3.mark_index(3);
+    while (stream_position(1) < u_stream1.occasion_index(3, 2'd1)
+           || stream_position(2) < u_stream2.occasion_index(3, 2'd1)) begin
+      @(posedge clk);
+      check_helpers();
+    end
+    wait_clk(DONE_CYCLES);
+    u_stream0.stop = u_stream0.length;
+    while (u_report.next < errors_end) begin
+      @(posedge clk);
+      check_helpers();
+    end
+
+    begin_step("service of the kept slot");
     u_stream3.stop = u_stream3.length;
     wait_traffic_done();
     end_checks(1'b0);
     u_ring.post_read(DET_STATUS, 32'h3, 32'h7);
     for (int n = 0; n < SLICES; n++)
-      u_ring.post_read(slice_reg(n, STATUS), (n == 0) ? 32'h10 : 32'h0, 32'h3F);
+      u_ring.post_read(slice_reg(n, STATUS), (n == 0 || n == SLICES - 1) ? 32'h10 : 32'h0, 32'h3F);
     u_ring.post_write(DET_STATUS, 32'h3);
     u_ring.post_read(DET_STATUS, 32'h0, 32'h7);
     u_ring.wait_quiet();
