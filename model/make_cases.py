@@ -770,9 +770,9 @@ SETS_SPLIT = (7, 7, 7, 15)
 SETS_PARTIAL = 14
 SETS_SPLIT_BIT = 9
 
-# Not a multiple of 16, so that a unit counter that is wrong in its low
-# four bits ends the time-out early
-SETS_TIMEOUT = 22
+# Bits 3 and 4 set, so that a unit count that loses either of them ends the
+# time-out late
+SETS_TIMEOUT = 24
 
 
 def take_records(design):
