@@ -82,9 +82,11 @@ runs.
        share.
      - high
      - 0.5% per partition and 2.5% for the top, feed points on the M9 straps
-       under each bump pad, densest mesh over the SRAM rows.
-     - signoff ir at every level and ``make ir-LEVEL``: the top and the
-       detector pass, the slice drops 0.77% (open)
+       under each bump pad, M8 and M9 straps 1.8 um wide and 7.2 um apart
+       for each rail.
+     - signoff ir at every level (slice 0.47%, detector 0.39%) and
+       ``make ir-LEVEL``: the top grid 1.44% and every sum at a partition
+       pin at most 1.94% pass, the slice's own model reads 0.89% (open)
    * - R9
      - Channels and SRAM pin channels are under 14 um, so the kit's tap
        script leaves their rows without taps.

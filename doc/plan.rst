@@ -655,8 +655,9 @@ The 3% static IR-drop limit per rail is shared out as 0.5% in each
 partition and 2.5% in the top grid, since the drops add. Power enters from
 the bump array above the block, each rail's bumps 50 um apart on 16 um
 pads, and the analysis is given feed points on the M9 straps under each pad.
-The SRAM rows draw about 2.1 W/mm2 from the SRAMs alone, so the M8 and M9
-mesh is densest over them. The IR figures per SRAM instance are 2.0 mW for a
+The SRAM rows draw about 2.1 W/mm2 from the SRAMs alone and the die about
+2.7 W/mm2 on average in the IR model, so M8 and M9 carry a dense mesh over
+the whole die (section Power grid). The IR figures per SRAM instance are 2.0 mW for a
 256x64, 1.2 mW for a 256x32 and 1.8 mW for a 128x64.
 
 Verification
