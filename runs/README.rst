@@ -39,10 +39,15 @@ top, routed views         detail route  -226.3    -18,295   -47.6      30,101   
 slice, budgets and grid   final (RC)    +1.5      0         +8.6       55 tracks  0     26,352      11a4878
 detector, budgets, grid   final (RC)    +4.7      0         +8.8       1 track    0     4,544       11a4878
 top, balanced partitions  final (RC)    +25.2     0         +9.0       19         0     150,626     11a4878
+slice, sign-off build     final (RC)    +1.6      0         +7.7       82 tracks  0     26,408      ddaef2d
+detector, sign-off build  final (RC)    +2.1      0         +7.4       1 track    0     4,541       ddaef2d
+top, dense M8 and M9      final (RC)    +30.5     0         +9.3       23         0     150,622     ddaef2d
 ========================  ============  ========  ========  =========  =========  ====  ==========  ===================
 
 Each run that decided something has a record in this folder: Detector
 outline, Slice outline and scan order, Slice at one lane, Top placement,
-Slice clock tree and global routing, Partitions routed, and Top routed. The
-areas of the last three rows are cell and macro areas with the partitions
-counted as blocks at the top, from the final stage's report.
+Slice clock tree and global routing, Partitions routed, Top routed and
+Sign-off build. The areas of the last six rows are cell and macro areas with
+the partitions counted as blocks at the top, from the final stage's report.
+The last three rows are the build of commit 4f22ece that the sign-off runs
+of runs/signoff.csv read.
