@@ -26,7 +26,7 @@ drops reached 4.66% against the 3% limit of the specification.
    VDD          57       478.00      23.70    3.762     2.50  FAIL
    VSS          76       478.00      17.60    2.794     2.50  FAIL
 
-The worst pins lay on the slices' south row of supply pins, between bumps.
+The worst drops lay at the four slices, which draw most of the power.
 The M8 and M9 straps were 1.6 um wide and 25 um apart, so each rail covered
 6% of each layer, although no signal is routed above M7. The straps are now
 1.8 um wide and 7.2 um apart (the deck allows 2 um at most). Routing and
@@ -35,8 +35,8 @@ DRC deck of the sign-off run.
 
 CI then failed the bus plan check at the top on one bit (cfg_data[9] to
 u_slice0, u_slice1 and u_slice2 "passes no station"). Timing repair had
-sized the inverter after the station register of slice 3 up to the clock
-inverter CKINVDCx20, which the check did not follow as an inverter. Both
+sized the inverter after the station register u_station_cfg_s2 up to the
+clock inverter CKINVDCx20, which the check did not follow as an inverter. Both
 conformance scripts now follow CKINV cells, and the check passes.
 
 2. Results
