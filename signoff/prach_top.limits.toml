@@ -86,3 +86,16 @@ max = 20
 [[goal]]
 figure = "bench_report_latency_ns"
 max = 10000
+
+# Outline at RTL freeze: the 5:1 die that 60% utilization in the slices and
+# 64% in the detector give, 942.52 x 188.46 um (177,627 um2), within 2%
+[[goal]]
+figure = "die_area_um2"
+min = 174100
+max = 181200
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 4.95
+max = 5.05
