@@ -142,8 +142,12 @@ $$(eval $$(call stage_rules,$(1),droute,route,detail_route.tcl optimize.tcl))
 $$(eval $$(call stage_rules,$(1),eco,droute,eco.tcl optimize.tcl ../$$(REPAIR_SETTINGS)))
 $$(eval $$(call stage_rules,$(1),final,eco,final.tcl))
 
-# Stream of the final layout, cell and SRAM views merged by KLayout
-$$($(1)_dir)/final.gds: $$($(1)_dir)/final.odb $(FLOW_DIR)/merge_gds.py
+# Stream of the final layout, cell and SRAM views merged by KLayout. The
+# top's stream takes in the partitions' streams, whose content joins its hash.
+$$($(1)_dir)/gds.hash: $$($(1)_dir)/final.hash $$(filter $$(BUILD_ROOT)/%,$$(gds_$(1))) FORCE
+	$$(call update_hash,$$($(1)_dir)/final.hash $(FLOW_DIR)/merge_gds.py $$(filter $$(BUILD_ROOT)/%,$$(gds_$(1))),$$(lefs_$(1)) $$(gds_$(1)) $$(GDS_ALLOW_EMPTY))
+
+$$($(1)_dir)/final.gds: $$($(1)_dir)/gds.hash $$($(1)_dir)/final.odb
 	@echo "gds $(module_$(1))"
 	@$$(KLAYOUT_PYTHON) $(FLOW_DIR)/merge_gds.py --def $$($(1)_dir)/final.def --out $$@ \
 	    --lefs $$(lefs_$(1)) --gds $$(gds_$(1)) --allow-empty '$$(GDS_ALLOW_EMPTY)' \
