@@ -360,6 +360,90 @@ ir-top: $(top_dir)/final.odb $(call ir_result,slice) $(call ir_result,detector)
 .PHONY: ir-slice ir-detector ir-top
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Views of every level for chip integration, from the final databases, with
+# a manifest. The partitions' views, the streams, netlists and extractions
+# are copied from the build. The top's abstract and timing views and every
+# level's constraints are written in the hand-off folder, not beside the
+# databases.
+HANDOFF_DIR  ?= $(BUILD_ROOT)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+MODES        := func shift
+
+handoff_views_slice    := $(slice_dir)/views
+handoff_views_detector := $(detector_dir)/views
+handoff_views_top      := $(HANDOFF_WORK)/prach_top/views
+
+handoff_files = $(foreach level,$(LEVELS),gds/$(module_$(level)).gds lef/$(module_$(level)).lef \
+    $(foreach corner,$(CORNERS),lib/$(module_$(level))_$(corner).lib) netlist/$(module_$(level)).v \
+    spef/$(module_$(level)).spef $(foreach mode,$(MODES),sdc/$(module_$(level)).$(mode).sdc))
+
+define handoff_copy
+	@mkdir -p $(@D)
+	cp $< $@
+endef
+
+# $(1) level, $(2) mode
+define handoff_sdc_rule
+$$(HANDOFF_DIR)/sdc/$(module_$(1)).$(2).sdc: constraints/$(module_$(1)).$(2).sdc $$($(1)_dir)/final.odb $$($(1)_dir)/final.spef \
+        $(FLOW_DIR)/handoff_sdc.tcl $$(filter %.lef %_slow.lib,$$(views_$(1)))
+	@echo "constraints $(module_$(1)) $(2)"; mkdir -p $$(@D) $$(HANDOFF_WORK)
+	@LEF_FILES="$$(lefs_$(1))" LIB_FILES="$$(libs_$(1))" IN_DB=$$($(1)_dir)/final.odb SPEF_FILE=$$($(1)_dir)/final.spef \
+	    SDC_FILE=$$< SDC_OUT=$$@ $$(call PLACE_ROUTE,$(FLOW_DIR)/handoff_sdc.tcl,$$(HANDOFF_WORK)/sdc_$(module_$(1))_$(2).log) > /dev/null \
+	    || { rm -f $$@; tail -20 $$(HANDOFF_WORK)/sdc_$(module_$(1))_$(2).log; exit 1; }
+endef
+
+define handoff_rules
+$$(HANDOFF_DIR)/gds/$(module_$(1)).gds: $$($(1)_dir)/final.gds
+	$$(handoff_copy)
+
+$$(HANDOFF_DIR)/lef/$(module_$(1)).lef: $$(handoff_views_$(1))/$(module_$(1)).lef
+	$$(handoff_copy)
+
+$$(foreach corner,$$(CORNERS),$$(HANDOFF_DIR)/lib/$(module_$(1))_$$(corner).lib): $$(HANDOFF_DIR)/lib/%.lib: $$(handoff_views_$(1))/%.lib
+	$$(handoff_copy)
+
+$$(HANDOFF_DIR)/netlist/$(module_$(1)).v: $$($(1)_dir)/final.v
+	$$(handoff_copy)
+
+$$(HANDOFF_DIR)/spef/$(module_$(1)).spef: $$($(1)_dir)/final.spef
+	$$(handoff_copy)
+
+$$(foreach mode,$$(MODES),$$(eval $$(call handoff_sdc_rule,$(1),$$(mode))))
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# The top's abstract and timing views, written by the partitions' script in
+# a folder of the hand-off, one session for each corner. Each session reads
+# the partitions' timing views of its own corner, which hold the partitions'
+# extraction, and the top's own extraction.
+$(handoff_views_top)/prach_top.lef: $(top_dir)/final.odb $(top_dir)/final.spef $(FLOW_DIR)/common.tcl $(FLOW_DIR)/views.tcl \
+        constraints/prach_top.func.sdc $(call partition_views,.lef) $(foreach corner,$(CORNERS),$(call partition_views,_$(corner).lib))
+	@echo "views prach_top"; mkdir -p $(@D)
+	@ln -sfn $(abspath $(top_dir)/final.spef) $(HANDOFF_WORK)/prach_top/final.spef
+	@set -e; $(foreach corner,$(CORNERS),$(top_environment) LEVEL_DIR=$(HANDOFF_WORK)/prach_top \
+	    LIB_FILES="$(corner_libs_$(corner)) $(call partition_views,_$(corner).lib)" \
+	    VIEW_CORNER=$(corner) STAGE=views IN_DB=$(top_dir)/final.odb \
+	    $(call PLACE_ROUTE,$(FLOW_DIR)/views.tcl,$(@D)/$(corner).log) > /dev/null \
+	    || { rm -f $@; tail -20 $(@D)/$(corner).log; exit 1; };)
+
+$(addprefix $(handoff_views_top)/prach_top_,$(addsuffix .lib,$(CORNERS))): $(handoff_views_top)/prach_top.lef
+
+# The manifest is written at every run, with the commit, the build folder,
+# the date and each file's checksum. It fails on a missing view or log.
+handoff_logs = $(foreach corner,$(CORNERS),$(handoff_views_top)/$(corner).log) \
+    $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(HANDOFF_WORK)/sdc_$(module_$(level))_$(mode).log))
+
+handoff: $(addprefix $(HANDOFF_DIR)/,$(handoff_files))
+	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --build $(BUILD_ROOT) \
+	    --databases $(foreach level,$(LEVELS),$($(level)_dir)/final.odb) \
+	    --rc-rules $(KIT_DIR)/rcx_patterns.rules --files $(handoff_files) --logs $(handoff_logs)
+
+.PHONY: handoff
+
+# ----------------------------------------------------------------------------
 # Tests
 # ----------------------------------------------------------------------------
 
