@@ -441,7 +441,20 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(handoff_files))
 	    --databases $(foreach level,$(LEVELS),$($(level)_dir)/final.odb) \
 	    --rc-rules $(KIT_DIR)/rcx_patterns.rules --files $(handoff_files) --logs $(handoff_logs)
 
-.PHONY: handoff
+# Streams and abstracts of the views, and the clock-to-output of one
+# registered port of each level at every corner, which must fall from the
+# slow corner to the fast one
+HANDOFF_PROBE_slice    := smp_ready
+HANDOFF_PROBE_detector := rep_valid
+HANDOFF_PROBE_top      := rpt_valid
+
+handoff-check: $(addprefix $(HANDOFF_DIR)/,$(handoff_files))
+	$(KLAYOUT_PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --top prach_top --instances prach_slice=4 prach_detector=1
+	@set -e -o pipefail; $(foreach level,$(LEVELS),LEVEL=$(module_$(level)) PROBE_PORT=$(HANDOFF_PROBE_$(level)) \
+	    CORNERS="$(CORNERS)" HANDOFF_DIR=$(HANDOFF_DIR) WORK_DIR=$(HANDOFF_WORK) \
+	    $(call PLACE_ROUTE,scripts/check_handoff_timing.tcl,$(HANDOFF_WORK)/check_$(module_$(level)).log) | grep -E '^(PASS|FAIL)|ps$$';)
+
+.PHONY: handoff handoff-check
 
 # ----------------------------------------------------------------------------
 # Tests
