@@ -138,3 +138,26 @@ read.
 | runs/ | run table and run records |
 | doc/ | specification and integration documents |
 | tools/ | everything that names the tools of the flow |
+
+### Hand-off views
+
+`make handoff` gathers the views that chip integration needs from the final
+databases of every level into one folder, `build/handoff` unless
+`HANDOFF_DIR` names another. A stage whose inputs have changed is rebuilt
+first, as for any other target. The top's abstract and timing views and the
+constraints of every level are written there, and the rest is copied from
+the build. `make handoff-check` reads the streams, abstracts and timing
+views back. Neither target runs in CI, and the folder is never committed.
+
+The views are given in the following table.
+
+| Files | Contents | Use |
+|---|---|---|
+| gds/prach_top.gds | stream of the top with the partitions merged | the chip's stream |
+| gds/prach_slice.gds, gds/prach_detector.gds | stream of each partition alone | review of a partition |
+| lef/LEVEL.lef | abstract, every used layer blocked | placement and routing of the block in the chip |
+| lib/LEVEL_CORNER.lib | timing view at the slow, typical and fast corner, the top's with the partitions inside | chip timing with the block as one cell |
+| netlist/LEVEL.v | final netlist | gate-level simulation and flat timing |
+| spef/LEVEL.spef | extraction, one for every corner | flat timing with the netlists |
+| sdc/LEVEL.func.sdc, sdc/LEVEL.shift.sdc | constraints of each mode as timed on the final layout | flat timing with the netlists |
+| manifest.txt | checksum of every file, commit, build folder, date, notes and warnings | record of the hand-off |
