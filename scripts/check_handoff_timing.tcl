@@ -63,7 +63,8 @@ if {!$failed} {
         set slower [lindex $arrivals [expr {$index - 1}]]
         set faster [lindex $arrivals $index]
         if {!($slower > $faster)} {
-            puts "FAIL  $level: [lindex $corners [expr {$index - 1}]] gives $slower ps, not more than [lindex $corners $index] with $faster ps"
+            puts [format "FAIL  %s: %s gives %.1f ps, not more than %s with %.1f ps" $level \
+                [lindex $corners [expr {$index - 1}]] $slower [lindex $corners $index] $faster]
             set failed 1
         }
     }
