@@ -360,6 +360,44 @@ ir-top: $(top_dir)/final.odb $(call ir_result,slice) $(call ir_result,detector)
 .PHONY: ir-slice ir-detector ir-top
 
 # ----------------------------------------------------------------------------
+# Integration tables
+# ----------------------------------------------------------------------------
+
+# Tables of the integration notes, from the final layout, the sign-off runs
+# and the project's checks of the build in BUILD_ROOT, which must be complete
+# (make signoff). Nothing here rebuilds a stage: each script fails on a
+# missing input. Sessions write to INTEGRATION_DIR and the tables go to
+# doc/integration.
+INTEGRATION_DIR ?= $(BUILD_ROOT)/integration
+INTEGRATION_DOC := doc/integration
+clock_corners   := slow fast
+
+integration-layout:
+	@mkdir -p $(INTEGRATION_DIR)
+	LAYOUT_DB=$(top_dir)/final.odb FACTS_FILE=$(INTEGRATION_DIR)/layout_prach_top.tsv \
+	    $(call PLACE_ROUTE,scripts/layout_facts.tcl,$(INTEGRATION_DIR)/layout_prach_top.log) > /dev/null
+
+$(addprefix integration-clock-,$(clock_corners)): integration-clock-%:
+	@mkdir -p $(INTEGRATION_DIR)
+	DESIGN=prach_top CLOCK_CORNER=$* CLOCK_FILE=$(INTEGRATION_DIR)/clock_$*.tsv \
+	    LIB_FILES="$(corner_libs_$*)" SDC_FILE=constraints/prach_top.func.sdc \
+	    NETLISTS="$(top_dir)/final.v $(slice_dir)/final.v $(detector_dir)/final.v" \
+	    PARTITION_SPEFS="prach_slice $(slice_dir)/final.spef prach_detector $(detector_dir)/final.spef" \
+	    TOP_SPEF=$(top_dir)/final.spef \
+	    $(call PLACE_ROUTE,scripts/clock_entry.tcl,$(INTEGRATION_DIR)/clock_$*.log) > /dev/null
+
+integration-budgets:
+	@mkdir -p $(INTEGRATION_DIR)
+	@set -e; for level in $(foreach level,$(LEVELS),$(module_$(level))); do for mode in func shift; do \
+	    tclsh scripts/port_budgets.tcl constraints/$$level.$$mode.sdc > $(INTEGRATION_DIR)/budgets_$$level.$$mode.tsv; \
+	done; done
+
+integration-tables: integration-layout $(addprefix integration-clock-,$(clock_corners)) integration-budgets
+	$(PYTHON) scripts/integration_tables.py --build $(BUILD_ROOT) --facts $(INTEGRATION_DIR) --out $(INTEGRATION_DOC)
+
+.PHONY: integration-layout integration-budgets integration-tables $(addprefix integration-clock-,$(clock_corners))
+
+# ----------------------------------------------------------------------------
 # Tests
 # ----------------------------------------------------------------------------
 
