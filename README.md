@@ -118,7 +118,8 @@ to GDS and runs the sign-off command and the project's own checks
 (`make own-checks`: equivalence, scan shift, flat timing and IR drop, where
 a failing check that signoff/pending lists counts as open); it runs outside
 CI. `make synth-slice`, `make route-top` and the other stage targets
-build one level.
+build one level. `make integration-tables` writes the tables of the
+integration notes from a finished build.
 
 The flow needs the sign-off command `signoff` and the synthesis, layout,
 simulation and equivalence tools named in tools/README.rst, with the ASAP7
