@@ -16,6 +16,8 @@ LEVELS = ("prach_slice", "prach_detector", "prach_top")
 PARTITION_COUNT = {"prach_slice": 4, "prach_detector": 1}
 CORNERS = (("slow", "SS"), ("fast", "FF"))
 EDGE_ORDER = {"north": 0, "south": 1, "west": 2, "east": 3, "inside": 4}
+EVERY_PORT = {"ALL_INPUTS": "every input", "ALL_INPUTS_BUT_CLOCKS": "every input but the clocks",
+              "ALL_OUTPUTS": "every output"}
 
 
 class Missing(Exception):
@@ -293,9 +295,9 @@ def clock_tables(by_corner):
 # ----------------------------------------------------------------------------
 
 def compress_ports(patterns):
-    """Port patterns as the constraints give them, buses and repeated
-    partition indices folded."""
-    names = [pattern if pattern.rstrip("*").endswith("_") else pattern.rstrip("*") for pattern in patterns]
+    """Port patterns as the constraints give them, bus bits and repeated
+    stream indices folded."""
+    names = [EVERY_PORT.get(pattern, pattern) for pattern in patterns]
     bits = {}
     plain = []
     for name in names:
@@ -369,6 +371,20 @@ def delay_table(delays, period):
         rows.append([direction, clock, f"{sides['max']:,.0f}", f"{sides['min']:,.0f}", f"{inside:,.0f}",
                      wrap(compress_ports(ports.split(" ")))])
     return table(["Delay", "Clock", "Late (ps)", "Early (ps)", "Rest of period (ps)", "Ports"], rows)
+
+
+# Shift mode, every level, in the order of the constraints. A row that
+# gives one side only overrides that side for the ports that it names.
+def shift_table(budgets):
+    rows = []
+    for level in LEVELS:
+        _clocks, delays, _exceptions, _cases = budgets[(level, "shift")]
+        for (direction, clock, ports), sides in delays.items():
+            rows.append([level, direction, clock,
+                         f"{sides['max']:,.0f}" if "max" in sides else "-",
+                         f"{sides['min']:,.0f}" if "min" in sides else "-",
+                         wrap(compress_ports(ports.split(" ")), 44)])
+    return table(["Level", "Delay", "Clock", "Late (ps)", "Early (ps)", "Ports"], rows)
 
 
 def clock_table(by_mode):
@@ -505,12 +521,12 @@ def power_tables(build):
         ir_rows.append([level, f"{drops['VDD']['limit']:.1f}",
                         f"{drops['VDD']['percent']:.2f}", f"{drops['VSS']['percent']:.2f}", status,
                         f"{model['VDD']['power']:.1f}",
-                        f"{model['VDD']['percent']:.2f}", f"{model['VSS']['percent']:.2f}",
+                        f"{model['VDD']['percent']:.3f}", f"{model['VSS']['percent']:.3f}",
                         "pass" if model["VDD"]["verdict"] == model["VSS"]["verdict"] == "pass" else "fail"])
         if level == "prach_top":
             need(partition_rows, f"{model_path}: no sums at the partitions' pins")
             for rail, partition, top_mv, own_mv, sum_mv, sum_percent, limit, verdict in partition_rows:
-                totals.append([rail, partition, top_mv, own_mv, sum_mv, f"{float(sum_percent):.2f}", limit, verdict])
+                totals.append([rail, partition, top_mv, own_mv, sum_mv, f"{float(sum_percent):.3f}", limit, verdict])
     ir = table(["Level", "Share (%)", "Sign-off VDD (%)", "Sign-off VSS (%)", "Sign-off",
                 "Model power (mW)", "Model VDD (%)", "Model VSS (%)", "Model"], ir_rows)
     sums = table(["Rail", "Partition", "Top grid (mV)", "Own (mV)", "Sum (mV)", "Sum (%)", "Limit (%)", "Verdict"],
@@ -635,6 +651,8 @@ def main():
         source = [f"constraints/{level}.func.sdc (scripts/port_budgets.tcl)"]
         clocks = {clock: values["period"] for clock, values in budgets[(level, "func")][0].items()}
         written.append(write(out, f"budgets_{level}", source, delay_table(budgets[(level, "func")][1], clocks)))
+    written.append(write(out, "budgets_shift", [f"constraints/{level}.shift.sdc (scripts/port_budgets.tcl)"
+                                                 for level in LEVELS], shift_table(budgets)))
     top_modes = {mode: budgets[("prach_top", mode)] for mode in ("func", "shift")}
     top_sources = [f"constraints/prach_top.{mode}.sdc (scripts/port_budgets.tcl)" for mode in ("func", "shift")]
     written.append(write(out, "clocks", top_sources, clock_table(top_modes)))

@@ -65,16 +65,16 @@ proc get_ports {args} {
 
 proc all_inputs {args} {
     if {$args eq "-no_clocks"} {
-        return {{every input but the clocks}}
+        return ALL_INPUTS_BUT_CLOCKS
     }
     if {[llength $args]} {
         refuse "all_inputs option not known: $args"
     }
-    return {{every input}}
+    return ALL_INPUTS
 }
 
 proc all_outputs {args} {
-    return {{every output}}
+    return ALL_OUTPUTS
 }
 
 proc get_clocks {name} {
