@@ -180,8 +180,7 @@ Every port delay of the block counts from the clock arrival at the
 reference register of its clock (section 4.2), late for setup and early for
 hold. The following table gives the delays of the top in functional mode. The rest of
 the period is what the block keeps for itself before its 20 ps of setup
-uncertainty. In shift mode every port has 3,000 ps each way against the
-clock of the logic behind it.
+uncertainty.
 
 .. include:: integration/budgets_prach_top.rst
 
@@ -214,6 +213,17 @@ both its feedthrough and its own command register and is timed for the
 feedthrough, so the hop from u_slice1's feedthrough into u_slice0 is bounded
 by the flat timing of section 4.2 alone. The stations, cycles and slot rows of
 every bus are given in the bus plan.
+
+Shift mode
+----------
+
+In shift mode the tester budget is 30% of the 10 ns shift period on every
+port, each port against the clock of the logic behind it. The following
+table gives the port delays of every level in shift mode, in the order of
+the constraints. A row that gives one side only overrides that side for the
+ports that it names.
+
+.. include:: integration/budgets_shift.rst
 
 Power
 =====
@@ -278,9 +288,9 @@ complement of the bit shifted in at ``scan_in``.
 
 In shift mode the tester holds ``scan_en`` and ``test_mode`` at 1 and both
 resets released, and runs ``clk`` and ``ring_clk`` at 10 ns, so that loading
-the longest chain takes 4,713 cycles (47.1 us). Every port then has 3,000 ps
-each way (section 5.1). The flat timing of section 4.2 covers shift mode. The
-power and IR drop of shift mode have not been analysed.
+the longest chain takes 4,713 cycles (47.1 us). The port budgets of shift
+mode are given in section 5.3, and the flat timing of section 4.2 covers
+shift mode. The power and IR drop of shift mode have not been analysed.
 
 Limits of these figures
 =======================
