@@ -483,7 +483,7 @@ def model_drops(path):
     return level_rows, partition_rows, float(supply.group(1)), float(supply.group(2))
 
 
-def power_tables(build):
+def power_tables(build, partitions):
     sources, reports = [], {}
     for level in LEVELS:
         path, report = signoff_report(build, level)
@@ -524,7 +524,8 @@ def power_tables(build):
                         f"{model['VDD']['percent']:.3f}", f"{model['VSS']['percent']:.3f}",
                         "pass" if model["VDD"]["verdict"] == model["VSS"]["verdict"] == "pass" else "fail"])
         if level == "prach_top":
-            need(partition_rows, f"{model_path}: no sums at the partitions' pins")
+            need(len(partition_rows) == 2 * partitions,
+                 f"{model_path}: {len(partition_rows)} sums at the partitions' pins, not {2 * partitions}")
             for rail, partition, top_mv, own_mv, sum_mv, sum_percent, limit, verdict in partition_rows:
                 totals.append([rail, partition, top_mv, own_mv, sum_mv, f"{float(sum_percent):.3f}", limit, verdict])
     ir = table(["Level", "Share (%)", "Sign-off VDD (%)", "Sign-off VSS (%)", "Sign-off",
@@ -625,7 +626,8 @@ def main():
         for mode in ("func", "shift"):
             budgets[(level, mode)] = budget_records(options.facts / f"budgets_{level}.{mode}.tsv")
 
-    power, ir, sums, power_sources, voltage, model_supply, activity = power_tables(options.build)
+    power, ir, sums, power_sources, voltage, model_supply, activity = power_tables(options.build,
+                                                                                  len(facts["block"]))
     scan, scan_source, longest = scan_table(options.build, facts)
     flat, flat_sources = flat_table(options.build)
     sampled, sampled_sources = sampled_checks(options.build)
