@@ -319,7 +319,11 @@ The figures above rest on the following estimates and partial checks.
    chains are checked by shifting, not by proof.
 7. The clock entry is measured with nominal delays at each corner. On-chip
    variation enters only through the derates of the flat timing.
-8. The design's known limitations are listed in the specification, section
+8. The flow writes no abstract or timing view of ``prach_top`` itself, only
+   of the partitions, and gives no antenna figures of the block's pins. The
+   chip's own abstract and timing model of the block must be made from the
+   final layout and the flat timing.
+9. The design's known limitations are listed in the specification, section
    Known limitations. For the chip, the most relevant are that the detector
    waits until ``rst_n`` if a slice never answers a command, and that the hub
    drops a frame for this node while four immediate error responses wait.
@@ -332,7 +336,7 @@ from the build in ``BUILD_ROOT``, which must be complete (``make signoff``).
 It builds nothing. Its sessions write to ``INTEGRATION_DIR`` (by default
 ``integration`` in the build folder), and the tables go to
 ``doc/integration``, each headed by a comment that names its script and its
-inputs. The target ran on one thread in about 70 s. The following table
+inputs. The target ran on one thread in about 75 s. The following table
 gives its scripts.
 
 ======================================  ====================================================
@@ -353,7 +357,10 @@ Script                                  Work
 
 Each script stops with exit 1, and writes no table, on a missing or
 malformed input. ``scripts/integration_tables.py`` also refuses a sign-off
-report whose recorded layout differs from the final layout of the build. The
+report whose recorded layout differs from the final layout of the build.
+The flat timing, the IR model and the scan shift results carry no such
+record, so they are taken from the build folder as they stand, and the
+build must not be rerun in part before the target. The
 following table gives the bad inputs on which each script was seen to fail.
 
 =================================  ============================================  ==========================================
