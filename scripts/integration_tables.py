@@ -48,7 +48,9 @@ def number(text, digits):
 
 def table(headers, rows):
     """reStructuredText simple table; a cell may hold several lines."""
-    rows = [[cell if isinstance(cell, list) else [str(cell)] for cell in row] for row in rows]
+    # A lone hyphen would start a bullet list
+    rows = [[cell if isinstance(cell, list) else ["\\-" if str(cell) == "-" else str(cell)] for cell in row]
+            for row in rows]
     widths = [len(header) for header in headers]
     for row in rows:
         for index, cell in enumerate(row):
