@@ -280,9 +280,11 @@ port on the south edge. Chains 0 to 15 are the slices' four chains each, in
 slice order, chains 16 and 17 the detector's, chain 18 the top's ``clk``
 flops and chain 19 its ``ring_clk`` flops. No chain mixes the two clocks, and
 the four reset synchronizer flops are in no chain. The following table gives
-every chain with its ports, as traced and shifted on the final netlists of
-the three levels. A chain marked inverted delivers at ``scan_out`` the
-complement of the bit shifted in at ``scan_in``.
+every chain with its ports and its length as the project's scan shift check
+traced and shifted it, on the partitions' final netlists and the top's
+netlist after placement. The port places come from the final layout. A chain
+marked inverted delivers at ``scan_out`` the complement of the bit shifted
+in at ``scan_in``.
 
 .. include:: integration/scan_chains.rst
 
@@ -316,7 +318,9 @@ The figures above rest on the following estimates and partial checks.
    IR drop are not analysed.
 6. The equivalence proofs run with the clock rule off at the top, so glitches
    on clocks and resets and the clock crossings are not proved. The scan
-   chains are checked by shifting, not by proof.
+   chains are checked by shifting, not by proof, and the top's own scan
+   links are shifted as they stood after placement. Any buffer that the
+   clock tree and repair stages added to them has not been shifted.
 7. The clock entry is measured with nominal delays at each corner. On-chip
    variation enters only through the derates of the flat timing.
 8. The flow writes no abstract or timing view of ``prach_top`` itself, only
