@@ -373,18 +373,20 @@ INTEGRATION_DOC := doc/integration
 clock_corners   := slow fast
 
 integration-layout:
-	@mkdir -p $(INTEGRATION_DIR)
+	@mkdir -p $(INTEGRATION_DIR); rm -f $(INTEGRATION_DIR)/layout_prach_top.tsv
 	LAYOUT_DB=$(top_dir)/final.odb FACTS_FILE=$(INTEGRATION_DIR)/layout_prach_top.tsv \
-	    $(call PLACE_ROUTE,scripts/layout_facts.tcl,$(INTEGRATION_DIR)/layout_prach_top.log) > /dev/null
+	    $(call PLACE_ROUTE,scripts/layout_facts.tcl,$(INTEGRATION_DIR)/layout_prach_top.log) > /dev/null \
+	    || { grep FAIL $(INTEGRATION_DIR)/layout_prach_top.log; exit 1; }
 
 $(addprefix integration-clock-,$(clock_corners)): integration-clock-%:
-	@mkdir -p $(INTEGRATION_DIR)
+	@mkdir -p $(INTEGRATION_DIR); rm -f $(INTEGRATION_DIR)/clock_$*.tsv
 	DESIGN=prach_top CLOCK_CORNER=$* CLOCK_FILE=$(INTEGRATION_DIR)/clock_$*.tsv \
 	    LIB_FILES="$(corner_libs_$*)" SDC_FILE=constraints/prach_top.func.sdc \
 	    NETLISTS="$(top_dir)/final.v $(slice_dir)/final.v $(detector_dir)/final.v" \
 	    PARTITION_SPEFS="prach_slice $(slice_dir)/final.spef prach_detector $(detector_dir)/final.spef" \
 	    TOP_SPEF=$(top_dir)/final.spef \
-	    $(call PLACE_ROUTE,scripts/clock_entry.tcl,$(INTEGRATION_DIR)/clock_$*.log) > /dev/null
+	    $(call PLACE_ROUTE,scripts/clock_entry.tcl,$(INTEGRATION_DIR)/clock_$*.log) > /dev/null \
+	    || { grep FAIL $(INTEGRATION_DIR)/clock_$*.log; exit 1; }
 
 integration-budgets:
 	@mkdir -p $(INTEGRATION_DIR)
