@@ -340,8 +340,9 @@ from the build in ``BUILD_ROOT``, which must be complete (``make signoff``).
 It builds nothing. Its sessions write to ``INTEGRATION_DIR`` (by default
 ``integration`` in the build folder), and the tables go to
 ``doc/integration``, each headed by a comment that names its script and its
-inputs. The target ran on one thread in about 75 s. The following table
-gives its scripts.
+inputs. The build that the tables come from is named by hand in section 1,
+which must follow a new build. The target ran on one thread in about 75 s.
+The following table gives its scripts.
 
 ======================================  ====================================================
 Script                                  Work
