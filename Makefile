@@ -295,12 +295,8 @@ scan-sim-slice: $(slice_dir)/final.odb
 scan-sim-detector: $(detector_dir)/final.odb
 	$(call scan_shift,prach_detector,$(detector_dir)/final.v)
 
-scan-sim-top: $(SCAN_DIR)/prach_top/prach_top.v $(slice_dir)/final.odb $(detector_dir)/final.odb
-	$(call scan_shift,prach_top,$< $(slice_dir)/final.v $(detector_dir)/final.v)
-
-$(SCAN_DIR)/prach_top/prach_top.v: $(top_dir)/place.odb scripts/scan_shift.tcl
-	@mkdir -p $(@D)
-	SCAN_DB=$< SCAN_NETLIST=$@ $(call PLACE_ROUTE,scripts/scan_shift.tcl,$(@D)/netlist.log) > /dev/null
+scan-sim-top: $(top_dir)/final.odb $(slice_dir)/final.odb $(detector_dir)/final.odb
+	$(call scan_shift,prach_top,$(top_dir)/final.v $(slice_dir)/final.v $(detector_dir)/final.v)
 
 .PHONY: scan-sim-slice scan-sim-detector scan-sim-top
 

@@ -281,8 +281,7 @@ slice order, chains 16 and 17 the detector's, chain 18 the top's ``clk``
 flops and chain 19 its ``ring_clk`` flops. No chain mixes the two clocks, and
 the four reset synchronizer flops are in no chain. The following table gives
 every chain with its ports and its length as the project's scan shift check
-traced and shifted it, on the partitions' final netlists and the top's
-netlist after placement. The port places come from the final layout. A chain
+traced and shifted it, on the final netlists of every level. The port places come from the final layout. A chain
 marked inverted delivers at ``scan_out`` the complement of the bit shifted
 in at ``scan_in``.
 
@@ -318,15 +317,13 @@ The figures above rest on the following estimates and partial checks.
    IR drop are not analysed.
 6. The equivalence proofs run with the clock rule off at the top, so glitches
    on clocks and resets and the clock crossings are not proved. The scan
-   chains are checked by shifting, not by proof, and the top's own scan
-   links are shifted as they stood after placement. Any buffer that the
-   clock tree and repair stages added to them has not been shifted.
+   chains are checked by shifting, not by proof.
 7. The clock entry is measured with nominal delays at each corner. On-chip
    variation enters only through the derates of the flat timing.
-8. The flow writes no abstract or timing view of ``prach_top`` itself, only
-   of the partitions, and gives no antenna figures of the block's pins. The
-   chip's own abstract and timing model of the block must be made from the
-   final layout and the flat timing.
+8. The abstract of ``prach_top`` carries no antenna figures of its pins,
+   and its timing views (``make handoff``) leave out the clock-crossing
+   bounds between ``clk`` and ``ring_clk``, which the timing-model writer
+   does not carry, so those arcs read tighter than the constraints.
 9. The design's known limitations are listed in the specification, section
    Known limitations. For the chip, the most relevant are that the detector
    waits until ``rst_n`` if a slice never answers a command, and that the hub
