@@ -501,13 +501,11 @@ def malformed():
         streams[n] += flatten(second[n])
 
     # stream 3: the last beat of slot 2 names occasion 3, a tag error. The
-    # ingress completes that transform with zeros, so the model is given the
-    # same pair with zero data, and the error comes after the first beat of
-    # the occasion's last transform, so it sets no done flag.
-    items = [model_items(s) for s in streams]
+    # ingress completes occasion 1's last transform with zeros, and its done
+    # beat carries the error.
     last = streams[3][-1]
     last[1] = last[1] & ~(0x3 << 7) | (3 << 7)
-    items[3][-1] = (items[3][-1][0], 0)
+    items = [model_items(s) for s in streams]
 
     trace = []
     (reports,) = run_model(config, [items], trace)
@@ -516,7 +514,7 @@ def malformed():
     check_detections(name, reports, plan)
     flags = [model.decode_report(word)["error_flags"] for word in reports
              if model.decode_report(word)["kind"] == model.REPORT_END]
-    if flags != [1, 1, 0, 0]:
+    if flags != [1, 1, 0, 1]:
         raise CaseError(f"{name}: end report error flags {flags}")
     if len(reports) != 12:
         raise CaseError(f"{name}: {len(reports)} reports, 12 planned")

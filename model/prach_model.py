@@ -395,7 +395,8 @@ class Slice:
 
     def start_slot(self, slot):
         if self.slot_open and self.position < self.transform_count:
-            self.status |= STATUS_ABANDONED
+            self.flag(STATUS_ABANDONED)
+            self.complete_transform()
         if self.armed and self.armed_slot == slot:
             self.active = {"roots": list(self.shadow["roots"]),
                            "occasions": self.shadow["occasions"],
@@ -420,6 +421,12 @@ class Slice:
             word = data >> (32 * half)
             self.samples_i[2 * pair + half] = signed(word, 16)
             self.samples_q[2 * pair + half] = signed(word >> 16, 16)
+
+    def complete_transform(self):
+        # A started transform is finished with zeros, and if it is an
+        # occasion's last one, its done record carries the error just flagged.
+        if self.pair:
+            self.finish_transform()
 
     def finish_transform(self):
         occasions = self.active["occasions"]
@@ -455,6 +462,7 @@ class Slice:
 
         if occasion >= self.active["occasions"] or PAIRS <= code < MARK_BASE:
             self.flag(STATUS_TAG_ERROR)
+            self.complete_transform()
             self.in_slot = False
             return
 

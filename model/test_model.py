@@ -222,6 +222,86 @@ def check_ingress():
     return problems
 
 
+def done_flag_slice(beats, roots, repetitions):
+    item = model.Slice(0)
+    item.table = model.exponential_table() + [0] * (model.BINS - model.SUBCARRIERS)
+    for address, data in cases.slice_writes(roots, repetitions, 3):
+        item.write(address & 0xFFF, data)
+    for tag, data in beats:
+        item.beat(tag, data)
+    return item
+
+
+def check_done_flag():
+    """Errors count up to the end of each occasion's last transform."""
+    problems = []
+    rng = np.random.default_rng(11)
+    roots = [40, 41]
+    repetitions = 2
+    blocks = [cases.slot_blocks(rng, cases.Slot(number, roots, repetitions, [[], []],
+                                                sigma=500.0))[0]
+              for number in (3, 4)]
+    last = repetitions - 1
+
+    def stream(number, change=None):
+        beats = []
+        for key in sorted(blocks[number - 3]):
+            for pair, (_, tag, data) in enumerate(blocks[number - 3][key]):
+                beat = change(key, pair, tag, data) if change else (tag, data)
+                if beat is not None:
+                    beats.append(beat)
+        return beats
+
+    def expect(label, beats, flags, zeroed=None):
+        result = done_flag_slice(beats, roots, repetitions)
+        found = [(record.slot, record.error) for record in result.done_records]
+        if found != flags:
+            problems.append(f"{label}: done records {found}, expected {flags}")
+        if zeroed is not None and len(found) == len(flags):
+            reference = done_flag_slice(zeroed, roots, repetitions)
+            for record, wanted in zip(result.done_records, reference.done_records):
+                if not np.array_equal(record.profile, wanted.profile):
+                    problems.append(f"{label}: occasion {record.occasion} profile differs "
+                                    "from the zero-filled stream")
+
+    def tail_pairs_from(occasion, first, replace):
+        def change(key, pair, tag, data):
+            if key == (last, occasion, 7) and pair >= first:
+                return replace(pair, tag, data)
+            return (tag, data)
+        return change
+
+    expect("clean", stream(3), [(3, False), (3, False)])
+
+    # Pairs 60 to 69 of occasion 0's last transform missing, completed at
+    # occasion 1's first beat
+    expect("late missing pairs", stream(3, tail_pairs_from(0, 60, lambda p, t, d: None)),
+           [(3, True), (3, True)],
+           stream(3, tail_pairs_from(0, 60, lambda p, t, d: (t, 0))))
+
+    # An error after occasion 0's last transform counts for occasion 1 alone
+    def after_tail(key, pair, tag, data):
+        return None if key == (last, 1, 0) and pair == 5 else (tag, data)
+    expect("error after the last transform", stream(3, after_tail), [(3, False), (3, True)])
+
+    # Tag error at pair 40 of occasion 1's last transform
+    def tag_error(pair, tag, data):
+        if pair == 40:
+            return (tag | (3 << 7), data)
+        return None
+    expect("tag error in the last transform", stream(3, tail_pairs_from(1, 40, tag_error)),
+           [(3, False), (3, True)],
+           stream(3, tail_pairs_from(1, 40, lambda p, t, d: (t, 0))))
+
+    # Slot 4's mark at pair 40 of occasion 1's last transform; the error
+    # stays with slot 3
+    cut = stream(3, tail_pairs_from(1, 40, lambda p, t, d: None))
+    expect("mark in the last transform", cut + stream(4),
+           [(3, False), (3, True), (4, False), (4, False)],
+           stream(3, tail_pairs_from(1, 40, lambda p, t, d: (t, 0))) + stream(4))
+    return problems
+
+
 # -----------------------------------------------------------------------------
 # Runner
 # -----------------------------------------------------------------------------
@@ -232,6 +312,7 @@ CHECKS = [
     ("single preamble delay within 1/16 bin", check_delay),
     ("search eligibility and tie rule", check_search_rules),
     ("ingress zero fill and drops", check_ingress),
+    ("done flag up to the last transform", check_done_flag),
 ]
 
 

@@ -53,6 +53,7 @@ module prach_slice
   logic                               desc_last_rep;
   logic [3:0]                         desc_slot;
   logic                               desc_error;
+  logic [OCCASIONS-1:0]               late_error;
   logic [OCCASIONS-1:0]               done_sent;
 
   // Ingress and registers
@@ -163,7 +164,8 @@ module prach_slice
     .active_rep_count (active_rep_count),
     .status_set       (status_set),
     .cmd_data         (command),
-    .done_sent        (done_sent)
+    .done_sent        (done_sent),
+    .late_error       (late_error)
   );
 
   slice_regs u_regs (
@@ -265,6 +267,7 @@ module prach_slice
     .desc_last_rep    (desc_last_rep),
     .desc_slot        (desc_slot),
     .desc_error       (desc_error),
+    .late_error       (late_error),
     .power_valid      (power_valid),
     .power            (power),
     .power_position   (power_position),

@@ -41,7 +41,8 @@ module slice_ingress
 
   // Command bus and done beats
   input  logic [CMD_BUS_W-1:0]          cmd_data,
-  input  logic [OCCASIONS-1:0]          done_sent
+  input  logic [OCCASIONS-1:0]          done_sent,
+  output logic [OCCASIONS-1:0]          late_error
 );
 
   localparam int EDGE_DEPTH   = 4;
@@ -476,6 +477,45 @@ module slice_ingress
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Errors inside an occasion's last transform
+  // --------------------------------------------------------------------------
+
+  // The descriptor carries the slot's errors up to the first beat of the last
+  // transform. Errors after it, and the zeros that complete the transform,
+  // are kept per occasion until that occasion's next last transform starts,
+  // which the release hold puts after its done beat.
+  logic                    last_open_q;
+  logic                    zero_fill;
+  logic [OCCASIONS-1:0]    late_error_q;
+
+  assign zero_fill = push_beat && !push_real;
+
+  // Open from the first beat to the last pair, held in a register because a
+  // mark that cuts the transform can commit a new repetition count before
+  // the zeros are written.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_open_q <= 1'b0;
+    end else if (push_beat && transform_start) begin
+      last_open_q <= last_transform;
+    end else if (push_beat && (write_q.pair == 7'(PAIRS - 1))) begin
+      last_open_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_error_q <= '0;
+    end else if (push_beat && transform_start && last_transform) begin
+      late_error_q[write_q.occasion] <= 1'b0;
+    end else if (last_open_q && ((|status_next) || zero_fill)) begin
+      late_error_q[write_q.occasion] <= 1'b1;
+    end
+  end
+
+  assign late_error = late_error_q;
 
   // --------------------------------------------------------------------------
   // Lane FIFOs

@@ -17,6 +17,7 @@ module slice_profile
   input  logic                                desc_last_rep,
   input  logic [3:0]                          desc_slot,
   input  logic                                desc_error,
+  input  logic [OCCASIONS-1:0]                late_error,
 
   // Lane outputs
   input  logic [LANES-1:0]                    power_valid,
@@ -397,7 +398,7 @@ module slice_profile
     for (int o = 0; o < OCCASIONS; o++) begin
       if (done_set[o]) begin
         done_slot_q[o]  <= done_set_slot[o];
-        done_error_q[o] <= done_set_error[o];
+        done_error_q[o] <= done_set_error[o] || late_error[o];
       end
     end
   end

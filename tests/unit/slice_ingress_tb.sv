@@ -72,6 +72,7 @@ module slice_ingress_tb;
 
   logic [CMD_BUS_W-1:0]      cmd_data = '0;
   logic [OCCASIONS-1:0]      done_sent = '0;
+  logic [OCCASIONS-1:0]      late_error;
 
   logic [CFG_BUS_W-1:0]      cfg_data = '0;
   logic [RSP_BUS_W-1:0]      rsp_data;
@@ -119,7 +120,8 @@ module slice_ingress_tb;
     .active_rep_count (active_rep_count),
     .status_set       (status_set),
     .cmd_data         (cmd_data),
-    .done_sent        (done_sent)
+    .done_sent        (done_sent),
+    .late_error       (late_error)
   );
 
   slice_regs u_regs (

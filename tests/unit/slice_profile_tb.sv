@@ -42,6 +42,7 @@ module slice_profile_tb;
   logic                                desc_last_rep;
   logic [3:0]                          desc_slot;
   logic                                desc_error;
+  logic [OCCASIONS-1:0]                late_error = '0;
 
   logic [LANES-1:0]                    power_valid;
   logic [LANES-1:0][LANE_POWER_W-1:0]  power;
@@ -90,6 +91,7 @@ module slice_profile_tb;
     .desc_last_rep    (desc_last_rep),
     .desc_slot        (desc_slot),
     .desc_error       (desc_error),
+    .late_error       (late_error),
     .power_valid      (power_valid),
     .power            (power),
     .power_position   (power_position),
