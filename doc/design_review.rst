@@ -10,7 +10,8 @@ Findings
 The plan was reviewed against the statement of work alone, before design
 work, by working concrete cases through it. A second review of the plan added
 cases S1 to S6. Cases K1 to K6 were found while the RTL, the model and the
-testbench were written, and they are not fixed. The table below gives each
+testbench were written. K1 and K2 were fixed after the RTL freeze, and the
+others are not fixed. The table below gives each
 failing case, its severity, the fix now in the specification or the reason
 for none, and the testbench run or sign-off run that covers it. Runs are
 named as the testbench selects them (``+test=NAME``). The runs slot_reset,
@@ -154,20 +155,23 @@ runs.
      - root_change
    * - K1
      - Missing pairs in beam 7 of an occasion's last repetition come after
-       the transform's first beat, where the done beat's error flag is
-       taken, so the end report shows no ingress error.
+       the transform's first beat, where the done beat's error flag was
+       taken, so the end report showed no ingress error.
      - medium
-     - None. The specification describes the flag as built and lists the
-       case as a known limitation.
-     - no run
+     - The flag covers every ingress error of the slot up to the beat that
+       completes the occasion's last transform, including the beat that
+       makes the ingress complete it with zeros (RTL change after the
+       freeze).
+     - late_error
    * - K2
      - A mark or a tag error inside an occasion's last transform abandons
        the slot, but the occasion still sends its done beat for data
        completed with zeros, and the detector reports on it.
      - medium
-     - None. The occasion is already committed to its done beat when its
-       last transform starts. Listed as a known limitation.
-     - no run
+     - The occasion is already committed to its done beat when its last
+       transform starts, so the done beat stays. By the fix of K1 its end
+       report shows the error. Listed as a known limitation.
+     - late_error, and malformed for a tag error at the last pair
    * - K3
      - The tag holds no repetition. A lost end of a repetition makes the
        slice drop most of the next one and lose the rest of the slot,

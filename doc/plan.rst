@@ -164,11 +164,17 @@ Slice combined profile and done beat
 
 When the last repetition of an occasion is accumulated in every beam, the
 slice sends a *done* beat for that occasion with its slot number and an
-error flag. The flag is taken with the first beat of the occasion's last
-transform (beam 7 of the last repetition). It is set if any ingress error
-of the slot came before that beat or is found at it. An error of an
-abandoned slot does not set the flag in the next slot. Done beats of
-occasions that complete together leave in occasion order.
+error flag. The flag is set if any beat of the slot up to and including the
+beat that completes the occasion's last transform (beam 7 of the last
+repetition) is an ingress error, that is, a beat that sets a STATUS bit by
+the table of section Ingress rules. That beat is normally the transform's
+pair 69. When pairs are missing at the end of the transform, it is the beat
+that makes the ingress complete the transform with zeros, which is a beat of
+a later transform, a tag error or the next slot mark. Errors after that beat
+set the flags of the slot's later occasions only. A slot mark that abandons
+a slot is an error of the abandoned slot alone, so an error of an abandoned
+slot does not set the flag in the next slot. Done beats of occasions that
+complete together leave in occasion order.
 
 On the detector's STREAM command for occasion o, the slice sends 256 profile
 beats, one a cycle, in bin order 0, 128, 1, 129, ..., 127, 255, each holding
@@ -291,29 +297,25 @@ Known limitations
 
 The design as built has the following limitations.
 
-1. An ingress error inside an occasion's last transform, after its first
-   beat, does not set the error flag of that occasion's done beat (missing
-   pairs in beam 7 of the last repetition, for example). It sets STATUS and
-   the flags of the slot's later occasions.
-2. When a mark or a tag error cuts a slot short after an occasion's last
-   transform has started, the occasion still sends its done beat. Its
-   beam 7 holds zeros for the rest of that transform, and by item 1 the end
-   report can show no ingress error.
-3. When the end of a repetition is lost, the slice drops the next
+1. When a mark or a tag error cuts a slot short after an occasion's last
+   transform has started, the occasion still sends its done beat, and the
+   detector reports on data whose beam 7 holds zeros for the rest of that
+   transform. The end report of the occasion shows the ingress error.
+2. When the end of a repetition is lost, the slice drops the next
    repetition's beats up to the lost position and places the later ones one
    repetition early. The slot is then abandoned at the next mark, and the
    slice's occasions whose last transform had not started end on the
    detector's time-out or slot mismatch. A repeated last block of a repetition makes the
    next repetition all zeros up to that block, and the slot's last repetition
    is dropped.
-4. The detector has no time-out on the slices' answers. If a slice never
+3. The detector has no time-out on the slices' answers. If a slice never
    sends the profile beats of a STREAM or the updated sums of a CANCEL, the
    detector waits until rst_n.
-5. A combiner FIFO overflow drops the beat and sets STATUS bit 2, and that
+4. A combiner FIFO overflow drops the beat and sets STATUS bit 2, and that
    slice's beats then stay one behind the others in the combiner until
    rst_n. Four beats that disagree set the same bit and are added at slice
    0's bin. Neither event shows in the reports.
-6. The hub holds at most 4 immediate error responses. A frame for this node
+5. The hub holds at most 4 immediate error responses. A frame for this node
    that arrives while 4 wait is dropped without an answer (interface
    specification, section Register ring).
 
@@ -384,7 +386,7 @@ that its tag names. When a mark abandons a slot, which it also does after a
 tag error, the occasions whose last transform (beam 7 of the last
 repetition) has not started are freed without a done beat. An occasion whose
 last transform has started still sends its done beat, for data completed
-with zeros (section Known limitations).
+with zeros and with its error flag set (section Known limitations).
 
 Because the tag holds no repetition, a repeated last block of a repetition
 counts as a later transform in the next repetition. When the end of a
@@ -556,7 +558,7 @@ release of either reset are served normally. After rst_n rises, a request for th
 ring_clk cycles gets either an error response or a normal answer, because
 the crossings can restart before the request reaches the core side. Both
 outcomes are allowed, and the answer of a normal response is correct. Once the ring side is out of
-reset, a request is left without an answer only in the case of limitation 6
+reset, a request is left without an answer only in the case of limitation 5
 (section Known limitations).
 
 Either reset stops both crossing FIFOs on both sides. Each side stops its
@@ -678,9 +680,6 @@ from the rules here.
 ==================================  ==============================================
 Case                                Model
 ==================================  ==============================================
-done flag (limitation 1)            counts the errors up to the beat that
-                                    completes the occasion
-cut last transform (limitation 2)   sends no done beat for the occasion
 next transform after a partial one  sets STATUS bit 3 instead of bit 1
 several trailing slots              sends the slot-mismatch reports in ascending
                                     slot order
@@ -943,3 +942,35 @@ and line and branch coverage above 90% at every level. From freeze on:
 - the outline (section Outline), the bus plan (doc/bus_plan.rst) and the port
   budgets (section Port budgets) are those of the frozen RTL, and a change
   that moves a cell count by more than 2% of a level reopens them.
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The following table gives each change under rtl/ since the freeze.
+
+=======  ==========================================================  ==============
+Commit   Change                                                      Reason
+=======  ==========================================================  ==============
+aaf337a  The done beat's error flag covers the ingress errors up to  Design review
+         the beat that completes the occasion's last transform       K1 and K2
+         (section Slice combined profile and done beat). The
+         ingress keeps one error bit per occasion for that
+         transform, and the profile adds it to the flag.
+=======  ==========================================================  ==============
+
+The slice of commit aaf337a and the frozen RTL were each synthesised and
+placed from an empty build folder by ``make check-slice``, with the results
+below. The cell count moves by 0.6%, so the outline, the bus plan and the
+port budgets stand. A timing query on the placed slice of commit aaf337a
+gives the new flag registers at least 116 ps of setup slack. The routed
+slice and the sign-off runs were not repeated with this change.
+
+=============================  ============  ==============
+Figure                         Frozen RTL    Commit aaf337a
+=============================  ============  ==============
+Cells after synthesis          75,371        74,902
+Registers after synthesis      18,850        18,855
+Utilization at placement       61.0%         61.0%
+Setup slack at placement (SS)  +15.2 ps      +12.1 ps
+SLVT share at placement        18.0%         21.2%
+=============================  ============  ==============

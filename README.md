@@ -70,7 +70,10 @@ Closed:
   (tests/cases/), with self-checks.
 - RTL of every unit at full size (LANES = 1; 75,353 cells in a slice, 13,935
   in the detector, 10,914 of the top's own: about 326,000 in total), frozen
-  at commit ddaef2d (plan, RTL freeze).
+  at commit ddaef2d (plan, RTL freeze). One change followed, for the done
+  beat's error flag (commit aaf337a). The slice was synthesised and placed
+  again with it, and the figures of the table above are those of the build
+  before it.
 - Top-level testbench: 12 runs pass at every level, with coverage of lines
   and branches above 97% and the mutant bars met at every level (slice 27
   of 30 and 17 of 20, detector 30 of 30 and 18 of 20, top 27 of 30 and 17 of 20).
