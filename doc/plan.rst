@@ -962,8 +962,12 @@ The slice of commit aaf337a and the frozen RTL were each synthesised and
 placed from an empty build folder by ``make check-slice``, with the results
 below. The cell count moves by 0.6%, so the outline, the bus plan and the
 port budgets stand. A timing query on the placed slice of commit aaf337a
-gives the new flag registers at least 116 ps of setup slack. The routed
-slice and the sign-off runs were not repeated with this change.
+gives the new flag registers at least 116 ps of setup slack. On commit
+aaf337a the 12 testbench runs pass, the sign-off command's bench and
+coverage checks pass at the slice (lines 99.26%, branches 98.36%) and at
+the top (99.20%, 97.73%), and ``make equiv-slice`` proves the synthesis and
+placement netlists of the slice equivalent to the RTL. The mutant check, the
+routed slice and the full sign-off runs were not repeated with this change.
 
 =============================  ============  ==============
 Figure                         Frozen RTL    Commit aaf337a
