@@ -8,15 +8,14 @@ Findings
 ========
 
 The plan was reviewed against the statement of work alone, before design
-work, by working concrete cases through it. A second review of the plan added
-cases S1 to S6. Cases K1 to K6 were found while the RTL, the model and the
-testbench were written. K1 and K2 were fixed after the RTL freeze, and the
-others are not fixed. The table below gives each
-failing case, its severity, the fix now in the specification or the reason
-for none, and the testbench run or sign-off run that covers it. Runs are
-named as the testbench selects them (``+test=NAME``). The runs slot_reset,
-reset_cross and reset_min stand as misses in the testbench's list of pending
-runs.
+work, by working concrete cases through it. A second review of the plan
+added cases S1 to S6. Cases K1 to K6 were found while the RTL, the model and
+the testbench were written. K1 and K2 were fixed after the RTL freeze, and
+the others are not fixed. The table below gives each failing case, its
+severity, the fix now in the specification or the reason for none, and the
+testbench run or sign-off run that covers it. Runs are named as the
+testbench selects them (``+test=NAME``). The runs slot_reset, reset_cross
+and reset_min stand as misses in the testbench's list of pending runs.
 
 .. list-table::
    :header-rows: 1

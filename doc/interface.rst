@@ -80,9 +80,10 @@ noise floor field is ``min(N >> 11, 2^21 - 1)``. Bit 21 of its error flags
 is set when the done beat of any slice for the occasion carries the error
 flag, that is, when the slice found an ingress error of the slot up to the
 beat that completes the occasion's last transform (specification, section
-Slice combined profile and done beat). An error report's code lies in bits 37:34 in the same way, 1 for a time-out and 2 for
-a slot mismatch. The reports of one occasion leave in detection order,
-followed by its end report. Error reports can leave between them.
+Slice combined profile and done beat). An error report's code lies in bits
+37:34 in the same way, 1 for a time-out and 2 for a slot mismatch. The
+reports of one occasion leave in detection order, followed by its end
+report. Error reports can leave between them.
 
 Register ring
 =============
