@@ -966,8 +966,10 @@ gives the new flag registers at least 116 ps of setup slack. On commit
 aaf337a the 12 testbench runs pass, the sign-off command's bench and
 coverage checks pass at the slice (lines 99.26%, branches 98.36%) and at
 the top (99.20%, 97.73%), and ``make equiv-slice`` proves the synthesis and
-placement netlists of the slice equivalent to the RTL. The mutant check, the
-routed slice and the full sign-off runs were not repeated with this change.
+placement netlists of the slice equivalent to the RTL. The top's mutant
+check catches 27 of 30 mutants and 17 of 20 in control, as before the
+change, and none of its mutants lies in the new flag logic. The routed slice
+and the full sign-off runs were not repeated with this change.
 
 =============================  ============  ==============
 Figure                         Frozen RTL    Commit aaf337a
