@@ -960,16 +960,7 @@ aaf337a  The done beat's error flag covers the ingress errors up to  Design revi
 
 The slice of commit aaf337a and the frozen RTL were each synthesised and
 placed from an empty build folder by ``make check-slice``, with the results
-below. The cell count moves by 0.6%, so the outline, the bus plan and the
-port budgets stand. A timing query on the placed slice of commit aaf337a
-gives the new flag registers at least 116 ps of setup slack. On commit
-aaf337a the 12 testbench runs pass, the sign-off command's bench and
-coverage checks pass at the slice (lines 99.26%, branches 98.36%) and at
-the top (99.20%, 97.73%), and ``make equiv-slice`` proves the synthesis and
-placement netlists of the slice equivalent to the RTL. The top's mutant
-check catches 27 of 30 mutants and 17 of 20 in control, as before the
-change, and none of its mutants lies in the new flag logic. The routed slice
-and the full sign-off runs were not repeated with this change.
+below.
 
 =============================  ============  ==============
 Figure                         Frozen RTL    Commit aaf337a
@@ -980,3 +971,14 @@ Utilization at placement       61.0%         61.0%
 Setup slack at placement (SS)  +15.2 ps      +12.1 ps
 SLVT share at placement        18.0%         21.2%
 =============================  ============  ==============
+
+The cell count moves by 0.6%, so the outline, the bus plan and the port
+budgets stand. A timing query on the placed slice of commit aaf337a gives
+the new flag registers at least 116 ps of setup slack. On commit aaf337a the
+12 testbench runs pass, the sign-off command's bench and coverage checks
+pass at the slice (lines 99.26%, branches 98.36%) and at the top (99.20%,
+97.73%), and ``make equiv-slice`` proves the synthesis and placement
+netlists of the slice equivalent to the RTL. The top's mutant check catches
+27 of 30 mutants and 17 of 20 in control, as before the change, and none of
+its mutants lies in the new flag logic. The routed slice and the full
+sign-off runs were not repeated with this change.
