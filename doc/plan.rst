@@ -726,12 +726,12 @@ table below come from the runs "slice, repair settings" and "detector,
 current RTL" of the run table (run record Slice at one lane). They are
 estimates until the clock tree and routing are done.
 
-=================  ================  ============  ===========  ===========
-Level              Core (um)         Macros (um2)  Cells (um2)  Utilization
-=================  ================  ============  ===========  ===========
-``prach_slice``    203.58 x 170.10   11,868        13,711       60.2%
-``prach_detector`` 55.08 x 108.00    1,766         2,686        64.2%
-=================  ================  ============  ===========  ===========
+==================  ================  ============  ===========  ===========
+Level               Core (um)         Macros (um2)  Cells (um2)  Utilization
+==================  ================  ============  ===========  ===========
+``prach_slice``     203.58 x 170.10   11,868        13,711       60.2%
+``prach_detector``  55.08 x 108.00    1,766         2,686        64.2%
+==================  ================  ============  ===========  ===========
 
 A slice at 60% needs 11,868 + 13,711 / 0.60 = 34,720 um2 of core. With a
 slice core of W x H, the die is 4 (W + 2.16) + 57.24 + 4 x 8.10 + 20.52 +
