@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # check_model.sh
-# Model self-checks and case regeneration against the committed cases
+# Model self-checks and generated files against the committed ones
 # ============================================================================
 #
 # A failing self-check passes here only while signoff/pending lists it under
@@ -40,5 +40,16 @@ else
     cat "$out/diff.log"
     status=1
 fi
+
+# Interpolation table
+python3 model/make_interp_table.py "$out/interp" > "$out/interp_table.log" 2>&1 || { echo "FAIL  table generation"; cat "$out/interp_table.log"; status=1; }
+for file in rtl/det_interp_pkg.sv model/interp_table.py; do
+    if cmp -s "$file" "$out/interp/$file"; then
+        echo "PASS  $file equals its regenerated copy"
+    else
+        echo "FAIL  $file differs from its regenerated copy"
+        status=1
+    fi
+done
 
 exit $status
