@@ -42,6 +42,7 @@
       "rtl/det_profile.sv",
       "rtl/det_noise.sv",
       "rtl/det_search.sv",
+      "rtl/det_interp_pkg.sv",
       "rtl/det_interp.sv",
       "rtl/det_kernel.sv",
       "rtl/det_cancel_tx.sv",

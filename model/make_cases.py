@@ -832,7 +832,7 @@ def split_slot(roots, number):
         for _ in range(24):
             target.delay = (low + high) / 2
             curvature, slope = parabola(combined(), peak)
-            if 8 * slope < step * curvature:
+            if model.fraction_of(curvature, slope) < step:
                 low = target.delay
             else:
                 high = target.delay
@@ -840,8 +840,8 @@ def split_slot(roots, number):
         values = combined()
         curvature, slope = parabola(values, peak)
         if (int(values[peak]) >> SETS_SPLIT_BIT & 1 and 0 < slope
-                and 8 * slope // curvature == step - 1
-                and 8 * slope // (curvature - smaller) >= step):
+                and model.fraction_of(curvature, slope) == step - 1
+                and model.fraction_of(curvature - smaller, slope) >= step):
             return Slot(number, roots, 1, plan, signal=signal), step
     raise CaseError(f"sets: no delay near bin {peak} puts the fraction just below a step")
 

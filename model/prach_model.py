@@ -7,6 +7,8 @@ import math
 
 import numpy as np
 
+from interp_table import FRACTION_TABLE, QUOTIENT_BITS
+
 # -----------------------------------------------------------------------------
 # Sizes and limits
 # -----------------------------------------------------------------------------
@@ -285,15 +287,20 @@ def search(combined, limit, used_windows, window_count, window_length):
     return best
 
 
+def fraction_of(curvature, slope):
+    """Fraction in sixteenths from v = 2b - a - c and c - a."""
+    if curvature <= 0:
+        return 0
+    quotient = min(1 << QUOTIENT_BITS, (abs(slope) << QUOTIENT_BITS) // curvature)
+    magnitude = FRACTION_TABLE[quotient]
+    return magnitude if slope > 0 else -magnitude
+
+
 def interpolate(combined, k):
     a = int(combined[(k - 1) % BINS])
     b = int(combined[k])
     c = int(combined[(k + 1) % BINS])
-    curvature = 2 * b - a - c
-    if curvature <= 0:
-        return 0
-    magnitude = min(8, (8 * abs(c - a)) // curvature)
-    return magnitude if c > a else -magnitude
+    return fraction_of(2 * b - a - c, c - a)
 
 
 # -----------------------------------------------------------------------------

@@ -144,6 +144,34 @@ def check_delay():
     return problems
 
 
+def check_delay_off_grid():
+    """The same between sixteenths, at odd multiples of 1/64 bin."""
+    problems = []
+    root = 71
+    for step in range(32):
+        delay = 60 + (2 * step + 1) / 64
+        design = model.PrachModel()
+        config = (cases.table_writes() + cases.slice_writes([root], 1, 1)
+                  + cases.detector_writes(8, 32, 48) + cases.kernel_writes())
+        for address, data in config:
+            design.write(address, data)
+        preamble = cases.Preamble(1, delay, 3000, np.ones(model.SLICES * model.BEAMS))
+        slot = cases.Slot(1, [root], 1, [[preamble]], sigma=0.0)
+        blocks = cases.slot_blocks(np.random.default_rng(0), slot)
+        reports = design.run([cases.model_items(cases.flatten(b)) for b in blocks])
+
+        detections = [fields for fields in map(model.decode_report, reports)
+                      if fields["kind"] == model.REPORT_DETECTION]
+        if len(detections) != 1:
+            problems.append(f"delay {delay}: {len(detections)} detections")
+            continue
+        estimate = detections[0]["bin"] + detections[0]["fraction"] / 16
+        if abs(estimate - delay) > 1 / 16:
+            problems.append(f"delay {delay:.4f}: estimate {estimate:.4f}, "
+                            f"error {16 * (estimate - delay):+.2f}/16 bin")
+    return problems
+
+
 # -----------------------------------------------------------------------------
 # Search rules
 # -----------------------------------------------------------------------------
@@ -230,6 +258,7 @@ CHECKS = [
     ("transform against the float inverse DFT", check_transform_float),
     ("transform against the plain five steps", check_transform_exact),
     ("single preamble delay within 1/16 bin", check_delay),
+    ("single preamble delay within 1/16 bin off the sixteenths", check_delay_off_grid),
     ("search eligibility and tie rule", check_search_rules),
     ("ingress zero fill and drops", check_ingress),
 ]

@@ -1,10 +1,11 @@
 // ============================================================================
 // det_interp.sv
-// Parabolic fraction of a peak in sixteenths
+// Peak fraction in sixteenths through a quotient table
 // ============================================================================
 
 module det_interp
   import prach_pkg::*;
+  import det_interp_pkg::*;
 (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -33,9 +34,13 @@ module det_interp
     FINISH
   } state_t;
 
-  state_t     state;
-  logic [1:0] word_count;
-  logic [1:0] bit_index;
+  localparam int LEVELS      = 1 << QUOTIENT_BITS;
+  localparam int INDEX_W     = $clog2(QUOTIENT_BITS);
+  localparam int REMAINDER_W = 34 + QUOTIENT_BITS;
+
+  state_t             state;
+  logic [1:0]         word_count;
+  logic [INDEX_W-1:0] bit_index;
 
   logic [7:0] before_bin;
   logic [7:0] after_bin;
@@ -85,35 +90,35 @@ module det_interp
   end
 
   // --------------------------------------------------------------------------
-  // Restoring divide, min(8, floor(8 |c - a| / v))
+  // Restoring divide, min(64, floor(64 |c - a| / v))
   // --------------------------------------------------------------------------
 
-  // With |c - a| < v the quotient is below 8 and needs three steps, with
-  // the divisor v x 4, v x 2 and v.
-  logic [35:0] remainder;
-  logic [3:0]  quotient;
-  logic [35:0] divisor;
-  logic [36:0] trial;
+  // With |c - a| < v the quotient is below 64 and takes six steps, with
+  // the divisor v x 32 down to v.
+  logic [REMAINDER_W-1:0] remainder;
+  logic [QUOTIENT_BITS:0] quotient;
+  logic [REMAINDER_W-1:0] divisor;
+  logic [REMAINDER_W:0]   trial;
 
   assign trial = {1'b0, remainder} - {1'b0, divisor};
 
   always_ff @(posedge clk) begin
     if (state == CHECK) begin
-      remainder <= {1'b0, slope_size, 3'b000};
-      divisor   <= {curvature[33:0], 2'b00};
-      bit_index <= 2'd2;
+      remainder <= REMAINDER_W'(slope_size) << QUOTIENT_BITS;
+      divisor   <= REMAINDER_W'(curvature[33:0]) << (QUOTIENT_BITS - 1);
+      bit_index <= INDEX_W'(QUOTIENT_BITS - 1);
       if (curvature <= 0 || slope_size == 32'd0)
-        quotient <= 4'd0;
+        quotient <= '0;
       else if ({3'b000, slope_size} >= curvature[34:0])
-        quotient <= 4'd8;
+        quotient <= (QUOTIENT_BITS + 1)'(LEVELS);
       else
-        quotient <= 4'd0;
+        quotient <= '0;
     end
     else if (state == DIVIDE) begin
-      bit_index <= bit_index - 2'd1;
+      bit_index <= bit_index - INDEX_W'(1);
       divisor   <= divisor >> 1;
-      if (!trial[36]) begin
-        remainder           <= trial[35:0];
+      if (!trial[REMAINDER_W]) begin
+        remainder           <= trial[REMAINDER_W-1:0];
         quotient[bit_index] <= 1'b1;
       end
     end
@@ -160,7 +165,7 @@ module det_interp
           state <= divide_needed ? DIVIDE : FINISH;
         end
         DIVIDE: begin
-          if (bit_index == 2'd0)
+          if (bit_index == '0)
             state <= FINISH;
         end
         FINISH: begin
@@ -174,9 +179,17 @@ module det_interp
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Fraction table
+  // --------------------------------------------------------------------------
+
+  logic [3:0] magnitude;
+
+  assign magnitude = FRACTION_TABLE[quotient];
+
   always_ff @(posedge clk) begin
     if (state == FINISH)
-      fraction <= slope_negative ? -{1'b0, quotient} : {1'b0, quotient};
+      fraction <= slope_negative ? -{1'b0, magnitude} : {1'b0, magnitude};
   end
 
 endmodule

@@ -18,6 +18,9 @@ import random
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+from interp_table import FRACTION_TABLE, QUOTIENT_BITS  # noqa: E402
+
 SLICES = 4
 OCCASIONS = 4
 BEAMS = 8
@@ -92,7 +95,8 @@ def fraction(c, k):
     if v <= 0:
         return 0
     slope = n - a
-    size = min(8, (8 * abs(slope)) // v)
+    quotient = min(1 << QUOTIENT_BITS, (abs(slope) << QUOTIENT_BITS) // v)
+    size = FRACTION_TABLE[quotient]
     return size if slope >= 0 else -size
 
 
