@@ -42,6 +42,7 @@ top, balanced partitions  final (RC)    +25.2     0         +9.0       19       
 slice, sign-off build     final (RC)    +1.6      0         +7.7       82 tracks  0     26,408      ddaef2d
 detector, sign-off build  final (RC)    +2.1      0         +7.4       1 track    0     4,541       ddaef2d
 top, dense M8 and M9      final (RC)    +30.5     0         +9.3       23         0     150,622     ddaef2d
+detector, fraction table  placement     +22.2     0         +17.6      0.0986     none  2,768       a529c7e
 ========================  ============  ========  ========  =========  =========  ====  ==========  ===================
 
 Each run that decided something has a record in this folder: Detector
@@ -49,5 +50,10 @@ outline, Slice outline and scan order, Slice at one lane, Top placement,
 Slice clock tree and global routing, Partitions routed, Top routed and
 Sign-off build. The areas of the last six rows are cell and macro areas with
 the partitions counted as blocks at the top, from the final stage's report.
-The last three rows are the build of commit 4f22ece that the sign-off runs
-of runs/signoff.csv read.
+The three rows before the last are the build of commit 4f22ece that the
+sign-off runs of runs/signoff.csv read. The last row is the detector with
+the interpolation's fraction table, a change made after the RTL freeze,
+synthesized and placed by ``make check-detector`` (13,856 cells after
+synthesis against 13,935 at the freeze, 64.8% utilization). Its worst setup
+path through det_interp runs from the slope to the saturated quotient, with
++27.1 ps, and the division steps keep +52.5 ps. It was not routed.

@@ -60,6 +60,13 @@ a 10% derate.
 The bench figures come from the sign-off command's bench check on the same
 commit, which agrees at all three levels.
 
+The interpolation was changed after that build (plan, RTL freeze). With the
+change, the sign-off command's bench check passed all 12 runs at the
+detector and the top, with a report latency of 2,319 ns and 18 rescan
+cycles, and the detector was synthesized and placed with a worst setup
+slack of +22.2 ps (runs/README.rst, row "detector, fraction table"). The
+layout figures in the table were not rebuilt with it.
+
 ## Status
 
 Closed:
@@ -70,7 +77,8 @@ Closed:
   (tests/cases/), with self-checks.
 - RTL of every unit at full size (LANES = 1; 75,353 cells in a slice, 13,935
   in the detector, 10,914 of the top's own: about 326,000 in total), frozen
-  at commit ddaef2d (plan, RTL freeze).
+  at commit ddaef2d, with one later change to the interpolation (plan, RTL
+  freeze).
 - Top-level testbench: 12 runs pass at every level, with coverage of lines
   and branches above 97% and the mutant bars met at every level (slice 27
   of 30 and 17 of 20, detector 30 of 30 and 18 of 20, top 27 of 30 and 17 of 20).
@@ -86,13 +94,11 @@ Closed:
   project's checks and the sign-off command; CI runs the flow at full size
   through detailed routing at every level.
 
-Open (the first, second and fourth items stand in signoff/pending with their figures):
+Open (the first and third items stand in signoff/pending with their figures):
 - The slice's static IR drop in the project's bump feed model (0.89% VDD,
   0.83% VSS against its 0.5% share; the sign-off command reads 0.47%). Its
   worst pins lie on a cluster of gated-clock root buffers east of one SRAM.
   The total at the slices' pins, 1.94% at most, stays within the 3% limit.
-- The model's delay estimate of a single noise-free preamble, which misses
-  1/16 bin in 8 of 16 fractional delays (plan, Interpolation).
 - Mutant survivors without a test that shows them at the ports
   (tests/README.rst, Known weaknesses).
 - The top's static IR drop in the sign-off command (5.07% against 2.5%).
