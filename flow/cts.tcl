@@ -5,6 +5,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/optimize.tcl
+source $::env(FLOW_DIR)/port_clock.tcl
 
 set block [ord::get_db_block]
 
@@ -301,6 +302,9 @@ report_clock_latency -digits 1 > $report_dir/cts_tree_latency.rpt
 # take from the tree once it is built
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+if {$level ne "prach_top"} {
+    advance_late_port_registers clk 10.0 40.0
+}
 
 # Registered inputs leave about 8 ps between their setup and hold limits at
 # SS, so the 10 ps hold margin of the other paths cannot be met there. A

@@ -1,0 +1,148 @@
+# ============================================================================
+# port_clock.tcl
+# Earlier clock for late output port registers
+# ============================================================================
+
+# The budget of a registered output counts from the mean clock arrival, and
+# the register, its inverter and the port buffer take about 100 ps of the 130
+# at SS. A balanced tree still leaves some leaves 30 ps or more after the
+# mean, and an output register on such a leaf misses its budget whatever the
+# placement does. The late registers of each leaf move to a new leaf buffer of
+# the same kind beside them, fed from the clock net nearby whose arrival puts
+# them closest to the mean. A net two levels up would put them some 30 ps
+# before it, which the ports' hold at FF could not spare.
+
+proc port_register_clock_pins {} {
+    set pins {}
+    foreach port [get_ports * -filter "direction == output"] {
+        foreach pin [get_fanin -to $port -startpoints_only] {
+            if {[string match */CLK [get_full_name $pin]]} {
+                dict set pins [get_full_name $pin] $pin
+            }
+        }
+    }
+    return [dict values $pins]
+}
+
+proc iterm_of {pin} {
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        error "no instance for $name"
+    }
+    $inst findITerm [string range $name [expr {$slash + 1}] end]
+}
+
+# The buffer that drives a net, if a buffer does
+proc driving_buffer {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return ""
+    }
+    $driver getInst
+}
+
+proc centre_x {inst} {
+    set box [$inst getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+proc centre_y {inst} {
+    set box [$inst getBBox]
+    expr {([$box yMin] + [$box yMax]) / 2}
+}
+
+proc advance_late_port_registers {clock late_limit reach} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reach [expr {round($reach * $dbu)}]
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival $clock slow]
+    set limit [expr {$mean + $late_limit}]
+
+    # Late registers, grouped by their leaf buffer
+    set groups {}
+    foreach pin [port_register_clock_pins] {
+        if {[get_property $pin arrival_max_rise] <= $limit} {
+            continue
+        }
+        set iterm [iterm_of $pin]
+        set leaf [driving_buffer [$iterm getNet]]
+        if {$leaf eq ""} {
+            continue
+        }
+        dict lappend groups [$leaf getName] $pin
+    }
+
+    # Feeds: the input nets of the tree's buffers, with their arrival there
+    set feeds {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} {
+            continue
+        }
+        set input [$inst findITerm A]
+        if {[$input getNet] eq "NULL"} {
+            continue
+        }
+        set arrival [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+        lappend feeds [list [centre_x $inst] [centre_y $inst] $arrival [$input getNet]]
+    }
+
+    set index 0
+    set moved 0
+    dict for {leaf_name pins} $groups {
+        set leaf [$block findInst $leaf_name]
+        set x 0
+        set y 0
+        set arrival 0
+        foreach pin $pins {
+            set inst [[iterm_of $pin] getInst]
+            incr x [centre_x $inst]
+            incr y [centre_y $inst]
+            set arrival [expr {$arrival + [get_property $pin arrival_max_rise]}]
+        }
+        set count [llength $pins]
+        set x [expr {$x / $count}]
+        set y [expr {$y / $count}]
+        # Delay from the leaf's input to its registers, which the new leaf
+        # will repeat from its feed
+        set stage [expr {$arrival / $count - [get_property [get_pins $leaf_name/A] arrival_max_rise]}]
+
+        set best ""
+        foreach feed $feeds {
+            lassign $feed feed_x feed_y feed_arrival feed_net
+            if {abs($feed_x - $x) + abs($feed_y - $y) > $reach} {
+                continue
+            }
+            set error [expr {abs($feed_arrival + $stage - $mean)}]
+            if {$best eq "" || $error < $best_error} {
+                set best $feed_net
+                set best_error $error
+                set best_arrival [expr {$feed_arrival + $stage}]
+            }
+        }
+        if {$best eq "" || $best_arrival >= $arrival / $count} {
+            continue
+        }
+
+        set buffer [odb::dbInst_create $block [$leaf getMaster] port_clock_buffer_$index]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block port_clock_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $best
+        [$buffer findITerm Y] connect $net
+        foreach pin $pins {
+            [iterm_of $pin] connect $net
+        }
+        puts [format "%-24s %3d port registers from %-24s onto %-24s %+6.1f ps to %+6.1f ps" [$buffer getName] $count \
+            $leaf_name [$best getName] [expr {$arrival / $count - $mean}] [expr {$best_arrival - $mean}]]
+        incr moved $count
+        incr index
+    }
+    add_global_connection -net VDD -inst_pattern {port_clock_buffer_.*} -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern {port_clock_buffer_.*} -pin_pattern {^VSS$} -ground
+    global_connect
+    puts [format "port registers later than %.1f ps (mean %.1f ps): %d moved onto %d new leaves" $limit $mean $moved $index]
+}
