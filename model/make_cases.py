@@ -989,6 +989,133 @@ def sets():
     return len(reports)
 
 
+LATE_ROOTS = [43, 109]
+LATE_KEPT = 30
+LATE_WINDOWS = {1: [1, 6], 2: [3, 5], 3: [0, 4]}
+
+# End report flags by (slot, occasion), from the rule of the specification
+# and not from the model
+LATE_FLAGS = {(1, 0): 1, (1, 1): 1, (2, 0): 0, (2, 1): 1, (3, 0): 0, (3, 1): 1}
+
+
+def late_error():
+    """Ingress errors inside an occasion's last transform, after its first
+    beat.
+
+    In slot 1, stream 1 omits the pairs of occasion 0, beam 7 from
+    LATE_KEPT on, and the next beat belongs to occasion 1, beam 0. In slot 2,
+    stream 2 sends the first LATE_KEPT pairs of occasion 1, beam 7 and then
+    the mark of slot 3. In slot 3, stream 3 sends a beat of occasion 3 in
+    place of pair LATE_KEPT of occasion 1, beam 7, a tag error with two
+    occasions, and the rest of that transform, which is dropped.
+
+    The model is given zeros where the ingress completes a transform with
+    zeros. The end reports take their error flag from LATE_FLAGS.
+    """
+    name = "late_error"
+    rng = case_rng(name)
+    preamble_rng = case_rng("late_error-preambles")
+    slots = [standard_slot(preamble_rng, number, LATE_ROOTS, 1, windows, 4000)
+             for number, windows in sorted(LATE_WINDOWS.items())]
+    config = (table_writes() + slice_writes(LATE_ROOTS, 1, 1) + detector_writes(8, 32, 48)
+              + kernel_writes())
+
+    last = (0, len(LATE_ROOTS) - 1, model.BEAMS - 1)
+    cuts = {(1, 1): (0, 0, model.BEAMS - 1), (2, 2): last, (3, 3): last}
+    streams = [[] for _ in range(model.SLICES)]
+    items = [[] for _ in range(model.SLICES)]
+    for slot in slots:
+        blocks = slot_blocks(rng, slot)
+        for n in range(model.SLICES):
+            for key in sorted(blocks[n]):
+                beats = blocks[n][key]
+                fed = model_items(beats)
+                if cuts.get((slot.number, n)) == key:
+                    zeros = [(tag, 0) for tag, _ in fed[LATE_KEPT:]]
+                    fed = fed[:LATE_KEPT] + zeros
+                    if slot.number < 3:
+                        beats = beats[:LATE_KEPT]
+                    else:
+                        wrong = [0, beats[LATE_KEPT][1] | (3 << 7), beats[LATE_KEPT][2]]
+                        beats = beats[:LATE_KEPT] + [wrong] + beats[LATE_KEPT + 1:]
+                streams[n] += beats
+                items[n] += fed
+
+    trace = []
+    (reports,) = run_model(config, [items], trace)
+    check_margins(name, trace, set(LATE_WINDOWS))
+    plan = {(slot.number, o): slot.preambles[o] for slot in slots for o in range(len(LATE_ROOTS))}
+    check_detections(name, reports, plan)
+
+    flagged = []
+    for index, word in enumerate(reports):
+        fields = model.decode_report(word)
+        if fields["kind"] == model.REPORT_END:
+            flag = LATE_FLAGS[(fields["slot"], fields["occasion"])]
+            reports[index] = word & ~(0x1F << 21) | (flag << 21)
+            flagged.append((fields["slot"], fields["occasion"]))
+    if sorted(flagged) != sorted(LATE_FLAGS):
+        raise CaseError(f"{name}: end reports for {flagged}")
+    if len(reports) != 18:
+        raise CaseError(f"{name}: {len(reports)} reports, 18 planned")
+    notes = [f"Pairs kept in each cut transform {LATE_KEPT}, end report flags by "
+             f"(slot, occasion) {LATE_FLAGS}"]
+    write_case(name, config, streams, reports, [SLOT_MALFORMED] * len(slots), notes)
+    return len(reports)
+
+
+PARTIAL_WINDOWS = {1: [3, 10], 2: [5, 12], 3: [2, 14]}
+
+
+def reset_partial():
+    """A rst_n pulse after stream 0 alone has taken the mark of slot 2.
+
+    The testbench stops stream 0 inside occasion 0 of slot 2 and streams 1
+    to 3 inside occasion 3 of slot 1, and pulses rst_n once the reports of
+    slot 1's occasions 0 to 2 are in. Slices 1 to 3 then take slot 2 and
+    slice 0 slot 3, so every occasion's set releases slot 2 with a
+    slot-mismatch report, and slot 3 is served. The registers keep their
+    reset values, as in slot_reset.
+    """
+    name = "reset_partial"
+    rng = case_rng(name)
+    preamble_rng = case_rng("reset_partial-preambles")
+    roots = [1] * model.OCCASIONS
+    slots = []
+    for number, windows in sorted(PARTIAL_WINDOWS.items()):
+        preambles = []
+        for occasion in range(model.OCCASIONS):
+            preambles.append([Preamble(w, reset_delay(w, occasion, number),
+                                       standard_amplitude(4000, w, occasion, number),
+                                       random_gains(preamble_rng)) for w in windows])
+        slots.append(Slot(number, roots, 1, preambles))
+    config = table_writes() + kernel_writes()
+
+    per_slot = [slot_blocks(rng, slot) for slot in slots]
+    streams = [[] for _ in range(model.SLICES)]
+    for blocks in per_slot:
+        for n in range(model.SLICES):
+            streams[n] += flatten(blocks[n])
+
+    first = [model_items(flatten(per_slot[0][n])) for n in range(model.SLICES)]
+    last = [model_items(flatten(per_slot[2][n])) for n in range(model.SLICES)]
+    trace = []
+    before, after = run_model(config, [first, last], trace)
+    cut = model.OCCASIONS - 1
+    before = [word for word in before if model.decode_report(word)["occasion"] != cut]
+    mismatches = [model.error_report(o, 2, model.ERROR_SLOT) for o in range(model.OCCASIONS)]
+    reports = before + mismatches + after
+    check_margins(name, trace, {1, 3})
+    plan = {(1, o): slots[0].preambles[o] for o in range(cut)}
+    plan.update({(3, o): slots[2].preambles[o] for o in range(model.OCCASIONS)})
+    check_detections(name, reports, plan)
+    if len(reports) != 25:
+        raise CaseError(f"{name}: {len(reports)} reports, 25 planned")
+    write_case(name, config, streams, reports,
+               [SLOT_INTERRUPTED, SLOT_RELEASED, SLOT_NORMAL])
+    return len(reports)
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "back_to_back": back_to_back,
@@ -1000,6 +1127,8 @@ CASE_BUILDERS = {
     "backpressure": backpressure,
     "edges": edges,
     "sets": sets,
+    "late_error": late_error,
+    "reset_partial": reset_partial,
 }
 
 
