@@ -81,13 +81,13 @@
       "+test=paced",
       "+test=full_scale",
       "+test=malformed",
+      "+test=late_error",
       "+test=slot_reset",
+      "+test=reset_partial",
       "+test=root_change",
       "+test=backpressure",
-      "+test=ring",
-      "+test=registers",
-      "+test=reset_cross",
-      "+test=reset_min"
+      "+test=ring,registers",
+      "+test=reset_cross,reset_min"
     ]
   },
   "spec": "doc/plan.rst",

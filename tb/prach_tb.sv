@@ -28,6 +28,7 @@ module prach_tb;
   localparam int  OFFER_CYCLES        = 300;
   localparam int  DONE_CYCLES         = 1000;
   localparam int  TIMEOUT_UNIT        = 256;
+  localparam int  PARTIAL_BEATS       = 100;
 
   localparam logic [11:0] ROOT0        = 12'h000;
   localparam logic [11:0] OCC_COUNT    = 12'h004;
@@ -293,6 +294,29 @@ module prach_tb;
     end
   end
 
+  // Ingress error flag of the end reports, by slot and occasion, where a run
+  // sets one: 0 or 1, or -1 for none
+  int    flag_expected [16][OCCASIONS];
+  string flag_cause    [16][OCCASIONS];
+  int    flags_checked;
+
+  always @(posedge clk)
+    if (rpt_valid === 1'b1 && rpt_ready === 1'b1 && rpt_data[41:40] == REPORT_END
+        && flag_expected[rpt_data[45:42]][rpt_data[47:46]] >= 0) begin
+      flags_checked++;
+      if (int'(rpt_data[21]) != flag_expected[rpt_data[45:42]][rpt_data[47:46]])
+        fail($sformatf("end report of slot %0d, occasion %0d has ingress error flag %0d, not %0d (%s)",
+                       rpt_data[45:42], rpt_data[47:46], rpt_data[21],
+                       flag_expected[rpt_data[45:42]][rpt_data[47:46]],
+                       flag_cause[rpt_data[45:42]][rpt_data[47:46]]));
+    end
+
+  function automatic void expect_flag(input int slot, input int occasion, input int flag,
+                                      input string cause);
+    flag_expected[slot][occasion] = flag;
+    flag_cause[slot][occasion]    = cause;
+  endfunction
+
   // ==========================================================================
   // Small helpers
   // ==========================================================================
@@ -311,6 +335,7 @@ module prach_tb;
 
   task automatic power_on();
     begin_step("power-on reset");
+    core_reset_ns = $realtime;
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
     fork
@@ -777,6 +802,32 @@ module prach_tb;
     test_sets();
   endtask
 
+  // Errors inside the last transform of an occasion, after its first beat.
+  // Stream 1 leaves pairs out of slot 1's occasion 0, beam 7, stream 2 cuts
+  // slot 2's occasion 1, beam 7 with the mark of slot 3, and stream 3 ends
+  // slot 3's occasion 1, beam 7 with a tag error. Bit 21 of every end report
+  // is checked against the flags set here as well as against expected.hex.
+  task automatic test_late_error();
+    logic [5:0] status [SLICES];
+    status[0] = 6'b000000;
+    status[1] = 6'b000010;
+    status[2] = 6'b010000;
+    status[3] = 6'b000001;
+    expect_flag(1, 0, 1, "pairs missing in its last transform, found at the next transform");
+    expect_flag(1, 1, 1, "pairs missing in an earlier transform of the slot");
+    expect_flag(2, 0, 0, "no error in slot 2 before the occasion ends");
+    expect_flag(2, 1, 1, "last transform cut by the next slot's mark");
+    expect_flag(3, 0, 0, "slot 2 abandoned, no error in slot 3 before the occasion ends");
+    expect_flag(3, 1, 1, "tag error inside its last transform");
+    run_case("late_error", 1'b0);
+    if (flags_checked != 6)
+      fail($sformatf("%0d end reports had their error flag checked, not 6", flags_checked));
+    for (int n = 0; n < SLICES; n++)
+      u_ring.post_read(slice_reg(n, STATUS), {26'h0, status[n]}, 32'h3F);
+    u_ring.post_read(DET_STATUS, 32'h0, 32'h7);
+    u_ring.wait_quiet();
+  endtask
+
   // A set times out TIMEOUT x 256 cycles after its first done beat, which
   // follows the occasion's last beat on the slice that sent it. The bench
   // allows DONE_CYCLES from that beat to the error report.
@@ -943,6 +994,77 @@ module prach_tb;
     stream_run = '1;
     wait_traffic_done();
     end_checks(1'b0);
+  endtask
+
+  // Stream 0 alone has taken the mark of slot 2 when rst_n pulses, while
+  // streams 1 to 3 stand in occasion 3 of slot 1 and slice 0's done beat of
+  // that occasion waits in its set. After the pulse slices 1 to 3 take slot
+  // 2 and slice 0 takes slot 3. Streams 1 to 3 send slot 2 first, stream 0
+  // then sends slot 3, and streams 1 to 3 send their slot 3 only after the
+  // four slot-mismatch reports, which fixes the order of the reports.
+  task automatic test_reset_partial();
+    int          slot_one;
+    int          early;
+    int          late;
+    logic [31:0] data;
+    load_case("reset_partial");
+    slot_one = u_report.leading(int'(u_report.expected[0][45:42]));
+    power_on();
+    configure();
+    u_report.restart(slot_one);
+    start_streams(0);
+    u_stream0.stop = u_stream0.mark_index(1) + PARTIAL_BEATS;
+    u_stream1.stop = u_stream1.occasion_index(0, 2'd3) + PARTIAL_BEATS;
+    u_stream2.stop = u_stream2.occasion_index(0, 2'd3) + PARTIAL_BEATS;
+    u_stream3.stop = u_stream3.occasion_index(0, 2'd3) + PARTIAL_BEATS;
+
+    begin_step("slot 1 up to the reset point");
+    wait_traffic_done();
+    wait_clk(DONE_CYCLES);
+    for (int n = 0; n < SLICES; n++)
+      if (stream_last_mark(n) != ((n == 0) ? 2 : 1))
+        fail($sformatf("stream %0d stands in slot %0d at the reset point", n, stream_last_mark(n)));
+
+    begin_step("rst_n pulse with stream 0 alone in slot 2");
+    assert_core_reset();
+    wait_clk(2 * RST_MIN_CYCLES);
+    release_with_reads(1'b1, 1'b0, TOP_SCRATCH, early, late);
+    check_release(1'b0, early, late, data);
+    reconfigure();
+    u_report.restart(u_report.count - slot_one, slot_one);
+
+    begin_step("slot 2 on streams 1 to 3");
+    u_stream1.stop = u_stream1.mark_index(2);
+    u_stream2.stop = u_stream2.mark_index(2);
+    u_stream3.stop = u_stream3.mark_index(2);
+    stream_run = 4'b1110;
+    wait_clk(2);
+    while (!u_stream1.finished || !u_stream2.finished || !u_stream3.finished) begin
+      @(posedge clk);
+      check_helpers();
+    end
+    wait_clk(DONE_CYCLES);
+    if (u_report.next != slot_one)
+      fail("a report left before slice 0 sent a done beat after the reset");
+
+    begin_step("slot 3 on stream 0, slot 2 released");
+    u_stream0.stop = u_stream0.length;
+    stream_run[0]  = 1'b1;
+    while (u_report.next < slot_one + OCCASIONS) begin
+      @(posedge clk);
+      check_helpers();
+    end
+
+    begin_step("slot 3 on streams 1 to 3");
+    u_stream1.stop = u_stream1.length;
+    u_stream2.stop = u_stream2.length;
+    u_stream3.stop = u_stream3.length;
+    wait_traffic_done();
+    end_checks(1'b0);
+    for (int n = 0; n < SLICES; n++)
+      u_ring.post_read(slice_reg(n, STATUS), 32'h0, 32'h3F);
+    u_ring.post_read(DET_STATUS, 32'h2, 32'h7);
+    u_ring.wait_quiet();
   endtask
 
   // config_mid.hex is performed after every stream has passed the mark of
@@ -1708,6 +1830,41 @@ module prach_tb;
   // Main sequence
   // ==========================================================================
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload":      test_workload();
+      "back_to_back":  test_back_to_back();
+      "paced":         run_case("paced", 1'b1, 1'b1);
+      "full_scale":    test_full_scale();
+      "malformed":     test_malformed();
+      "late_error":    test_late_error();
+      "slot_reset":    test_slot_reset();
+      "reset_partial": test_reset_partial();
+      "root_change":   test_root_change();
+      "backpressure":  test_backpressure();
+      "ring":          test_ring();
+      "reset_cross":   test_reset_cross();
+      "reset_min":     test_reset_min();
+      "registers":     test_registers();
+      default:         fail({"unknown test ", name});
+    endcase
+  endtask
+
+  // +test takes one name or several joined by commas, run in that order
+  string names [$];
+
+  function automatic void split_names();
+    int first;
+    first = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        if (i == first)
+          fail({"empty name in +test=", test});
+        names.push_back(test.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
   initial begin
     clk              = 1'b0;
     ring_clk         = 1'b0;
@@ -1727,6 +1884,11 @@ module prach_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.678;
     ring_phase_ns = random_ns(0.0, RING_PERIOD_NS);
+    split_names();
+    flags_checked = 0;
+    for (int s = 0; s < 16; s++)
+      for (int o = 0; o < OCCASIONS; o++)
+        flag_expected[s][o] = -1;
 
     // The design's own assertions hold once the power-on reset has reached
     // every register. From a random start the reset pipeline of the top
@@ -1744,21 +1906,8 @@ module prach_tb;
 
     // The helpers set up their own state at time 0
     #1.0;
-    case (test)
-      "workload":     test_workload();
-      "back_to_back": test_back_to_back();
-      "paced":        run_case("paced", 1'b1, 1'b1);
-      "full_scale":   test_full_scale();
-      "malformed":    test_malformed();
-      "slot_reset":   test_slot_reset();
-      "root_change":  test_root_change();
-      "backpressure": test_backpressure();
-      "ring":         test_ring();
-      "reset_cross":  test_reset_cross();
-      "reset_min":    test_reset_min();
-      "registers":    test_registers();
-      default:        fail({"unknown test ", test});
-    endcase
+    foreach (names[i])
+      run_test(names[i]);
     pass();
   end
 

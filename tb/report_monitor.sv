@@ -129,9 +129,9 @@ module report_monitor
         detections[n][o] = 0;
   endfunction
 
-  function automatic void restart(input int reports);
-    limit = reports;
-    next  = 0;
+  function automatic void restart(input int reports, input int first = 0);
+    limit = first + reports;
+    next  = first;
     mode  = CHECK;
     clear_detections();
   endfunction
