@@ -113,7 +113,7 @@ runs.
      - high
      - Every done beat and release carries the slot number. The detector
        combines equal numbers only and releases the slices that trail.
-     - slot_reset
+     - slot_reset, reset_partial
    * - S2
      - A pause in the middle of the next transform held the previous
        transform's results inside the delay-feedback stages, so occasion 0
@@ -202,8 +202,10 @@ runs.
 Open coverage
 =============
 
-Case S1 is covered at the top level only by a rst_n pulse in the middle of a
-slot on all four streams at once (run slot_reset), and at the detector by its
-unit test's slot-mismatch scenario. A top-level run that resets after stream
-0 alone has taken a slot's mark, with the other streams behind, is not yet
-in the testbench.
+Case S1 is covered at the top level by a rst_n pulse in the middle of a slot
+on all four streams at once (run slot_reset) and by a pulse after stream 0
+alone has taken a slot's mark, with the other streams behind (run
+reset_partial), and at the detector by its unit test's slot-mismatch
+scenario. In reset_partial the streams resume one after the other, so that
+the reports leave in a fixed order. Streams that resume together after such
+a pulse are not run.
