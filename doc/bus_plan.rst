@@ -294,9 +294,10 @@ Layers
 
 The partitions route on M1 to M6, and their bus pins are on M6 at the east
 and west edges and on M5 at the south edge. The top routes signals on M2 to
-M7 in the channels and only on M7 over the partitions, and M8 and M9 carry
-the power mesh. The following table gives the use of each layer by the
-buses at the top.
+M7 in the channels. M7 over the partitions carries the top's supply straps
+0.64 um apart, so no signal crosses a partition, and M8 and M9 carry the
+power mesh. The following table gives the use of each layer by the buses at
+the top.
 
 =====  ==========  ================================================================
 Layer  Direction   Use by the buses at the top
@@ -309,8 +310,8 @@ M5     vertical    drops from the south pins of the partitions and the top, and
 M6     horizontal  sum and command bits across a vertical channel in their slot
                    rows, report pins, and the configuration and response buses
                    along the south channel
-M7     vertical    the only signal layer over the partitions, shared with the
-                   top's power straps
+M7     vertical    drops to the stations in a channel band, as M5 does; over
+                   the partitions the supply straps take every track
 =====  ==========  ================================================================
 
 A sum or command bit without a station crosses its 8.10 um channel as a

@@ -823,16 +823,23 @@ partition  M5 straps, over the SRAM bars    0.120   2.7
 partition  M6 straps, the supply pins       0.288   5.4
 top        M1, M2 rails in the channels     0.018   0.54      0.078
                                                               (to M7)
-top        M7 straps                        0.544   10.8      0.34 x 0.08
+top        M7 straps in the channels        0.544   10.8
+top        M7 straps over the partitions    0.544   1.28      0.34 x 0.08
                                                               (to M6)
-top        M8 straps                        1.8     7.2
-top        M9 straps, the supply pins       1.8     7.2       0.114
+top        M8 straps                        1.8     5.6
+top        M9 straps, the supply pins       1.8     5.6       0.114
                                                               (to M8)
 =========  ===============================  ======  ========  ==========
 
 No signal is routed above M7, so the M8 and M9 straps are as wide as the
-kit's rules allow (2 um at most) and each rail covers a quarter of each
-layer: the bumps' current spreads there before it reaches the M7 straps.
+kit's rules allow (2 um at most), 1.0 um apart (the least spacing of long
+edges), and each rail covers about a third of each layer: the bumps'
+current spreads there before it reaches the M7 straps. The top routes no
+signal over a partition, so M7 there carries straps of the two rails in
+turn, 0.64 um apart, with a VDD strap on the middle of the partition's
+supply pins. A partition's current enters the top grid through every pin
+and strap crossing, and its pins (1.3 ohm/um) carry it no further than to
+the nearest strap.
 
 In a partition, an M5 strap that crosses an SRAM's M4 supply bars within
 0.1 um of the SRAM's pin column gets no via there: the via's M4 landing

@@ -42,37 +42,76 @@ if {$level ne "prach_top"} {
 # Top grid
 # ----------------------------------------------------------------------------
 
-# M7 straps reach the partitions' M6 pins and the channel rails, and an M8
-# and M9 mesh spreads the bump current. The cut pitches keep the via arrays
-# within the kit's V6 and V8 spacing rules: the stacked vias from the channel
-# rails to M7 took the technology LEF's 34 nm V6 spacing without one, which
-# the kit's deck reads as 24,768 V6 spacing errors.
+# M7 straps feed the channel rails, and an M8 and M9 mesh spreads the bump
+# current. No signal is routed above M7, so M8 and M9 carry only the supply,
+# in straps 1.8 um wide and 1.0 um apart (the deck's least spacing for long
+# edges), 5.6 um apart for each rail. Each rail then covers about a third of
+# each layer. A partition's current enters the mesh along the middles of its
+# pins, and only M8 carries it east and west to the bumps' columns: with
+# straps 7.2 um apart, a trial of the check's solver on this grid read 2.70%
+# at u_slice2, the slice farthest from a VDD column (run "Top grid").
 #
-# No signal is routed above M7, so M8 and M9 carry only the supply. With
-# 1.6 um straps 25 um apart, the bump feed model read 23.7 mV (3.8%) of drop
-# in the top grid beside the slices' supply pins against its 2.5% share;
-# with 1.8 um straps (the deck allows 2 um at most) 7.2 um apart, each rail
-# covers a quarter of each layer and the drop read 9.1 mV (1.4%).
+# The cut pitches keep the via arrays within the kit's V6 and V8 spacing
+# rules: the stacked vias from the channel rails to M7 took the technology
+# LEF's 34 nm V6 spacing without one, which the kit's deck reads as 24,768
+# V6 spacing errors.
 if {$level eq "prach_top"} {
     define_pdn_grid -name core -voltage_domains CORE -pins M9
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-    add_pdn_stripe -grid core -layer M8 -width 1.8   -spacing 1.8   -pitch 7.2  -offset 4.0
-    add_pdn_stripe -grid core -layer M9 -width 1.8   -spacing 1.8   -pitch 7.2  -offset 4.0
+    add_pdn_stripe -grid core -layer M8 -width 1.8   -spacing 1.0   -pitch 5.6  -offset 4.0
+    add_pdn_stripe -grid core -layer M9 -width 1.8   -spacing 1.0   -pitch 5.6  -offset 4.0
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
     add_pdn_connect -grid core -layers {M7 M8}
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+}
 
-    set partitions {}
+# ----------------------------------------------------------------------------
+# Straps over the partitions
+# ----------------------------------------------------------------------------
+
+# The sign-off IR check takes each partition's whole current at the middle
+# of each of its M6 supply pins. With the top's M7 straps 10.8 um apart, the
+# pins' own metal (1.3 ohm/um) carried it up to 5.5 um to the nearest strap,
+# 29 of the 35.5 mV that the sign-off build read at u_slice1. Each partition
+# therefore gets a grid of its own, with a VDD strap on the middle of its
+# pins and straps of the two rails in turn 0.64 um apart across its whole
+# width (the widest M7 that the kit allows, 0.096 um apart). The top routes
+# no signal over a partition, so these straps take no track that it uses,
+# and they carry the current north and south to the bumps' rows as well.
+# With them and the mesh above, the check reads 2.17% on VDD and 2.27% on
+# VSS against 2.5% (run "Top grid").
+if {$level eq "prach_top"} {
+    set dbu        [[ord::get_db_tech] getDbUnitsPerMicron]
+    set m7_width   0.544
+    set m7_spacing 0.096
+    set m7_pitch   [expr {2 * ($m7_width + $m7_spacing)}]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend partitions [$inst getName]
+        if {![[$inst getMaster] isBlock]} {
+            continue
         }
+        set name [$inst getName]
+        set middle ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] eq "POWER"} {
+                set middle [expr {([[$iterm getBBox] xCenter] - [[$inst getBBox] xMin]) / double($dbu)}]
+            }
+        }
+        if {$middle eq ""} {
+            error "partition $name has no power pin"
+        }
+        # The grid starts with VSS, half a pitch west of the middle
+        set offset [expr {$middle - $m7_pitch / 2}]
+        set offset [expr {$offset - floor($offset / $m7_pitch) * $m7_pitch}]
+        define_pdn_grid -name $name -voltage_domains CORE -macro -instances "^${name}\$"
+        add_pdn_stripe -grid $name -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+            -offset $offset -starts_with GROUND
+        add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch {0.34 0.08}
+        add_pdn_connect -grid $name -layers {M7 M8}
+        puts [format "partition %s: VDD strap on its pins' middle, %.3f um from its west edge" $name $middle]
     }
-    define_pdn_grid -name partitions -voltage_domains CORE -macro -instances $partitions
-    add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 
 pdngen
