@@ -82,11 +82,13 @@ runs.
        share.
      - high
      - 0.5% per partition and 2.5% for the top, feed points on the M9 straps
-       under each bump pad, M8 and M9 straps 1.8 um wide and 7.2 um apart
-       for each rail.
-     - signoff ir at every level (slice 0.47%, detector 0.39%) and
-       ``make ir-LEVEL``: the top grid 1.44% and every sum at a partition
-       pin at most 1.94% pass, the slice's own model reads 0.89% (open)
+       under each bump pad, M8 and M9 straps 1.8 um wide and 5.6 um apart
+       for each rail, M7 straps of the two rails 0.64 um apart over the
+       partitions.
+     - signoff ir at every level (slice 0.47%, detector 0.39%, top 2.27%
+       fed at the bumps) and ``make ir-LEVEL``: the top grid 1.32% and
+       every sum at a partition pin at most 1.23% pass, the slice's own
+       model reads 0.89% (open)
    * - R9
      - Channels and SRAM pin channels are under 14 um, so the kit's tap
        script leaves their rows without taps.

@@ -42,12 +42,15 @@ top, balanced partitions  final (RC)    +25.2     0         +9.0       19       
 slice, sign-off build     final (RC)    +1.6      0         +7.7       82 tracks  0     26,408      ddaef2d
 detector, sign-off build  final (RC)    +2.1      0         +7.4       1 track    0     4,541       ddaef2d
 top, dense M8 and M9      final (RC)    +30.5     0         +9.3       23         0     150,622     ddaef2d
+top, partition straps     final (RC)    +27.5     0         +8.9       19         0     150,615     ddaef2d
 ========================  ============  ========  ========  =========  =========  ====  ==========  ===================
 
 Each run that decided something has a record in this folder: Detector
 outline, Slice outline and scan order, Slice at one lane, Top placement,
-Slice clock tree and global routing, Partitions routed, Top routed and
-Sign-off build. The areas of the last six rows are cell and macro areas with
-the partitions counted as blocks at the top, from the final stage's report.
-The last three rows are the build of commit 4f22ece that the sign-off runs
-of runs/signoff.csv read.
+Slice clock tree and global routing, Partitions routed, Top routed,
+Sign-off build and Top grid. The areas of the last seven rows are cell and
+macro areas with the partitions counted as blocks at the top, from the final
+stage's report. The three rows before the last are the build of commit
+4f22ece that the sign-off runs of runs/signoff.csv read. The last row is the
+top of that build rebuilt from its power grid stage with the grid of commit
+2fc9b75.

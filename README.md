@@ -22,10 +22,11 @@ PICTURE_STAGE=final`) and reduced in size. Supply straps are hidden.
 
 **The partitions are signed off; the top is not.** The sign-off command
 passes every check of the slice and of the detector (SIGNOFF PASS). At the
-top it passes every check but the static IR drop, whose model takes each
-partition's current at the middle of its supply pins; that item is open as
-a fault of the command, and the project's bump feed model stands in for it
-(see Status).
+top, the sign-off build passed every check but the static IR drop. The
+top's grid has since been rebuilt with supply straps over the partitions
+(run "Top grid"), and on it the IR check, fed at the plan's bumps, passes
+with 2.27%, as do timing, routing and the grid checks. The other checks of
+the top have not been run on the new grid (see Status).
 
 ## Targets and results
 
@@ -41,9 +42,9 @@ a 10% derate.
 |---|---|---|---|
 | Main clock, slice (routed, flow) | 678 ps, slack >= 0 | setup +1.6 ps, hold +7.7 ps, 0 router markers | flow, ECO stage |
 | Main clock, detector (routed, flow) | 678 ps, slack >= 0 | setup +2.1 ps, hold +7.4 ps, 0 router markers | flow, ECO stage |
-| Main clock, top (routed, partition views) | 678 ps, slack >= 0 | setup +30.5 ps, hold +9.3 ps, 0 router markers | flow, ECO stage |
+| Main clock, top (routed, partition views) | 678 ps, slack >= 0 | setup +27.5 ps, hold +8.9 ps, 0 router markers | flow, ECO stage (run "Top grid") |
 | Flat timing across the levels, func and shift | slack >= 0 | func setup +1.61 ps (SS), hold +7.42 ps (FF); shift setup +6,491 ps, hold +7.42 ps | `make flat-timing` |
-| Sign-off slack, every level, both modes, SS TT FF | slack >= 0 | slice setup +8.9 ps, hold +5.7 ps; detector setup +3.3 ps, hold +7.4 ps; top setup +29.5 ps, hold +6.5 ps | `signoff run` |
+| Sign-off slack, every level, both modes, SS TT FF | slack >= 0 | slice setup +8.9 ps, hold +5.7 ps; detector setup +3.3 ps, hold +7.4 ps; top setup +26.1 ps, hold +8.9 ps (run "Top grid") | `signoff run` |
 | Slice throughput, repetition cycles x lanes | <= 8,192 | 8,192 (8,192 x 1) | bench, +test=workload |
 | Rescan round trip | <= 20 cycles | 18 cycles | bench, +test=workload |
 | Report latency | <= 10 us | 2,254 ns | bench, +test=workload |
@@ -51,11 +52,11 @@ a 10% derate.
 | Utilization, detector | 64% +- 2 | 63.3% | `make check-detector` (CI build of e34d4cf) |
 | SLVT share per level | <= 28% | slice 15.9%, detector 8.0%, top 9.8% (final) | scripts/slvt_share.py |
 | Outline | 5:1, channels <= 12 um | 942.52 x 188.46 um (177,627 um2, 5.00:1), channels 8.53 um | plan, Outline |
-| Static IR drop, sign-off | 0.5% in each partition, 2.5% at the top | slice 0.47%, detector 0.39%; top 5.07% with each partition's current at the middle of its pins (open, see Status) | `signoff run` (ir) |
-| Static IR drop, bump feed model | 0.5% in each partition, 2.5% top grid, 3% in total | top grid 1.44% (VDD), sums at every partition pin at most 1.94%, detector 0.37%; slice 0.89% (over its share) | `make ir-top` |
+| Static IR drop, sign-off | 0.5% in each partition, 2.5% at the top | slice 0.47%, detector 0.39%; top 2.17% VDD, 2.27% VSS, fed at the bumps (run "Top grid") | `signoff run` (ir) |
+| Static IR drop, bump feed model | 0.5% in each partition, 2.5% top grid, 3% in total | top grid 1.32% (VDD), sums at every partition pin at most 1.23% (run "Top grid"), detector 0.37%; slice 0.89% (over its share) | `make ir-top` |
 | Line and branch coverage | >= 90% | slice 99.25% / 98.33%, detector 99.36% / 97.06%, top 99.20% / 97.71% | `signoff run` (coverage) |
 | Power (TT, workload) | none | slice 174.8 mW, detector 28.3 mW, top 736.2 mW with the partitions | `signoff run` (power) |
-| Sign-off of every level | SIGNOFF PASS | slice PASS, detector PASS, top SIGNOFF OPEN (28 checks pass, IR drop open as a fault of the command) | `signoff run` |
+| Sign-off of every level | SIGNOFF PASS | slice PASS, detector PASS; top SIGNOFF OPEN in the sign-off build (28 checks pass, IR drop open), and on the grid of run "Top grid" ir, timing, routing and grid pass, the other checks not run | `signoff run` |
 
 The bench figures come from the sign-off command's bench check on the same
 commit, which agrees at all three levels.
@@ -79,29 +80,31 @@ Closed:
   (`make equiv`), scan shift through every chain (`make scan-sim-LEVEL`),
   static IR drop (`make ir-LEVEL`) and the conformance checks.
 - Sign-off of the slice and the detector (SIGNOFF PASS, runs/signoff.csv),
-  and of every check at the top but IR drop (timing in both modes at SS,
-  TT and FF, DRC, LVS, levels, bench, coverage, mutants and gate-level
-  runs).
+  and of every check at the top but IR drop in the sign-off build (timing in
+  both modes at SS, TT and FF, DRC, LVS, levels, bench, coverage, mutants
+  and gate-level runs).
+- The top's static IR drop in the sign-off command, fed at the plan's bumps:
+  2.17% VDD and 2.27% VSS against 2.5% on the grid of run "Top grid", with
+  supply straps over the partitions where the command takes their current.
 - `make signoff` builds every level from an empty build folder and runs the
   project's checks and the sign-off command; CI runs the flow at full size
   through detailed routing at every level.
 
-Open (the first, second and fourth items stand in signoff/pending with their figures):
+Open (the first two items stand in signoff/pending with their figures):
 - The slice's static IR drop in the project's bump feed model (0.89% VDD,
   0.83% VSS against its 0.5% share; the sign-off command reads 0.47%). Its
   worst pins lie on a cluster of gated-clock root buffers east of one SRAM.
-  The total at the slices' pins, 1.94% at most, stays within the 3% limit.
+  The total at the slices' pins, 1.23% at most on the grid of run "Top
+  grid", stays within the 3% limit.
 - The model's delay estimate of a single noise-free preamble, which misses
   1/16 bin in 8 of 16 fractional delays (plan, Interpolation).
 - Mutant survivors without a test that shows them at the ports
   (tests/README.rst, Known weaknesses).
-- The top's static IR drop in the sign-off command (5.07% against 2.5%).
-  The command takes each partition's whole current at the middle of each of
-  its M6 supply pins, so 29 of the 35.5 mV that it reads at u_slice1 lie in
-  the 5.5 um of the slice's own pin metal between that middle and the top's
-  nearest M7 straps. It stands in signoff/pending as a fault of the command,
-  and the project's bump feed model (`make ir-top`) stands in for it: 1.44%
-  in the top grid and at most 1.94% in total at the partitions' pins.
+- A whole sign-off run of the top on the grid of run "Top grid". The IR,
+  timing, routing and grid checks were run on it; the other checks, the
+  project's equivalence, scan shift and flat timing of the top, and the
+  partitions' own IR model with the top's new strap pitch have not been run
+  on it.
 - The known limitations of the design (doc/plan.rst, section Known
   limitations).
 
