@@ -59,8 +59,8 @@ stage of the top, with the partitions' power alone (174.8 mW for each slice
 and 28.3 mW for the detector, from their sign-off runs), the kit's
 resistances and the final feed list of each grid. These trials ran outside
 the repository and are not kept. The following table gives the worst drop
-of each trial. The last grid, rebuilt and routed, read exactly the same in
-the sign-off check.
+of each trial. The taken grid, rebuilt and routed, read the same drops in
+the sign-off check (15.2 and 15.9 mV).
 
 ==============================================  ===================  ===================
 Grid of the top                                 VDD (mV, at)         VSS (mV, at)
@@ -70,7 +70,7 @@ seven M7 straps at each middle, M8 and M9 7.2   27.8, u_slice2       23.1, u_sli
 M7 1.28 apart over partitions, M8 and M9 7.2    18.9, u_slice2       17.1, u_slice3
 as above, M8 5.6                                16.4, u_slice2       15.3, u_slice3
 as above, M8 and M9 5.6 (taken)                 15.2, u_slice2       15.9, u_slice0
-as above, M8 2.0 wide and 6.0 apart             18.2, u_slice2       19.2, u_slice0
+taken grid, M8 2.0 wide and 6.0 apart           18.2, u_slice2       19.2, u_slice0
 ==============================================  ===================  ===================
 
 The last trial read more than the taken grid although its M8 covers more of
@@ -79,14 +79,16 @@ the layer. It was not examined further.
 3. Results
 ==========
 
-The sign-off IR check of the top passes.
+The sign-off IR check of the top passes
+(``signoff run signoff/prach_top.toml --only ir -j 4``). The following
+lines are its verdict and the two items of its report.
 
 .. code::
 
    PASS  ir           2 of 2 items passed, 759 s
            note: static, with ideal supplies: VDD at the 1320 points of power.sources; VSS at the 1760 points of power.sources
-   pass drop/VDD: 2.1706 % (at most 2.5), 15.2 mV at u_slice2 (537.174, 98.541)
-   pass drop/VSS: 2.2686 % (at most 2.5), 15.9 mV at u_slice0 (108.63, 98.157)
+   drop/VDD  pass  2.1706 % (at most 2.5), 15.2 mV at u_slice2 (537.174, 98.541)
+   drop/VSS  pass  2.2686 % (at most 2.5), 15.9 mV at u_slice0 (108.63, 98.157)
 
 Its solver read 736 mW (``Total power : 7.36e-01 W``), so each partition
 counted with the power of its own sign-off run. The following table gives
@@ -100,8 +102,8 @@ sign-off IR, every M9 strap a source   5.07% VDD                   not run
 sign-off IR, bump feed                 7.25% VDD, 6.20% VSS        2.17% VDD, 2.27% VSS
                                        (first feed list)
 bump feed model, top grid              1.44% VDD, 1.21% VSS        1.32% VDD, 1.29% VSS
-bump feed model, sum at partition      1.94% (VDD, u_slice1)       1.23% (VDD, u_slice0)
-pins, at most
+bump feed model, most at a partition   1.94% (VDD, u_slice1)       1.23% (VDD, u_slice0
+                                                                   and u_slice3)
 setup WNS (ps)                         +30.5                       +27.5
 hold WNS (ps)                          +9.3                        +8.9
 global-route overflow (tracks)         23                          19
@@ -121,9 +123,9 @@ The bump feed model is ``make ir-top``, with the partitions' results of
 ``make ir-detector`` (0.365% VDD, 0.335% VSS). Its worst VSS pin now lies on
 a port buffer in the strip north of u_slice0 (8.10 mV at 105.68, 186.30 um),
 where the top's M7 straps are short pieces between the partitions and the
-die edge. No VSS strap of M8 crosses that strip, and the power grid stage
-says so (PDN-0178, remaining channel on M7 for VSS); those cells are fed
-over their M2 rails from the straps in the channels.
+die edge. No VSS strap of M8 crosses that strip, which the power grid
+stage reports as a channel left without a VSS strap on M7. Those cells are
+fed over their M2 rails from the straps in the channels.
 
 ``make ir-slice`` reran the slice's layout stages from its power grid stage,
 since their hashes hold ``flow/pdn.tcl``. The slice's final DEF came out the
