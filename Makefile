@@ -233,7 +233,7 @@ ci-%: check-% early-% routed-check-% equiv-% scan-sim-%
 # options such as --record or -j to the command.
 SIGNOFF_DIR   := $(BUILD_ROOT)/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := equiv scan-sim-slice scan-sim-detector scan-sim-top flat-timing ir-slice ir-detector ir-top
+SIGNOFF_STEPS := equiv scan-sim-slice scan-sim-detector scan-sim-top flat-timing ir-slice ir-detector ir-top bump-sources
 signoff_level = signoff run signoff/prach_$(1).toml -D build=$(BUILD_ROOT) $(SIGNOFF_FLAGS) \
     --out $(SIGNOFF_DIR)/prach_$(1) > $(SIGNOFF_DIR)/prach_$(1).out 2>&1
 signoff:
@@ -357,7 +357,13 @@ ir-top: $(top_dir)/final.odb $(call ir_result,slice) $(call ir_result,detector)
 	    PARTITION_RESULTS="$(call ir_result,slice) $(call ir_result,detector)" \
 	    $(call PLACE_ROUTE,scripts/ir_drop.tcl,$(IR_DIR)/prach_top/ir.log) > /dev/null
 
-.PHONY: ir-slice ir-detector ir-top
+# The sign-off IR check of the top is fed at the bumps that
+# signoff/prach_top.toml lists. The list is written from the routed top by
+# scripts/bump_sources.py and moves with the M9 straps, so a stale one fails.
+bump-sources: $(top_dir)/final.odb
+	$(PYTHON) scripts/bump_sources.py $(top_dir)/final.def --check signoff/prach_top.toml
+
+.PHONY: ir-slice ir-detector ir-top bump-sources
 
 # ----------------------------------------------------------------------------
 # Tests

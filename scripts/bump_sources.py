@@ -105,28 +105,47 @@ def feed_points(rail, stripes, width, height, shift):
     return sorted(set(points))
 
 
+def power_block(stripes, width, height, shift):
+    lines = ["[power]"]
+    for rail in RAILS:
+        points = feed_points(rail, stripes, width, height, shift)
+        if not points:
+            raise ValueError(f"no feed point of {rail}")
+        lines.append(f"sources.{rail} = [")
+        lines.extend(f'    ["M9", {x:.3f}, {y:.3f}],' for x, y in points)
+        lines.append("]")
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Print the [power] sources of the top for sign-off.")
     parser.add_argument("def_file", help="routed DEF of the top")
     parser.add_argument("--shift", type=float, default=0.0, help="moves the bump array north, in um")
+    parser.add_argument("--check", metavar="TOML",
+                        help="fail unless this configuration holds exactly the list written for the DEF")
     arguments = parser.parse_args()
 
     try:
         stripes, width, height = read_def(arguments.def_file)
+        block = power_block(stripes, width, height, arguments.shift)
     except (OSError, ValueError) as error:
         print(f"FAIL: {arguments.def_file}: {error}", file=sys.stderr)
         return 2
 
-    print("[power]")
-    for rail in RAILS:
-        points = feed_points(rail, stripes, width, height, arguments.shift)
-        if not points:
-            print(f"FAIL: no feed point of {rail}", file=sys.stderr)
-            return 1
-        print(f"sources.{rail} = [")
-        for x, y in points:
-            print(f'    ["M9", {x:.3f}, {y:.3f}],')
-        print("]")
+    if not arguments.check:
+        sys.stdout.write(block)
+        return 0
+    try:
+        with open(arguments.check) as configuration:
+            text = configuration.read()
+    except OSError as error:
+        print(f"FAIL: {arguments.check}: {error}", file=sys.stderr)
+        return 2
+    if block not in text:
+        print(f"FAIL: the [power] sources of {arguments.check} are not those of {arguments.def_file}; "
+              f"write them again with {sys.argv[0]}")
+        return 1
+    print(f"PASS: {arguments.check} feeds the bumps of {arguments.def_file}")
     return 0
 
 
