@@ -118,9 +118,9 @@ repair (`make ci`: placement checks, early sign-off, routed verdicts against
 signoff/pending, equivalence and scan shift), and flat timing. Stages rerun
 when the content of their inputs changes. `make signoff` builds every level
 to GDS and runs the sign-off command and the project's own checks
-(`make own-checks`: equivalence, scan shift, flat timing and IR drop, where
-a failing check that signoff/pending lists counts as open); it runs outside
-CI. `make synth-slice`, `make route-top` and the other stage targets
+(`make own-checks`: equivalence, scan shift, flat timing, IR drop and the
+top's bump feed list for the sign-off command, where a failing check that
+signoff/pending lists counts as open); it runs outside CI. `make synth-slice`, `make route-top` and the other stage targets
 build one level.
 
 The flow needs the sign-off command `signoff` and the synthesis, layout,
