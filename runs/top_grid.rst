@@ -116,7 +116,18 @@ sign-off routing, grid                 pass                        pass
 The sign-off figures of this run are from
 ``signoff run signoff/prach_top.toml --only timing,routing,grid,ir -j 4``,
 in which every check passed (0 router markers, shorts and opens, both
-supply nets connected and fed).
+supply nets connected and fed). The deck's DRC (``--only drc``) passed on
+361 of the die's 1,805 windows, as the command draws them. It left 1,456,913
+markers in the rules that stock blocks break too, which it does not judge,
+against 382,891 in the sign-off build: 1,183,359 of them are V7.M8.AUX.2 and
+66,831 V6.M7.AUX.2, one per cut of the new via arrays.
+
+The project's checks of the top passed on the new layout: the placement and
+routed report checks and conformance (``make check-top``,
+``make routed-check-top``), equivalence of the synthesis and layout
+netlists (``make equiv-top``), scan shift through its 20 chains
+(``make scan-sim-top``) and flat timing (``make flat-timing``: func setup
++1.61 ps at SS and hold +7.42 ps at FF, shift setup +6,513.6 ps).
 
 The bump feed model is ``make ir-top``, with the partitions' results of
 ``make ir-slice`` (0.894% VDD, 0.827% VSS, open as before) and
@@ -136,12 +147,16 @@ rebuilt. The top's stages were rebuilt with the partitions' views held
 4. Open items
 =============
 
-Only the IR, timing, routing and grid checks of the sign-off command were
-run on the new top. The deck's DRC, LVS, the gate-level runs and the other
-checks, and the project's equivalence, scan shift and flat timing of the
-top, were last run on the grid before it.
+LVS, the gate-level runs and the sign-off command's other checks of the top
+were last run on the grid before this one, so the top has no whole sign-off
+run on it.
 
 The project's bump feed model of a partition (``make ir-slice``,
 ``make ir-detector``) still feeds each pin at the top's M7 straps as they
 stood before, 10.8 um apart, where they now stand 1.28 um apart for each
 rail, so its figures do not follow the new grid.
+
+The margin of the sign-off IR check is 1.6 mV on VSS. Its feed list and the
+project's bump array are placed from the first VDD M9 strap, so a change of
+the M9 straps moves the bumps against the slices (0.8 um in this run), and
+the slices that lie between two columns of a rail read the most.

@@ -25,8 +25,10 @@ passes every check of the slice and of the detector (SIGNOFF PASS). At the
 top, the sign-off build passed every check but the static IR drop. The
 top's grid has since been rebuilt with supply straps over the partitions
 (run "Top grid"), and on it the IR check, fed at the plan's bumps, passes
-with 2.27%, as do timing, routing and the grid checks. The other checks of
-the top have not been run on the new grid (see Status).
+with 2.27%, as do timing, routing, the grid checks and DRC, and the
+project's equivalence, scan shift and flat timing. LVS, the gate-level runs
+and the command's other checks have not been run on the new grid (see
+Status).
 
 ## Targets and results
 
@@ -43,7 +45,7 @@ a 10% derate.
 | Main clock, slice (routed, flow) | 678 ps, slack >= 0 | setup +1.6 ps, hold +7.7 ps, 0 router markers | flow, ECO stage |
 | Main clock, detector (routed, flow) | 678 ps, slack >= 0 | setup +2.1 ps, hold +7.4 ps, 0 router markers | flow, ECO stage |
 | Main clock, top (routed, partition views) | 678 ps, slack >= 0 | setup +27.5 ps, hold +8.9 ps, 0 router markers | flow, ECO stage (run "Top grid") |
-| Flat timing across the levels, func and shift | slack >= 0 | func setup +1.61 ps (SS), hold +7.42 ps (FF); shift setup +6,491 ps, hold +7.42 ps | `make flat-timing` |
+| Flat timing across the levels, func and shift | slack >= 0 | func setup +1.61 ps (SS), hold +7.42 ps (FF); shift setup +6,514 ps, hold +7.42 ps (run "Top grid") | `make flat-timing` |
 | Sign-off slack, every level, both modes, SS TT FF | slack >= 0 | slice setup +8.9 ps, hold +5.7 ps; detector setup +3.3 ps, hold +7.4 ps; top setup +26.1 ps, hold +8.9 ps (run "Top grid") | `signoff run` |
 | Slice throughput, repetition cycles x lanes | <= 8,192 | 8,192 (8,192 x 1) | bench, +test=workload |
 | Rescan round trip | <= 20 cycles | 18 cycles | bench, +test=workload |
@@ -56,7 +58,7 @@ a 10% derate.
 | Static IR drop, bump feed model | 0.5% in each partition, 2.5% top grid, 3% in total | top grid 1.32% (VDD), sums at every partition pin at most 1.23% (run "Top grid"), detector 0.37%; slice 0.89% (over its share) | `make ir-top` |
 | Line and branch coverage | >= 90% | slice 99.25% / 98.33%, detector 99.36% / 97.06%, top 99.20% / 97.71% | `signoff run` (coverage) |
 | Power (TT, workload) | none | slice 174.8 mW, detector 28.3 mW, top 736.2 mW with the partitions | `signoff run` (power) |
-| Sign-off of every level | SIGNOFF PASS | slice PASS, detector PASS; top SIGNOFF OPEN in the sign-off build (28 checks pass, IR drop open), and on the grid of run "Top grid" ir, timing, routing and grid pass, the other checks not run | `signoff run` |
+| Sign-off of every level | SIGNOFF PASS | slice PASS, detector PASS; top SIGNOFF OPEN in the sign-off build (28 checks pass, IR drop open), and on the grid of run "Top grid" ir, timing, routing, grid and drc pass, the other checks not run | `signoff run` |
 
 The bench figures come from the sign-off command's bench check on the same
 commit, which agrees at all three levels.
@@ -101,10 +103,10 @@ Open (the first two items stand in signoff/pending with their figures):
 - Mutant survivors without a test that shows them at the ports
   (tests/README.rst, Known weaknesses).
 - A whole sign-off run of the top on the grid of run "Top grid". The IR,
-  timing, routing and grid checks were run on it; the other checks, the
-  project's equivalence, scan shift and flat timing of the top, and the
-  partitions' own IR model with the top's new strap pitch have not been run
-  on it.
+  timing, routing, grid and DRC checks and the project's equivalence, scan
+  shift and flat timing were run on it; LVS, the gate-level runs and the
+  other checks of the command, and the partitions' own IR model with the
+  top's new strap pitch, have not been.
 - The known limitations of the design (doc/plan.rst, section Known
   limitations).
 
