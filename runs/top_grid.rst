@@ -127,7 +127,9 @@ routed report checks and conformance (``make check-top``,
 ``make routed-check-top``), equivalence of the synthesis and layout
 netlists (``make equiv-top``), scan shift through its 20 chains
 (``make scan-sim-top``) and flat timing (``make flat-timing``: func setup
-+1.61 ps at SS and hold +7.42 ps at FF, shift setup +6,513.6 ps).
++1.61 ps at SS and hold +7.42 ps at FF, shift setup +6,513.6 ps). The
+command's LVS (metal and vias traced to the cells' pins, since the kit has
+no LVS deck) and its 24 gate-level runs passed too (``--only lvs,gatesim``).
 
 The bump feed model is ``make ir-top``, with the partitions' results of
 ``make ir-slice`` (0.894% VDD, 0.827% VSS, open as before) and
@@ -147,9 +149,9 @@ rebuilt. The top's stages were rebuilt with the partitions' views held
 4. Open items
 =============
 
-LVS, the gate-level runs and the sign-off command's other checks of the top
-were last run on the grid before this one, so the top has no whole sign-off
-run on it.
+The sign-off command's checks of the top that this run did not repeat
+(design, bench, coverage, mutants, power and the rest) were last run on the
+grid before this one, so the top has no whole sign-off run on it.
 
 The project's bump feed model of a partition (``make ir-slice``,
 ``make ir-detector``) still feeds each pin at the top's M7 straps as they

@@ -25,10 +25,9 @@ passes every check of the slice and of the detector (SIGNOFF PASS). At the
 top, the sign-off build passed every check but the static IR drop. The
 top's grid has since been rebuilt with supply straps over the partitions
 (run "Top grid"), and on it the IR check, fed at the plan's bumps, passes
-with 2.27%, as do timing, routing, the grid checks and DRC, and the
-project's equivalence, scan shift and flat timing. LVS, the gate-level runs
-and the command's other checks have not been run on the new grid (see
-Status).
+with 2.27%, as do timing, routing, the grid checks, DRC, LVS and the
+gate-level runs, and the project's equivalence, scan shift and flat timing.
+The command's other checks have not been run on the new grid (see Status).
 
 ## Targets and results
 
@@ -58,7 +57,7 @@ a 10% derate.
 | Static IR drop, bump feed model | 0.5% in each partition, 2.5% top grid, 3% in total | top grid 1.32% (VDD), sums at every partition pin at most 1.23% (run "Top grid"), detector 0.37%; slice 0.89% (over its share) | `make ir-top` |
 | Line and branch coverage | >= 90% | slice 99.25% / 98.33%, detector 99.36% / 97.06%, top 99.20% / 97.71% | `signoff run` (coverage) |
 | Power (TT, workload) | none | slice 174.8 mW, detector 28.3 mW, top 736.2 mW with the partitions | `signoff run` (power) |
-| Sign-off of every level | SIGNOFF PASS | slice PASS, detector PASS; top SIGNOFF OPEN in the sign-off build (28 checks pass, IR drop open), and on the grid of run "Top grid" ir, timing, routing, grid and drc pass, the other checks not run | `signoff run` |
+| Sign-off of every level | SIGNOFF PASS | slice PASS, detector PASS; top SIGNOFF OPEN in the sign-off build (28 checks pass, IR drop open), and on the grid of run "Top grid" ir, timing, routing, grid, drc, lvs and gatesim pass, the other checks not run | `signoff run` |
 
 The bench figures come from the sign-off command's bench check on the same
 commit, which agrees at all three levels.
@@ -103,10 +102,11 @@ Open (the first two items stand in signoff/pending with their figures):
 - Mutant survivors without a test that shows them at the ports
   (tests/README.rst, Known weaknesses).
 - A whole sign-off run of the top on the grid of run "Top grid". The IR,
-  timing, routing, grid and DRC checks and the project's equivalence, scan
-  shift and flat timing were run on it; LVS, the gate-level runs and the
-  other checks of the command, and the partitions' own IR model with the
-  top's new strap pitch, have not been.
+  timing, routing, grid, DRC, LVS and gate-level checks and the project's
+  equivalence, scan shift and flat timing were run on it; the command's
+  other checks (design, bench, coverage, mutants, power and the rest), and
+  the partitions' own IR model with the top's new strap pitch, have not
+  been.
 - The known limitations of the design (doc/plan.rst, section Known
   limitations).
 
