@@ -185,10 +185,10 @@ proc rail_voltage {rail} {
     expr {$rail eq "VDD" ? $::supply : 0.0}
 }
 
-# Partition: the top's M7 straps, 0.544 um wide and 10.8 um apart for each
-# rail, reach the M6 supply pins through vias, so each pin is fed at that
-# pitch along its length.
-set feed_pitch 10.8
+# Partition: the top's M7 straps over each partition, 0.544 um wide and
+# 1.28 um apart for each rail, reach the M6 supply pins through vias, so each
+# pin is fed at that pitch along its length.
+set feed_pitch 1.28
 set feed_width 0.544
 
 # Top: each rail's bumps stand in a square array on 16 um pads, the two rails
