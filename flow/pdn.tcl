@@ -4,6 +4,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/straps.tcl
 
 # ----------------------------------------------------------------------------
 # Supply nets
@@ -88,60 +89,6 @@ pdngen
 # than 0.9 um into the row, a pair is added 0.35 um from the row end, as
 # tall as the SRAM, with the vias that the nearest strap pair of the same
 # channel has at each rail and M6 strap it crosses.
-proc strap_boxes {net_name} {
-    set straps {}
-    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
-                lappend straps $box
-            }
-        }
-    }
-    return $straps
-}
-
-# The vias on a strap and the small patches that pdngen adds to join their
-# landings into rectangles, within a span of rows
-proc shapes_on_strap {net_name x y_min y_max} {
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set shapes {}
-    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box xCenter] != $x || [$box yCenter] < $y_min || [$box yCenter] > $y_max} {
-                continue
-            }
-            if {[$box isVia] || ([$box getDX] < $dbu && [$box getDY] < $dbu)} {
-                lappend shapes $box
-            }
-        }
-    }
-    return $shapes
-}
-
-proc copy_strap {net_name template shift y_min y_max} {
-    set block [ord::get_db_block]
-    set swire [lindex [[$block findNet $net_name] getSWires] 0]
-    set x [$template xCenter]
-    odb::dbSBox_create $swire [$template getTechLayer] [expr {[$template xMin] + $shift}] $y_min \
-        [expr {[$template xMax] + $shift}] $y_max STRIPE
-    set count 0
-    foreach shape [shapes_on_strap $net_name $x $y_min $y_max] {
-        if {[$shape isVia]} {
-            lassign [$shape getViaXY] via_x via_y
-            set master [$shape getTechVia]
-            if {$master eq "NULL"} {
-                set master [$shape getBlockVia]
-            }
-            odb::dbSBox_create $swire $master [expr {$via_x + $shift}] $via_y STRIPE
-            incr count
-        } else {
-            odb::dbSBox_create $swire [$shape getTechLayer] [expr {[$shape xMin] + $shift}] [$shape yMin] \
-                [expr {[$shape xMax] + $shift}] [$shape yMax] [$shape getWireShapeType]
-        }
-    }
-    return $count
-}
-
 proc add_row_end_straps {reach inset} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
