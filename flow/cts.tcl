@@ -5,6 +5,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/optimize.tcl
+source $::env(FLOW_DIR)/straps.tcl
 
 set block [ord::get_db_block]
 
@@ -63,6 +64,46 @@ clock_tree_synthesis \
     -sink_clustering_size 40 \
     {*}$tree_options
 set_max_fanout 24 [current_design]
+
+# ----------------------------------------------------------------------------
+# Roots of the gated trees
+# ----------------------------------------------------------------------------
+
+# The tree builder gives every clock net its root buffer, the gated ones too,
+# where a BUFx24 drives a handful of leaves. Its own internal power was two
+# thirds of the 35 uW that each drew. The roots of a transform stage's slot
+# gates stood together and set the slice's worst IR drop, so the root of
+# each clock gate's net is cut down to a BUFx12f.
+proc is_lib_cell {inst property} {
+    set lib_cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+    expr {[llength $lib_cell] && [get_property [lindex $lib_cell 0] $property]}
+}
+
+proc cut_down_gated_roots {root_name gated_root_name} {
+    set root_master [[ord::get_db] findMaster $root_name]
+    set gated_root_master [[ord::get_db] findMaster $gated_root_name]
+    set resized 0
+    foreach gate [[ord::get_db_block] getInsts] {
+        if {![is_lib_cell $gate is_clock_gate]} {
+            continue
+        }
+        foreach output [$gate getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach input [[$output getNet] getITerms] {
+                set root [$input getInst]
+                if {[$input isInputSignal] && [$root getMaster] eq $root_master} {
+                    $root swapMaster $gated_root_master
+                    incr resized
+                }
+            }
+        }
+    }
+    puts "gated tree roots cut down to $gated_root_name: $resized"
+}
+
+cut_down_gated_roots BUFx24_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
 # SRAMs onto the register tree
@@ -151,109 +192,234 @@ add_global_connection -net VSS -inst_pattern {sram_clock_buffer_.*} -pin_pattern
 global_connect
 
 # ----------------------------------------------------------------------------
-# Clock buffers onto the straps
+# Clock cells and the grid
 # ----------------------------------------------------------------------------
 
-# A clock buffer draws its load's current every cycle, up to 90 uA for a leaf
-# that drives 40 registers. On a rail 1.5 um from the nearest M5 strap, such
-# as at the end of a row beside an SRAM, the rail alone dropped 3.3 mV of the
-# slice's 3.5 mV share at TT. Each clock buffer, inverter and gate is moved
-# onto the nearest strap pair that crosses its row, within 4 um, and the
-# other cells make room.
-proc strap_centres {} {
-    set centres {}
-    foreach name {VDD VSS} {
-        foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDY] <= [$box getDX]} {
-                    continue
-                }
-                lappend centres [$box xCenter]
-            }
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
         }
     }
-    # A VDD and a VSS strap 0.192 um apart form a pair, centred between them
-    set centres [lsort -integer -unique $centres]
-    set pairs {}
-    set reach [expr {round(0.3 * $::dbu)}]
-    for {set i 0} {$i < [llength $centres]} {incr i} {
-        set x [lindex $centres $i]
-        set next [lindex $centres [expr {$i + 1}]]
-        if {$next ne "" && $next - $x < $reach} {
-            lappend pairs [expr {($x + $next) / 2}]
-            incr i
-        } else {
-            lappend pairs $x
-        }
-    }
-    return $pairs
+    return 0
 }
 
-proc buffers_onto_straps {limit} {
-    # The tree's buffers and the SRAM clock buffers are legalized first, so
-    # that each stands in a row
-    detailed_placement
-    set block [ord::get_db_block]
-    set pairs [strap_centres]
-    if {![llength $pairs]} {
-        error "no M5 straps found for the clock buffers"
-    }
-    set rows {}
-    foreach row [$block getRows] {
-        lappend rows [$row getBBox] [[$row getSite] getWidth]
-    }
-    set reach [expr {round($limit * $::dbu)}]
-    set taken {}
-    set moved {}
-    set stayed 0
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {![string match BUF* $master] && ![string match INV* $master] && ![string match ICG* $master]} {
-            continue
+# Outlines of the SRAMs
+proc macro_boxes {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
-        set drives_clock 0
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-                set drives_clock 1
+    }
+    return $boxes
+}
+
+# Heights of the VDD M6 straps
+proc supply_levels {} {
+    set levels {}
+    foreach swire [[[ord::get_db_block] findNet VDD] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M6" && [$box getDX] > [$box getDY]} {
+                lappend levels [$box yCenter]
             }
         }
-        if {!$drives_clock} {
+    }
+    return [lsort -integer -unique $levels]
+}
+
+# The VSS strap beside a VDD strap, as tall as it
+proc partner_of {strap vss_straps} {
+    foreach other $vss_straps {
+        if {abs([$other xCenter] - [$strap xCenter]) < round(0.3 * $::dbu)
+            && abs([$other yMin] - [$strap yMin]) < round(0.5 * $::dbu)
+            && abs([$other yMax] - [$strap yMax]) < round(0.5 * $::dbu)} {
+            return $other
+        }
+    }
+    return ""
+}
+
+# Strap pairs for clusters of clock buffers. The gated trees' roots stand
+# beside their gates, and the 64 slot gates of a transform stage stand
+# together, so about 50 roots crowded the mouth of an SRAM channel, where
+# they dropped 5.6 mV against the slice's 3.15 mV share. Between two VDD
+# straps and two VDD M6 straps, wherever the clock buffers and inverters add
+# up to more than the given width of cells, a strap pair is added about
+# halfway between the straps, from one M6 strap to the next, with the vias
+# of a neighbouring pair. Vias onto the SRAMs' bars are left out.
+proc add_cluster_straps {limit} {
+    set block [ord::get_db_block]
+    set limit [expr {round($limit * $::dbu)}]
+    set pitch [expr {round(0.144 * $::dbu)}]
+    set clearance [expr {round(0.2 * $::dbu)}]
+
+    set loads {}
+    foreach inst [$block getInsts] {
+        if {([is_lib_cell $inst is_buffer] || [is_lib_cell $inst is_inverter]) && [drives_clock $inst]} {
+            lappend loads [concat [centre_of [$inst getBBox]] [[$inst getMaster] getWidth]]
+        }
+    }
+    set avoid [macro_boxes]
+    set levels [supply_levels]
+    set vdd_straps [lsort -command {apply {{a b} {expr {[$a xCenter] - [$b xCenter]}}}} [strap_boxes VDD]]
+    set vss_straps [strap_boxes VSS]
+    set all_straps [concat $vdd_straps $vss_straps]
+
+    set added 0
+    set vias 0
+    foreach strap $vdd_straps {
+        set partner [partner_of $strap $vss_straps]
+        if {$partner eq ""} {
+            continue
+        }
+        # Spans between M6 straps over the limit, joined where they meet
+        set runs {}
+        for {set index 0} {$index < [llength $levels] - 1} {incr index} {
+            set bottom [lindex $levels $index]
+            set top [lindex $levels [expr {$index + 1}]]
+            if {$bottom < [$strap yMin] || $top > [$strap yMax]} {
+                continue
+            }
+            set next ""
+            foreach other $vdd_straps {
+                if {[$other xCenter] > [$strap xCenter] && [$other yMin] <= $bottom && [$other yMax] >= $top} {
+                    set next $other
+                    break
+                }
+            }
+            if {$next eq "" || [$next xCenter] - [$strap xCenter] < round(2.0 * $::dbu)} {
+                continue
+            }
+            set width 0
+            foreach load $loads {
+                lassign $load x y cell_width
+                if {$x >= [$strap xCenter] && $x < [$next xCenter] && $y >= $bottom && $y < $top} {
+                    incr width $cell_width
+                }
+            }
+            if {$width <= $limit} {
+                continue
+            }
+            set half [expr {([$next xCenter] - [$strap xCenter]) / 2}]
+            if {[llength $runs] && [lindex $runs end 1] == $bottom && [lindex $runs end 2] == $half} {
+                lset runs end 1 $top
+            } else {
+                lappend runs [list $bottom $top $half]
+            }
+        }
+
+        foreach run $runs {
+            lassign $run bottom top half
+            # M6 vias of both rails at either end lie within half a pitch of
+            # the VDD strap's centre
+            set y_min [expr {$bottom - round(0.5 * $::dbu)}]
+            set y_max [expr {$top + round(0.5 * $::dbu)}]
+            # Nearest shift to halfway on the tracks that keeps clear of
+            # every other strap, such as those at the row ends
+            set shift ""
+            set base [expr {round(double($half) / $pitch)}]
+            foreach step {0 1 -1 2 -2 3 -3} {
+                set candidate [expr {($base + $step) * $pitch}]
+                set left [expr {min([$strap xMin], [$partner xMin]) + $candidate - $clearance}]
+                set right [expr {max([$strap xMax], [$partner xMax]) + $candidate + $clearance}]
+                set clear 1
+                foreach other $all_straps {
+                    if {[$other xMax] > $left && [$other xMin] < $right && [$other yMax] > $y_min && [$other yMin] < $y_max} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {$clear} {
+                    set shift $candidate
+                    break
+                }
+            }
+            if {$shift eq ""} {
+                continue
+            }
+            # The vias come from whichever neighbour pair has more of them
+            # in the span, since rows beside an SRAM reach only one
+            set target [expr {[$strap xCenter] + $shift}]
+            set template $strap
+            set template_partner $partner
+            set next_partner [partner_of $next $vss_straps]
+            if {$next_partner ne "" && [llength [shapes_on_strap VDD [$next xCenter] $y_min $y_max]]
+                > [llength [shapes_on_strap VDD [$strap xCenter] $y_min $y_max]]} {
+                set template $next
+                set template_partner $next_partner
+            }
+            set shift [expr {$target - [$template xCenter]}]
+            incr vias [copy_strap VDD $template $shift $y_min $y_max $avoid]
+            incr vias [copy_strap VSS $template_partner $shift $y_min $y_max $avoid]
+            incr added
+        }
+    }
+    puts "strap pairs added under clusters of clock buffers: $added, with $vias vias"
+}
+
+# Strap pairs of their own for the largest clock buffers. A BUFx16f leaf
+# that drives 40 registers draws about 85 uA at SS, and the single-cut vias
+# between its rails and the strap pair under it took 1.8 mV of drop of its
+# own, 3.3 mV in all beside the cluster. Each clock buffer as wide as a
+# BUFx16f or wider gets a second strap pair 0.432 um beside the pair that it
+# stands on, from one M6 strap to the next, and moves half that way where
+# the row has room, so that its rails reach two stacks of vias. In a trial on
+# the routed slice that leaf's drop fell to 2.6 to 2.8 mV.
+proc own_pairs_for_large_buffers {cells min_width taken_name} {
+    upvar 1 $taken_name taken
+    set min_width [expr {round($min_width * $::dbu)}]
+    set shift_size [expr {round(0.432 * $::dbu)}]
+    set clearance [expr {round(0.1 * $::dbu)}]
+    set margin [expr {round(0.5 * $::dbu)}]
+    set avoid [macro_boxes]
+    set levels [supply_levels]
+    set vdd_straps [strap_boxes VDD]
+    set vss_straps [strap_boxes VSS]
+    set added 0
+    set shifted 0
+    foreach inst $cells {
+        set width [[$inst getMaster] getWidth]
+        if {$width < $min_width || !([is_lib_cell $inst is_buffer] || [is_lib_cell $inst is_inverter])} {
             continue
         }
         set box [$inst getBBox]
-        set width [expr {[$box xMax] - [$box xMin]}]
-        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-        set row_box ""
-        foreach {candidate site} $rows {
-            if {[$candidate yMin] == [$box yMin] && [$candidate xMin] <= [$box xMin] && [$candidate xMax] >= [$box xMax]} {
-                set row_box $candidate
-                set site_width $site
-                break
+        lassign [centre_of $box] x y
+        set bottom ""
+        set top ""
+        foreach level $levels {
+            if {$level <= $y} {
+                set bottom $level
+            } elseif {$top eq ""} {
+                set top $level
             }
         }
-        if {$row_box eq ""} {
-            incr stayed
+        if {$bottom eq "" || $top eq ""} {
             continue
         }
-        set choices {}
-        foreach x $pairs {
-            set left [expr {[$row_box xMin] + round(double($x - $width / 2 - [$row_box xMin]) / $site_width) * $site_width}]
-            if {$left < [$row_box xMin] || $left + $width > [$row_box xMax] || abs($x - $centre) > $reach} {
-                continue
+        set y_min [expr {$bottom - $margin}]
+        set y_max [expr {$top + $margin}]
+        set template ""
+        foreach strap $vdd_straps {
+            if {abs([$strap xCenter] - $x) < round(0.3 * $::dbu) && [$strap yMin] <= $y_min && [$strap yMax] >= $y_max} {
+                set template $strap
             }
-            lappend choices [list [expr {abs($x - $centre)}] $left]
         }
-        set placed 0
-        foreach choice [lsort -integer -index 0 $choices] {
-            set left [lindex $choice 1]
-            set right [expr {$left + $width}]
+        if {$template eq ""} {
+            continue
+        }
+        set partner [partner_of $template $vss_straps]
+        if {$partner eq ""} {
+            continue
+        }
+        foreach direction {1 -1} {
+            set shift [expr {$direction * $shift_size}]
+            set left [expr {min([$template xMin], [$partner xMin]) + $shift - $clearance}]
+            set right [expr {max([$template xMax], [$partner xMax]) + $shift + $clearance}]
             set clear 1
-            set spans {}
-            if {[dict exists $taken [$box yMin]]} {
-                set spans [dict get $taken [$box yMin]]
-            }
-            foreach span $spans {
-                if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
+            foreach other [concat [strap_boxes VDD] [strap_boxes VSS]] {
+                if {[$other xMax] > $left && [$other xMin] < $right && [$other yMax] > $y_min && [$other yMin] < $y_max} {
                     set clear 0
                     break
                 }
@@ -261,31 +427,277 @@ proc buffers_onto_straps {limit} {
             if {!$clear} {
                 continue
             }
-            dict lappend taken [$box yMin] [list $left $right]
-            lassign [$inst getLocation] origin_x origin_y
-            $inst setLocation [expr {$left + $origin_x - [$box xMin]}] $origin_y
-            lappend moved $inst
-            set placed 1
+            copy_strap VDD $template $shift $y_min $y_max $avoid
+            copy_strap VSS $partner $shift $y_min $y_max $avoid
+            incr added
+            # Half the shift, where no other clock cell or fixed cell is in
+            # the way
+            set move [expr {$shift / 2}]
+            set spans [dict get $taken [$box yMin]]
+            set free 1
+            foreach span $spans {
+                if {[lindex $span 0] == [$box xMin] && [lindex $span 1] == [$box xMax]} {
+                    continue
+                }
+                if {[$box xMin] + $move < [lindex $span 1] && [$box xMax] + $move > [lindex $span 0]} {
+                    set free 0
+                }
+            }
+            if {$free} {
+                lassign [$inst getLocation] origin_x origin_y
+                $inst setLocation [expr {$origin_x + $move}] $origin_y
+                dict lappend taken [$box yMin] [list [expr {[$box xMin] + $move}] [expr {[$box xMax] + $move}]]
+                incr shifted
+            }
             break
+        }
+    }
+    puts "strap pairs of their own for large clock buffers: $added, $shifted buffers moved between two pairs"
+}
+
+# Clock cells onto the straps. A clock buffer draws its load's current every
+# cycle, and on a rail 1.5 um from the nearest M5 strap, such as at the end
+# of a row beside an SRAM, the rail alone dropped 3.3 mV of the slice's
+# 3.5 mV share at TT. Each clock buffer, inverter and gate is moved onto a
+# strap pair that reaches its rails through vias, within 4 um across and
+# 4.32 um up or down, and the other cells make room. The rails and the
+# single-cut vias carry most of the drop, so two clock cells on the same pair
+# keep at least one row between them. A cell that finds no such place takes
+# the nearest one with rails of its own, and failing that the nearest free
+# place on a strap.
+#
+# Strap pairs are {x bottom top rails}: a VDD and a VSS strap 0.192 um
+# apart, centred between them, over the span that both cover, with the
+# heights of the rails that reach them through vias.
+proc strap_pairs {} {
+    set straps {}
+    foreach name {VDD VSS} {
+        set rails {}
+        foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    if {[[$via getBottomLayer] getName] eq "M2"} {
+                        dict lappend rails [$box xCenter] [$box yCenter]
+                    }
+                }
+            }
+        }
+        foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDY] <= [$box getDX]} {
+                    continue
+                }
+                set heights {}
+                if {[dict exists $rails [$box xCenter]]} {
+                    set heights [dict get $rails [$box xCenter]]
+                }
+                dict lappend straps $name [list [$box xCenter] [$box yMin] [$box yMax] $heights]
+            }
+        }
+    }
+    set pairs {}
+    set reach [expr {round(0.3 * $::dbu)}]
+    foreach power [dict get $straps VDD] {
+        lassign $power x y_min y_max power_rails
+        foreach ground [dict get $straps VSS] {
+            lassign $ground partner_x partner_min partner_max ground_rails
+            set bottom [expr {max($y_min, $partner_min)}]
+            set top [expr {min($y_max, $partner_max)}]
+            if {abs($partner_x - $x) < $reach && $bottom < $top} {
+                set rails {}
+                foreach y [concat $power_rails $ground_rails] {
+                    dict set rails $y 1
+                }
+                lappend pairs [list [expr {($x + $partner_x) / 2}] $bottom $top $rails]
+            }
+        }
+    }
+    return $pairs
+}
+
+proc buffers_onto_straps {reach_x reach_y} {
+    # The tree's buffers and the SRAM clock buffers are legalized first, so
+    # that each stands in a row
+    detailed_placement
+    set block [ord::get_db_block]
+    set pairs [strap_pairs]
+    if {![llength $pairs]} {
+        error "no M5 strap pairs found for the clock cells"
+    }
+    set rows {}
+    foreach row [$block getRows] {
+        lappend rows [list [$row getBBox] [[$row getSite] getWidth] [$row getOrient]]
+    }
+    set reach_x [expr {round($reach_x * $::dbu)}]
+    set reach_y [expr {round($reach_y * $::dbu)}]
+
+    # Buffers and inverters first, the largest first, since they draw the
+    # most, and the clock gates after them: a gate is wide for its current,
+    # and taken first the gates had filled the free places of the gated roots.
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {![drives_clock $inst]} {
+            continue
+        }
+        set width [[$inst getMaster] getWidth]
+        if {[is_lib_cell $inst is_buffer] || [is_lib_cell $inst is_inverter]} {
+            lappend cells [list [expr {$width + 100 * $::dbu}] $inst]
+        } elseif {[is_lib_cell $inst is_clock_gate]} {
+            lappend cells [list $width $inst]
+        }
+    }
+
+    # Cells that legalization may not move, such as the taps, keep their
+    # places
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+            set box [$inst getBBox]
+            dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+    set fed {}
+    set near {}
+    set moved {}
+    set shared 0
+    set stayed 0
+    foreach item [lsort -integer -decreasing -index 0 $cells] {
+        set inst [lindex $item 1]
+        set box [$inst getBBox]
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set choices {}
+        foreach row $rows {
+            lassign $row row_box site_width orientation
+            set rise [expr {abs([$row_box yMin] - [$box yMin])}]
+            if {$rise > $reach_y} {
+                continue
+            }
+            foreach pair $pairs {
+                lassign $pair x bottom top rails
+                if {$bottom > [$row_box yMin] || $top < [$row_box yMax] || abs($x - $centre) > $reach_x
+                    || ![dict exists $rails [$row_box yMin]] || ![dict exists $rails [$row_box yMax]]} {
+                    continue
+                }
+                set left [expr {[$row_box xMin] + round(double($x - $width / 2 - [$row_box xMin]) / $site_width) * $site_width}]
+                if {$left < [$row_box xMin] || $left + $width > [$row_box xMax]} {
+                    continue
+                }
+                lappend choices [list [expr {abs($x - $centre) + $rise}] $left [$row_box yMin] [$row_box yMax] $x $orientation]
+            }
+        }
+        set choices [lsort -integer -index 0 $choices]
+        set placed 0
+        foreach pass {alone beside shared} {
+            foreach choice $choices {
+                lassign $choice - left bottom top x orientation
+                set right [expr {$left + $width}]
+                if {$pass ne "shared" && ([dict exists $fed $x,$bottom] || [dict exists $fed $x,$top])} {
+                    continue
+                }
+                if {$pass eq "alone" && ([dict exists $near $x,$bottom] || [dict exists $near $x,$top])} {
+                    continue
+                }
+                set clear 1
+                if {[dict exists $taken $bottom]} {
+                    foreach span [dict get $taken $bottom] {
+                        if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
+                            set clear 0
+                            break
+                        }
+                    }
+                }
+                if {!$clear} {
+                    continue
+                }
+                dict lappend taken $bottom [list $left $right]
+                set height [expr {$top - $bottom}]
+                dict set fed $x,$bottom 1
+                dict set fed $x,$top 1
+                dict set near $x,[expr {$bottom - $height}] 1
+                dict set near $x,[expr {$top + $height}] 1
+                $inst setOrient $orientation
+                $inst setLocation $left $bottom
+                set placed_box [$inst getBBox]
+                $inst setLocation [expr {2 * $left - [$placed_box xMin]}] [expr {2 * $bottom - [$placed_box yMin]}]
+                lappend moved $inst
+                set placed 1
+                if {$pass eq "shared"} {
+                    incr shared
+                }
+                break
+            }
+            if {$placed} {
+                break
+            }
         }
         if {!$placed} {
             incr stayed
         }
     }
+    own_pairs_for_large_buffers $moved 1.1 taken
+
+    # The cells stay locked, or the repairs' placement takes them off the
+    # straps again: in the first build every root had left its strap pair
+    # by the end of this stage.
     foreach inst $moved {
         $inst setPlacementStatus LOCKED
     }
     detailed_placement
-    foreach inst $moved {
-        $inst setPlacementStatus PLACED
+    puts "clock cells onto straps: [llength $moved] moved ($shared on a rail shared with another), $stayed left where they were"
+}
+
+# ----------------------------------------------------------------------------
+# Port registers held
+# ----------------------------------------------------------------------------
+
+# The placer left the register of rsp_data[39] 74 um from its pin, up an
+# SRAM channel beside its scan successor, and whether repair brought it back
+# changed from build to build by up to 23 ps at the port. A register before
+# a partition's output port that lies more than 40 um from its pin is moved
+# straight towards the pin to 40 um from it, and the registers before the
+# output ports keep their places until repair is done. Holding the
+# inverters and port buffers as well cost 7 ps at sum_data, since repair
+# could then only size them.
+set port_cells {}
+if {$level ne "prach_top"} {
+    set reach [expr {40.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set brought 0
+    foreach port [get_ports * -filter "direction == output"] {
+        lassign [centre_of [[$block findBTerm [get_full_name $port]] getBBox]] pin_x pin_y
+        foreach cell [get_fanin -to $port -startpoints_only -only_cells] {
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED" || $inst in $port_cells} {
+                continue
+            }
+            lappend port_cells $inst
+            lassign [centre_of [$inst getBBox]] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance > $reach} {
+                set scale [expr {$reach / $distance}]
+                lassign [$inst getLocation] origin_x origin_y
+                $inst setLocation [expr {round($origin_x + ($pin_x - $x) * (1 - $scale))}] \
+                    [expr {round($origin_y + ($pin_y - $y) * (1 - $scale))}]
+                incr brought
+            }
+        }
     }
-    puts "clock cells onto straps: [llength $moved] moved, $stayed left where they were"
+    detailed_placement
+    foreach inst $port_cells {
+        $inst setPlacementStatus LOCKED
+    }
+    puts "registers before output ports held in place: [llength $port_cells], $brought brought within 40 um of their pins"
 }
 
 # The top's own clock buffers stand in the channels under its M7 straps
 set ::dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 if {$level ne "prach_top"} {
-    buffers_onto_straps 4.0
+    add_cluster_straps 3.0
+    buffers_onto_straps 4.0 4.32
 }
 
 set report_dir $level_dir/reports
@@ -311,6 +723,9 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 repair_timing -hold -hold_margin 2 -allow_setup_violations
 repair_timing -setup -repair_tns 100
+foreach inst $port_cells {
+    $inst setPlacementStatus PLACED
+}
 detailed_placement
 check_placement -verbose
 
