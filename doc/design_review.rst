@@ -86,7 +86,8 @@ runs.
        for each rail.
      - signoff ir at every level (slice 0.47%, detector 0.39%) and
        ``make ir-LEVEL``: the top grid 1.44% and every sum at a partition
-       pin at most 1.94% pass, the slice's own model reads 0.89% (open)
+       pin at most 1.94% pass, and the slice's own model reads 0.43%
+       once its clock clusters are fed by strap pairs of their own
    * - R9
      - Channels and SRAM pin channels are under 14 um, so the kit's tap
        script leaves their rows without taps.

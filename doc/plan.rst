@@ -841,10 +841,21 @@ would stand 31 nm from the router's stub on the next signal pin, under the
 the two. Each bar keeps the vias of the other straps that cross it.
 
 Every cell that drives a clock net (tree buffers and inverters, clock gates
-and the SRAM clock buffers) stands on an M5 strap pair of its row, within
-4 um of where the tree builder put it. A leaf buffer draws up to 90 uA, and
-1.5 um of rail between it and the nearest strap dropped 3.3 mV at TT, nearly
-the whole of a partition's share.
+and the SRAM clock buffers) stands on an M5 strap pair with vias to both
+rails of its row, within 4 um across and 4.32 um up or down of where the
+tree builder put it, and two such cells on one pair keep a row between
+them. A leaf buffer draws up to 90 uA, and 1.5 um of rail between it and
+the nearest strap dropped 3.3 mV at TT, nearly the whole of a partition's
+share.
+
+Clock buffers that crowd together get straps of their own. Where the clock
+buffers and inverters between two M5 straps and two M6 straps of a rail
+add up to more than 3 um of cell width, a strap pair runs about halfway
+between the straps from one M6 strap to the next. Each clock buffer as wide
+as a BUFx16f or wider stands between its strap pair and a second pair
+0.432 um away. The root buffer of a gated clock net is a BUFx12f, since the
+tree builder's BUFx24 drives only a few leaves there and its own internal
+power was two thirds of its draw.
 
 Scan
 ----

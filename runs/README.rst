@@ -42,12 +42,15 @@ top, balanced partitions  final (RC)    +25.2     0         +9.0       19       
 slice, sign-off build     final (RC)    +1.6      0         +7.7       82 tracks  0     26,408      ddaef2d
 detector, sign-off build  final (RC)    +2.1      0         +7.4       1 track    0     4,541       ddaef2d
 top, dense M8 and M9      final (RC)    +30.5     0         +9.3       23         0     150,622     ddaef2d
+slice, clock cells fed    final (RC)    +1.6      0         +6.8       43 tracks  0     26,576      ddaef2d
 ========================  ============  ========  ========  =========  =========  ====  ==========  ===================
 
 Each run that decided something has a record in this folder: Detector
 outline, Slice outline and scan order, Slice at one lane, Top placement,
-Slice clock tree and global routing, Partitions routed, Top routed and
-Sign-off build. The areas of the last six rows are cell and macro areas with
-the partitions counted as blocks at the top, from the final stage's report.
-The last three rows are the build of commit 4f22ece that the sign-off runs
-of runs/signoff.csv read.
+Slice clock tree and global routing, Partitions routed, Top routed, Sign-off
+build and Slice IR drop. The areas of the last seven rows are cell and macro
+areas with the partitions counted as blocks at the top, from the final
+stage's report. The three rows before the last are the build of commit
+4f22ece that the sign-off runs of runs/signoff.csv read. The last row is the
+slice rebuilt from its power grid with the clock cells fed by straps of
+their own (run record Slice IR drop).

@@ -52,7 +52,7 @@ a 10% derate.
 | SLVT share per level | <= 28% | slice 15.9%, detector 8.0%, top 9.8% (final) | scripts/slvt_share.py |
 | Outline | 5:1, channels <= 12 um | 942.52 x 188.46 um (177,627 um2, 5.00:1), channels 8.53 um | plan, Outline |
 | Static IR drop, sign-off | 0.5% in each partition, 2.5% at the top | slice 0.47%, detector 0.39%; top 5.07% with each partition's current at the middle of its pins (open, see Status) | `signoff run` (ir) |
-| Static IR drop, bump feed model | 0.5% in each partition, 2.5% top grid, 3% in total | top grid 1.44% (VDD), sums at every partition pin at most 1.94%, detector 0.37%; slice 0.89% (over its share) | `make ir-top` |
+| Static IR drop, bump feed model | 0.5% in each partition, 2.5% top grid, 3% in total | top grid 1.44% (VDD), sums at every partition pin at most 1.94%, detector 0.37%; slice 0.43% (run "Slice IR drop") | `make ir-top`, `make ir-slice` |
 | Line and branch coverage | >= 90% | slice 99.25% / 98.33%, detector 99.36% / 97.06%, top 99.20% / 97.71% | `signoff run` (coverage) |
 | Power (TT, workload) | none | slice 174.8 mW, detector 28.3 mW, top 736.2 mW with the partitions | `signoff run` (power) |
 | Sign-off of every level | SIGNOFF PASS | slice PASS, detector PASS, top SIGNOFF OPEN (28 checks pass, IR drop open as a fault of the command) | `signoff run` |
@@ -85,12 +85,14 @@ Closed:
 - `make signoff` builds every level from an empty build folder and runs the
   project's checks and the sign-off command; CI runs the flow at full size
   through detailed routing at every level.
+- The slice's static IR drop in the project's model: 0.43% VDD and 0.42%
+  VSS against its 0.5% share, once the clock tree stage gave the gated
+  roots smaller buffers and the clusters of clock buffers strap pairs of
+  their own (run "Slice IR drop" of runs/README.rst). The top was not
+  rebuilt on that slice, so the top's figures still come from the sign-off
+  build.
 
-Open (the first, second and fourth items stand in signoff/pending with their figures):
-- The slice's static IR drop in the project's bump feed model (0.89% VDD,
-  0.83% VSS against its 0.5% share; the sign-off command reads 0.47%). Its
-  worst pins lie on a cluster of gated-clock root buffers east of one SRAM.
-  The total at the slices' pins, 1.94% at most, stays within the 3% limit.
+Open (the first and third items stand in signoff/pending with their figures):
 - The model's delay estimate of a single noise-free preamble, which misses
   1/16 bin in 8 of 16 fractional delays (plan, Interpolation).
 - Mutant survivors without a test that shows them at the ports
