@@ -87,8 +87,9 @@ at the three levels (Dahlonega-PRACH tests, section Runs).
        partitions.
      - signoff ir at every level (slice 0.47%, detector 0.39%, top 2.27%
        fed at the bumps) and ``make ir-LEVEL``: the top grid 1.32% and
-       every sum at a partition pin at most 1.23% pass, the slice's own
-       model reads 0.89% (open)
+       every sum at a partition pin at most 1.23% pass, and the slice's own
+       model reads 0.43% once its clock clusters are fed by strap pairs of
+       their own
    * - R9
      - Channels and SRAM pin channels are under 14 um, so the kit's tap
        script leaves their rows without taps.

@@ -44,20 +44,24 @@ detector, sign-off build  final (RC)    +2.1      0         +7.4       1 track  
 top, dense M8 and M9      final (RC)    +30.5     0         +9.3       23         0     150,622     ddaef2d
 detector, fraction table  placement     +22.2     0         +17.6      0.0986     none  2,768       a529c7e
 top, partition straps     final (RC)    +27.5     0         +8.9       19         0     150,615     ddaef2d
+slice, clock cells fed    final (RC)    +1.6      0         +6.8       43 tracks  0     26,576      ddaef2d
 ========================  ============  ========  ========  =========  =========  ====  ==========  ===================
 
 Each run that decided something has a record in this folder: Detector
 outline, Slice outline and scan order, Slice at one lane, Top placement,
 Slice clock tree and global routing, Partitions routed, Top routed,
-Sign-off build and Top grid. The areas of the rows from the slice's build
-with budgets and grid on are cell and macro areas with the partitions
-counted as blocks at the top, from the final stage's report. The rows of
-the sign-off build are the build of commit 4f22ece that the sign-off runs
-of runs/signoff.csv read. The detector row with the fraction table is the
-detector with the interpolation's fraction table, a change made after the
-RTL freeze, synthesized and placed by ``make check-detector`` (13,856 cells
-after synthesis against 13,935 at the freeze, 64.8% utilization). Its worst
-setup path through det_interp runs from the slope to the saturated
-quotient, with +27.1 ps, and the division steps keep +52.5 ps. It was not
-routed. The last row is the top of the sign-off build rebuilt from its
-power grid stage with the grid of commit 2fc9b75.
+Sign-off build, Top grid and Slice IR drop. The areas of the rows from the
+slice's build with budgets and grid on are cell and macro areas with the
+partitions counted as blocks at the top, from the final stage's report. The
+rows of the sign-off build are the build of commit 4f22ece that the
+sign-off runs of runs/signoff.csv read. The detector row with the fraction
+table is the detector with the interpolation's fraction table, a change
+made after the RTL freeze, synthesized and placed by ``make
+check-detector`` (13,856 cells after synthesis against 13,935 at the
+freeze, 64.8% utilization). Its worst setup path through det_interp runs
+from the slope to the saturated quotient, with +27.1 ps, and the division
+steps keep +52.5 ps. It was not routed. The row of the top with partition
+straps is the top of the sign-off build rebuilt from its power grid stage
+with the grid of commit 2fc9b75, and the last row is the slice of that
+build rebuilt from its power grid with the clock cells fed by straps of
+their own (run record Slice IR drop).

@@ -54,7 +54,7 @@ a 10% derate.
 | SLVT share per level | <= 28% | slice 15.9%, detector 8.0%, top 9.8% (final) | scripts/slvt_share.py |
 | Outline | 5:1, channels <= 12 um | 942.52 x 188.46 um (177,627 um2, 5.00:1), channels 8.53 um | plan, Outline |
 | Static IR drop, sign-off | 0.5% in each partition, 2.5% at the top | slice 0.47%, detector 0.39%; top 2.17% VDD, 2.27% VSS, fed at the bumps (run "Top grid") | `signoff run` (ir) |
-| Static IR drop, bump feed model | 0.5% in each partition, 2.5% top grid, 3% in total | top grid 1.32% (VDD), sums at every partition pin at most 1.23% (run "Top grid"), detector 0.37%; slice 0.89% (over its share) | `make ir-top` |
+| Static IR drop, bump feed model | 0.5% in each partition, 2.5% top grid, 3% in total | top grid 1.32% (VDD), sums at every partition pin at most 1.23% (run "Top grid"), detector 0.37%; slice 0.43% (run "Slice IR drop") | `make ir-top`, `make ir-slice` |
 | Line and branch coverage | >= 90% | slice 99.25% / 98.33%, detector 99.36% / 97.06%, top 99.20% / 97.71% | `signoff run` (coverage) |
 | Power (TT, workload) | none | slice 174.8 mW, detector 28.3 mW, top 736.2 mW with the partitions | `signoff run` (power) |
 | Sign-off of every level | SIGNOFF PASS | slice PASS, detector PASS; top SIGNOFF OPEN in the sign-off build (28 checks pass, IR drop open), and on the grid of run "Top grid" ir, timing, routing, grid, drc, lvs and gatesim pass, the other checks not run | `signoff run` |
@@ -98,13 +98,14 @@ Closed:
 - `make signoff` builds every level from an empty build folder and runs the
   project's checks and the sign-off command; CI runs the flow at full size
   through detailed routing at every level.
+- The slice's static IR drop in the project's model: 0.43% VDD and 0.42%
+  VSS against its 0.5% share, once the clock tree stage gave the gated
+  roots smaller buffers and the clusters of clock buffers strap pairs of
+  their own (run "Slice IR drop" of runs/README.rst). The top was not
+  rebuilt on that slice, so the top's figures still come from the sign-off
+  build.
 
-Open (the first item stands in signoff/pending with its figures):
-- The slice's static IR drop in the project's bump feed model (0.89% VDD,
-  0.83% VSS against its 0.5% share; the sign-off command reads 0.47%). Its
-  worst pins lie on a cluster of gated-clock root buffers east of one SRAM.
-  The total at the slices' pins, 1.23% at most on the grid of run "Top
-  grid", stays within the 3% limit.
+Open:
 - Mutant survivors without a test that shows them at the ports
   (tests/README.rst, Known weaknesses).
 - A whole sign-off run of the top on the grid of run "Top grid". The IR,
