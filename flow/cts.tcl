@@ -205,13 +205,17 @@ proc drives_clock {inst} {
     return 0
 }
 
-# Outlines of the SRAMs
+# Outlines of the SRAMs, widened by 0.2 um: a via's M4 landing just outside
+# an SRAM breaks the M4 spacing to its obstruction (five router markers
+# beside u_profile.g_sram[12] in one build)
 proc macro_boxes {} {
     set boxes {}
+    set margin [expr {round(0.2 * $::dbu)}]
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} {
             set box [$inst getBBox]
-            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
         }
     }
     return $boxes
