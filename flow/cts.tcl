@@ -727,10 +727,10 @@ if {$level ne "prach_top"} {
 # second hold pass closes them with 2 ps and may take setup slack, which the
 # last setup pass wins back where the window allows.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $::setup_margin
 repair_timing -hold -hold_margin 10
 repair_timing -hold -hold_margin 2 -allow_setup_violations
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $::setup_margin
 foreach inst $port_cells {
     $inst setPlacementStatus PLACED
 }

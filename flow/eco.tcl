@@ -46,9 +46,9 @@ global_route -start_incremental
 with_test_ports_released {
     repair_design -slew_margin 10
 }
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $::setup_margin
 repair_timing -hold -hold_margin 2
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $::setup_margin
 with_test_ports_released {
     repair_design -slew_margin 10
 }

@@ -23,3 +23,15 @@ if {[info exists ::env(REPAIR_SETTINGS)] && $::env(REPAIR_SETTINGS) ne ""} {
 # A fanout bound makes repair build a tree for scan_en, which reaches every
 # scan flop and is held constant by case analysis in functional mode
 set_max_fanout 24 [current_design]
+
+# Flat timing counts the port budgets from the mean arrival over every
+# register, which the partitions' registers put some 25 to 35 ps after the
+# top's own, so a path from a top input port reads that much worse flat than
+# at the top alone (-3.3 ps flat against +30.9 ps alone at rpt_ready in one
+# build). Paths inside a partition read up to 8 ps worse flat than alone,
+# where the clock reaches the partition through the top's tree. Setup repair
+# keeps 45 ps in hand at the top and 10 ps in the slice. The detector keeps
+# none: its registered inputs from the slices leave about 8 ps between their
+# setup and hold limits, and with 10 ps in hand repair traded them into hold
+# misses (-1.6 ps at u_combiner.field_q[40]).
+set ::setup_margin [dict get {prach_top 45 prach_slice 10 prach_detector 0} $level]

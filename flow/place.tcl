@@ -63,7 +63,7 @@ repair_design -case_ports -slew_margin 25
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $::setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -43,6 +43,23 @@ proc driving_buffer {net} {
     $driver getInst
 }
 
+# The net at the head of a buffer chain: the clock port's net or a clock
+# gate's output. A register may only move to a feed of the same source, or
+# it would change its gating.
+proc clock_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set buffer [driving_buffer $net]
+        if {$buffer eq ""} {
+            return [$net getName]
+        }
+        set net [[$buffer findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
 proc centre_x {inst} {
     set box [$inst getBBox]
     expr {([$box xMin] + [$box xMax]) / 2}
@@ -86,7 +103,7 @@ proc advance_late_port_registers {clock late_limit reach} {
             continue
         }
         set arrival [get_property [get_pins [$inst getName]/A] arrival_max_rise]
-        lappend feeds [list [centre_x $inst] [centre_y $inst] $arrival [$input getNet]]
+        lappend feeds [list [centre_x $inst] [centre_y $inst] $arrival [$input getNet] [clock_source [$input getNet]]]
     }
 
     set index 0
@@ -109,9 +126,13 @@ proc advance_late_port_registers {clock late_limit reach} {
         # will repeat from its feed
         set stage [expr {$arrival / $count - [get_property [get_pins $leaf_name/A] arrival_max_rise]}]
 
+        set source [clock_source [[$leaf findITerm A] getNet]]
         set best ""
         foreach feed $feeds {
-            lassign $feed feed_x feed_y feed_arrival feed_net
+            lassign $feed feed_x feed_y feed_arrival feed_net feed_source
+            if {$feed_source ne $source || $source eq ""} {
+                continue
+            }
             if {abs($feed_x - $x) + abs($feed_y - $y) > $reach} {
                 continue
             }
