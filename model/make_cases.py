@@ -1116,6 +1116,54 @@ def reset_partial():
     return len(reports)
 
 
+CLOSE_ROOTS = [17, 59, 88, 131]
+CLOSE_SLOT = 3
+CLOSE_WINDOWS = (56, 4)
+CLOSE_PEAK = 103
+CLOSE_OFFSETS = [6, -6, 6, -6]
+
+
+def close_peaks():
+    """Two preambles six bins apart in every occasion.
+
+    The strong preamble lies on bin 103, the last bin of window 25, and the
+    weaker one six bins after it (occasions 0 and 2) or before it (occasions
+    1 and 3), in window 27 or 24. The cancellation of the weaker one reads
+    and writes bins that the first cancellation wrote, including the open
+    window 26 beside the strong peak, so a profile word left unwritten by the
+    first cancellation shows as a detection in window 26. The weaker peak's
+    value depends on the strong peak's kernel tap at offset +6 or -6. The
+    testbench runs the case after edges without a reset.
+    """
+    name = "close_peaks"
+    rng = case_rng(name)
+    preambles = []
+    for offset in CLOSE_OFFSETS:
+        second = CLOSE_PEAK + offset
+        preambles.append([Preamble(CLOSE_PEAK // CLOSE_WINDOWS[1], float(CLOSE_PEAK), 20000,
+                                   random_gains(rng)),
+                          Preamble(second // CLOSE_WINDOWS[1], float(second), 8000,
+                                   random_gains(rng))])
+    slot = Slot(CLOSE_SLOT, CLOSE_ROOTS, 1, preambles)
+    config = (table_writes() + slice_writes(CLOSE_ROOTS, 1, CLOSE_SLOT)
+              + detector_writes(*CLOSE_WINDOWS, 48) + kernel_writes())
+    blocks = slot_blocks(rng, slot)
+    streams = [flatten(blocks[n]) for n in range(model.SLICES)]
+
+    trace = []
+    (reports,) = run_model(config, [[model_items(s) for s in streams]], trace)
+    check_margins(name, trace, {CLOSE_SLOT})
+    check_detections(name, reports,
+                     {(CLOSE_SLOT, o): preambles[o] for o in range(len(CLOSE_ROOTS))})
+    if len(reports) != 12:
+        raise CaseError(f"{name}: {len(reports)} reports, 12 planned")
+    notes = [f"Occasion {entry['occasion']}: detections {[d['bin'] for d in entry['detections']]}, "
+             f"largest open bin {entry['end']['value']} against threshold {entry['threshold']}"
+             for entry in trace]
+    write_case(name, config, streams, reports, [SLOT_NORMAL], notes)
+    return len(reports)
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "back_to_back": back_to_back,
@@ -1129,6 +1177,7 @@ CASE_BUILDERS = {
     "sets": sets,
     "late_error": late_error,
     "reset_partial": reset_partial,
+    "close_peaks": close_peaks,
 }
 
 
