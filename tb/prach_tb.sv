@@ -28,7 +28,7 @@ module prach_tb;
   localparam int  OFFER_CYCLES        = 300;
   localparam int  DONE_CYCLES         = 1000;
   localparam int  TIMEOUT_UNIT        = 256;
-  localparam int  PARTIAL_BEATS       = 100;
+  localparam int  PARTIAL_BEATS       = 101;
 
   localparam logic [11:0] ROOT0        = 12'h000;
   localparam logic [11:0] OCC_COUNT    = 12'h004;
@@ -736,16 +736,22 @@ module prach_tb;
     $display("FIGURE lanes %0d", LANES);
   endtask
 
-  // The edges case follows in the same run. Its tables and kernels equal
-  // those loaded for full_scale, so only its register writes are made.
-  task automatic test_full_scale();
-    run_case("full_scale", 1'b1, 1'b1);
-    load_case("edges");
+  // The edges and close_peaks cases follow in the same run. Their tables
+  // and kernels equal those loaded for full_scale, so only their register
+  // writes are made.
+  task automatic run_following(input string name);
+    load_case(name);
     reconfigure();
     u_report.restart(u_report.count);
     start_streams(0);
     wait_traffic_done();
     end_checks(1'b1);
+  endtask
+
+  task automatic test_full_scale();
+    run_case("full_scale", 1'b1, 1'b1);
+    run_following("edges");
+    run_following("close_peaks");
   endtask
 
   // Stream 3 stops inside the last transform of slot 1 while the others run
@@ -998,7 +1004,8 @@ module prach_tb;
 
   // Stream 0 alone has taken the mark of slot 2 when rst_n pulses, while
   // streams 1 to 3 stand in occasion 3 of slot 1 and slice 0's done beat of
-  // that occasion waits in its set. After the pulse slices 1 to 3 take slot
+  // that occasion waits in its set. PARTIAL_BEATS is odd, so every ingress
+  // drops an odd number of beats before its next mark. After the pulse slices 1 to 3 take slot
   // 2 and slice 0 takes slot 3. Streams 1 to 3 send slot 2 first, stream 0
   // then sends slot 3, and streams 1 to 3 send their slot 3 only after the
   // four slot-mismatch reports, which fixes the order of the reports.
