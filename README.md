@@ -71,9 +71,12 @@ Closed:
 - RTL of every unit at full size (LANES = 1; 75,353 cells in a slice, 13,935
   in the detector, 10,914 of the top's own: about 326,000 in total), frozen
   at commit ddaef2d (plan, RTL freeze).
-- Top-level testbench: 12 runs pass at every level, with coverage of lines
-  and branches above 97% and the mutant bars met at every level (slice 27
-  of 30 and 17 of 20, detector 30 of 30 and 18 of 20, top 27 of 30 and 17 of 20).
+- Top-level testbench: 14 runs in 12 entries. All but late_error pass at
+  every level, and late_error fails until the done beat's error flag counts
+  the errors inside an occasion's last transform (tests/README.rst). Coverage
+  of lines and branches stood above 97% before the last three cases, and the
+  mutant bars are met at every level (slice 28 of 30 and 20 of 20, detector
+  30 of 30 and 18 of 20, top 27 of 30 and 17 of 20, without late_error).
 - Every level routed to GDS with scan chains, clock trees, port buffers and
   an ECO repair stage; flat timing, equivalence of every level's netlists
   (`make equiv`), scan shift through every chain (`make scan-sim-LEVEL`),
