@@ -81,9 +81,8 @@ Closed:
   in the detector, 10,914 of the top's own: about 326,000 in total), frozen
   at commit ddaef2d (plan, RTL freeze). Two changes followed, for the
   interpolation and for the done beat's error flag (plan, RTL freeze).
-- Top-level testbench: 12 runs pass at every level, with coverage of lines
-  and branches above 97% and the mutant bars met at every level (slice 27
-  of 30 and 17 of 20, detector 30 of 30 and 18 of 20, top 27 of 30 and 17 of 20).
+- Top-level testbench: 14 runs in 12 entries pass at every level, late_error
+  and reset_partial among them, with the mutant bars met at every level.
 - Every level routed to GDS with scan chains, clock trees, port buffers and
   an ECO repair stage; flat timing, equivalence of every level's netlists
   (`make equiv`), scan shift through every chain (`make scan-sim-LEVEL`),
