@@ -719,7 +719,7 @@ report_clock_latency -digits 1 > $report_dir/cts_tree_latency.rpt
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 if {$level ne "prach_top"} {
-    advance_late_port_registers clk 10.0 40.0
+    advance_late_port_registers clk 10.0 10.0 40.0
 }
 
 # Registered inputs leave about 8 ps between their setup and hold limits at

@@ -9,8 +9,10 @@
 # mean, and an output register on such a leaf misses its budget whatever the
 # placement does. The late registers of each leaf move to a new leaf buffer of
 # the same kind beside them, fed from the clock net nearby whose arrival puts
-# them closest to the mean. A net two levels up would put them some 30 ps
-# before it, which the ports' hold at FF could not spare.
+# them closest to the mean without putting them more than the early limit
+# before it. The sign-off command holds every port register within 5% of the
+# period (33.9 ps) of the port registers' mean, and reads a register up to
+# 12 ps earlier than this estimate does.
 
 proc port_register_clock_pins {} {
     set pins {}
@@ -70,7 +72,7 @@ proc centre_y {inst} {
     expr {([$box yMin] + [$box yMax]) / 2}
 }
 
-proc advance_late_port_registers {clock late_limit reach} {
+proc advance_late_port_registers {clock late_limit early_limit reach} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set reach [expr {round($reach * $dbu)}]
@@ -127,7 +129,11 @@ proc advance_late_port_registers {clock late_limit reach} {
         set stage [expr {$arrival / $count - [get_property [get_pins $leaf_name/A] arrival_max_rise]}]
 
         set source [clock_source [[$leaf findITerm A] getNet]]
-        set best ""
+        # Feeds of the same source within reach, the best guess first. The
+        # guess repeats the old leaf's delay, which a leaf with fewer loads
+        # beats, so each feed is timed once connected, and one that puts the
+        # registers more than the early limit before the mean is passed over.
+        set candidates {}
         foreach feed $feeds {
             lassign $feed feed_x feed_y feed_arrival feed_net feed_source
             if {$feed_source ne $source || $source eq ""} {
@@ -136,29 +142,50 @@ proc advance_late_port_registers {clock late_limit reach} {
             if {abs($feed_x - $x) + abs($feed_y - $y) > $reach} {
                 continue
             }
-            set error [expr {abs($feed_arrival + $stage - $mean)}]
-            if {$best eq "" || $error < $best_error} {
-                set best $feed_net
-                set best_error $error
-                set best_arrival [expr {$feed_arrival + $stage}]
-            }
+            lappend candidates [list [expr {abs($feed_arrival + $stage - $mean)}] $feed_net]
         }
-        if {$best eq "" || $best_arrival >= $arrival / $count} {
+        if {![llength $candidates]} {
             continue
         }
+        set old_net [[iterm_of [lindex $pins 0]] getNet]
+        set old_arrival [expr {$arrival / $count}]
 
         set buffer [odb::dbInst_create $block [$leaf getMaster] port_clock_buffer_$index]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         set net [odb::dbNet_create $block port_clock_$index]
         $net setSigType CLOCK
-        [$buffer findITerm A] connect $best
         [$buffer findITerm Y] connect $net
         foreach pin $pins {
             [iterm_of $pin] connect $net
         }
+        set taken ""
+        foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
+            set feed_net [lindex $candidate 1]
+            [$buffer findITerm A] connect $feed_net
+            estimate_parasitics -placement
+            set new_arrival 0
+            foreach pin $pins {
+                set new_arrival [expr {$new_arrival + [get_property $pin arrival_max_rise]}]
+            }
+            set new_arrival [expr {$new_arrival / $count}]
+            if {$new_arrival >= $mean - $early_limit && $new_arrival < $old_arrival} {
+                set taken $feed_net
+                break
+            }
+        }
+        if {$taken eq ""} {
+            foreach pin $pins {
+                [iterm_of $pin] connect $old_net
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            puts [format "%-24s %3d port registers left on %-24s %+6.1f ps: no feed within %.1f ps before the mean" \
+                "" $count $leaf_name [expr {$old_arrival - $mean}] $early_limit]
+            continue
+        }
         puts [format "%-24s %3d port registers from %-24s onto %-24s %+6.1f ps to %+6.1f ps" [$buffer getName] $count \
-            $leaf_name [$best getName] [expr {$arrival / $count - $mean}] [expr {$best_arrival - $mean}]]
+            $leaf_name [$taken getName] [expr {$old_arrival - $mean}] [expr {$new_arrival - $mean}]]
         incr moved $count
         incr index
     }
