@@ -52,6 +52,46 @@ repair_timing -setup -repair_tns 100 -setup_margin $::setup_margin
 with_test_ports_released {
     repair_design -slew_margin 10
 }
+
+# Setup repair at placement can take out a partition's port buffer and drive
+# the port's loads from the pin (cmd_in_data[31] of the slice in one build,
+# which the sign-off command failed), or put an inverter of its own there.
+# Every such port gets a buffer back, and no repair follows (58 in the slice
+# of that build, with no change in its worst slack).
+proc buffer_bare_ports {} {
+    set added 0
+    foreach port [get_ports * -filter "direction != inout"] {
+        set name [get_full_name $port]
+        if {[llength [get_clocks -quiet $name]] || $name in {scan_en test_mode}} {
+            continue
+        }
+        set bterm [[ord::get_db_block] findBTerm $name]
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set bare 1
+            }
+        }
+        if {!$bare} {
+            continue
+        }
+        set box [$bterm getBBox]
+        insert_buffer -buffer_cell [get_lib_cells BUFx4f_ASAP7_75t_R] -net [get_full_name [get_nets -of_objects $port]] \
+            -buffer_name eco_port_buffer -net_name eco_port_net \
+            -location [list [microns [$box xMin]] [microns [$box yMin]]]
+        puts "port buffer put back on $name"
+        incr added
+    }
+    puts "port buffers put back: $added"
+}
+
+if {$level ne "prach_top"} {
+    buffer_bare_ports
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
