@@ -16,18 +16,19 @@ slice it has about 326,000 cells and 75 SRAMs.
 
 ![Routed top level: four slices and the detector against the north edge, stations in the channels, the south channel and the east top logic region](doc/images/prach_top_routed.png)
 
-The picture is the routed top level (run "Sign-off build" of
-runs/README.rst), drawn by `flow/picture.tcl` (`make picture-top
-PICTURE_STAGE=final`) and reduced in size. Supply straps are hidden.
+The picture is the routed top level of the closure build (run "Closure
+build" of runs/README.rst, commit c4944b1), drawn by `flow/picture.tcl`
+(`make picture-top PICTURE_STAGE=final`) and reduced in size.
 
-**The partitions are signed off; the top is not.** The sign-off command
-passes every check of the slice and of the detector (SIGNOFF PASS). At the
-top, the sign-off build passed every check but the static IR drop. The
-top's grid has since been rebuilt with supply straps over the partitions
-(run "Top grid"), and on it the IR check, fed at the plan's bumps, passes
-with 2.27%, as do timing, routing, the grid checks, DRC, LVS and the
-gate-level runs, and the project's equivalence, scan shift and flat timing.
-The command's other checks have not been run on the new grid (see Status).
+**Sign-off state.** In the closure build of commit c4944b1 the detector
+passes sign-off (SIGNOFF PASS), and the project's own checks pass at every
+level (equivalence, scan shift, flat timing +14.54 ps setup and +7.15 ps
+hold, IR models, bump feed list). The slice's sign-off run failed one item
+(a port without a buffer), which the ECO stage of commit ef6acd1 now
+repairs; that commit has not been rebuilt and signed off, and the top's
+sign-off run on the new grid and partitions has not been made. The table
+below still gives the figures of the earlier sign-off build except where a
+row names another run.
 
 ## Targets and results
 
@@ -105,14 +106,17 @@ Closed:
   build.
 
 Open:
-- Mutant survivors without a test that shows them at the ports
-  (tests/README.rst, Known weaknesses).
-- A whole sign-off run of the top on the grid of run "Top grid". The IR,
-  timing, routing, grid, DRC, LVS and gate-level checks and the project's
-  equivalence, scan shift and flat timing were run on it; the command's
-  other checks (design, bench, coverage, mutants, power and the rest), and
-  the partitions' own IR model with the top's new strap pitch, have not
-  been.
+- Sign-off of the slice and the top at commit ef6acd1 or later
+  (`make signoff` from an empty build folder), and release 1.0. The
+  detector passed at c4944b1 (run "Closure build").
+- CI has not been run on the commits of the closure work; it last passed on
+  commit 632847f.
+- The integration notes' tables come from the build of commit 4f22ece and
+  must be regenerated (`make integration-tables`) from a signed-off build.
+- The gate-level round-trip and report-latency figures of the final
+  netlists have not been collected.
+- Mutant survivors without a test, listed in tests/README.rst, Known
+  weaknesses.
 - The known limitations of the design (doc/plan.rst, section Known
   limitations).
 
