@@ -783,6 +783,16 @@ and the M4 and M6 pitches), so that its bus pins share the slices' M6 tracks.
 In the routed build of commit 11a4878 the slice reached 61.0% and the
 detector 63.3% utilization at placement.
 
+The utilization targets are held at placement, where the core is sized from
+them and CI measures them. The clock tree, hold repair and the ECO stage add
+cells afterwards, as much as timing asks for, so a target held at the final
+stage would move the outline with every repair. In the sign-off build of
+commit 4f22ece the slice had 61.0% at placement and 62.8% at the final stage
+(14,304 um2 of cells over 22,761 um2), by the sign-off command's figures. In
+the closure build of commit c4944b1 the slice had 60.6% and the detector
+64.8% at placement, and the detector 64.8% at the final stage (2,769.6 um2
+of cells).
+
 Slice
 -----
 
