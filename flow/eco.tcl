@@ -36,9 +36,19 @@ report_checks -path_delay min -group_path_count 20 -format end >> $report_dir/ec
 # Repair
 # ----------------------------------------------------------------------------
 
+# The sign-off command extracts the routed wires itself, and on the top's
+# long clock tree (about 300 ps at FF) it reads the clock nets some 4 to 5%
+# slower than the flow's extraction. Where a path joins two branches of that
+# tree, sign-off then sees up to 4 ps less hold slack than the flow: a scan
+# hop between two stations read +3.47 ps in the flow and -0.41 ps in
+# sign-off's run of the same layout, and sign-off's FF extraction read into
+# the flow's timing gave the same -0.41 ps. Hold repair here keeps 8 ps at
+# the top. The partitions' trees are shorter and their flow hold read at or
+# below sign-off's, so they keep the 2 ps of their registered inputs.
+set hold_margin [dict get {prach_top 8 prach_slice 2 prach_detector 2} $level]
+
 # Edits go into an incremental global route, and the detailed router then
-# routes the nets whose pins were added or moved. Hold keeps the 2 ps margin
-# of the registered inputs. Slew is repaired on the extracted wires before
+# routes the nets whose pins were added or moved. Slew is repaired on the extracted wires before
 # and after timing repair, with the test ports released: the scan_en tree
 # broke the 320 ps limit at SS by up to 18 ps where only the placement stage
 # had repaired it, on estimated wires.
@@ -47,7 +57,7 @@ with_test_ports_released {
     repair_design -slew_margin 10
 }
 repair_timing -setup -repair_tns 100 -setup_margin $::setup_margin
-repair_timing -hold -hold_margin 2
+repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -repair_tns 100 -setup_margin $::setup_margin
 with_test_ports_released {
     repair_design -slew_margin 10
