@@ -791,7 +791,10 @@ commit 4f22ece the slice had 61.0% at placement and 62.8% at the final stage
 (14,304 um2 of cells over 22,761 um2), by the sign-off command's figures. In
 the closure build of commit c4944b1 the slice had 60.6% and the detector
 64.8% at placement, and the detector 64.8% at the final stage (2,769.6 um2
-of cells).
+of cells). In the final sign-off build (commit cd4f36f, whose partitions
+the later commits leave unchanged) the slice has 60.6% at placement and
+63.0% at the final stage (14,329 um2 of cells over 22,761 um2), and the
+detector 64.8% at both (2,769.6 um2 over 4,272 um2).
 
 Slice
 -----

@@ -45,12 +45,16 @@ top, dense M8 and M9      final (RC)    +30.5     0         +9.3       23       
 detector, fraction table  placement     +22.2     0         +17.6      0.0986     none   2,768       a529c7e
 top, partition straps     final (RC)    +27.5     0         +8.9       19         0      150,615     ddaef2d
 slice, clock cells fed    final (RC)    +1.6      0         +6.8       43 tracks  0      26,576      ddaef2d
+slice, final sign-off     final (RC)    +7.5      0         +4.3       60 tracks  0      26,433      cd4f36f
+detector, final sign-off  final (RC)    +6.4      0         +9.0       3 tracks   0      4,589       cd4f36f
+top, final sign-off       final (RC)    +29.5     0         +10.4      33 tracks  0      150,637     ea22dd8
 ========================  ============  ========  ========  =========  =========  =====  ==========  ===================
 
 Each run that decided something has a record in this folder: Detector
 outline, Slice outline and scan order, Slice at one lane, Top placement,
 Slice clock tree and global routing, Partitions routed, Top routed,
-Sign-off build, Top grid, Slice IR drop and Closure build. The areas of the rows from the
+Sign-off build, Top grid, Slice IR drop, Closure build and Final sign-off
+build. The areas of the rows from the
 slice's build with budgets and grid on are cell and macro areas with the
 partitions counted as blocks at the top, from the final stage's report. The
 rows of the sign-off build are the build of commit 4f22ece that the
@@ -64,4 +68,8 @@ steps keep +52.5 ps. It was not routed. The row of the top with partition
 straps is the top of the sign-off build rebuilt from its power grid stage
 with the grid of commit 2fc9b75, and the last row is the slice of that
 build rebuilt from its power grid with the clock cells fed by straps of
-their own (run record Slice IR drop).
+their own (run record Slice IR drop). The three rows of the final sign-off build are the
+build of run record Final sign-off build that the sign-off runs of
+runs/signoff.csv read; the top's row is the top rebuilt from its ECO stage
+with the hold margin of commit ea22dd8, and its RTL column names that
+commit. Their areas are the final stage's design areas.

@@ -1,52 +1,53 @@
 name,figure,value
 prach_detector,bench_lanes,1
 prach_detector,bench_repetition_cycles,8192
-prach_detector,bench_report_latency_ns,2254
+prach_detector,bench_report_latency_ns,2319
 prach_detector,bench_rescan_cycles,18
-prach_detector,cell_area_um2,2721.66
+prach_detector,cell_area_um2,2769.59
 prach_detector,core_area_um2,6037.87
 prach_detector,die_area_um2,6398.29
 prach_detector,excepted_endpoints,0
 prach_detector,exceptions,4
-prach_detector,hold_slack_ns,0.007396
+prach_detector,hold_slack_ns,0.009056
 prach_detector,period_ns,0.678
-prach_detector,power_mw,28.328
-prach_detector,setup_slack_ns,0.003314
-prach_detector,synth_cells,13935
-prach_detector,timed_endpoints,17000
-prach_detector,wire_length_um,99562.9
+prach_detector,power_mw,28.6975
+prach_detector,setup_slack_ns,0.006582
+prach_detector,synth_cells,13853
+prach_detector,timed_endpoints,17048
+prach_detector,wire_length_um,102813
 prach_slice,bench_lanes,1
 prach_slice,bench_repetition_cycles,8192
-prach_slice,bench_report_latency_ns,2254
+prach_slice,bench_report_latency_ns,2319
 prach_slice,bench_rescan_cycles,18
-prach_slice,cell_area_um2,14304.1
+prach_slice,cell_area_um2,14328.8
 prach_slice,core_area_um2,34629
 prach_slice,die_area_um2,35440.8
 prach_slice,excepted_endpoints,0
 prach_slice,exceptions,4
-prach_slice,hold_slack_ns,0.005703
+prach_slice,hold_slack_ns,0.007413
 prach_slice,period_ns,0.678
-prach_slice,power_mw,174.835
+prach_slice,power_mw,176.028
 prach_slice,repetition_lane_cycles,8192
-prach_slice,setup_slack_ns,0.008942
-prach_slice,synth_cells,75353
-prach_slice,timed_endpoints,78736
-prach_slice,wire_length_um,653594
+prach_slice,setup_slack_ns,0.026722
+prach_slice,synth_cells,74884
+prach_slice,timed_endpoints,78756
+prach_slice,wire_length_um,659468
 prach_top,bench_lanes,1
 prach_top,bench_repetition_cycles,8192
-prach_top,bench_report_latency_ns,2254
+prach_top,bench_report_latency_ns,2319
 prach_top,bench_rescan_cycles,18
-prach_top,cell_area_um2,2208.88
+prach_top,cell_area_um2,2223.9
 prach_top,core_area_um2,175188
 prach_top,die_area_um2,177627
+prach_top,die_aspect,5.00115
 prach_top,excepted_endpoints,380
 prach_top,exceptions,16
-prach_top,hold_slack_ns,0.006467
+prach_top,hold_slack_ns,0.005911
 prach_top,max_delays_ns,14.678
 prach_top,period_ns,0.678
-prach_top,power_mw,736.192
+prach_top,power_mw,741.113
 prach_top,repetition_lane_cycles,8192
-prach_top,setup_slack_ns,0.029469
+prach_top,setup_slack_ns,0.030692
 prach_top,synth_cells,10909
 prach_top,timed_endpoints,15640
-prach_top,wire_length_um,197233
+prach_top,wire_length_um,198528

@@ -96,15 +96,8 @@ top          SIGNOFF OPEN   +29.5        +6.5        5.07%      736.2      27/30
    SIGNOFF PASS prach_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF OPEN prach_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
-The following pictures show the routed slice and detector of this build
-(``flow/picture.tcl`` on each final database, supply straps hidden, reduced
-in size).
-
-.. image:: ../doc/images/prach_slice_routed.png
-   :alt: Routed slice: 16 profile SRAMs in rows along the north and south edges, the lane SRAMs in the middle
-
-.. image:: ../doc/images/prach_detector_routed.png
-   :alt: Routed detector: three SRAMs in a column east of the logic
+The pictures of the routed slice and detector that stood here now show
+the partitions of run record Final sign-off build, and are kept there.
 
 The DRC runs covered 76 of the slice's 378 windows, 36 of the detector's
 72 and 361 of the top's 1,805, as the command draws them, and did not judge

@@ -16,109 +16,92 @@ slice it has about 326,000 cells and 75 SRAMs.
 
 ![Routed top level: four slices and the detector against the north edge, stations in the channels, the south channel and the east top logic region](doc/images/prach_top_routed.png)
 
-The picture is the routed top level of the closure build (run "Closure
-build" of runs/README.rst, commit c4944b1), drawn by `flow/picture.tcl`
+The picture is the routed top level of the final sign-off build (run
+record Final sign-off build, commit ea22dd8), drawn by `flow/picture.tcl`
 (`make picture-top PICTURE_STAGE=final`) and reduced in size.
 
-**Sign-off state.** In the closure build of commit c4944b1 the detector
-passes sign-off (SIGNOFF PASS), and the project's own checks pass at every
-level (equivalence, scan shift, flat timing +14.54 ps setup and +7.15 ps
-hold, IR models, bump feed list). The slice's sign-off run failed one item
-(a port without a buffer), which the ECO stage of commit ef6acd1 now
-repairs; that commit has not been rebuilt and signed off, and the top's
-sign-off run on the new grid and partitions has not been made. The table
-below still gives the figures of the earlier sign-off build except where a
-row names another run.
+**Sign-off state.** Release 1.0 is the commit tagged `v1.0`. In the final
+sign-off build (run record Final sign-off build) every level passes the
+sign-off command: SIGNOFF PASS at `prach_slice` and `prach_detector` from
+an empty build folder at commit cd4f36f, and at `prach_top` on its rebuild at commit ea22dd8. The project's own
+checks pass at every level: equivalence, scan shift through every chain,
+flat timing in func and shift at SS and FF, the IR models and the bump feed
+list. signoff/pending is empty.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured, with the run that produced it. Every figure comes from the build
-made by `make signoff` at commit 4f22ece and checked again by the same
-target at commit e34d4cf, which changed only tests (run "Sign-off build" of
-runs/README.rst), at SS for setup and FF for hold on the kit's extraction,
-unless noted. Paths through the SRAMs rest on their typical-only timing with
-a 10% derate.
+measured in the final sign-off build, with the check that produced it. The
+slice and the detector were built at commit cd4f36f, the top at commit
+ea22dd8 (a hold margin in the top's ECO stage; the partitions' layouts are
+byte for byte the same at both commits). Setup is at SS and hold at FF.
+Paths through the SRAMs rest on their typical-only timing with a 10%
+derate.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Check |
 |---|---|---|---|
-| Main clock, slice (routed, flow) | 678 ps, slack >= 0 | setup +1.6 ps, hold +7.7 ps, 0 router markers | flow, ECO stage |
-| Main clock, detector (routed, flow) | 678 ps, slack >= 0 | setup +2.1 ps, hold +7.4 ps, 0 router markers | flow, ECO stage |
-| Main clock, top (routed, partition views) | 678 ps, slack >= 0 | setup +27.5 ps, hold +8.9 ps, 0 router markers | flow, ECO stage (run "Top grid") |
-| Flat timing across the levels, func and shift | slack >= 0 | func setup +1.61 ps (SS), hold +7.42 ps (FF); shift setup +6,514 ps, hold +7.42 ps (run "Top grid") | `make flat-timing` |
-| Sign-off slack, every level, both modes, SS TT FF | slack >= 0 | slice setup +8.9 ps, hold +5.7 ps; detector setup +3.3 ps, hold +7.4 ps; top setup +26.1 ps, hold +8.9 ps (run "Top grid") | `signoff run` |
+| Main clock, every level, flow after ECO | 678 ps, slack >= 0 | slice +7.5 / +4.3 ps, detector +6.4 / +9.0 ps, top +29.5 / +10.4 ps (setup / hold), 0 router markers | flow, ECO stage |
+| Sign-off slack, every level, func and shift, SS TT FF | slack >= 0 | slice setup +26.7 ps, hold +7.4 ps; detector setup +6.6 ps, hold +9.1 ps; top setup +30.7 ps, hold +5.9 ps | `signoff run` (slack) |
+| Flat timing across the levels, func and shift | slack >= 0 | func setup +14.54 ps, hold +7.25 ps; shift setup +6,440 ps, hold +7.25 ps | `make flat-timing` |
 | Slice throughput, repetition cycles x lanes | <= 8,192 | 8,192 (8,192 x 1) | bench, +test=workload |
-| Rescan round trip | <= 20 cycles | 18 cycles | bench, +test=workload |
-| Report latency | <= 10 us | 2,254 ns | bench, +test=workload |
-| Utilization, slices | 60% +- 2 | 61.0% | `make check-slice` (CI build of e34d4cf) |
-| Utilization, detector | 64% +- 2 | 63.3% | `make check-detector` (CI build of e34d4cf) |
-| SLVT share per level | <= 28% | slice 15.9%, detector 8.0%, top 9.8% (final) | scripts/slvt_share.py |
-| Outline | 5:1, channels <= 12 um | 942.52 x 188.46 um (177,627 um2, 5.00:1), channels 8.53 um | plan, Outline |
-| Static IR drop, sign-off | 0.5% in each partition, 2.5% at the top | slice 0.47%, detector 0.39%; top 2.17% VDD, 2.27% VSS, fed at the bumps (run "Top grid") | `signoff run` (ir) |
-| Static IR drop, bump feed model | 0.5% in each partition, 2.5% top grid, 3% in total | top grid 1.32% (VDD), sums at every partition pin at most 1.23% (run "Top grid"), detector 0.37%; slice 0.43% (run "Slice IR drop") | `make ir-top`, `make ir-slice` |
-| Line and branch coverage | >= 90% | slice 99.25% / 98.33%, detector 99.36% / 97.06%, top 99.20% / 97.71% | `signoff run` (coverage) |
-| Power (TT, workload) | none | slice 174.8 mW, detector 28.3 mW, top 736.2 mW with the partitions | `signoff run` (power) |
-| Sign-off of every level | SIGNOFF PASS | slice PASS, detector PASS; top SIGNOFF OPEN in the sign-off build (28 checks pass, IR drop open), and on the grid of run "Top grid" ir, timing, routing, grid, drc, lvs and gatesim pass, the other checks not run | `signoff run` |
+| Rescan round trip | <= 20 cycles | 18 cycles, on the RTL and on the synthesis and final netlists of every level | bench and gate-level runs, +test=workload |
+| Report latency | <= 10 us | 2,319 ns, on the RTL and on the synthesis and final netlists of every level | bench and gate-level runs, +test=workload |
+| Utilization, slices | 60% +- 2, at placement | 60.6% placed (63.0% final) | `make check-slice`, `signoff run` (size) |
+| Utilization, detector | 64% +- 2, at placement | 64.8% placed (64.8% final) | `make check-detector`, `signoff run` (size) |
+| SLVT share per level | <= 28% | slice 20.7%, detector 7.2%, top 10.6% (final) | scripts/slvt_share.py |
+| Outline | 5:1, channels <= 12 um; die 174,100 to 181,200 um2, aspect 4.95 to 5.05 | 942.52 x 188.46 um, 177,630 um2, aspect 5.0011, channels 8.53 um | `signoff run` (goals), plan, Outline |
+| Static IR drop, sign-off | 0.5% in each partition, 2.5% at the top | slice 0.425% / 0.468%, detector 0.373% / 0.385%, top 2.185% / 2.284% (VDD / VSS), the top fed at the plan's bumps | `signoff run` (ir) |
+| Static IR drop, bump feed model | 0.5% in each partition, 2.5% top grid, 3% in total | slice 0.295% / 0.314%, detector 0.279% / 0.249%, top grid 1.257% / 1.376%, worst sum at a partition pin 0.630% | `make ir-slice`, `make ir-detector`, `make ir-top` |
+| Line and branch coverage | >= 90% | slice 99.26% / 98.36%, detector 99.36% / 97.06%, top 99.20% / 97.73% | `signoff run` (coverage) |
+| Mutants caught, all / control | >= 85% / >= 70% | slice 27 of 30 / 20 of 20, detector 30 of 30 / 18 of 20, top 27 of 30 / 16 of 20 | `signoff run` (mutants) |
+| Power (TT, workload) | none | slice 176.0 mW, detector 28.7 mW, top 741.1 mW with the partitions | `signoff run` (power) |
+| Sign-off of every level | SIGNOFF PASS | slice PASS, detector PASS, top PASS | `signoff run` |
+| CI on a clean checkout | 30 minutes | 1,285 s (21 min) for commit cd4f36f | `.ci/run` |
 
-The bench figures come from the sign-off command's bench check on the same
-commit, which agrees at all three levels.
-
-The interpolation was changed after that build (plan, RTL freeze). With the
-change, the sign-off command's bench check passed all 12 runs at the
-detector and the top, with a report latency of 2,319 ns and 18 rescan
-cycles, and the detector was synthesized and placed with a worst setup
-slack of +22.2 ps (runs/README.rst, row "detector, fraction table"). The
-layout figures in the table were not rebuilt with it.
+The sign-off runs recorded their figures in runs/signoff.csv (`--record`).
+The checkout of the final sign-off build stood outside the folder that
+holds the locked limits, so the command's lock check read N/A in those
+runs; it passes in the project's folder (`signoff run signoff/prach_top.toml --only lock`, commit cd4f36f).
 
 ## Status
 
 Closed:
 - Specification (doc/plan.rst), interface specification
-  (doc/interface.rst), integration notes, design review table and bus plan
-  (doc/bus_plan.rst), held to the placed design by the conformance check.
+  (doc/interface.rst), integration notes (doc/integration.rst), design
+  review table and bus plan (doc/bus_plan.rst), held to the placed design
+  by the conformance check.
 - Bit-exact reference model (model/) and the generated test cases
   (tests/cases/), with self-checks.
-- RTL of every unit at full size (LANES = 1; 75,353 cells in a slice, 13,935
-  in the detector, 10,914 of the top's own: about 326,000 in total), frozen
-  at commit ddaef2d (plan, RTL freeze). Two changes followed, for the
-  interpolation and for the done beat's error flag (plan, RTL freeze).
-- Top-level testbench: 14 runs in 12 entries pass at every level, late_error
-  and reset_partial among them, with the mutant bars met at every level.
+- RTL of every unit at full size (LANES = 1; 74,884 cells in a slice after
+  synthesis, 13,853 in the detector, 10,909 of the top's own: about 324,000
+  in total, 75 SRAMs), frozen at commit ddaef2d (plan, RTL freeze), with
+  two later changes, for the interpolation and for the done beat's error
+  flag (plan, RTL freeze).
+- Top-level testbench: 14 runs in 12 entries pass at every level on the
+  RTL and on the synthesis and final netlists, with the coverage and mutant
+  bars met at every level.
 - Every level routed to GDS with scan chains, clock trees, port buffers and
-  an ECO repair stage; flat timing, equivalence of every level's netlists
-  (`make equiv`), scan shift through every chain (`make scan-sim-LEVEL`),
-  static IR drop (`make ir-LEVEL`) and the conformance checks.
-- Sign-off of the slice and the detector (SIGNOFF PASS, runs/signoff.csv),
-  and of every check at the top but IR drop in the sign-off build (timing in
-  both modes at SS, TT and FF, DRC, LVS, levels, bench, coverage, mutants
-  and gate-level runs).
-- The top's static IR drop in the sign-off command, fed at the plan's bumps:
-  2.17% VDD and 2.27% VSS against 2.5% on the grid of run "Top grid", with
-  supply straps over the partitions where the command takes their current.
+  an ECO repair stage, and signed off (SIGNOFF PASS at all three levels;
+  runs/signoff.csv).
 - `make signoff` builds every level from an empty build folder and runs the
   project's checks and the sign-off command; CI runs the flow at full size
   through detailed routing at every level.
-- The slice's static IR drop in the project's model: 0.43% VDD and 0.42%
-  VSS against its 0.5% share, once the clock tree stage gave the gated
-  roots smaller buffers and the clusters of clock buffers strap pairs of
-  their own (run "Slice IR drop" of runs/README.rst). The top was not
-  rebuilt on that slice, so the top's figures still come from the sign-off
-  build.
+- `make handoff` builds the views for chip integration (section Hand-off
+  views below).
 
 Open:
-- Sign-off of the slice and the top at commit ef6acd1 or later
-  (`make signoff` from an empty build folder), and release 1.0. The
-  detector passed at c4944b1 (run "Closure build").
-- CI has not been run on the commits of the closure work; it last passed on
-  commit 632847f.
-- The integration notes' tables come from the build of commit 4f22ece and
-  must be regenerated (`make integration-tables`) from a signed-off build.
-- The gate-level round-trip and report-latency figures of the final
-  netlists have not been collected.
-- Mutant survivors without a test, listed in tests/README.rst, Known
-  weaknesses.
+- The integration notes' tables were written from the build of commit
+  4f22ece (`make integration-tables`), and are to be written again from a
+  build of this commit.
+- Mutant survivors without a test, each with a written reason that no
+  legal stimulus shows it at the ports (tests/README.rst, Known
+  weaknesses); the reasons for mutants 18, 19, 96 and 106 were read from the
+  RTL and not proved by a tool.
 - The known limitations of the design (doc/plan.rst, section Known
   limitations).
+- What no check here covers: DRC on the deck's sampled windows only, LVS
+  without device extraction, SRAM timing from typical-only views, and
+  equivalence of the layout netlists at each level on its own.
 
 ## Use
 
