@@ -15,9 +15,11 @@ stations of the partition buses in the channels between them, and the report
 queue, the register ring hub and the reset distribution below and east of
 the detector.
 
-The figures of this document come from the build made by ``make signoff`` at
-commit 4f22ece (run "Sign-off build" of the run table). Every table drawn
-from the layout, the constraints or the runs was written from that build by
+The figures of this document come from the release build (run record
+Release 1.0): ``make signoff`` from an empty build folder on a clean
+checkout of commit f4f9d8c, tagged ``v1.0``, whose layouts are those of run
+record Final sign-off build. Every table drawn from the layout, the
+constraints or the runs was written from that build by
 ``make integration-tables`` (section 9), and the comment at the head of each
 included file names its script and inputs. The sign-off command's power, IR,
 DRC and LVS figures are those of its runs on the same build. A later build
@@ -262,13 +264,13 @@ supplies at the level's pins) and from the project's bump feed model (SS,
 
 .. include:: integration/ir_drop.rst
 
-The sign-off command's figure at the top is open. Its check takes each
-partition's whole current at the middle of each of the partition's M6 supply
-pins, so most of the drop that it reads lies in the partitions' own pin metal
-(run record Sign-off build). The model spreads each partition's current over
-the vias into its pins and stands in for it. The slice's own drop in the
-model is over its 0.5% share. The following table gives the model's total
-at each partition's pins, the top grid's drop added to the partition's own.
+Every level passes the sign-off command's check. At the top it takes each
+partition's whole current at the middle of each of the partition's M6
+supply pins, and the top's M7 straps stand over those points (run record
+Top grid). The model spreads each partition's current over the vias into
+its pins, and every level is within its share there too. The following
+table gives the model's total at each partition's pins, the top grid's
+drop added to the partition's own.
 
 .. include:: integration/ir_sums.rst
 
@@ -289,7 +291,7 @@ in at ``scan_in``.
 
 In shift mode the tester holds ``scan_en`` and ``test_mode`` at 1 and both
 resets released, and runs ``clk`` and ``ring_clk`` at 10 ns, so that loading
-the longest chain takes 4,713 cycles (47.1 us). The port budgets of shift
+the longest chain takes 4,714 cycles (47.1 us). The port budgets of shift
 mode are given in section 5.3, and the flat timing of section 4.2 covers
 shift mode. The power and IR drop of shift mode have not been analysed.
 
@@ -312,9 +314,8 @@ The figures above rest on the following estimates and partial checks.
    pins and not checked inside. The SRAMs have no layout and are taken as
    their LEF pins.
 4. One set of RC rules serves both the slow and the fast corner.
-5. The top's sign-off IR check is open, as section 6.3 explains, and the
-   slice's drop in the bump feed model is over its share. Shift-mode power and
-   IR drop are not analysed.
+5. Shift-mode power and IR drop are not analysed. The IR figures are
+   static; no dynamic drop was computed.
 6. The equivalence proofs run with the clock rule off at the top, so glitches
    on clocks and resets and the clock crossings are not proved. The scan
    chains are checked by shifting, not by proof.

@@ -53,8 +53,8 @@ top, final sign-off       final (RC)    +29.5     0         +10.4      33 tracks
 Each run that decided something has a record in this folder: Detector
 outline, Slice outline and scan order, Slice at one lane, Top placement,
 Slice clock tree and global routing, Partitions routed, Top routed,
-Sign-off build, Top grid, Slice IR drop, Closure build and Final sign-off
-build. The areas of the rows from the
+Sign-off build, Top grid, Slice IR drop, Closure build, Final sign-off
+build and Release 1.0. The areas of the rows from the
 slice's build with budgets and grid on are cell and macro areas with the
 partitions counted as blocks at the top, from the final stage's report. The
 rows of the sign-off build are the build of commit 4f22ece that the

@@ -20,7 +20,11 @@ The picture is the routed top level of the final sign-off build (run
 record Final sign-off build, commit ea22dd8), drawn by `flow/picture.tcl`
 (`make picture-top PICTURE_STAGE=final`) and reduced in size.
 
-**Sign-off state.** Release 1.0 is the commit tagged `v1.0`. In the final
+**Sign-off state.** Release 1.0 is commit f4f9d8c, tagged `v1.0`. Built
+from an empty build folder on a clean checkout of that commit, every level
+passed the sign-off command with the release bars, which compare the
+figures with runs/signoff.csv (run record Release 1.0: SIGNOFF PASS at `prach_slice`, `prach_detector` and `prach_top`), and the
+hand-off views built from it. Later commits change only documents. In the final
 sign-off build (run record Final sign-off build) every level passes the
 sign-off command: SIGNOFF PASS at `prach_slice` and `prach_detector` from
 an empty build folder at commit cd4f36f, and at `prach_top` on its rebuild at commit ea22dd8. The project's own
@@ -55,19 +59,20 @@ derate.
 | Line and branch coverage | >= 90% | slice 99.26% / 98.36%, detector 99.36% / 97.06%, top 99.20% / 97.73% | `signoff run` (coverage) |
 | Mutants caught, all / control | >= 85% / >= 70% | slice 27 of 30 / 20 of 20, detector 30 of 30 / 18 of 20, top 27 of 30 / 16 of 20 | `signoff run` (mutants) |
 | Power (TT, workload) | none | slice 176.0 mW, detector 28.7 mW, top 741.1 mW with the partitions | `signoff run` (power) |
-| Sign-off of every level | SIGNOFF PASS | slice PASS, detector PASS, top PASS | `signoff run` |
+| Sign-off of every level | SIGNOFF PASS | slice PASS, detector PASS, top PASS; with the release bars from an empty build folder at commit f4f9d8c (v1.0), PASS at all three (run record Release 1.0) | `signoff run`, `signoff run --release` |
 | CI on a clean checkout | 30 minutes | 1,285 s (21 min) for commit cd4f36f | `.ci/run` |
 
 The sign-off runs recorded their figures in runs/signoff.csv (`--record`).
 The checkout of the final sign-off build stood outside the folder that
 holds the locked limits, so the command's lock check read N/A in those
-runs; it passes in the project's folder (`signoff run signoff/prach_top.toml --only lock`, commit cd4f36f).
+runs; it passed in the release runs.
 
 ## Status
 
 Closed:
 - Specification (doc/plan.rst), interface specification
-  (doc/interface.rst), integration notes (doc/integration.rst), design
+  (doc/interface.rst), integration notes (doc/integration.rst, tables
+  written from the release build by `make integration-tables`), design
   review table and bus plan (doc/bus_plan.rst), held to the placed design
   by the conformance check.
 - Bit-exact reference model (model/) and the generated test cases
@@ -90,9 +95,6 @@ Closed:
   views below).
 
 Open:
-- The integration notes' tables were written from the build of commit
-  4f22ece (`make integration-tables`), and are to be written again from a
-  build of this commit.
 - Mutant survivors without a test, each with a written reason that no
   legal stimulus shows it at the ports (tests/README.rst, Known
   weaknesses); the reasons for mutants 18, 19, 96 and 106 were read from the
@@ -118,7 +120,8 @@ top's bump feed list for the sign-off command, where a failing check that
 signoff/pending lists counts as open); it runs outside CI. `make
 synth-slice`, `make route-top` and the other stage targets build one level.
 `make integration-tables` writes the tables of the integration notes from a
-finished build.
+finished build. The release runs are `make signoff SIGNOFF_FLAGS="--release -j 8"`
+on a clean checkout with an empty build folder (run record Release 1.0).
 
 The flow needs the sign-off command `signoff` and the synthesis, layout,
 simulation and equivalence tools named in tools/README.rst, with the ASAP7
