@@ -70,20 +70,109 @@ Bits        Detection (0)      End (1)            Error (2)
 45:42       slot               slot               slot
 41:40       0                  1                  2
 39:34       window             detection count    error code
-33:26       bin                0                  0
+33:26       bin                0                  short slices
+                                                  (33:30), 0
 25:21       fraction (signed)  error flags        0
 20:0        power              noise floor >> 11  0
 ==========  =================  =================  =================
 
 The end report's detection count is in bits 37:34 (bits 39:38 are 0) and its
-noise floor field is ``min(N >> 11, 2^21 - 1)``. Bit 21 of its error flags
-is set when the done beat of any slice for the occasion carries the error
-flag, that is, when the slice found an ingress error of the slot up to the
-beat that completes the occasion's last transform (specification, section
-Slice combined profile and done beat). An error report's code lies in bits
-37:34 in the same way, 1 for a time-out and 2 for a slot mismatch. The
-reports of one occasion leave in detection order, followed by its end
-report. Error reports can leave between them.
+noise floor field is ``min(N >> 11, 2^21 - 1)``. Its error flags are:
+
+======  ====================================================================
+Bit     Set when
+======  ====================================================================
+21      the done beat of any slice for the occasion carries the error flag,
+        that is, when the slice found an ingress error of the slot up to the
+        beat that completes the occasion's last transform (specification,
+        section Slice combined profile and done beat)
+22      the occasion was abandoned because an answer of the slices did not
+        complete in time (answer time-out, below); its error report (code 3
+        or 4) leaves just before the end report
+23      the combiner dropped a beat of the occasion on a full FIFO
+        (overflow) or popped four beats whose occasion, bin or kind
+        disagree, while the occasion was in service
+25:24   0
+======  ====================================================================
+
+The detection count of an end report is the number of detection reports
+that the occasion sent. When the occasion was abandoned while it waited for
+the answer to a STREAM, its noise floor field is 0 and its count is 0.
+
+An error report's code lies in bits 37:34 in the same way (bits 39:38 are
+0):
+
+======  ====================================================================
+Code    Error
+======  ====================================================================
+1       time-out of a done set: not all four slices sent the occasion's
+        done beat within TIMEOUT x 256 cycles of the first
+2       slot mismatch: the slot named by the report trails the newest slot
+        of the set (specification, section Slot identity and release)
+3       answer time-out of a STREAM: the combined profile was not complete
+        TIMEOUT x 256 cycles after the detector sent STREAM
+4       answer time-out of a CANCEL: the updated sums were not complete
+        TIMEOUT x 256 cycles after the detector sent CANCEL
+======  ====================================================================
+
+In an error report of code 3 or 4, bit 30 + s is set when no beat of slice
+s was waiting in the combiner when the time-out struck, that is, when slice
+s is the one whose answer fell short (all four bits are set when no slice
+answered at all); bits 29:0 are 0. For codes 1 and 2, bits 33:0 are 0.
+
+The reports of one occasion leave in detection order, followed by its end
+report. Error reports of codes 1 and 2 can leave between them.
+
+Answer time-out
+---------------
+
+After it sends STREAM, the detector waits for the 256 profile beats of each
+slice, and after it sends CANCEL for the 17 updated sums of each slice.
+With TIMEOUT non-zero, each such wait ends at the latest TIMEOUT x 256
+cycles (plus 2) after the command left the detector's command output
+register. If the answer has not completed by then, the detector:
+
+1. sends an error report of code 3 (STREAM) or 4 (CANCEL) for the occasion
+   and its slot, naming the slices whose answer fell short;
+2. sends RELEASE with the occasion and its slot, which releases the
+   occasion in every slice;
+3. sends the occasion's end report, with error flag 22 set (and 23 if the
+   combiner dropped or mismatched a beat meanwhile);
+4. serves the next occasion whose set is complete, as after any end report.
+
+An occasion abandoned in a CANCEL keeps the detection reports it sent,
+the last of which names the peak whose cancellation timed out. With TIMEOUT
+= 0 the detector waits for an answer without bound, as for done sets.
+
+The longest wait for a legal answer is about 290 cycles for a STREAM and
+about 86 for a CANCEL (specification, section Answer time-out). The reset
+value of TIMEOUT (0x100, 65,536 cycles) lies far above both, and any value
+of 2 or more keeps legal answers clear of the time-out.
+
+Late beats, RELEASE and a new STREAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The combiner takes a profile beat only while the detector waits for a
+STREAM answer, and an updated sum only while it waits for a CANCEL answer,
+and in both cases only a beat whose occasion field names the occasion in
+service. Every other profile or updated-sum beat is dropped without a trace
+(done beats are always taken). Between answers the combiner's FIFOs are
+held empty, so that every answer starts with the four slices aligned.
+Hence:
+
+* a beat of an abandoned occasion that arrives after its RELEASE, while the
+  detector serves another occasion or waits for no answer, is dropped;
+* a RELEASE does not stop a slice's answer that is under way: the slice
+  finishes it, and its remaining beats are dropped as above;
+* a new STREAM or CANCEL starts with empty FIFOs, whatever the previous
+  answer left in them.
+
+A late beat is taken only if it arrives while the detector waits for an
+answer of the same occasion number and kind, which for an abandoned
+occasion means a slot later: the released occasion must first collect the
+next slot's transforms, at least one repetition (8,192 cycles with one
+lane). Such a beat enters that answer's sums; the specification lists this
+under Known limitations.
 
 Register ring
 =============
@@ -211,8 +300,9 @@ Offset   Name          Access  Reset    Function
 0x001    THR_MULT      rw      64       7:0 threshold multiplier, sixteenths
 0x002    THR_MIN       rw      0        23:0 threshold minimum
 0x003    MAX_DET       rw      8        3:0 detections per occasion, 1 to 8
-0x004    TIMEOUT       rw      0x100    15:0 time-out in units of 256 cycles,
-                                        0 disables
+0x004    TIMEOUT       rw      0x100    15:0 time-out of done sets and of
+                                        answers (section Answer time-out),
+                                        in units of 256 cycles, 0 disables
 0x005    KERNEL_ADDR   rw      0        6:0 kernel word address
 0x006    KERNEL_HI     rw      0        31:0 bits 63:32 of the next word
 0x007    KERNEL_LO     rw      .        write: stores {KERNEL_HI, value} at
@@ -224,8 +314,9 @@ Offset   Name          Access  Reset    Function
 0x009    RTT1          rc      0        slice 1
 0x00A    RTT2          rc      0        slice 2
 0x00B    RTT3          rc      0        slice 3
-0x00C    STATUS        w1c     0        sticky: 0 time-out, 1 slot mismatch,
-                                        2 combiner disagreement or FIFO overflow
+0x00C    STATUS        w1c     0        sticky: 0 done-set time-out, 1 slot
+                                        mismatch, 2 combiner disagreement or
+                                        FIFO overflow, 3 answer time-out
 0x00D    BUSY          ro      0        0 an occasion is in detection
 =======  ============  ======  =======  ========================================
 

@@ -316,6 +316,44 @@ When the occasion being served and the treatment of another set both have a
 command or a report ready, the occasion goes first. Error reports can
 therefore leave between the reports of the occasion being served.
 
+Answer time-out
+---------------
+
+The detector also bounds its waits for the slices' answers: the 256 profile
+beats of each slice after a STREAM, and the 17 updated sums of each slice
+after a CANCEL. With TIMEOUT non-zero, an answer that is not complete
+TIMEOUT x 256 cycles after its command left the detector abandons the
+occasion: the detector sends an error report (code 3 for a STREAM, 4 for a
+CANCEL, with the slices whose answer fell short), a RELEASE of the occasion
+and its slot to every slice, and the occasion's end report with its answer
+time-out flag, and then serves the next occasion. STATUS bit 3 records it.
+The interface specification, section Answer time-out, gives the fields and
+the order.
+
+The combiner takes profile beats only while the detector waits for a STREAM
+answer and updated sums only while it waits for a CANCEL answer, each only
+with the occasion in service, and holds its FIFOs empty between answers.
+A beat of an abandoned occasion that arrives late is therefore dropped, and
+every answer starts with the four FIFOs aligned, so that a FIFO overflow or
+a disagreement spoils at most the occasion in which it happens. That
+occasion's end report shows it in error flag 23 (and STATUS bit 2 as
+before); an overflow also leaves the answer one beat short, so the occasion
+then ends on the answer time-out.
+
+The longest legal wait, from the detector's command output register to the
+beat that completes the answer, is 3 cycles to the farthest slice's command
+input register, 256 reads and 9 cycles of adder tree in the slice, 3 cycles
+back to the combiner's input register, 4 cycles through the FIFO and the
+adder and 12 cycles to the threshold: about 290 cycles for a STREAM, and
+about 12 + 16 x 4 + 3 + 4 + 3 = 86 cycles for a CANCEL. The testbench
+measures both in every run (the figures longest_stream_wait and
+longest_cancel_wait), and the reset value of TIMEOUT (65,536 cycles) lies
+far above them. Any TIMEOUT of 2 (512 cycles) or more keeps legal answers
+clear of the time-out.
+
+The change is in the detector alone: a slice finishes an answer under way
+whatever the detector does, and the detector drops the rest.
+
 Configuration shadow and commit
 -------------------------------
 
@@ -346,13 +384,14 @@ The design as built has the following limitations.
    detector's time-out or slot mismatch. A repeated last block of a repetition makes the
    next repetition all zeros up to that block, and the slot's last repetition
    is dropped.
-3. The detector has no time-out on the slices' answers. If a slice never
-   sends the profile beats of a STREAM or the updated sums of a CANCEL, the
-   detector waits until rst_n.
-4. A combiner FIFO overflow drops the beat and sets STATUS bit 2, and that
-   slice's beats then stay one behind the others in the combiner until
-   rst_n. Four beats that disagree set the same bit and are added at slice
-   0's bin. Neither event shows in the reports.
+3. A slice answer that arrives after its occasion was abandoned is dropped,
+   unless it arrives while the detector waits for an answer of the same
+   kind for the same occasion number, that is, at least one repetition
+   later, in the next slot. It then enters that answer's sums. With
+   TIMEOUT = 0 the detector waits for an answer without bound.
+4. Four beats that disagree are added at slice 0's bin. The occasion's end
+   report shows it (error flag 23), and the combiner is aligned again from
+   the next answer on.
 5. The hub holds at most 4 immediate error responses. A frame for this node
    that arrives while 4 wait is dropped without an answer (interface
    specification, section Register ring).
@@ -487,7 +526,9 @@ Detector
 Unit                Function
 ==================  ============================================================
 det_combiner        one 8-entry FIFO per slice, pops when all four hold a beat,
-                    checks occasion and bin agreement, adds, done beat capture
+                    checks occasion and bin agreement, adds, done beat capture;
+                    takes only the awaited answer's beats, empty between
+                    answers
 det_profile         2 combined-profile SRAMs, occasions 0 and 2 in one and 1 and
                     3 in the other, word m holds bins m and m + 128
 det_noise           noise floor and threshold of the occasion
@@ -496,7 +537,8 @@ det_interp          fraction by a six-step divider and the fraction table
 det_kernel          kernel SRAM, 5 words per fraction
 det_cancel_tx       CANCEL and COEF beats on the command bus
 det_report          48-bit reports, credit flow to the report queue
-det_ctrl            order of occasions and detections, slot agreement, time-out
+det_ctrl            order of occasions and detections, slot agreement, time-outs
+                    of done sets and of answers
 det_regs            windows, thresholds, kernel access, round-trip monitor
 ==================  ============================================================
 

@@ -19,6 +19,10 @@ module det_combiner
   input  logic                               cancel_sent,
   output logic [SLICES-1:0]                  first_update,
 
+  input  logic [1:0]                         window,
+  input  logic [1:0]                         window_occasion,
+  output logic [SLICES-1:0]                  empty,
+
   output logic                               out_valid,
   output logic                               out_updated,
   output logic [7:0]                         out_bin,
@@ -34,6 +38,29 @@ module det_combiner
   typedef logic [ENTRY_W-1:0] entry_t;
 
   // --------------------------------------------------------------------------
+  // Answer window
+  // --------------------------------------------------------------------------
+
+  // The FIFOs take only the beats of the answer that the detector waits for:
+  // profile beats (window 1) after a STREAM or updated sums (window 2) after
+  // a CANCEL, of the occasion in service. Every other profile or updated-sum
+  // beat is dropped, and while no answer is awaited (window 0) the FIFOs are
+  // held empty, so that each answer starts with all four FIFOs aligned.
+  logic [1:0] window_q;
+  logic [1:0] window_occasion_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      window_q <= '0;
+    else
+      window_q <= window;
+  end
+
+  always_ff @(posedge clk) begin
+    window_occasion_q <= window_occasion;
+  end
+
+  // --------------------------------------------------------------------------
   // Input registers
   // --------------------------------------------------------------------------
 
@@ -45,8 +72,13 @@ module det_combiner
       kind_q <= '0;
     end
     else begin
-      for (int s = 0; s < SLICES; s++)
-        kind_q[s] <= sum_data[s][47:46];
+      for (int s = 0; s < SLICES; s++) begin
+        if (sum_data[s][47:46] == SUM_DONE ||
+            (window_q != SUM_IDLE && sum_data[s][47:46] == window_q && sum_data[s][45:44] == window_occasion_q))
+          kind_q[s] <= sum_data[s][47:46];
+        else
+          kind_q[s] <= SUM_IDLE;
+      end
     end
   end
 
@@ -105,6 +137,7 @@ module det_combiner
       overflow[s] = push[s] && fill[s] == 4'(DEPTH) && !pop;
       incoming[s] = {kind_q[s] == SUM_UPDATED, field_q[s][45:36], field_q[s][SLICE_SUM_W-1:0]};
       head[s]     = fifo_mem[s][read_ptr[s]];
+      empty[s]    = fill[s] == 4'd0;
     end
   end
 
@@ -116,7 +149,7 @@ module det_combiner
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || window_q == SUM_IDLE) begin
       write_ptr <= '0;
       read_ptr  <= '0;
       fill      <= '0;
@@ -153,7 +186,7 @@ module det_combiner
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || window_q == SUM_IDLE) begin
       spacing <= '0;
     end
     else if (pop && head_updated) begin

@@ -19,6 +19,7 @@ module det_ctrl
   output logic                          busy,
   output logic                          status_timeout,
   output logic                          status_mismatch,
+  output logic                          status_answer,
 
   output logic [1:0]                    occasion,
   output logic                          occasion_start,
@@ -36,6 +37,10 @@ module det_ctrl
   input  logic [4:0]                    fraction,
   input  logic                          update_written,
 
+  output logic [1:0]                    answer_window,
+  input  logic [SLICES-1:0]             answer_empty,
+  input  logic                          combiner_error,
+
   output logic                          cmd_valid,
   output logic [2:0]                    cmd_kind,
   output logic [1:0]                    cmd_occasion,
@@ -50,6 +55,10 @@ module det_ctrl
 );
 
   typedef logic [SLICES-1:0][3:0] slots_t;
+
+  // Error codes of the answer time-outs (interface specification, Report)
+  localparam logic [3:0] ERROR_STREAM = 4'd3;
+  localparam logic [3:0] ERROR_CANCEL = 4'd4;
 
   // Slot that every other slot trails by 0 to 7, lowest slice first, else
   // the fallback
@@ -333,7 +342,8 @@ module det_ctrl
     M_CANCEL,
     M_UPDATES,
     M_RELEASE,
-    M_END
+    M_END,
+    M_ANSWER_ERROR
   } main_state_t;
 
   main_state_t          main_state;
@@ -348,6 +358,14 @@ module det_ctrl
   logic [1:0]           select;
   logic                 main_cmd_taken;
   logic                 main_report_taken;
+  logic [7:0]           answer_low;
+  logic [15:0]          answer_units;
+  logic                 answer_expired;
+  logic                 answer_abandon;
+  logic                 answer_failed;
+  logic                 answer_cancel;
+  logic [SLICES-1:0]    answer_short;
+  logic                 combiner_flag;
 
   // Complete and agreed sets, registered. Such a set changes only when it
   // is served, and service then keeps the selection idle for far longer
@@ -401,6 +419,8 @@ module det_ctrl
         M_NOISE: begin
           if (noise_valid && search_ready)
             main_state <= M_SEARCH;
+          else if (answer_abandon)
+            main_state <= M_ANSWER_ERROR;
         end
         M_SEARCH: begin
           main_state <= M_SEARCH_WAIT;
@@ -427,6 +447,12 @@ module det_ctrl
         M_UPDATES: begin
           if (update_written && updates == 5'(KERNEL_TAPS - 1))
             main_state <= detections + 4'd1 >= detection_limit ? M_RELEASE : M_SEARCH;
+          else if (answer_abandon)
+            main_state <= M_ANSWER_ERROR;
+        end
+        M_ANSWER_ERROR: begin
+          if (main_report_taken)
+            main_state <= M_RELEASE;
         end
         M_RELEASE: begin
           if (main_cmd_taken)
@@ -457,8 +483,79 @@ module det_ctrl
       updates <= '0;
     else if (main_state == M_UPDATES && update_written)
       updates <= updates + 5'd1;
-    if (main_state == M_UPDATES && update_written && updates == 5'(KERNEL_TAPS - 1))
+    // The detection whose cancellation timed out has been reported, and
+    // counts in the end report
+    if (main_state == M_UPDATES && ((update_written && updates == 5'(KERNEL_TAPS - 1)) || answer_abandon))
       detections <= detections + 4'd1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Answer time-out and error flags
+  // --------------------------------------------------------------------------
+
+  // The combiner takes profile beats while the occasion waits for its
+  // STREAM answer (M_NOISE) and updated sums while it waits for a CANCEL
+  // answer (M_UPDATES). A wait that TIMEOUT x 256 cycles after the command
+  // has not ended abandons the occasion: error report, RELEASE and end
+  // report.
+  assign answer_window = main_state == M_NOISE   ? SUM_PROFILE :
+                         main_state == M_UPDATES ? SUM_UPDATED : SUM_IDLE;
+
+  // An answer that completes in the cycle of the time-out is taken
+  assign answer_abandon = answer_expired &&
+                          ((main_state == M_NOISE && !noise_valid) ||
+                           (main_state == M_UPDATES && !(update_written && updates == 5'(KERNEL_TAPS - 1))));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_low     <= '0;
+      answer_units   <= '0;
+      answer_expired <= 1'b0;
+    end
+    else begin
+      if (main_cmd_taken) begin
+        answer_low   <= '0;
+        answer_units <= '0;
+      end
+      else if (answer_window != SUM_IDLE) begin
+        answer_low <= answer_low + 8'd1;
+        if (answer_low == 8'hFF && answer_units != '1)
+          answer_units <= answer_units + 16'd1;
+      end
+      answer_expired <= timeout != 16'd0 && answer_window != SUM_IDLE && answer_units >= timeout;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_failed <= 1'b0;
+      combiner_flag <= 1'b0;
+      status_answer <= 1'b0;
+    end
+    else begin
+      status_answer <= 1'b0;
+      if (main_state == M_IDLE && select_found) begin
+        answer_failed <= 1'b0;
+        combiner_flag <= 1'b0;
+      end
+      else begin
+        if (answer_abandon) begin
+          answer_failed <= 1'b1;
+          status_answer <= 1'b1;
+        end
+        if (combiner_error && main_state != M_IDLE)
+          combiner_flag <= 1'b1;
+      end
+    end
+  end
+
+  // Which answer timed out, and the slices of which no beat was waiting in
+  // the combiner at that time
+  always_ff @(posedge clk) begin
+    if (answer_abandon) begin
+      answer_cancel <= main_state == M_UPDATES;
+      answer_short  <= answer_empty;
+    end
   end
 
   assign busy         = main_state != M_IDLE;
@@ -476,7 +573,7 @@ module det_ctrl
 
   assign main_cmd      = main_state inside {M_STREAM, M_CANCEL, M_RELEASE};
   assign handle_cmd    = handle_state == H_RELEASE;
-  assign main_report   = main_state inside {M_REPORT, M_END};
+  assign main_report   = main_state inside {M_REPORT, M_END, M_ANSWER_ERROR};
   assign handle_report = handle_state inside {H_TIMEOUT_REPORT, H_MISMATCH_REPORT};
 
   assign main_cmd_taken      = main_cmd && cmd_ready;
@@ -514,7 +611,11 @@ module det_ctrl
     if (main_state == M_REPORT)
       report_data = {occasion, slot, REPORT_DETECTION, peak_window, peak_bin, fraction, peak_value[31:11]};
     else if (main_state == M_END)
-      report_data = {occasion, slot, REPORT_END, 2'b00, detections, 8'd0, 4'd0, ingress_error, noise[31:11]};
+      report_data = {occasion, slot, REPORT_END, 2'b00, detections, 8'd0, 2'd0, combiner_flag, answer_failed,
+                     ingress_error, answer_failed && !answer_cancel ? 21'd0 : noise[31:11]};
+    else if (main_state == M_ANSWER_ERROR)
+      report_data = {occasion, slot, REPORT_ERROR, 2'b00, answer_cancel ? ERROR_CANCEL : ERROR_STREAM,
+                     answer_short, 30'd0};
     else
       report_data = {handle_occasion, error_slot, REPORT_ERROR, 2'b00, error_code, 34'd0};
   end

@@ -27,7 +27,7 @@ module det_regs
   input  logic [63:0]          kernel_rdata,
 
   input  logic                 busy,
-  input  logic [2:0]           status_set,
+  input  logic [3:0]           status_set,
 
   input  logic                 cancel_sent,
   input  logic [SLICES-1:0]    first_update
@@ -98,7 +98,7 @@ module det_regs
   logic        error;
   logic [31:0] read_value;
   logic [7:0]  rtt [SLICES];
-  logic [2:0]  status;
+  logic [3:0]  status;
   logic [31:0] kernel_hi;
   logic        decode;
 
@@ -137,7 +137,7 @@ module det_regs
         respond = decode && (write || busy);
       end
       OFFSET_STATUS: begin
-        read_value = {29'd0, status};
+        read_value = {28'd0, status};
       end
       OFFSET_BUSY: begin
         read_value = {31'd0, busy};
@@ -245,9 +245,9 @@ module det_regs
   // Status
   // --------------------------------------------------------------------------
 
-  logic [2:0] status_clear;
+  logic [3:0] status_clear;
 
-  assign status_clear = apply && write && offset == OFFSET_STATUS ? wdata[2:0] : 3'd0;
+  assign status_clear = apply && write && offset == OFFSET_STATUS ? wdata[3:0] : 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n)

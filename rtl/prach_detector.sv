@@ -38,6 +38,8 @@ module prach_detector
   logic [SLICES-1:0]        first_update;
   logic                     cancel_sent;
   logic                     disagree;
+  logic [1:0]               answer_window;
+  logic [SLICES-1:0]        answer_empty;
 
   logic                     beat_valid;
   logic                     beat_updated;
@@ -62,6 +64,7 @@ module prach_detector
   logic                     busy;
   logic                     status_timeout;
   logic                     status_mismatch;
+  logic                     status_answer;
 
   logic                     noise_valid;
   logic [31:0]              noise;
@@ -119,6 +122,9 @@ module prach_detector
     .done_error    (done_error),
     .cancel_sent   (cancel_sent),
     .first_update  (first_update),
+    .window        (answer_window),
+    .window_occasion (occasion),
+    .empty         (answer_empty),
     .out_valid     (beat_valid),
     .out_updated   (beat_updated),
     .out_bin       (beat_bin),
@@ -213,6 +219,7 @@ module prach_detector
     .busy            (busy),
     .status_timeout  (status_timeout),
     .status_mismatch (status_mismatch),
+    .status_answer   (status_answer),
     .occasion        (occasion),
     .occasion_start  (occasion_start),
     .noise_valid     (noise_valid),
@@ -228,6 +235,9 @@ module prach_detector
     .interp_done     (interp_done),
     .fraction        (fraction),
     .update_written  (update_written),
+    .answer_window   (answer_window),
+    .answer_empty    (answer_empty),
+    .combiner_error  (disagree),
     .cmd_valid       (request_valid),
     .cmd_kind        (request_kind),
     .cmd_occasion    (request_occasion),
@@ -309,7 +319,7 @@ module prach_detector
     .kernel_rdata_valid (kernel_rdata_valid),
     .kernel_rdata       (kernel_rdata),
     .busy               (busy),
-    .status_set         ({disagree, status_mismatch, status_timeout}),
+    .status_set         ({status_answer, disagree, status_mismatch, status_timeout}),
     .cancel_sent        (cancel_sent),
     .first_update       (first_update)
   );

@@ -271,7 +271,9 @@ def main():
                                THR_MIN_FIRST, MAX_DET_FIRST)
     timed_out = [error_report(TIMEOUT_OCCASION, TIMEOUT_SLOT, ERROR_TIMEOUT)]
     mismatch = [error_report(SECOND_OCCASION, TRAILING_SLOT, ERROR_SLOT)]
-    second, second_limit = serve(profiles, kernels, SECOND_OCCASION, NEWEST_SLOT, 1,
+    # The second occasion's end report carries the ingress error flag (bit 21)
+    # and, for the beat with the wrong bin label, the combiner flag (bit 23)
+    second, second_limit = serve(profiles, kernels, SECOND_OCCASION, NEWEST_SLOT, 1 | 4,
                                  THR_MIN_SECOND, MAX_DET_SECOND)
 
     # Occasions 3 and 1 complete together after occasion 2, so 3 goes first
