@@ -144,8 +144,10 @@ An occasion abandoned in a CANCEL keeps the detection reports it sent,
 the last of which names the peak whose cancellation timed out. With TIMEOUT
 = 0 the detector waits for an answer without bound, as for done sets.
 
-The longest wait for a legal answer is about 290 cycles for a STREAM and
-about 86 for a CANCEL (specification, section Answer time-out). The reset
+The longest wait for a legal answer, measured at the detector's ports, is
+270 cycles for a STREAM and 81 for a CANCEL, and the detector completes the
+answer about 20 cycles after its last beat (specification, section Answer
+time-out). The reset
 value of TIMEOUT (0x100, 65,536 cycles) lies far above both, and any value
 of 2 or more keeps legal answers clear of the time-out.
 

@@ -340,16 +340,16 @@ occasion's end report shows it in error flag 23 (and STATUS bit 2 as
 before); an overflow also leaves the answer one beat short, so the occasion
 then ends on the answer time-out.
 
-The longest legal wait, from the detector's command output register to the
-beat that completes the answer, is 3 cycles to the farthest slice's command
-input register, 256 reads and 9 cycles of adder tree in the slice, 3 cycles
-back to the combiner's input register, 4 cycles through the FIFO and the
-adder and 12 cycles to the threshold: about 290 cycles for a STREAM, and
-about 12 + 16 x 4 + 3 + 4 + 3 = 86 cycles for a CANCEL. The testbench
-measures both in every run (the figures longest_stream_wait and
-longest_cancel_wait), and the reset value of TIMEOUT (65,536 cycles) lies
-far above them. Any TIMEOUT of 2 (512 cycles) or more keeps legal answers
-clear of the time-out.
+The testbench measures the longest legal wait at the detector's ports,
+from the cycle in which the STREAM or CANCEL stands on cmd_data to the cycle
+in which the last slice's last answer beat stands on its sum input port
+(figures longest_stream_wait and longest_cancel_wait). It is 270 cycles for
+a STREAM (3 cycles to the farthest slice, 256 reads, the slice's adder tree
+and 3 cycles back) and 81 cycles for a CANCEL in every run. The input
+register, FIFO, adder and threshold add about 20 cycles inside the
+detector. The reset value of TIMEOUT (65,536 cycles) lies far above these
+waits, and any TIMEOUT of 2 (512 cycles) or more keeps legal answers clear
+of the time-out.
 
 The change is in the detector alone: a slice finishes an answer under way
 whatever the detector does, and the detector drops the rest.

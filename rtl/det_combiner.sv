@@ -41,11 +41,11 @@ module det_combiner
   // Answer window
   // --------------------------------------------------------------------------
 
-  // The FIFOs take only the beats of the answer that the detector waits for:
-  // profile beats (window 1) after a STREAM or updated sums (window 2) after
-  // a CANCEL, of the occasion in service. Every other profile or updated-sum
-  // beat is dropped, and while no answer is awaited (window 0) the FIFOs are
-  // held empty, so that each answer starts with all four FIFOs aligned.
+  // The FIFOs count only the beats of the answer that the detector waits
+  // for: profile beats (window 1) after a STREAM or updated sums (window 2)
+  // after a CANCEL, of the occasion in service. While no answer is awaited
+  // (window 0) the FIFOs are held empty, so that each answer starts with all
+  // four FIFOs aligned.
   logic [1:0] window_q;
   logic [1:0] window_occasion_q;
 
@@ -72,13 +72,8 @@ module det_combiner
       kind_q <= '0;
     end
     else begin
-      for (int s = 0; s < SLICES; s++) begin
-        if (sum_data[s][47:46] == SUM_DONE ||
-            (window_q != SUM_IDLE && sum_data[s][47:46] == window_q && sum_data[s][45:44] == window_occasion_q))
-          kind_q[s] <= sum_data[s][47:46];
-        else
-          kind_q[s] <= SUM_IDLE;
-      end
+      for (int s = 0; s < SLICES; s++)
+        kind_q[s] <= sum_data[s][47:46];
     end
   end
 
@@ -126,6 +121,7 @@ module det_combiner
   logic [SLICES-1:0][2:0]  read_ptr;
   logic [SLICES-1:0][3:0]  fill;
   logic [SLICES-1:0]       push;
+  logic [SLICES-1:0]       accept;
   logic [SLICES-1:0]       overflow;
   entry_t                  head [SLICES];
   entry_t                  incoming [SLICES];
@@ -134,6 +130,8 @@ module det_combiner
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       push[s]     = kind_q[s] == SUM_PROFILE || kind_q[s] == SUM_UPDATED;
+      accept[s]   = push[s] && window_q != SUM_IDLE && kind_q[s] == window_q &&
+                    field_q[s][45:44] == window_occasion_q;
       overflow[s] = push[s] && fill[s] == 4'(DEPTH) && !pop;
       incoming[s] = {kind_q[s] == SUM_UPDATED, field_q[s][45:36], field_q[s][SLICE_SUM_W-1:0]};
       head[s]     = fifo_mem[s][read_ptr[s]];
@@ -141,6 +139,9 @@ module det_combiner
     end
   end
 
+  // Every beat is written at the write pointer, but only an accepted one
+  // advances it: a dropped beat lands in the free entry that the next beat
+  // overwrites. The late input ports then see no window logic.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
       if (push[s] && !overflow[s])
@@ -156,11 +157,11 @@ module det_combiner
     end
     else begin
       for (int s = 0; s < SLICES; s++) begin
-        if (push[s] && !overflow[s])
+        if (accept[s] && !overflow[s])
           write_ptr[s] <= write_ptr[s] + 3'd1;
         if (pop)
           read_ptr[s] <= read_ptr[s] + 3'd1;
-        fill[s] <= fill[s] + 4'(push[s] && !overflow[s]) - 4'(pop);
+        fill[s] <= fill[s] + 4'(accept[s] && !overflow[s]) - 4'(pop);
       end
     end
   end
@@ -239,7 +240,7 @@ module det_combiner
     end
     else begin
       pair_valid <= pop_valid;
-      disagree   <= (pop_valid && mismatch) || |overflow;
+      disagree   <= (pop_valid && mismatch) || |(accept & overflow);
     end
   end
 

@@ -38,6 +38,7 @@ module det_ctrl
   input  logic                          update_written,
 
   output logic [1:0]                    answer_window,
+  input  logic                          cancel_sent,
   input  logic [SLICES-1:0]             answer_empty,
   input  logic                          combiner_error,
 
@@ -497,7 +498,8 @@ module det_ctrl
   // STREAM answer (M_NOISE) and updated sums while it waits for a CANCEL
   // answer (M_UPDATES). A wait that TIMEOUT x 256 cycles after the command
   // has not ended abandons the occasion: error report, RELEASE and end
-  // report.
+  // report. A CANCEL leaves the command register a few cycles after its
+  // request, behind the burst's kernel reads, so its wait restarts there.
   assign answer_window = main_state == M_NOISE   ? SUM_PROFILE :
                          main_state == M_UPDATES ? SUM_UPDATED : SUM_IDLE;
 
@@ -513,7 +515,7 @@ module det_ctrl
       answer_expired <= 1'b0;
     end
     else begin
-      if (main_cmd_taken) begin
+      if (main_cmd_taken || cancel_sent) begin
         answer_low   <= '0;
         answer_units <= '0;
       end

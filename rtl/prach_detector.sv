@@ -236,6 +236,7 @@ module prach_detector
     .fraction        (fraction),
     .update_written  (update_written),
     .answer_window   (answer_window),
+    .cancel_sent     (cancel_sent),
     .answer_empty    (answer_empty),
     .combiner_error  (disagree),
     .cmd_valid       (request_valid),
