@@ -1162,6 +1162,115 @@ def close_peaks():
     return len(reports)
 
 
+# -----------------------------------------------------------------------------
+# Answer faults
+# -----------------------------------------------------------------------------
+
+FAULT_STOP = 1
+FAULT_RETURN = 2
+FAULT_DELAY = 3
+
+COMMAND_STREAM = 1
+COMMAND_CANCEL = 2
+
+ANSWER_BEATS = {COMMAND_STREAM: model.BINS, COMMAND_CANCEL: model.KERNEL_TAPS}
+COMBINER_DEPTH = 8
+ARRIVAL_SKEW = 32
+FAULT_TIMEOUT = 6
+FAULT_WINDOWS = [1, 4, 6]
+
+
+class Fault:
+    def __init__(self, action, slice_index, occasion, command, detection=0, first_beat=0,
+                 delay=0, return_occasion=0, return_detection=0):
+        self.action = action
+        self.slice_index = slice_index
+        self.occasion = occasion
+        self.command = command
+        self.detection = detection
+        self.first_beat = first_beat
+        self.delay = delay
+        self.return_occasion = return_occasion
+        self.return_detection = return_detection
+
+    def words(self):
+        return [self.action, self.slice_index, self.occasion, self.command, self.detection,
+                self.first_beat, self.delay, self.return_occasion, self.return_detection]
+
+    def outcome(self):
+        """Short slices and combiner flag by the rules of the specification.
+
+        A held slice leaves its FIFO empty while the others fill theirs, which
+        overflow when more than COMBINER_DEPTH beats of the answer follow. A
+        delayed slice whose beats return only after the others' answers have
+        ended finds every other FIFO holding the same COMBINER_DEPTH beats, so
+        it keeps beats when the others run empty, and they are short.
+        """
+        own = 1 << self.slice_index
+        remaining = ANSWER_BEATS[self.command] - self.first_beat
+        if self.action == FAULT_DELAY:
+            if self.delay < remaining + ARRIVAL_SKEW:
+                raise CaseError(f"a delay of {self.delay} cycles ends inside the others' answers")
+            return 0xF & ~own, True
+        return own, remaining > COMBINER_DEPTH
+
+
+FAULTS = {
+    "stream_stop": ([37, 52, 101, 122], Fault(FAULT_STOP, 1, 1, COMMAND_STREAM,
+                                              first_beat=128)),
+    "cancel_stop": ([19, 64, 87, 133], Fault(FAULT_STOP, 0, 1, COMMAND_CANCEL, detection=1,
+                                             first_beat=12)),
+    "late_return": ([8, 45, 93, 116], Fault(FAULT_RETURN, 1, 1, COMMAND_STREAM,
+                                            first_beat=64, return_occasion=2,
+                                            return_detection=0)),
+    "overflow": ([27, 71, 99, 126], Fault(FAULT_DELAY, 0, 1, COMMAND_STREAM,
+                                               first_beat=64, delay=256)),
+}
+
+
+def write_fault(name, fault):
+    path = os.path.join(CASES, name, "fault.hex")
+    write_hex(path, fault.words(), 8)
+    if read_hex(path, 8) != fault.words():
+        raise CaseError(f"{path} does not read back")
+
+
+def answer_fault(name):
+    """One slot of one repetition whose occasion fault.occasion is abandoned
+    on the answer time-out. The expected reports are the model's, with that
+    occasion's reports turned into those of the abandoned occasion."""
+    roots, fault = FAULTS[name]
+    rng = case_rng(name)
+    slot = standard_slot(rng, 1, roots, 1, FAULT_WINDOWS, 4000)
+    config = (table_writes() + slice_writes(roots, 1, 1) + detector_writes(8, 32, 48)
+              + [(DETECTOR | TIMEOUT, FAULT_TIMEOUT)] + kernel_writes())
+
+    blocks = slot_blocks(rng, slot)
+    streams = [flatten(blocks[n]) for n in range(model.SLICES)]
+    trace = []
+    (served,) = run_model(config, [[model_items(s) for s in streams]], trace)
+    check_margins(name, trace, {slot.number})
+    plan = {(slot.number, o): slot.preambles[o] for o in range(len(roots))}
+    check_detections(name, served, plan)
+
+    own = [index for index, word in enumerate(served) if word >> 46 == fault.occasion]
+    if own != list(range(own[0], own[-1] + 1)):
+        raise CaseError(f"{name}: the reports of occasion {fault.occasion} are not contiguous")
+    if fault.action == FAULT_RETURN and fault.return_occasion <= fault.occasion:
+        raise CaseError(f"{name}: the late beats return before their occasion")
+    detection = fault.detection if fault.command == COMMAND_CANCEL else None
+    short, combiner = fault.outcome()
+    abandoned, status = model.abandon_occasion([served[i] for i in own], detection, short,
+                                               combiner)
+    reports = served[:own[0]] + abandoned + served[own[-1] + 1:]
+
+    notes = [f"Fault {fault.words()}, short slices {short:04b}, combiner flag {int(combiner)}, "
+             f"detector STATUS {status:#x}, TIMEOUT {FAULT_TIMEOUT}"]
+    write_case(name, config, streams, reports, [SLOT_NORMAL], notes)
+    write_fault(name, fault)
+    return len(reports)
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "back_to_back": back_to_back,
@@ -1176,6 +1285,10 @@ CASE_BUILDERS = {
     "late_error": late_error,
     "reset_partial": reset_partial,
     "close_peaks": close_peaks,
+    "stream_stop": lambda: answer_fault("stream_stop"),
+    "cancel_stop": lambda: answer_fault("cancel_stop"),
+    "late_return": lambda: answer_fault("late_return"),
+    "overflow": lambda: answer_fault("overflow"),
 }
 
 

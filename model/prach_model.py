@@ -31,7 +31,15 @@ REPORT_POWER_MAX = (1 << 21) - 1
 REPORT_DETECTION = 0
 REPORT_END = 1
 REPORT_ERROR = 2
+ERROR_TIMEOUT = 1
 ERROR_SLOT = 2
+ERROR_STREAM_TIMEOUT = 3
+ERROR_CANCEL_TIMEOUT = 4
+
+# End report error flags, bit 0 of the field is report bit 21
+FLAG_INGRESS = 1 << 0
+FLAG_ANSWER_TIMEOUT = 1 << 1
+FLAG_COMBINER = 1 << 2
 
 # Slice STATUS bits
 STATUS_TAG_ERROR = 1 << 0
@@ -39,6 +47,12 @@ STATUS_MISSING_PAIRS = 1 << 1
 STATUS_REPEATED = 1 << 2
 STATUS_MISSING_BLOCK = 1 << 3
 STATUS_ABANDONED = 1 << 4
+
+# Detector STATUS bits
+DET_STATUS_TIMEOUT = 1 << 0
+DET_STATUS_SLOT = 1 << 1
+DET_STATUS_COMBINER = 1 << 2
+DET_STATUS_ANSWER = 1 << 3
 
 TARGET_DETECTOR = 4
 TARGET_TOP = 5
@@ -317,8 +331,9 @@ def end_report(occasion, slot, count, error_flags, noise):
             | (error_flags << 21) | min(noise >> 11, REPORT_POWER_MAX))
 
 
-def error_report(occasion, slot, code):
-    return (occasion << 46) | (slot << 42) | (REPORT_ERROR << 40) | (code << 34)
+def error_report(occasion, slot, code, short_slices=0):
+    return ((occasion << 46) | (slot << 42) | (REPORT_ERROR << 40) | (code << 34)
+            | (short_slices << 30))
 
 
 def decode_report(word):
@@ -331,8 +346,44 @@ def decode_report(word):
         fields.update(count=(word >> 34) & 0xF, error_flags=(word >> 21) & 0x1F,
                       noise=word & REPORT_POWER_MAX)
     else:
-        fields.update(code=(word >> 34) & 0x3F)
+        fields.update(code=(word >> 34) & 0x3F, short_slices=(word >> 30) & 0xF)
     return fields
+
+
+def abandon_occasion(reports, detection=None, short_slices=0xF, combiner=False):
+    """Reports and detector STATUS of an occasion abandoned on the answer
+    time-out, at its STREAM (detection None) or at the CANCEL of a detection
+    counted from 0, from the reports that it sends when served in full."""
+    *detections, end = reports
+    fields = decode_report(end)
+    if fields["kind"] != REPORT_END:
+        raise ValueError("the occasion's reports do not close with an end report")
+    if any(decode_report(word)["kind"] != REPORT_DETECTION for word in detections):
+        raise ValueError("the occasion's reports hold more than detections and an end")
+    if not 1 <= short_slices <= 0xF:
+        raise ValueError(f"short slices {short_slices:#x} name no slice")
+    occasion, slot = fields["occasion"], fields["slot"]
+    flags = fields["error_flags"] | FLAG_ANSWER_TIMEOUT
+    if combiner:
+        flags |= FLAG_COMBINER
+
+    if detection is None:
+        kept = []
+        code = ERROR_STREAM_TIMEOUT
+        noise_field = 0
+    else:
+        if not 0 <= detection < len(detections):
+            raise ValueError(f"detection {detection} of {len(detections)} has no CANCEL")
+        kept = detections[:detection + 1]
+        code = ERROR_CANCEL_TIMEOUT
+        noise_field = fields["noise"]
+
+    # The end report's noise field is kept as the model wrote it, already
+    # shifted and limited, so it is placed back directly.
+    closing = ((occasion << 46) | (slot << 42) | (REPORT_END << 40) | (len(kept) << 34)
+               | (flags << 21) | noise_field)
+    status = DET_STATUS_ANSWER | (DET_STATUS_COMBINER if combiner else 0)
+    return kept + [error_report(occasion, slot, code, short_slices), closing], status
 
 
 # -----------------------------------------------------------------------------
@@ -593,7 +644,7 @@ class Detector:
 
         if len(used_windows) < self.max_det:
             entry["end"] = self.eligible_summary(combined, limit, used_windows, None)
-        error_flags = 1 if any(record.error for record in records) else 0
+        error_flags = FLAG_INGRESS if any(record.error for record in records) else 0
         reports.append(end_report(occasion, slot, len(used_windows), error_flags, noise))
         if trace is not None:
             trace.append(entry)

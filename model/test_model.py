@@ -331,6 +331,50 @@ def check_done_flag():
 
 
 # -----------------------------------------------------------------------------
+# Answer time-out
+# -----------------------------------------------------------------------------
+
+def check_abandon():
+    """Reports of an occasion abandoned at its STREAM or at a CANCEL."""
+    problems = []
+    occasion, slot, noise = 2, 9, 0x5_4321 << 11
+    served = [model.detection_report(occasion, slot, 1, 45, -3, 700),
+              model.detection_report(occasion, slot, 4, 140, 5, 650),
+              model.detection_report(occasion, slot, 6, 200, 0, 610),
+              model.end_report(occasion, slot, 3, model.FLAG_INGRESS, noise)]
+
+    def expect(label, result, words, status):
+        if result != (words, status):
+            found = ", ".join(f"{word:012X}" for word in result[0])
+            problems.append(f"{label}: {found} with STATUS {result[1]:#x}")
+
+    expect("STREAM, slice 1 short", model.abandon_occasion(served, None, 0b0010),
+           [0xA60C_0000_0000 | (0b0010 << 30), 0xA500_0000_0000 | (0b011 << 21)],
+           0x8)
+    expect("CANCEL of detection 1, slices 0 and 3 short, combiner",
+           model.abandon_occasion(served, 1, 0b1001, combiner=True),
+           served[:2] + [0xA610_0000_0000 | (0b1001 << 30),
+                         0xA508_0000_0000 | (0b111 << 21) | 0x5_4321],
+           0xC)
+    expect("CANCEL of the last detection, all short", model.abandon_occasion(served, 2),
+           served[:3] + [0xA610_0000_0000 | (0b1111 << 30),
+                         0xA50C_0000_0000 | (0b011 << 21) | 0x5_4321],
+           0x8)
+
+    fields = model.decode_report(model.abandon_occasion(served, 0, 0b0100)[0][1])
+    if (fields["code"], fields["short_slices"]) != (model.ERROR_CANCEL_TIMEOUT, 0b0100):
+        problems.append(f"error report decodes as {fields}")
+    for label, detection, short in (("CANCEL of a fourth detection", 3, 1),
+                                    ("no short slice", None, 0)):
+        try:
+            model.abandon_occasion(served, detection, short)
+            problems.append(f"{label} was not refused")
+        except ValueError:
+            pass
+    return problems
+
+
+# -----------------------------------------------------------------------------
 # Runner
 # -----------------------------------------------------------------------------
 
@@ -342,6 +386,7 @@ CHECKS = [
     ("search eligibility and tie rule", check_search_rules),
     ("ingress zero fill and drops", check_ingress),
     ("done flag up to the last transform", check_done_flag),
+    ("occasion abandoned on the answer time-out", check_abandon),
 ]
 
 
