@@ -63,6 +63,12 @@ density_detector := 0.70
 density_top      := 0.60
 
 blackboxes_top := prach_slice prach_detector
+
+# The detector's final stage reads its functional ECO on the base's routed
+# database (patch), or with DETECTOR_LAYOUT = flow the layout made again
+# from its floorplan (eco)
+DETECTOR_LAYOUT      ?= patch
+final_input_detector := $(if $(filter flow,$(DETECTOR_LAYOUT)),eco,patch)
 PARTITIONS     := slice detector
 
 # Libraries of a level. The top sees each partition through its abstract and
@@ -140,7 +146,7 @@ $$(eval $$(call stage_rules,$(1),cts,place,cts.tcl optimize.tcl port_clock.tcl s
 $$(eval $$(call stage_rules,$(1),route,cts,global_route.tcl optimize.tcl))
 $$(eval $$(call stage_rules,$(1),droute,route,detail_route.tcl optimize.tcl))
 $$(eval $$(call stage_rules,$(1),eco,droute,eco.tcl optimize.tcl ../$$(REPAIR_SETTINGS)))
-$$(eval $$(call stage_rules,$(1),final,eco,final.tcl))
+$$(eval $$(call stage_rules,$(1),final,$$(final_input_$(1)),final.tcl))
 
 # Stream of the final layout, cell and SRAM views merged by KLayout. The
 # top's stream takes in the partitions' streams, whose content joins its hash.
@@ -156,6 +162,90 @@ $$($(1)_dir)/final.gds: $$($(1)_dir)/gds.hash $$($(1)_dir)/final.odb
 gds-$(1): $$($(1)_dir)/final.gds
 .PHONY: gds-$(1)
 endef
+
+# ----------------------------------------------------------------------------
+# Base: the layouts of release 1.0
+# ----------------------------------------------------------------------------
+
+# Release 1.1 patches the layouts of release 1.0 (README, Releases). They are
+# rebuilt here from this repository's own history: the files of the release
+# commit, taken by git archive, are built by that commit's own Makefile at
+# the release's thread count into $(BASE_DIR), from synthesis to the streams
+# and views of every level. Nothing of it is committed. A checkout without
+# that commit in its history fails here.
+BASE_COMMIT  := f4f9d8c62e5d80d48058ed2119bc5865862ccc16
+BASE_THREADS := 6
+BASE_DIR     := $(BUILD_ROOT)/base
+BASE_BUILD   := $(BASE_DIR)/src/build
+
+$(BASE_DIR)/src/Makefile:
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { echo "base: commit $(BASE_COMMIT) is not in this checkout's history"; exit 1; }
+	@rm -rf $(BASE_DIR)/src; mkdir -p $(BASE_DIR)/src
+	git archive --format=tar $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
+
+# The release's own Makefile runs at every call and rebuilds only what its
+# content hashes ask for, which after the first build is nothing.
+$(BASE_DIR)/built: $(BASE_DIR)/src/Makefile FORCE
+	@echo "base: release 1.0 layouts at $(BASE_COMMIT)"
+	@$(MAKE) --no-print-directory -C $(BASE_DIR)/src THREADS=$(BASE_THREADS) -j2 gds-slice gds-detector views-slice views-detector
+	@$(MAKE) --no-print-directory -C $(BASE_DIR)/src THREADS=$(BASE_THREADS) gds-top
+	@touch $@
+
+base: $(BASE_DIR)/built
+
+print-base-commit:
+	@echo $(BASE_COMMIT)
+
+# A level taken from the base: its synthesis folder, final database,
+# netlist and extraction, and, for a partition, its stream and views. A file
+# is copied only when its content differs.
+define base_level_rules
+$(1)_dir     := $(BUILD_ROOT)/$(module_$(1))
+$(1)_netlist := $$($(1)_dir)/synth/$(module_$(1)).v
+base_files_$(1) := final.def final.v final.spef $(2)
+
+$$($(1)_netlist): $$(BASE_DIR)/built
+	@mkdir -p $$(@D)
+	@rsync -a --checksum --delete $$(BASE_BUILD)/$(module_$(1))/synth/ $$(@D)/
+
+$$($(1)_dir)/final.odb: $$(BASE_DIR)/built
+	@set -e; for file in final.odb $$(base_files_$(1)); do mkdir -p $$$$(dirname $$(@D)/$$$$file); \
+	    cmp -s $$(BASE_BUILD)/$(module_$(1))/$$$$file $$(@D)/$$$$file || cp -p $$(BASE_BUILD)/$(module_$(1))/$$$$file $$(@D)/$$$$file; \
+	done
+
+$$(addprefix $$($(1)_dir)/,$$(filter-out final.v final.spef,$$(base_files_$(1)))): $$($(1)_dir)/final.odb
+	@test -f $$@ || { echo "$$@ was not copied from the base"; exit 1; }
+
+synth-$(1): $$($(1)_netlist)
+.PHONY: synth-$(1)
+endef
+
+$(eval $(call base_level_rules,slice,final.gds $(addprefix views/prach_slice,.lef $(addsuffix .lib,$(addprefix _,$(CORNERS))))))
+$(eval $(call base_level_rules,top))
+
+# The top's stream, merged again with the partitions' streams
+$(top_dir)/gds.hash: $(top_dir)/final.def $(filter $(BUILD_ROOT)/%,$(gds_top)) $(call partition_views,.lef) FORCE
+	$(call update_hash,$(top_dir)/final.def $(FLOW_DIR)/merge_gds.py $(filter $(BUILD_ROOT)/%,$(gds_top)),$(lefs_top) $(gds_top) $(GDS_ALLOW_EMPTY))
+
+$(top_dir)/final.gds: $(top_dir)/gds.hash $(top_dir)/final.def
+	@echo "gds prach_top"
+	@$(KLAYOUT_PYTHON) $(FLOW_DIR)/merge_gds.py --def $(top_dir)/final.def --out $@ \
+	    --lefs $(lefs_top) --gds $(gds_top) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	    > $(top_dir)/gds.log 2>&1 || { tail -20 $(top_dir)/gds.log; exit 1; }
+
+gds-top: $(top_dir)/final.gds
+
+# The top's layout, netlist and extraction are the base's byte for byte.
+# TOP_REFERENCE names another folder to compare with.
+TOP_REFERENCE ?= $(BASE_BUILD)/prach_top
+top-unchanged: $(top_dir)/final.odb $(top_netlist)
+	@set -e; for file in final.def final.v final.spef synth/prach_top.v; do \
+	    cmp -s $(TOP_REFERENCE)/$$file $(top_dir)/$$file \
+	        || { echo "FAIL  $(top_dir)/$$file differs from $(TOP_REFERENCE)/$$file"; exit 1; }; \
+	done; echo "PASS  the top's DEF, netlists and extraction equal release 1.0's"
+gds-slice: $(slice_dir)/final.gds
+views-slice: $(slice_dir)/views/prach_slice.lef
+.PHONY: base print-base-commit gds-top gds-slice views-slice top-unchanged
 
 # Views of a placed partition, one session for each corner
 define view_rules
@@ -188,42 +278,80 @@ $(2)-$(1): $$($(1)_dir)/$(2).odb
 .PHONY: $(2)-$(1)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
-$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+# Release 1.1 lays out the detector alone. The slices and the top are
+# release 1.0's layouts, taken from the base below without a change; the
+# top's stream is merged again with the new detector's.
+FLOW_LEVELS := detector
+BASE_LEVELS := slice top
 
-.PHONY: $(addprefix synth-,$(LEVELS))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+
+# The detector's functional ECO on the base
+include flow/patch.mk
+
+# The detector's [frozen] table lists the cells that the patch removes and
+# the flops it adds, from the patch's own lists
+frozen-table: $(detector_dir)/patch.odb
+	$(PYTHON) scripts/frozen_except.py $(detector_dir)/patch signoff/prach_detector.toml --write
+
+frozen-table-check: $(detector_dir)/patch.odb
+	$(PYTHON) scripts/frozen_except.py $(detector_dir)/patch signoff/prach_detector.toml
+
+.PHONY: frozen-table frozen-table-check
+
+$(foreach level,$(filter $(FLOW_LEVELS),$(PARTITIONS)),$(eval $(call view_rules,$(level))))
+
+.PHONY: $(addprefix synth-,$(FLOW_LEVELS))
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
+# Folder of each level's placed and routed stages: the base's for the levels
+# taken from it, and the detector's own. The detector's placed database is
+# its placement, or its patch, which places the new cells.
+stage_dir_slice    := $(BASE_BUILD)/prach_slice
+stage_dir_top      := $(BASE_BUILD)/prach_top
+stage_dir_detector := $(detector_dir)
+placed_slice       := place
+placed_top         := place
+placed_detector    := $(if $(filter flow,$(DETECTOR_LAYOUT)),place,patch)
+routed_slice       := eco
+routed_top         := eco
+routed_detector    := $(final_input_detector)
+
 # The project's own checks on a placed level, and the verdicts of the
 # placement reports on constraints, macros and supplies
-check-%: $(BUILD_ROOT)/prach_%/place.odb
-	$(PYTHON) scripts/slvt_share.py $(BUILD_ROOT)/prach_$*/place.def
-	CHECK_DB=$< LEVEL=prach_$* $(call PLACE_ROUTE,scripts/conformance.tcl,$(BUILD_ROOT)/prach_$*/check_conformance.log)
-	$(PYTHON) scripts/check_reports.py $(BUILD_ROOT)/prach_$*
+$(addprefix check-,$(LEVELS)): check-%: $(BUILD_ROOT)/prach_%/final.odb
+	$(PYTHON) scripts/slvt_share.py $(stage_dir_$*)/$(placed_$*).def
+	CHECK_DB=$(stage_dir_$*)/$(placed_$*).odb LEVEL=prach_$* UTILIZATION_RECORD=$(if $(filter patch,$(placed_$*)),1,0) \
+	    $(call PLACE_ROUTE,scripts/conformance.tcl,$(BUILD_ROOT)/prach_$*/check_conformance.log)
+	$(if $(filter patch,$(placed_$*)),CHECK_DB=$(BASE_BUILD)/prach_$*/place.odb LEVEL=prach_$* \
+	    $(call PLACE_ROUTE,scripts/utilization.tcl,$(BUILD_ROOT)/prach_$*/check_utilization.log))
+	$(PYTHON) scripts/check_reports.py $(stage_dir_$*) --placed $(placed_$*)
 
 # Constraints and taps of a placed level, as sign-off judges them early
-early-%: $(BUILD_ROOT)/prach_%/place.odb
-	signoff run signoff/prach_$*.toml -D build=$(BUILD_ROOT) --early $(BUILD_ROOT)/prach_$*/place.def \
+$(addprefix early-,$(LEVELS)): early-%: $(BUILD_ROOT)/prach_%/final.odb
+	signoff run signoff/prach_$*.toml -D build=$(BUILD_ROOT) --early $(stage_dir_$*)/$(placed_$*).def \
 	    --out $(BUILD_ROOT)/signoff/early_$*
 
 # Router markers and slack of a routed level after its timing repair on
 # extracted parasitics. Misses fail unless signoff/pending lists them.
-routed-check-%: $(BUILD_ROOT)/prach_%/eco.odb
-	$(PYTHON) scripts/check_reports.py --routed $(BUILD_ROOT)/prach_$*
+$(addprefix routed-check-,$(LEVELS)): routed-check-%: $(BUILD_ROOT)/prach_%/final.odb
+	$(PYTHON) scripts/check_reports.py --placed $(placed_$*) --routed $(routed_$*) $(stage_dir_$*)
 
-# Every level from synthesis through detailed routing and its repair, with
-# the placement checks, the early sign-off run, the routed verdicts (router
-# markers and slack, failing unless signoff/pending lists them), the
-# equivalence proofs and the scan shift. The top waits for the partitions'
-# views. Run it with -j 2.
+# Every level to its final layout (the base's, and the detector's patch on
+# it), with the placement checks, the early sign-off run, the routed
+# verdicts (router markers and slack, failing unless signoff/pending lists
+# them), the equivalence proofs and the scan shift. Run it with -j 2.
 ci: ci-slice ci-detector ci-top
-	@echo "ci: every level routed and checked"
+	@echo "ci: every level built and checked"
 
 ci-%: check-% early-% routed-check-% equiv-% scan-sim-%
 	@echo "ci-$*: passed"
+
+ci-detector: cones-check-detector frozen-table-check
+ci-top: top-unchanged
 
 .PHONY: ci
 
@@ -237,7 +365,7 @@ ci-%: check-% early-% routed-check-% equiv-% scan-sim-%
 # options such as --record or -j to the command.
 SIGNOFF_DIR   := $(BUILD_ROOT)/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := equiv scan-sim-slice scan-sim-detector scan-sim-top flat-timing ir-slice ir-detector ir-top bump-sources
+SIGNOFF_STEPS := top-unchanged frozen-table-check equiv scan-sim-slice scan-sim-detector scan-sim-top flat-timing ir-slice ir-detector ir-top bump-sources
 signoff_level = signoff run signoff/prach_$(1).toml -D build=$(BUILD_ROOT) $(SIGNOFF_FLAGS) \
     --out $(SIGNOFF_DIR)/prach_$(1) > $(SIGNOFF_DIR)/prach_$(1).out 2>&1
 signoff:

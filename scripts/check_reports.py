@@ -89,13 +89,13 @@ def read_figure(lines, pattern, path, failures):
     return float(found[0].group(1))
 
 
-def check_routed(level_dir, pending, failures, notes):
+def check_routed(level_dir, stage, pending, failures, notes):
     """Router markers, slew and capacitance (test ports released) and slack
     of the routed level after its timing repair."""
     level = level_dir.name
     reports = level_dir / "reports"
 
-    summary_path = reports / "eco_summary.rpt"
+    summary_path = reports / f"{stage}_summary.rpt"
     lines = read_lines(summary_path, failures)
     if lines is not None:
         markers = read_figure(lines, r"router violations: (\d+)", summary_path, failures)
@@ -115,7 +115,7 @@ def check_routed(level_dir, pending, failures, notes):
                 else:
                     failures.append(f"{summary_path.name}: {count:.0f} {kind} violations")
 
-    slack_path = reports / "eco_wns.rpt"
+    slack_path = reports / f"{stage}_wns.rpt"
     lines = read_lines(slack_path, failures)
     if lines is None:
         return
@@ -133,8 +133,11 @@ def check_routed(level_dir, pending, failures, notes):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level_dir", help="build folder of one level, holding its reports")
-    parser.add_argument("--routed", action="store_true",
-                        help="also judge router markers and slack after the repair on extracted parasitics")
+    parser.add_argument("--placed", default="place", metavar="STAGE",
+                        help="stage whose reports judge the placement (default place)")
+    parser.add_argument("--routed", metavar="STAGE",
+                        help="also judge router markers and slack after the repair on extracted parasitics, "
+                             "from the reports of STAGE (eco, or patch for the detector's ECO)")
     parser.add_argument("--pending", default="signoff/pending", help="list of open items, one key a line")
     arguments = parser.parse_args()
     level_dir = Path(arguments.level_dir)
@@ -142,13 +145,14 @@ def main():
 
     failures = []
     notes = []
-    check_setup(reports / "place_check_setup.rpt", failures)
-    check_sdc_log(level_dir / "place.sdc.log", failures)
-    check_macros(reports / "place_macros.rpt", failures)
-    check_supply(reports / "place_supply.rpt", failures)
+    placed = arguments.placed
+    check_setup(reports / f"{placed}_check_setup.rpt", failures)
+    check_sdc_log(level_dir / f"{placed}.sdc.log", failures)
+    check_macros(reports / f"{placed}_macros.rpt", failures)
+    check_supply(reports / f"{placed}_supply.rpt", failures)
     if arguments.routed:
         pending = read_pending(Path(arguments.pending), failures)
-        check_routed(level_dir, pending, failures, notes)
+        check_routed(level_dir, arguments.routed, pending, failures, notes)
 
     for note in notes:
         print(f"PENDING: {note}")

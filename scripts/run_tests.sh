@@ -41,13 +41,19 @@ for level in prach_top prach_slice prach_detector; do
     step "bench_$level" signoff run "signoff/$level.toml" --only "$(checks_of "$level")" --out "$build/signoff/bench_$level"
 done
 
-# Flow at full size through detailed routing at every level, with the early
-# sign-off run, the project's layout checks, the routed verdicts, the
-# equivalence proofs and the scan shift
-step flow make -j"$jobs" ci
-
-# Flat timing of the routed top with the partitions' parasitics
-step flat_timing make flat-timing
+# The layouts: release 1.0's, rebuilt from this repository's history, and
+# the detector's patch on them, with the early sign-off run, the project's
+# layout checks, the routed verdicts, the equivalence proofs and the scan
+# shift; then flat timing of the top with the partitions' parasitics. A
+# checkout without the release commit can't build them, which is printed as
+# a skip, and make signoff runs them.
+base_commit=$(make --no-print-directory -s -f Makefile print-base-commit)
+if git cat-file -e "$base_commit^{commit}" 2>/dev/null; then
+    step flow make -j"$jobs" ci
+    step flat_timing make flat-timing
+else
+    echo "SKIP  flow, flat_timing: commit $base_commit (release 1.0) is not in this checkout's history; make signoff builds and checks the layouts"
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -48,10 +48,14 @@ set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 puts [format "core %.1f um2, macros %.1f um2, %d cells of %.1f um2: utilization %.1f%%" \
     $core_area $macro_area $cells $cell_area $utilization]
 
-# The top has no utilization target, only its partitions
+# The top has no utilization target, only its partitions. A patched
+# partition's target is judged on the placement that it patches
+# (UTILIZATION_RECORD = 1 for the patch).
 set level $::env(LEVEL)
 if {$level eq "prach_top"} {
     puts "prach_top has no utilization target; the figure is for the record"
+} elseif {[info exists ::env(UTILIZATION_RECORD)] && $::env(UTILIZATION_RECORD)} {
+    puts "$level after its patch: the figure is for the record, the target is judged at placement"
 } elseif {![dict exists $targets $level]} {
     error "no utilization target for $level"
 } else {
