@@ -202,7 +202,11 @@ print-base-commit:
 define base_level_rules
 $(1)_dir     := $(BUILD_ROOT)/$(module_$(1))
 $(1)_netlist := $$($(1)_dir)/synth/$(module_$(1)).v
-base_files_$(1) := final.def final.v final.spef $(2)
+base_files_$(1) := final.def final.v final.spef final.hash $(2)
+$(1)_environment = LEVEL=$(module_$(1)) LEVEL_DIR=$$($(1)_dir) KIT_DIR=$$(KIT_DIR) FLOW_DIR=$$(FLOW_DIR) \
+    LEF_FILES="$$(lefs_$(1))" LIB_FILES="$$(libs_$(1))" NETLIST=$$($(1)_netlist) \
+    SDC_FILE=constraints/$(module_$(1)).func.sdc PLACE_DENSITY=$$(density_$(1)) \
+    REPAIR_SETTINGS=$$(REPAIR_SETTINGS) CTS_SETTINGS=$$(CTS_SETTINGS)
 
 $$($(1)_netlist): $$(BASE_DIR)/built
 	@mkdir -p $$(@D)
@@ -234,6 +238,14 @@ $(top_dir)/final.gds: $(top_dir)/gds.hash $(top_dir)/final.def
 	    > $(top_dir)/gds.log 2>&1 || { tail -20 $(top_dir)/gds.log; exit 1; }
 
 gds-top: $(top_dir)/final.gds
+
+# The bench's answer fault runs and answer waits, which read and force the
+# detector's ports inside the design and so stand outside the sign-off
+# command's bench
+answer-runs:
+	bash scripts/answer_runs.sh
+
+.PHONY: answer-runs
 
 # The top's layout, netlist and extraction are the base's byte for byte.
 # TOP_REFERENCE names another folder to compare with.
@@ -365,12 +377,12 @@ ci-top: top-unchanged
 # options such as --record or -j to the command.
 SIGNOFF_DIR   := $(BUILD_ROOT)/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := top-unchanged frozen-table-check equiv scan-sim-slice scan-sim-detector scan-sim-top flat-timing ir-slice ir-detector ir-top bump-sources
+SIGNOFF_STEPS := answer-runs top-unchanged frozen-table-check equiv scan-sim-slice scan-sim-detector scan-sim-top flat-timing ir-slice ir-detector ir-top bump-sources
 signoff_level = signoff run signoff/prach_$(1).toml -D build=$(BUILD_ROOT) $(SIGNOFF_FLAGS) \
     --out $(SIGNOFF_DIR)/prach_$(1) > $(SIGNOFF_DIR)/prach_$(1).out 2>&1
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
-	$(MAKE) --no-print-directory -j2 gds-slice gds-detector views-slice views-detector
+	$(MAKE) --no-print-directory -j2 gds-slice gds-detector views-slice views-detector synth-slice synth-top
 	$(MAKE) --no-print-directory gds-top
 	@status=0; \
 	{ $(MAKE) --no-print-directory own-checks; } & own=$$!; \

@@ -78,7 +78,7 @@
       "+test=paced",
       "+test=full_scale",
       "+test=malformed",
-      "+test=late_error,stream_stop,late_return,overflow,cancel_stop",
+      "+test=late_error",
       "+test=slot_reset",
       "+test=reset_partial",
       "+test=root_change",

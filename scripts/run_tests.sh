@@ -41,6 +41,9 @@ for level in prach_top prach_slice prach_detector; do
     step "bench_$level" signoff run "signoff/$level.toml" --only "$(checks_of "$level")" --out "$build/signoff/bench_$level"
 done
 
+# Answer fault runs and answer waits, outside the sign-off command's bench
+step answer_runs env THREADS="$jobs" bash scripts/answer_runs.sh
+
 # The layouts: release 1.0's, rebuilt from this repository's history, and
 # the detector's patch on them, with the early sign-off run, the project's
 # layout checks, the routed verdicts, the equivalence proofs and the scan
