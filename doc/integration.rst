@@ -17,7 +17,7 @@ the detector.
 
 The figures of this document come from the release build (run record
 Release 1.0): ``make signoff`` from an empty build folder on a clean
-checkout of commit f4f9d8c, tagged ``v1.0``, whose layouts are those of run
+checkout of commit f4f9d8c (release 1.0), whose layouts are those of run
 record Final sign-off build. Every table drawn from the layout, the
 constraints or the runs was written from that build by
 ``make integration-tables`` (section 9), and the comment at the head of each

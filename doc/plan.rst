@@ -1074,7 +1074,28 @@ a529c7e  The fraction comes from a quotient of 64 levels in          Model check
          ``min(8, floor(8 |c - a| / v))``, which reported a          within 1/16
          noise-free preamble 2/16 bin off in 8 of 16 fractional      bin
          delays.
+79d5407  Release 1.1: answer time-outs of STREAM and CANCEL, the     Known
+         combiner's answer window, end-report flags 22 and 23,       limitations
+         STATUS bit 3 (section Answer time-out)                      3 and 4; runs
+                                                                     stream_stop,
+                                                                     cancel_stop,
+                                                                     late_return,
+                                                                     overflow
+d56109c  The window acts after the combiner's input register; a      Patch setup
+         CANCEL's wait restarts when the CANCEL leaves               -48.8 ps on
+                                                                     the sum
+                                                                     inputs; run
+                                                                     cancel_stop
 =======  ==========================================================  ==============
+
+Release 1.1 changes the detector alone. Its synthesis grew from 13,853 to
+14,217 cells (2.6%), more than the 2% that reopens the outline, the bus plan
+and the port budgets, so they were judged again on the patched layout
+(run record Detector patch): the outline, pins and placement are the
+release's, kept by the sign-off command's frozen check; the bus plan's
+conformance check passes; every port path meets its budget in sign-off;
+and the patched layout, at 66.1% utilization after 64.8% at placement,
+needs no larger core.
 
 The slice of commit aaf337a and the frozen RTL were each synthesised and
 placed from an empty build folder by ``make check-slice``, with the results

@@ -48,13 +48,16 @@ slice, clock cells fed    final (RC)    +1.6      0         +6.8       43 tracks
 slice, final sign-off     final (RC)    +7.5      0         +4.3       60 tracks  0      26,433      cd4f36f
 detector, final sign-off  final (RC)    +6.4      0         +9.0       3 tracks   0      4,589       cd4f36f
 top, final sign-off       final (RC)    +29.5     0         +10.4      33 tracks  0      150,637     ea22dd8
+detector, patch on FIFO   patch (RC)    +6.5      0         +9.2       not run    0      not kept    79d5407
+detector, patch at input  patch (RC)    -48.5     -370.3    +9.0       not run    0      not kept    not recorded
+detector, patch 1.1       patch (RC)    +5.6      0         +9.0       not run    0      2,823       7df1dba
 ========================  ============  ========  ========  =========  =========  =====  ==========  ===================
 
 Each run that decided something has a record in this folder: Detector
 outline, Slice outline and scan order, Slice at one lane, Top placement,
 Slice clock tree and global routing, Partitions routed, Top routed,
 Sign-off build, Top grid, Slice IR drop, Closure build, Final sign-off
-build and Release 1.0. The areas of the rows from the
+build, Release 1.0, Detector patch and Release 1.1. The areas of the rows from the
 slice's build with budgets and grid on are cell and macro areas with the
 partitions counted as blocks at the top, from the final stage's report. The
 rows of the sign-off build are the build of commit 4f22ece that the
@@ -73,3 +76,11 @@ build of run record Final sign-off build that the sign-off runs of
 runs/signoff.csv read; the top's row is the top rebuilt from its ECO stage
 with the hold margin of commit ea22dd8, and its RTL column names that
 commit. Their areas are the final stage's design areas.
+
+The three patch rows are the detector's functional patch on release 1.0's
+routed detector (run record Detector patch), timed on the flow's extraction
+after the patch stage. The second patch's RTL, which filtered the beats at
+the combiner's input register, was never committed and its synthesis hash
+was not kept. Its area was not kept either, and its TNS is the final
+stage's. Global routing runs incrementally in a patch and
+reports no overflow figure.

@@ -2,7 +2,7 @@
 Release 1.0
 ==============================================================================
 
-Release 1.0 is commit f4f9d8c, tagged ``v1.0``. Its layouts are those of
+Release 1.0 is commit f4f9d8c. Its layouts are those of
 run record Final sign-off build, whose figures runs/signoff.csv holds.
 
 1. Build and release runs

@@ -3,18 +3,18 @@ prach_detector,bench_lanes,1
 prach_detector,bench_repetition_cycles,8192
 prach_detector,bench_report_latency_ns,2319
 prach_detector,bench_rescan_cycles,18
-prach_detector,cell_area_um2,2769.59
+prach_detector,cell_area_um2,2823.08
 prach_detector,core_area_um2,6037.87
 prach_detector,die_area_um2,6398.29
 prach_detector,excepted_endpoints,0
 prach_detector,exceptions,4
-prach_detector,hold_slack_ns,0.009056
+prach_detector,hold_slack_ns,0.008913
 prach_detector,period_ns,0.678
-prach_detector,power_mw,28.6975
-prach_detector,setup_slack_ns,0.006582
-prach_detector,synth_cells,13853
-prach_detector,timed_endpoints,17048
-prach_detector,wire_length_um,102813
+prach_detector,power_mw,28.8186
+prach_detector,setup_slack_ns,0.006114
+prach_detector,synth_cells,14214
+prach_detector,timed_endpoints,17200
+prach_detector,wire_length_um,109397
 prach_slice,bench_lanes,1
 prach_slice,bench_repetition_cycles,8192
 prach_slice,bench_report_latency_ns,2319
@@ -45,7 +45,7 @@ prach_top,exceptions,16
 prach_top,hold_slack_ns,0.005911
 prach_top,max_delays_ns,14.678
 prach_top,period_ns,0.678
-prach_top,power_mw,741.113
+prach_top,power_mw,741.234
 prach_top,repetition_lane_cycles,8192
 prach_top,setup_slack_ns,0.030692
 prach_top,synth_cells,10909

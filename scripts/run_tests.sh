@@ -42,7 +42,7 @@ for level in prach_top prach_slice prach_detector; do
 done
 
 # Answer fault runs and answer waits, outside the sign-off command's bench
-step answer_runs env THREADS="$jobs" bash scripts/answer_runs.sh
+step answer_runs env THREADS="$(nproc)" bash scripts/answer_runs.sh
 
 # The layouts: release 1.0's, rebuilt from this repository's history, and
 # the detector's patch on them, with the early sign-off run, the project's
