@@ -30,14 +30,17 @@ nothing here depends on one.
 | Version | Commit | Run record | Contents |
 |---|---|---|---|
 | 1.0 | f4f9d8c | Release 1.0 | first release, every level laid out from its RTL |
-| 1.1 | this commit's successor names it | Release 1.1 | detector patch: answer time-outs and the combiner's answer window; slices and top as in 1.0 |
+| 1.1 | 9c6eea1 | Release 1.1 | detector patch: answer time-outs and the combiner's answer window; slices and top as in 1.0 |
 
-**Sign-off state.** Release 1.1's record build (`make signoff` with
-`--record` from an empty build folder on a clean checkout of commit
-7df1dba, run record Release 1.1) gave SIGNOFF PASS at `prach_slice`,
-`prach_detector` and `prach_top`, and every project check passed. Its
-figures are in runs/signoff.csv. The release runs of release 1.1 follow
-from a clean checkout of the commit that records them.
+**Sign-off state.** Release 1.1 is commit 9c6eea1. Built by `make signoff
+THREADS=6 SIGNOFF_FLAGS="--release -j 8"` from an empty build folder on a
+clean checkout of that commit, every level passed the sign-off command
+with the release bars (SIGNOFF PASS at `prach_slice`, `prach_detector` and
+`prach_top`; lock, frozen and record checks pass), every project check
+passed, and `make handoff handoff-check` passed (run record Release 1.1).
+The figures of runs/signoff.csv come from the record build of commit
+7df1dba, also from an empty build folder. Later commits change only
+documents and the mutant proof table. signoff/pending is empty.
 
 ### Release notes 1.1
 
@@ -73,8 +76,8 @@ release 1.0's layouts unchanged, and so is the top's, whose stream is
 merged again with the patched detector.
 
 Hand-off views that differ from release 1.0's by content, with the streams'
-dates set aside (`python3 scripts/compare_views.py OLD NEW` on the two
-hand-off folders): the detector's stream, timing views, netlist,
+dates set aside (`python3 scripts/compare_views.py OLD NEW` on the hand-off
+folders of the two release builds): the detector's stream, timing views, netlist,
 extraction and both constraint files; the top's stream and timing views.
 Unchanged: the detector's abstract, every view of the slice, and the top's
 abstract, netlist, extraction and constraints.
@@ -87,7 +90,30 @@ release 1.1's record build (run record Release 1.1: `make signoff` with
 7df1dba). Setup is at SS and hold at FF. Paths through the SRAMs rest
 on their typical-only timing with a 10% derate.
 
-The table is written from the release runs.
+| Target | Limit | Measured | Check |
+|---|---|---|---|
+| Main clock, every level, flow after repair | 678 ps, slack >= 0 | slice +7.5 / +4.3 ps and top +29.5 / +10.4 ps (release 1.0's layouts), detector +5.6 / +9.0 ps after its patch (setup / hold), 0 router markers | flow, ECO stage and patch stage |
+| Sign-off slack, every level, func and shift, SS TT FF | slack >= 0 | slice setup +26.7 ps, hold +7.4 ps; detector setup +6.1 ps, hold +8.9 ps; top setup +30.7 ps, hold +5.9 ps | `signoff run` (slack) |
+| Flat timing across the levels, func and shift | slack >= 0 | func setup +11.14 ps, hold +7.25 ps; shift setup +6,440 ps, hold +7.25 ps | `make flat-timing` |
+| Slice throughput, repetition cycles x lanes | <= 8,192 | 8,192 (8,192 x 1) | bench, +test=workload |
+| Rescan round trip | <= 20 cycles | 18 cycles, on the RTL and on the synthesis and final netlists of every level | bench and gate-level runs, +test=workload |
+| Report latency | <= 10 us | 2,319 ns, on the RTL and on the synthesis and final netlists of every level | bench and gate-level runs, +test=workload |
+| Answer time-out clear of legal answers | longest legal wait below TIMEOUT x 256 at reset (65,536 cycles) | 270 cycles (STREAM), 81 (CANCEL), at the detector's ports, in every run | `make answer-runs` |
+| Utilization, slices | 60% +- 2, at placement | 60.6% placed (63.0% final) | `make check-slice`, `signoff run` (size) |
+| Utilization, detector | 64% +- 2, at placement | 64.8% placed (release 1.0's placement, kept by the patch), 66.1% final after the patch | `make check-detector`, `signoff run` (size) |
+| SLVT share per level | <= 28% | slice 20.7%, detector 7.8%, top 10.6% (final) | scripts/slvt_share.py |
+| Outline | 5:1, channels <= 12 um; die 174,100 to 181,200 um2, aspect 4.95 to 5.05 | 942.52 x 188.46 um, 177,630 um2, aspect 5.0011, channels 8.53 um | `signoff run` (goals), plan, Outline |
+| Static IR drop, sign-off | 0.5% in each partition, 2.5% at the top | slice 0.425% / 0.468%, detector 0.373% / 0.385%, top 2.185% / 2.284% (VDD / VSS), the top fed at the plan's bumps | `signoff run` (ir) |
+| Static IR drop, bump feed model | 0.5% in each partition, 2.5% top grid, 3% in total | slice 0.30% / 0.31%, detector 0.28% / 0.25%, top grid 1.26% / 1.38%, worst sum at a partition pin 0.630% | `make ir-slice`, `make ir-detector`, `make ir-top` |
+| Line and branch coverage | >= 90% | slice 99.26% / 98.36%, detector 97.23% / 95.04%, top 98.40% / 96.85% | `signoff run` (coverage) |
+| Mutants caught, all / control | >= 85% / >= 70% | slice 27 of 30 / 20 of 20, detector 30 of 30 / 18 of 20, top 26 of 30 / 17 of 20 | `signoff run` (mutants) |
+| Power (TT, workload) | none | slice 176.0 mW, detector 28.8 mW, top 741.2 mW with the partitions | `signoff run` (power) |
+| Sign-off of every level | SIGNOFF PASS | slice PASS, detector PASS, top PASS in the record build; with the release bars from an empty build folder at commit 9c6eea1, PASS at all three (run record Release 1.1) | `signoff run`, `signoff run --release` |
+| CI on a clean checkout | 30 minutes | 1,177 s (20 min) for commit 1437086 (release 1.0); not yet measured for release 1.1, which adds the answer runs and the base build | `.ci/run` |
+
+Each figure comes from the record build at commit 7df1dba, except the
+flow's slack of the slice and the top, which are release 1.0's layouts
+(run record Final sign-off build), and the CI time.
 
 ## Status
 
@@ -121,11 +147,14 @@ Closed:
   proofs).
 
 Open:
-- Mutant survivors 18, 19, 23, 26, 93, 96, 98 and 108 and the detector's
-  survivors of this release's draw: no test catches them and no proof
-  settles them (tests/README.rst, Mutant proofs and Known weaknesses). 96
-  has a proof whose rule on the combiner's spacing is itself not proved;
-  108 needs a two-slot test whose stimulus is written down there.
+- Mutant survivors without a test or a finished proof (tests/README.rst,
+  Mutant proofs and Known weaknesses): release 1.0's 18, 19, 23, 26, 93,
+  96, 98 and 108 (in release 1.1's top draw 23 and 26 are numbered 22 and
+  25), and release 1.1's new top survivor 30, whose proof gave no answer.
+  96 has a proof whose rule on the combiner's spacing is itself not
+  proved; 108 needs a two-slot test whose stimulus is written down there.
+- The detector's coverage fell to 97.23% lines and 95.04% branches, since
+  the sign-off bench does not reach the answer time-out's logic.
 - The known limitations of the design (doc/plan.rst, section Known
   limitations).
 - The answer fault runs read and force the detector's ports inside the
