@@ -34,6 +34,10 @@ REPAIR_SETTINGS := tools/repair_settings.tcl
 CTS_SETTINGS    := tools/cts_settings.tcl
 
 SIMULATE = poppy sim
+
+# The simulator's mode that takes Verilator's options, for the answer runs
+# and the unit tests
+VERILATE = poppy verilate
 PROVE    = eqcheck --config
 
 # ----------------------------------------------------------------------------
