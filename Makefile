@@ -243,9 +243,13 @@ gds-top: $(top_dir)/final.gds
 # detector's ports inside the design and so stand outside the sign-off
 # command's bench
 answer-runs:
-	bash scripts/answer_runs.sh
+	VERILATE="$(VERILATE)" bash scripts/answer_runs.sh
 
-.PHONY: answer-runs
+# Unit tests of the RTL, each with its own bench from tests/unit
+unit-tests:
+	VERILATE="$(VERILATE)" bash scripts/unit_tests.sh
+
+.PHONY: answer-runs unit-tests
 
 # The top's layout, netlist and extraction are the base's byte for byte.
 # TOP_REFERENCE names another folder to compare with.

@@ -17,6 +17,10 @@ out=${OUT_DIR:-build/answer_runs}
 rtl_dir=${RTL_DIR:-rtl}
 threads=${THREADS:-4}
 stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+if [ -z "${VERILATE:-}" ]; then
+    echo "FAIL  no simulator command given (VERILATE)"
+    exit 1
+fi
 mkdir -p "$out"
 
 read -r -a files < <(python3 -c '
@@ -40,7 +44,7 @@ for file in "${files[@]}"; do
     case " ${design[*]} ${sources[*]} " in *" $file "*) ;; *) sources+=("$file") ;; esac
 done
 
-if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -DANSWER_FAULTS +incdir+tb \
+if ! $VERILATE --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -DANSWER_FAULTS +incdir+tb \
         --top-module prach_tb -Mdir "$out/obj" "${sources[@]}" -v "$stdcell" > "$out/build.log" 2>&1; then
     tail -20 "$out/build.log"
     echo "FAIL  the bench with the answer runs did not build (log in $out/build.log)"

@@ -8,22 +8,31 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 build=${BUILD_ROOT:-build}
 jobs=${JOBS:-2}
-mkdir -p "$build/tests"
-passed=0
-failed=0
+cores=${CORES:-$(nproc)}
+log_dir=$build/tests
+rm -rf "$log_dir"
+mkdir -p "$log_dir"
+started=$SECONDS
 
+# One check: its log, its exit status and its time in seconds
 step() {
     local name=$1
     shift
+    local begin=$SECONDS
     echo "=== $name: $*"
-    if "$@" > "$build/tests/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name"
-    else
-        failed=$((failed + 1))
-        echo "FAIL  $name (log in $build/tests/$name.log)"
-    fi
-    tail -n 15 "$build/tests/$name.log"
+    "$@" > "$log_dir/$name.log" 2>&1
+    local status=$?
+    echo "$status $((SECONDS - begin))" > "$log_dir/$name.status"
+    if [ "$status" -eq 0 ]; then echo "done  $name ($((SECONDS - begin)) s)"; else echo "done  $name, failed ($((SECONDS - begin)) s)"; fi
+}
+
+# A check that can't run is written as a failure with its reason
+cannot_run() {
+    local name=$1
+    shift
+    echo "$*" > "$log_dir/$name.log"
+    echo "1 0" > "$log_dir/$name.status"
+    echo "done  $name, failed: $*"
 }
 
 # Coverage of lines and branches runs at every level since RTL freeze. The
@@ -32,31 +41,70 @@ step() {
 checks_of() {
     if [ "$1" = prach_top ]; then echo lock,design,bench,coverage,mutants; else echo lock,design,bench,coverage; fi
 }
+bench() {
+    signoff run "signoff/$1.toml" -j "$2" --only "$(checks_of "$1")" --out "$build/signoff/bench_$1"
+}
 
-# Model and cases
-step model bash scripts/check_model.sh
+# The checks run in three lanes side by side, since none reads another's
+# output: the top's bench with its mutants, which is the longest single
+# check; the model, the partitions' benches, the answer runs and the unit
+# tests; and the layouts. A lane's steps run in order.
+sim_cores=$(( cores / 3 > 1 ? cores / 3 : 1 ))
 
-# Testbench and coverage at every level, by the sign-off command
-for level in prach_top prach_slice prach_detector; do
-    step "bench_$level" signoff run "signoff/$level.toml" --only "$(checks_of "$level")" --out "$build/signoff/bench_$level"
-done
+lane_top() {
+    step bench_prach_top bench prach_top "$sim_cores"
+}
 
-# Answer fault runs and answer waits, outside the sign-off command's bench
-step answer_runs env THREADS="$(nproc)" bash scripts/answer_runs.sh
+lane_units() {
+    step model bash scripts/check_model.sh
+    step bench_prach_slice bench prach_slice "$sim_cores"
+    step bench_prach_detector bench prach_detector "$sim_cores"
+    step answer_runs make --no-print-directory answer-runs THREADS="$sim_cores"
+    step unit_tests make --no-print-directory unit-tests THREADS="$sim_cores"
+}
 
 # The layouts: release 1.0's, rebuilt from this repository's history, and
 # the detector's patch on them, with the early sign-off run, the project's
 # layout checks, the routed verdicts, the equivalence proofs and the scan
 # shift; then flat timing of the top with the partitions' parasitics. A
-# checkout without the release commit can't build them, which is printed as
-# a skip, and make signoff runs them.
-base_commit=$(make --no-print-directory -s -f Makefile print-base-commit)
-if git cat-file -e "$base_commit^{commit}" 2>/dev/null; then
-    step flow make -j"$jobs" ci
-    step flat_timing make flat-timing
-else
-    echo "SKIP  flow, flat_timing: commit $base_commit (release 1.0) is not in this checkout's history; make signoff builds and checks the layouts"
-fi
+# checkout without the release commit can't build them, and that fails.
+lane_layout() {
+    local base_commit
+    base_commit=$(make --no-print-directory -s -f Makefile print-base-commit)
+    if git cat-file -e "$base_commit^{commit}" 2>/dev/null; then
+        step flow make -j"$jobs" ci
+        step flat_timing make flat-timing
+    else
+        cannot_run flow "commit $base_commit (release 1.0) is not in this checkout's history, so the layouts can't be built: fetch the whole history"
+        cannot_run flat_timing "no layouts to time (see flow)"
+    fi
+}
 
-echo "$passed passed, $failed failed"
+lane_top & top_lane=$!
+lane_units & units_lane=$!
+lane_layout & layout_lane=$!
+wait "$top_lane" "$units_lane" "$layout_lane"
+
+# Tally in a fixed order, with each check's last lines
+passed=0
+failed=0
+for name in model bench_prach_top bench_prach_slice bench_prach_detector answer_runs unit_tests flow flat_timing; do
+    if [ -f "$log_dir/$name.status" ]; then
+        read -r status seconds < "$log_dir/$name.status"
+    else
+        status=missing
+        seconds=0
+    fi
+    echo "------------------------------------------------------------------------------"
+    if [ "$status" = 0 ]; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($seconds s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $name (exit $status, $seconds s, log in $log_dir/$name.log)"
+    fi
+    tail -n 15 "$log_dir/$name.log" 2>/dev/null
+done
+
+echo "$passed passed, $failed failed, $((SECONDS - started)) s"
 [ "$failed" -eq 0 ]
