@@ -20,7 +20,8 @@ keep their places. The cells removed are those of the 1.0 layout that
 drive nothing once the changed registers take their new cones, and the
 patch sweeps them. The flops added are the new registers of the answer
 time-out, the answer window and STATUS bit 3, clocked from the nearest leaf
-of the 1.0 clock tree and kept out of the scan chains.\"\"\"
+of the 1.0 clock tree. Each is a scan flop and joins a chain just ahead
+of the base's nearest scan flop.\"\"\"
 """
 
 
