@@ -381,7 +381,7 @@ ci-top: top-unchanged
 # options such as --record or -j to the command.
 SIGNOFF_DIR   := $(BUILD_ROOT)/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := answer-runs top-unchanged frozen-table-check equiv scan-sim-slice scan-sim-detector scan-sim-top flat-timing ir-slice ir-detector ir-top bump-sources
+SIGNOFF_STEPS := answer-runs unit-tests top-unchanged frozen-table-check equiv scan-sim-slice scan-sim-detector scan-sim-top flat-timing ir-slice ir-detector ir-top bump-sources
 signoff_level = signoff run signoff/prach_$(1).toml -D build=$(BUILD_ROOT) $(SIGNOFF_FLAGS) \
     --out $(SIGNOFF_DIR)/prach_$(1) > $(SIGNOFF_DIR)/prach_$(1).out 2>&1
 signoff:
@@ -654,3 +654,6 @@ integration-tables: integration-layout $(addprefix integration-clock-,$(clock_co
 .PHONY: test
 test:
 	bash scripts/run_tests.sh
+
+# Power breakdown of the signed-off layouts
+include tools/power.mk
