@@ -1,0 +1,130 @@
+==============================================================================
+Dahlonega-PRACH build and checks
+==============================================================================
+
+.. sectnum::
+
+Tools
+=====
+
+The flow needs the sign-off command ``signoff``, and the synthesis, layout,
+simulation and equivalence tools named in tools/README.rst, with the ASAP7
+platform of OpenROAD-flow-scripts. Nothing else outside the repository is
+read. Only SIGNOFF PASS from the sign-off command signs a level off.
+
+Test command
+============
+
+The test command is ``make test``, which ``.ci/run`` calls after installing
+what it needs. It runs the following checks in three lanes side by side,
+since none reads another's output.
+
+==================  ==========================================================
+Lane                Checks, in order
+==================  ==========================================================
+top bench           the sign-off command's lock, design, bench, coverage and
+                    mutant checks at the top
+units               the model and the committed cases; the sign-off
+                    command's lock, design, bench and coverage checks at the
+                    slice and the detector; the answer fault runs
+                    (``make answer-runs``); the unit tests
+                    (``make unit-tests``)
+layouts             release 1.0's layouts rebuilt from the history
+                    (``make base``) and the detector's patch, with the
+                    placement checks, early sign-off, routed verdicts against
+                    signoff/pending, equivalence, scan shift and the patch's
+                    checks (``make ci``); then flat timing
+==================  ==========================================================
+
+The layouts need commit f4f9d8c (release 1.0) in the checkout's history.
+``.ci/run`` fetches the whole history of a shallow clone, and without that
+commit the layout checks fail. Each check's log, exit status and time go
+to ``build/tests``, and the tally at the end gives each check's time.
+
+Build targets
+=============
+
+Stages rerun when the content of their inputs changes. The main targets
+are given in the following table.
+
+===========================  ====================================================
+Target                       Effect
+===========================  ====================================================
+``make signoff``             every level to GDS, the project's own checks
+                             (``make own-checks``) and the sign-off command at
+                             every level, each with its own ``--out``
+``make base``                release 1.0's layouts from the history
+``make patch-detector``      the detector's functional patch on the base
+``make synth-detector`` and  one stage of one level
+other stage targets
+``make DETECTOR_LAYOUT=flow``  the detector laid out again from its floorplan
+                             instead of patched
+``make integration-tables``  the generated tables of the integration notes,
+                             from a finished build
+``make handoff``             the hand-off views (section Hand-off views)
+===========================  ====================================================
+
+The project's own checks are the answer fault runs, the top's and the
+patch's checks, equivalence, scan shift, flat timing, IR drop and the
+top's bump feed list for the sign-off command. A failing check that
+signoff/pending lists counts as open, and a listed check that passes
+fails. The release runs are ``make signoff SIGNOFF_FLAGS="--release -j 8"``
+on a clean checkout with an empty build folder.
+
+Folders
+=======
+
+The repository holds the following folders.
+
+==============  ==========================================================
+Folder          Contents
+==============  ==========================================================
+rtl/            SystemVerilog RTL, one module per file
+tb/             top-level testbench and the SRAM simulation models
+model/          bit-exact reference model and case generator
+tests/          generated cases, unit tests, four-state check, proofs
+constraints/    SDC by level and mode
+flow/           layout stages
+scripts/        the project's own checks
+signoff/        sign-off configurations, locked limits and open items
+runs/           run table and run records
+doc/            specification, integration and release documents
+tools/          everything that names the tools of the flow
+==============  ==========================================================
+
+Hand-off views
+==============
+
+``make handoff`` gathers the views that chip integration needs from the
+final databases of every level into one folder, ``build/handoff`` unless
+``HANDOFF_DIR`` names another. A stage whose inputs have changed is rebuilt
+first. The top's abstract and timing views and the constraints of every
+level are written there, and the rest is copied from the build.
+``make handoff-check`` reads the streams, abstracts and timing views back.
+Neither target runs in CI, and the folder is never committed.
+
+The views are given in the following table.
+
+=============================================  ====================================  ===============================
+Files                                          Contents                              Use
+=============================================  ====================================  ===============================
+gds/prach_top.gds                              stream of the top with the            the chip's stream
+                                               partitions merged
+gds/prach_slice.gds, gds/prach_detector.gds    stream of each partition alone        review of a partition
+lef/LEVEL.lef                                  abstract, every used layer blocked    placement and routing of the
+                                                                                     block in the chip
+lib/LEVEL_CORNER.lib                           timing view at the slow, typical and  chip timing with the block as
+                                               fast corner, the top's with the       one cell
+                                               partitions inside
+netlist/LEVEL.v                                final netlist                         gate-level simulation and flat
+                                                                                     timing
+spef/LEVEL.spef                                extraction, one for every corner      flat timing with the netlists
+sdc/LEVEL.func.sdc, sdc/LEVEL.shift.sdc        constraints of each mode as timed on  flat timing with the netlists
+                                               the final layout
+manifest.txt                                   checksum of every file, commit, build record of the hand-off
+                                               folder, date, notes and warnings
+=============================================  ====================================  ===============================
+
+Each timing view is written in a session of its own with only its corner's
+libraries loaded, since with several corners loaded the fast view would
+take the slow corner's delays.

@@ -1,0 +1,67 @@
+==============================================================================
+Dahlonega-PRACH release notes
+==============================================================================
+
+.. sectnum::
+
+Each release is named by its commit. The run record of each release gives
+its release runs and the hand-off comparison in full.
+
+Release 1.0
+===========
+
+Release 1.0 is commit f4f9d8c (run record Release 1.0). Every level is laid
+out from its RTL: the slice once and placed four times, the detector and
+the top. It has about 326,000 cells and 75 SRAMs, and every level passed
+the sign-off command with the release bars.
+
+Release 1.1
+===========
+
+Release 1.1 is commit 9c6eea1 (run record Release 1.1). Faults that only
+rst_n cleared in release 1.0 (specification, Known limitations 3 and 4) now
+clear themselves:
+
+- A slice that stops answering a STREAM or a CANCEL no longer stops every
+  occasion. With TIMEOUT non-zero, an answer that is not complete TIMEOUT x
+  256 cycles after its command abandons the occasion. The detector sends an
+  error report, a RELEASE of the occasion to every slice and the end
+  report, and then serves the next occasion.
+- A combiner FIFO overflow or four disagreeing beats spoil only the
+  occasion in which they happen, and its end report shows it. The combiner
+  takes only the awaited answer's beats of the occasion in service and
+  starts every answer with empty FIFOs, so late beats of an abandoned
+  occasion never enter a later occasion's sums.
+
+The following table gives what the uplink controller sees (interface
+specification, sections Report and Answer time-out).
+
+==================  ===================================  ==========================================
+Item                Release 1.0                          Release 1.1
+==================  ===================================  ==========================================
+Error report codes  1 done-set time-out, 2 slot          also 3 STREAM answer time-out and 4 CANCEL
+                    mismatch                             answer time-out, with the short slices in
+                                                         bits 33:30
+End report flags    bit 21 ingress error                 also bit 22 answer time-out and bit 23
+                                                         combiner overflow or disagreement
+Detector STATUS     bits 0 to 2                          also bit 3, answer time-out
+TIMEOUT             done sets                            done sets and answers. The longest legal
+                                                         answer waits are 270 cycles (STREAM) and
+                                                         81 (CANCEL) at the ports, against 65,536
+                                                         at the reset value
+==================  ===================================  ==========================================
+
+The detector is release 1.0's routed layout with a functional patch (run
+record Detector patch). 115 registers take new cones, 799 cells are added
+and 300 are swept, no base cell moves or changes size, and its pins,
+outline, placement and clock tree are release 1.0's. The slices keep
+release 1.0's layouts unchanged, and so does the top, whose stream is
+merged again with the patched detector.
+
+The hand-off views that differ from release 1.0's by content, with the
+streams' dates set aside (``python3 scripts/compare_views.py OLD NEW`` on
+the hand-off folders of the two release builds), are the detector's
+stream, timing views, netlist, extraction and both constraint files, and
+the top's stream and timing views. The detector's abstract, every view of
+the slice, and the top's abstract, netlist, extraction and constraints are
+unchanged.
