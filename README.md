@@ -59,11 +59,12 @@ on their typical-only timing with a 10% derate.
 | Mutants caught, all / control | >= 85% / >= 70% | slice 27 of 30 / 20 of 20, detector 30 of 30 / 18 of 20, top 26 of 30 / 17 of 20 | `signoff run` (mutants) |
 | Power (TT, workload) | none | slice 176.0 mW, detector 28.8 mW, top 741.2 mW with the partitions | `signoff run` (power) |
 | Sign-off of every level | SIGNOFF PASS | slice PASS, detector PASS, top PASS in the record build; with the release bars from an empty build folder at commit 9c6eea1, PASS at all three (run record Release 1.1) | `signoff run`, `signoff run --release` |
-| CI on a clean checkout | 30 minutes | 1,177 s (20 min) for commit 1437086 (release 1.0); not yet measured for release 1.1, which adds the answer runs and the base build | `.ci/run` |
+| CI on a clean checkout | 30 minutes | 967 s (16 min) for commit cbf53b4, on a clean clone with other jobs running on the machine; the CI service gave 2,004 s for commit eeede07 (release 1.1's documents), before the checks ran in lanes | `.ci/run` |
 
 Each figure comes from the record build at commit 7df1dba, except the
 flow's slack of the slice and the top, which are release 1.0's layouts
-(run record Final sign-off build), and the CI time.
+(run record Final sign-off build), and the CI time. Run record Power
+breakdown splits the power figures by group and gives the idle power.
 
 ## Status
 
