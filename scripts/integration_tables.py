@@ -443,8 +443,11 @@ def signoff_report(build, level):
     report = json.loads(read_text(path))
     need(report.get("name") == level, f"{path} is not the run of {level}")
     layout = build / level / "final.def"
-    recorded = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(f"/{level}/final.def")]
-    need(len(recorded) == 1, f"{path} records no layout of {level}")
+    # The detector's run also records the base's layout, the start of its
+    # frozen check
+    recorded = [digest for name, digest in report.get("inputs", {}).items()
+                if name.endswith(f"/{level}/final.def") and "/base/" not in name]
+    need(len(recorded) == 1, f"{path} records no single layout of {level}")
     need(layout.is_file() and sha256(layout) == recorded[0], f"{path} was not run on {layout} as it stands")
     return path, report
 
