@@ -34,8 +34,12 @@ class ProofError(Exception):
     pass
 
 
-def libraries():
-    paths = [os.path.join(KIT_LIB, name) for name in CELL_LIBS + MACRO_LIBS]
+# A macro whose simulation model an entry names under models is read from
+# that model, and its Liberty file is left out so that it is no box.
+def libraries(models=()):
+    modelled = {os.path.splitext(os.path.basename(path))[0] for path in models}
+    macros = [name for name in MACRO_LIBS if os.path.splitext(name)[0] not in modelled]
+    paths = [os.path.join(KIT_LIB, name) for name in CELL_LIBS + macros]
     missing = [path for path in paths if not os.path.exists(path)]
     if missing:
         raise ProofError(f"missing Liberty files: {', '.join(missing)}")
@@ -71,10 +75,13 @@ def variant_of(proof, failing):
         "parameters": dict(proof.get("parameters", {})),
         "constants": dict(proof.get("constants", {})),
         "mutation": proof["mutation"],
+        "models": list(proof.get("models", [])),
     }
     if failing:
         change = proof["failing"]
         variant["parameters"].update(change.get("parameters", {}))
+        if change.get("drop_models"):
+            variant["models"] = []
         for name in change.get("drop_constants", []):
             variant["constants"].pop(name, None)
         if "mutation" in change:
@@ -98,15 +105,18 @@ def prove(proof, failing, build_root, threads, wall):
     if os.path.isdir(work):
         shutil.rmtree(work)
     os.makedirs(os.path.join(inputs, "mutant"))
-    libs = libraries()
+    models = variant["models"]
+    libs = libraries(models)
 
-    sources = [os.path.join(ROOT, path) for path in proof["files"]]
+    sources = [os.path.join(ROOT, path) for path in models + proof["files"]]
     wrapper = [os.path.join(ROOT, proof["wrapper"])] if "wrapper" in proof else []
     mutation = variant["mutation"]
     mutated_path = os.path.join(inputs, "mutant", os.path.basename(mutation["file"]))
     mutate(mutation["file"], mutated_path, mutation["old"], mutation["new"])
     mutated_sources = [mutated_path if path == mutation["file"] else os.path.join(ROOT, path)
-                       for path in proof["files"]]
+                       for path in models + proof["files"]]
+    # A property is proved by mutating the wrapper's checker instead of the RTL
+    mutated_wrapper = [mutated_path] if mutation["file"] == proof.get("wrapper") else wrapper
 
     parameters = []
     for key, value in variant["parameters"].items():
@@ -120,10 +130,12 @@ def prove(proof, failing, build_root, threads, wall):
     if code != 0 or not os.path.exists(golden):
         raise ProofError(f"reference not written (exit {code}), see {work}/reference.log")
 
+    # A modelled macro's array is built from registers
+    model_flags = ["--mem-max-bits", "65536"] if models else []
     candidate = os.path.join(inputs, "candidate.v")
-    code = run(["gatesyn", "--top", proof["top"], *lib_flags, *parameters, "--threads", str(threads),
+    code = run(["gatesyn", "--top", proof["top"], *lib_flags, *parameters, *model_flags, "--threads", str(threads),
                 "--registers", "keep", "--block", "--provable", "--same-polarity", "-o", candidate,
-                *mutated_sources, *wrapper], os.path.join(work, "synthesis.log"))
+                *mutated_sources, *mutated_wrapper], os.path.join(work, "synthesis.log"))
     if code != 0 or not os.path.exists(candidate):
         raise ProofError(f"mutant netlist not written (exit {code}), see {work}/synthesis.log")
 
