@@ -45,9 +45,11 @@ module proof_master_idle_fields
 endmodule
 
 // Every valid configuration beat gets a response beat with its tag within
-// ANSWER_CYCLES cycles. Outputs read zero from the first cycle in which a
-// beat has waited longer, since the trace is then outside the rule. With
-// ENFORCE low the rule is not applied.
+// ANSWER_CYCLES cycles. The partition model passes rsp_data through and, if
+// a beat has waited ANSWER_CYCLES cycles without its answer, replaces the
+// input in that cycle by a response with the awaited tag. Every legal
+// response sequence therefore reaches the master unchanged, and no other.
+// With ENFORCE low rsp_data reaches it unshaped.
 module proof_master_answers
   import prach_pkg::*;
 #(
@@ -67,10 +69,7 @@ module proof_master_answers
   input  logic [5:0]           queue_count
 );
 
-  logic                 request_pop_raw;
-  logic                 valid;
-  logic [32:0]          data;
-  logic [CFG_BUS_W-1:0] cfg;
+  logic [RSP_BUS_W-1:0] rsp_shaped;
 
   top_ring_master u_master (
     .clk            (clk),
@@ -78,51 +77,37 @@ module proof_master_answers
     .run            (run),
     .request_valid  (request_valid),
     .request_data   (request_data),
-    .request_pop    (request_pop_raw),
-    .response_valid (valid),
-    .response_data  (data),
-    .cfg_data       (cfg),
-    .rsp_data       (rsp_data),
+    .request_pop    (request_pop),
+    .response_valid (response_valid),
+    .response_data  (response_data),
+    .cfg_data       (cfg_data),
+    .rsp_data       (rsp_shaped),
     .queue_count    (queue_count)
   );
 
-  // Answer monitor
+  // Partition model
   logic       waiting;
   logic [5:0] expected_tag;
   logic [4:0] waited;
+  logic       overdue;
   logic       answered;
-  logic       late;
-  logic       broken;
 
-  assign answered = rsp_data[39] && rsp_data[37:32] == expected_tag;
-  assign late     = waiting && !answered && waited >= 5'(ANSWER_CYCLES);
+  assign overdue    = ENFORCE && waiting && waited >= 5'(ANSWER_CYCLES);
+  assign rsp_shaped = overdue ? {1'b1, rsp_data[38], expected_tag, rsp_data[31:0]} : rsp_data;
+  assign answered   = rsp_shaped[39] && rsp_shaped[37:32] == expected_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting <= 1'b0;
       waited  <= '0;
-    end else if (cfg[CFG_BUS_W-1]) begin
+    end else if (cfg_data[CFG_BUS_W-1]) begin
       waiting      <= 1'b1;
       waited       <= '0;
-      expected_tag <= cfg[5:0];
+      expected_tag <= cfg_data[5:0];
     end else if (waiting) begin
       waiting <= !answered;
       waited  <= waited + 5'(!answered);
     end
   end
-
-  // No reset: a broken rule stays broken
-  always_ff @(posedge clk) begin
-    if (late)
-      broken <= 1'b1;
-  end
-
-  logic legal;
-
-  assign legal          = !ENFORCE || (!broken && !late);
-  assign request_pop    = legal ? request_pop_raw : 1'b0;
-  assign response_valid = legal ? valid : 1'b0;
-  assign response_data  = legal ? data : '0;
-  assign cfg_data       = legal ? cfg : '0;
 
 endmodule
