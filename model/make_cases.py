@@ -1271,6 +1271,108 @@ def answer_fault(name):
     return len(reports)
 
 
+
+# -----------------------------------------------------------------------------
+# Answer time-out and set timer from the ports
+# -----------------------------------------------------------------------------
+
+ANSWER_TIMEOUT_ROOTS = [31, 58, 97, 120]
+ANSWER_TIMEOUT_SHORT = 1
+ANSWER_TIMEOUT_LEGAL = FAULT_TIMEOUT
+
+def answer_timeout():
+    """Two slots of one repetition. Slot 1 runs with TIMEOUT = 1, whose
+    258 cycles end every STREAM answer before its last beats, so each
+    occasion is abandoned. config_mid.hex then sets a legal TIMEOUT and
+    slot 2 is served in full."""
+    name = "answer_timeout"
+    rng = case_rng(name)
+    roots = ANSWER_TIMEOUT_ROOTS
+    slots = [standard_slot(rng, number, roots, 1, FAULT_WINDOWS, 4000) for number in (1, 2)]
+    config = (table_writes() + slice_writes(roots, 1, 1) + detector_writes(8, 32, 48)
+              + [(DETECTOR | TIMEOUT, ANSWER_TIMEOUT_SHORT)] + kernel_writes())
+    config_mid = [(DETECTOR | TIMEOUT, ANSWER_TIMEOUT_LEGAL)]
+
+    streams = [[] for _ in range(model.SLICES)]
+    for slot in slots:
+        blocks = slot_blocks(rng, slot)
+        for n in range(model.SLICES):
+            streams[n] += flatten(blocks[n])
+    trace = []
+    (served,) = run_model(config, [[model_items(s) for s in streams]], trace)
+    check_margins(name, trace, {1, 2})
+    check_detections(name, served, {(slot.number, o): slot.preambles[o]
+                                    for slot in slots for o in range(len(roots))})
+
+    # The time-out strikes while every slice still sends a beat a cycle, so
+    # each has a beat in the combiner and none is named short.
+    short = 0
+    first = [word for word in served if (word >> 42) & 0xF == 1]
+    if served[:len(first)] != first:
+        raise CaseError(f"{name}: reports of slot 2 before the end of slot 1")
+    if [word >> 46 for word in first] != sorted(word >> 46 for word in first):
+        raise CaseError(f"{name}: the occasions of slot 1 are not served in order")
+    reports = []
+    for o in range(len(roots)):
+        own = [word for word in first if word >> 46 == o]
+        abandoned, status = model.abandon_occasion(own, None, short, in_flow=True)
+        reports += abandoned
+    reports += served[len(first):]
+    if len(first) != 16 or len(reports) != 24:
+        raise CaseError(f"{name}: {len(first)} reports in slot 1 and {len(reports)} in all, "
+                        f"16 and 24 planned")
+
+    notes = [f"TIMEOUT {ANSWER_TIMEOUT_SHORT} in slot 1, short slices {short:04b}, "
+             f"detector STATUS {status:#x}; TIMEOUT {ANSWER_TIMEOUT_LEGAL} from config_mid.hex "
+             f"for slot 2"]
+    write_case(name, config, streams, reports, [SLOT_RELEASED, SLOT_NORMAL], notes,
+               config_mid=config_mid)
+    return len(reports)
+
+
+TIMER_ROOTS = [14, 66, 89, 131]
+TIMER_TIMEOUT = 3
+TIMER_PAUSES = {0: 256, 2: 256}
+
+
+def timer_restart():
+    """Two slots of one repetition. In slot 1 stream 3 pauses before its
+    last transforms of occasions 0 and 2, so that the sets of occasions 0
+    and 1 wait for slice 3 about half as long as those of occasions 2 and 3
+    before they are served. Stream 3 sends no slot 2, and every set of slot
+    2 times out."""
+    name = "timer_restart"
+    rng = case_rng(name)
+    roots = TIMER_ROOTS
+    served = standard_slot(rng, 1, roots, 1, FAULT_WINDOWS, 4000)
+    lost = Slot(2, roots, 1, [[] for _ in roots])
+    config = (table_writes() + slice_writes(roots, 1, 1) + detector_writes(8, 32, 48)
+              + [(DETECTOR | TIMEOUT, TIMER_TIMEOUT)] + kernel_writes())
+
+    blocks = slot_blocks(rng, served)
+    later = slot_blocks(rng, lost)
+    last = model.SLICES - 1
+    first = [flatten(blocks[n]) for n in range(model.SLICES)]
+    for occasion, cycles in TIMER_PAUSES.items():
+        first[last][(occasion * model.BEAMS + model.BEAMS - 1) * model.PAIRS][0] = cycles
+    streams = [first[n] + (flatten(later[n]) if n < last else []) for n in range(model.SLICES)]
+
+    # The sets of slot 2 lack slice 3 and end on the time-out, which the
+    # model does not keep, so it serves slot 1 alone.
+    trace = []
+    (reports,) = run_model(config, [[model_items(beats) for beats in first]], trace)
+    check_margins(name, trace, {1})
+    check_detections(name, reports, {(1, o): served.preambles[o] for o in range(len(roots))})
+    reports += [model.error_report(o, lost.number, ERROR_TIMEOUT) for o in range(len(roots))]
+
+    pauses = ", ".join(f"{cycles} cycles before beat "
+                       f"{(occasion * model.BEAMS + model.BEAMS - 1) * model.PAIRS}"
+                       for occasion, cycles in TIMER_PAUSES.items())
+    notes = [f"TIMEOUT {TIMER_TIMEOUT}, stream 3 pauses {pauses} of slot 1 and sends no slot 2"]
+    write_case(name, config, streams, reports, [SLOT_NORMAL, SLOT_RELEASED], notes)
+    return len(reports)
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "back_to_back": back_to_back,
@@ -1289,6 +1391,8 @@ CASE_BUILDERS = {
     "cancel_stop": lambda: answer_fault("cancel_stop"),
     "late_return": lambda: answer_fault("late_return"),
     "overflow": lambda: answer_fault("overflow"),
+    "answer_timeout": answer_timeout,
+    "timer_restart": timer_restart,
 }
 
 

@@ -350,17 +350,24 @@ def decode_report(word):
     return fields
 
 
-def abandon_occasion(reports, detection=None, short_slices=0xF, combiner=False):
+def abandon_occasion(reports, detection=None, short_slices=0xF, combiner=False,
+                     in_flow=False):
     """Reports and detector STATUS of an occasion abandoned on the answer
     time-out, at its STREAM (detection None) or at the CANCEL of a detection
-    counted from 0, from the reports that it sends when served in full."""
+    counted from 0, from the reports that it sends when served in full.
+
+    in_flow marks a time-out that cuts every slice's answer while its beats
+    still arrive one a cycle. Every slice then has a beat in the combiner,
+    so no slice is named short and short_slices must be 0."""
     *detections, end = reports
     fields = decode_report(end)
     if fields["kind"] != REPORT_END:
         raise ValueError("the occasion's reports do not close with an end report")
     if any(decode_report(word)["kind"] != REPORT_DETECTION for word in detections):
         raise ValueError("the occasion's reports hold more than detections and an end")
-    if not 1 <= short_slices <= 0xF:
+    if in_flow and short_slices != 0:
+        raise ValueError(f"short slices {short_slices:#x} where every answer was in flow")
+    if not in_flow and not 1 <= short_slices <= 0xF:
         raise ValueError(f"short slices {short_slices:#x} name no slice")
     occasion, slot = fields["occasion"], fields["slot"]
     flags = fields["error_flags"] | FLAG_ANSWER_TIMEOUT

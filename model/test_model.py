@@ -361,13 +361,19 @@ def check_abandon():
                          0xA50C_0000_0000 | (0b011 << 21) | 0x5_4321],
            0x8)
 
+    expect("STREAM cut in full flow, no slice short",
+           model.abandon_occasion(served, None, 0, in_flow=True),
+           [0xA60C_0000_0000, 0xA500_0000_0000 | (0b011 << 21)],
+           0x8)
+
     fields = model.decode_report(model.abandon_occasion(served, 0, 0b0100)[0][1])
     if (fields["code"], fields["short_slices"]) != (model.ERROR_CANCEL_TIMEOUT, 0b0100):
         problems.append(f"error report decodes as {fields}")
-    for label, detection, short in (("CANCEL of a fourth detection", 3, 1),
-                                    ("no short slice", None, 0)):
+    for label, detection, short, in_flow in (("CANCEL of a fourth detection", 3, 1, False),
+                                             ("no short slice", None, 0, False),
+                                             ("a short slice in full flow", None, 1, True)):
         try:
-            model.abandon_occasion(served, detection, short)
+            model.abandon_occasion(served, detection, short, in_flow=in_flow)
             problems.append(f"{label} was not refused")
         except ValueError:
             pass
