@@ -78,10 +78,10 @@
       "+test=paced",
       "+test=full_scale",
       "+test=malformed",
-      "+test=late_error",
+      "+test=late_error,timer_restart",
       "+test=slot_reset",
       "+test=reset_partial",
-      "+test=root_change",
+      "+test=root_change,answer_timeout",
       "+test=backpressure",
       "+test=ring,registers",
       "+test=reset_cross,reset_min"

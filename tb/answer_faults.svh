@@ -18,12 +18,11 @@
   localparam int HISTORY         = 64;
   localparam int ARRIVAL_SKEW    = 32;
 
-  localparam logic [3:0] ERROR_STREAM_TIMEOUT = 4'd3;
-  localparam logic [3:0] ERROR_CANCEL_TIMEOUT = 4'd4;
-
   // Every STREAM and CANCEL on cmd_data opens an answer, which ends at the
   // edge that samples the last of the four slices' final beats at the sum
-  // inputs. An answer whose beats the bench held or delayed is not counted.
+  // inputs. An answer whose beats the bench held or delayed is not counted,
+  // nor one whose occasion was released before it ended, since the detector
+  // had given it up on its time-out.
   longint clk_cycle;
   longint answer_start;
   logic [2:0] answer_kind;
@@ -37,6 +36,10 @@
   int     stream_waits;
   int     cancel_waits;
   int     cancels_sent [OCCASIONS];
+  bit     answer_released;
+  longint released_cycle;
+  int     answers_after_release;
+  int     latest_after_release;
 
   // fault.hex holds, in this order: action, slice, occasion, command,
   // detection, first held beat, delay cycles, return occasion and return
@@ -128,6 +131,12 @@
     end
     if (done < SLICES)
       return;
+    if (answer_released) begin
+      answer_touched = 1'b1;
+      answers_after_release++;
+      if (int'(clk_cycle - released_cycle) > latest_after_release)
+        latest_after_release = int'(clk_cycle - released_cycle);
+    end
     for (int n = 1; n < SLICES; n++)
       for (int m = 0; m < n; m++)
         if (!answer_touched && answer_first[n] - answer_first[m] > widest_skew)
@@ -165,8 +174,14 @@
         answer_occasion = int'(command[28:27]);
         answer_start    = clk_cycle;
         answer_touched  = fault_holding;
+        answer_released = 1'b0;
         for (int n = 0; n < SLICES; n++)
           answer_beats[n] = 0;
+      end
+      if (command[31:29] === CMD_RELEASE && answer_kind != CMD_IDLE && !answer_released
+          && int'(command[28:27]) == answer_occasion) begin
+        answer_released = 1'b1;
+        released_cycle  = clk_cycle;
       end
       if (fault_action != FAULT_NONE)
         fault_command(command);
@@ -194,6 +209,9 @@
       $display("NOTE no CANCEL answer measured in this run");
     $display("NOTE %0d STREAM and %0d CANCEL answers measured, first beats up to %0d cycles apart",
              stream_waits, cancel_waits, widest_skew);
+    if (answers_after_release > 0)
+      $display("NOTE %0d answers ended after their RELEASE, the last up to %0d cycles after it",
+               answers_after_release, latest_after_release);
   endfunction
 
   // ==========================================================================

@@ -55,6 +55,14 @@ module prach_tb;
 
   localparam logic [15:0] TIMEOUT_RESET   = 16'h0100;
 
+  localparam logic [3:0] ERROR_STREAM_TIMEOUT = 4'd3;
+  localparam logic [3:0] ERROR_CANCEL_TIMEOUT = 4'd4;
+
+  // A time-out that cuts every answer in full flow finds a beat of each
+  // slice in the combiner, so the error report names no slice short.
+  localparam logic [3:0] SHORT_IN_FLOW = 4'b0000;
+  localparam int         TIMER_SPREAD  = 16;
+
   localparam logic [15:0] TOP_ID      = 16'h5000;
   localparam logic [15:0] TOP_SCRATCH = 16'h5001;
   localparam logic [15:0] TOP_QUEUE   = 16'h5002;
@@ -967,6 +975,158 @@ module prach_tb;
     u_ring.wait_quiet();
   endtask
 
+  function automatic logic [15:0] config_timeout();
+    logic [15:0] timeout;
+    timeout = TIMEOUT_RESET;
+    for (int i = 0; i < config_length; i++)
+      if (writes[i][47:32] == DET_TIMEOUT)
+        timeout = writes[i][15:0];
+    return timeout;
+  endfunction
+
+  function automatic real earliest_last_beat(input int index);
+    int  occasion;
+    int  slot;
+    bit  found;
+    real earliest;
+    occasion = int'(u_report.expected[index][47:46]);
+    slot     = int'(u_report.expected[index][45:42]);
+    found    = 1'b0;
+    for (int s = 0; s < SLICES; s++)
+      if (u_report.has_beat[s][slot][occasion]
+          && (!found || u_report.last_beat[s][slot][occasion] < earliest)) begin
+        earliest = u_report.last_beat[s][slot][occasion];
+        found    = 1'b1;
+      end
+    if (!found)
+      fail($sformatf("no beat of occasion %0d, slot %0d before its report", occasion, slot));
+    return earliest;
+  endfunction
+
+  // The abandoned occasions by the rules of the specification, apart from
+  // the model: error code 3 with the short slices of a cut in full flow,
+  // then the end report with count 0, flag 22 alone and a noise field of 0
+  function automatic void check_abandoned(input int index, input int occasion);
+    logic [47:0] error;
+    logic [47:0] closing;
+    error   = u_report.expected[index];
+    closing = u_report.expected[index + 1];
+    if (error[41:40] != REPORT_ERROR || error[39:34] != 6'(ERROR_STREAM_TIMEOUT)
+        || error[33:30] != SHORT_IN_FLOW || error[29:0] != 30'h0
+        || int'(error[47:46]) != occasion)
+      fail($sformatf("expected report %0d is %h, not the STREAM time-out of occasion %0d with short slices %b",
+                     index, error, occasion, SHORT_IN_FLOW));
+    if (closing[41:40] != REPORT_END || closing[47:42] != error[47:42]
+        || closing[39:34] != 6'h0 || closing[25:21] != 5'b00010 || closing[20:0] != 21'h0)
+      fail($sformatf("expected report %0d is %h, not the end of abandoned occasion %0d",
+                     index + 1, closing, occasion));
+  endfunction
+
+  // TIMEOUT = 1 ends every STREAM wait 258 cycles after the command, before
+  // the 270 cycles that the last profile beat takes, so each occasion of
+  // slot 1 is abandoned while every slice still answers, and the rest of
+  // each answer arrives after the RELEASE. Without a reset, config_mid.hex
+  // then sets a legal TIMEOUT, and slot 2 must be served exactly as the model
+  // serves it, so no late beat may reach its sums.
+  task automatic test_answer_timeout();
+    logic [15:0] timeout;
+    int          abandoned;
+`ifdef ANSWER_FAULTS
+    int          released;
+`endif
+    load_case("answer_timeout");
+    load_writes({case_dir, "config_mid.hex"}, mid_first, mid_length);
+    timeout   = config_timeout();
+    abandoned = u_report.leading(int'(u_report.expected[0][45:42]));
+    if (timeout != 16'd1 || abandoned != 2 * OCCASIONS)
+      fail($sformatf("the case begins with TIMEOUT %0d and %0d reports of slot 1, not 1 and %0d",
+                     timeout, abandoned, 2 * OCCASIONS));
+    for (int o = 0; o < OCCASIONS; o++)
+      check_abandoned(2 * o, o);
+`ifdef ANSWER_FAULTS
+    released = answers_after_release;
+`endif
+    power_on();
+    configure();
+    u_report.restart(u_report.count);
+    start_streams(1);
+
+    begin_step("answer time-out of every occasion of slot 1");
+    while (u_report.next < abandoned) begin
+      @(posedge clk);
+      check_helpers();
+    end
+    for (int o = 0; o < OCCASIONS; o++)
+      check_timeout(2 * o, timeout);
+    u_ring.read_expect(DET_STATUS, 32'h8, 32'hF);
+    u_ring.write(DET_STATUS, 32'h8);
+    begin_step("config_mid writes");
+    perform_writes(mid_first, mid_length);
+
+    begin_step("slot 2 with a legal TIMEOUT");
+    u_stream0.stop = u_stream0.length;
+    u_stream1.stop = u_stream1.length;
+    u_stream2.stop = u_stream2.length;
+    u_stream3.stop = u_stream3.length;
+    wait_traffic_done();
+    end_checks(1'b1);
+`ifdef ANSWER_FAULTS
+    if (answers_after_release - released != OCCASIONS)
+      fail($sformatf("%0d answers of slot 1 ended after their RELEASE, not %0d",
+                     answers_after_release - released, OCCASIONS));
+`endif
+  endtask
+
+  // Stream 3 pauses before its last transform of occasion 1 in slot 1, so
+  // the sets of occasions 1 to 3 run for about that long without slice 3.
+  // Slot 2 has no stream 3 and every set times out. Each time-out counts
+  // from the first done beat of its own set, so every report must leave as
+  // long after its occasion's earliest last beat as occasion 0's does.
+  task automatic test_timer_restart();
+    logic [15:0] timeout;
+    logic [47:0] report;
+    int          first;
+    real         reference;
+    real         delay;
+    load_case("timer_restart");
+    timeout = config_timeout();
+    first   = u_report.leading(int'(u_report.expected[0][45:42]));
+    if (u_report.count - first != OCCASIONS)
+      fail($sformatf("the case ends with %0d reports after slot 1, not %0d",
+                     u_report.count - first, OCCASIONS));
+    for (int o = 0; o < OCCASIONS; o++) begin
+      report = u_report.expected[first + o];
+      if (report[41:40] != REPORT_ERROR || report[39:34] != 6'(ERROR_TIMEOUT)
+          || int'(report[47:46]) != o)
+        fail($sformatf("expected report %0d is %h, not the time-out of occasion %0d",
+                       first + o, report, o));
+    end
+    power_on();
+    configure();
+    u_report.restart(u_report.count);
+    start_streams(0);
+    wait_traffic_done();
+
+    begin_step("time-outs of slot 2");
+    for (int i = first; i < u_report.count; i++) begin
+      check_timeout(i, timeout);
+      delay = u_report.taken_ns[i] - earliest_last_beat(i);
+      if (i == first)
+        reference = delay;
+      else if (delay < reference - TIMER_SPREAD * period_ns
+               || delay > reference + TIMER_SPREAD * period_ns)
+        fail($sformatf("time-out of occasion %0d %0.1f ns after its earliest last beat, occasion 0's %0.1f ns",
+                       i - first, delay, reference));
+    end
+    end_checks(1'b0);
+    for (int n = 0; n < SLICES; n++)
+      u_ring.post_read(slice_reg(n, STATUS), 32'h0, 32'h3F);
+    u_ring.post_read(DET_STATUS, 32'h1, 32'hF);
+    u_ring.post_write(DET_STATUS, 32'h1);
+    u_ring.post_read(DET_STATUS, 32'h0, 32'hF);
+    u_ring.wait_quiet();
+  endtask
+
   // rst_n is pulsed early in slot 1, before its first report. The streams
   // resume where they stopped, and the ingress must drop the rest of slot 1
   // until the mark of slot 2.
@@ -1856,25 +2016,27 @@ module prach_tb;
       fault_memories = 1'b0;
 `endif
     case (name)
-      "workload":      test_workload();
-      "back_to_back":  test_back_to_back();
-      "paced":         run_case("paced", 1'b1, 1'b1);
-      "full_scale":    test_full_scale();
-      "malformed":     test_malformed();
-      "late_error":    test_late_error();
-      "slot_reset":    test_slot_reset();
-      "reset_partial": test_reset_partial();
-      "root_change":   test_root_change();
-      "backpressure":  test_backpressure();
-      "ring":          test_ring();
-      "reset_cross":   test_reset_cross();
-      "reset_min":     test_reset_min();
-      "registers":     test_registers();
+      "workload":       test_workload();
+      "back_to_back":   test_back_to_back();
+      "paced":          run_case("paced", 1'b1, 1'b1);
+      "full_scale":     test_full_scale();
+      "malformed":      test_malformed();
+      "late_error":     test_late_error();
+      "slot_reset":     test_slot_reset();
+      "reset_partial":  test_reset_partial();
+      "root_change":    test_root_change();
+      "backpressure":   test_backpressure();
+      "ring":           test_ring();
+      "reset_cross":    test_reset_cross();
+      "reset_min":      test_reset_min();
+      "registers":      test_registers();
+      "answer_timeout": test_answer_timeout();
+      "timer_restart":  test_timer_restart();
 `ifdef ANSWER_FAULTS
       "stream_stop", "cancel_stop", "late_return", "overflow":
-                       test_answer_fault(name);
+                        test_answer_fault(name);
 `endif
-      default:         fail({"unknown test ", name});
+      default:          fail({"unknown test ", name});
     endcase
   endtask
 
@@ -1914,17 +2076,20 @@ module prach_tb;
     ring_phase_ns = random_ns(0.0, RING_PERIOD_NS);
     split_names();
 `ifdef ANSWER_FAULTS
-    clk_cycle           = 0;
-    answer_kind         = CMD_IDLE;
-    longest_stream_wait = 0;
-    longest_cancel_wait = 0;
-    stream_waits        = 0;
-    cancel_waits        = 0;
-    widest_skew         = 0;
-    fault_action        = FAULT_NONE;
-    fault_stage         = FAULT_ARMED;
-    fault_holding       = 1'b0;
-    fault_memories      = 1'b0;
+    clk_cycle             = 0;
+    answer_kind           = CMD_IDLE;
+    longest_stream_wait   = 0;
+    longest_cancel_wait   = 0;
+    answers_after_release = 0;
+    latest_after_release  = 0;
+    answer_released       = 1'b0;
+    stream_waits          = 0;
+    cancel_waits          = 0;
+    widest_skew           = 0;
+    fault_action          = FAULT_NONE;
+    fault_stage           = FAULT_ARMED;
+    fault_holding         = 1'b0;
+    fault_memories        = 1'b0;
 `endif
 
     // The design's own assertions hold once the power-on reset has reached

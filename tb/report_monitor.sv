@@ -80,6 +80,13 @@ module report_monitor
     latency_max_ns   = 0.0;
     latency_count    = 0;
     has_last         = 1'b0;
+    clear_beats();
+    clear_detections();
+  end
+
+  // A stream that sends no beat of a slot leaves no record of it, so a
+  // record left by an earlier case must not stand in for one.
+  function automatic void clear_beats();
     for (int s = 0; s < SLICES; s++) begin
       stream_slot[s] = -1;
       for (int n = 0; n < 16; n++)
@@ -88,8 +95,7 @@ module report_monitor
           has_beat[s][n][o]  = 1'b0;
         end
     end
-    clear_detections();
-  end
+  endfunction
 
   function automatic void fail(input string message);
     errors++;
@@ -98,6 +104,7 @@ module report_monitor
   endfunction
 
   task automatic load(input string path);
+    clear_beats();
     for (int i = 0; i < DEPTH; i++)
       expected[i] = UNSET;
     $readmemh(path, expected);
