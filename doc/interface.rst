@@ -116,9 +116,12 @@ Code    Error
 ======  ====================================================================
 
 In an error report of code 3 or 4, bit 30 + s is set when no beat of slice
-s was waiting in the combiner when the time-out struck, that is, when slice
-s is the one whose answer fell short (all four bits are set when no slice
-answered at all); bits 29:0 are 0. For codes 1 and 2, bits 33:0 are 0.
+s was waiting in the combiner when the time-out struck, and bits 29:0 are
+0. A slice that stopped answering has no beat waiting, so its bit is set,
+and all four bits are set when no slice answered at all. When every slice
+is still answering at the time-out, as with a TIMEOUT below the longest
+legal wait, each has a beat waiting and bits 33:30 are 0. For codes 1 and
+2, bits 33:0 are 0.
 
 The reports of one occasion leave in detection order, followed by its end
 report. Error reports of codes 1 and 2 can leave between them.
@@ -133,7 +136,8 @@ cycles (plus 2) after the command left the detector's command output
 register. If the answer has not completed by then, the detector:
 
 1. sends an error report of code 3 (STREAM) or 4 (CANCEL) for the occasion
-   and its slot, naming the slices whose answer fell short;
+   and its slot, naming the slices that had no beat waiting (section
+   Report);
 2. sends RELEASE with the occasion and its slot, which releases the
    occasion in every slice;
 3. sends the occasion's end report, with error flag 22 set (and 23 if the

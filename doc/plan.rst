@@ -324,7 +324,7 @@ beats of each slice after a STREAM, and the 17 updated sums of each slice
 after a CANCEL. With TIMEOUT non-zero, an answer that is not complete
 TIMEOUT x 256 cycles after its command left the detector abandons the
 occasion: the detector sends an error report (code 3 for a STREAM, 4 for a
-CANCEL, with the slices whose answer fell short), a RELEASE of the occasion
+CANCEL, with the slices that had no beat waiting), a RELEASE of the occasion
 and its slot to every slice, and the occasion's end report with its answer
 time-out flag, and then serves the next occasion. STATUS bit 3 records it.
 The interface specification, section Answer time-out, gives the fields and
