@@ -15,15 +15,15 @@ stations of the partition buses in the channels between them, and the report
 queue, the register ring hub and the reset distribution below and east of
 the detector.
 
-The figures of this document come from the release build (run record
-Release 1.0): ``make signoff`` from an empty build folder on a clean
-checkout of commit f4f9d8c (release 1.0), whose layouts are those of run
-record Final sign-off build. Every table drawn from the layout, the
-constraints or the runs was written from that build by
-``make integration-tables`` (section 9), and the comment at the head of each
-included file names its script and inputs. The sign-off command's power, IR,
-DRC and LVS figures are those of its runs on the same build. A later build
-replaces them when the target is run again.
+The figures of this document come from the record build of release 1.2
+(run record Release 1.2): ``make signoff`` from an empty build folder on a
+clean checkout of commit 818fe32. Its layouts are those of release 1.1,
+that is release 1.0's slices and top with the patched detector. Every table
+drawn from the layout, the constraints or the runs was written from that
+build by ``make integration-tables`` (section 9), and the comment at the
+head of each included file names its script and inputs. The sign-off
+command's power, IR, DRC and LVS figures are those of its runs on the same
+build. A later build replaces them when the target is run again.
 
 The origin of the block is the lower left corner of its die. The following
 table gives the die, the core and the place of each partition, all in R0.

@@ -65,3 +65,33 @@ stream, timing views, netlist, extraction and both constraint files, and
 the top's stream and timing views. The detector's abstract, every view of
 the slice, and the top's abstract, netlist, extraction and constraints are
 unchanged.
+
+Release 1.2
+===========
+
+Release 1.2 keeps release 1.1's RTL and layouts. It adds tests, proofs,
+records and CI work (run record Release 1.2):
+
+- The sign-off bench reaches the detector's answer time-out from the top's
+  ports. The run answer_timeout sets TIMEOUT = 1, so that every STREAM
+  answer of its first slot times out, checks the error and end reports
+  against the model, and then serves a second slot without rst_n. It runs
+  on the RTL and on the synthesis and final netlists at every level. The
+  detector's coverage rose from 97.23% lines and 95.04% branches to 98.92%
+  and 96.53%, and each line left uncovered is named with its reason in the
+  tests document.
+- The run timer_restart catches the top's mutant 108, and the hub's answer
+  time-out (top's mutant 93) is proved equal to the design under the
+  partitions' answer rule. The other survivors keep their entries, each
+  with its latest attempt.
+- The answer runs and the unit tests build with the simulator's mode that
+  takes Verilator's options. On two threads the answer runs took 46 s
+  instead of 10 minutes 12 s, and CI runs its checks in three lanes side
+  by side.
+- CI fails on a checkout without release 1.0's commit in its history.
+- Run record Power breakdown splits release 1.1's power by group,
+  threshold class and unit, at work and at idle, and lists candidate
+  measures.
+- The interface specification states that the short-slice field of an
+  answer time-out is 0 when every slice still has a beat waiting, as the
+  RTL gives.

@@ -35,9 +35,9 @@ runs. The release notes (doc/release_notes.rst) say what each one changed.
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-release 1.1's record build (run record Release 1.1: `make signoff` with
+release 1.2's record build (run record Release 1.2: `make signoff` with
 `--record` from an empty build folder on a clean checkout of commit
-7df1dba). Setup is at SS and hold at FF. Paths through the SRAMs rest
+818fe32). Setup is at SS and hold at FF. Paths through the SRAMs rest
 on their typical-only timing with a 10% derate.
 
 | Target | Limit | Measured | Check |
@@ -55,30 +55,36 @@ on their typical-only timing with a 10% derate.
 | Outline | 5:1, channels <= 12 um; die 174,100 to 181,200 um2, aspect 4.95 to 5.05 | 942.52 x 188.46 um, 177,630 um2, aspect 5.0011, channels 8.53 um | `signoff run` (goals), plan, Outline |
 | Static IR drop, sign-off | 0.5% in each partition, 2.5% at the top | slice 0.425% / 0.468%, detector 0.373% / 0.385%, top 2.185% / 2.284% (VDD / VSS), the top fed at the plan's bumps | `signoff run` (ir) |
 | Static IR drop, bump feed model | 0.5% in each partition, 2.5% top grid, 3% in total | slice 0.30% / 0.31%, detector 0.28% / 0.25%, top grid 1.26% / 1.38%, worst sum at a partition pin 0.630% | `make ir-slice`, `make ir-detector`, `make ir-top` |
-| Line and branch coverage | >= 90% | slice 99.26% / 98.36%, detector 97.23% / 95.04%, top 98.40% / 96.85% | `signoff run` (coverage) |
-| Mutants caught, all / control | >= 85% / >= 70% | slice 27 of 30 / 20 of 20, detector 30 of 30 / 18 of 20, top 26 of 30 / 17 of 20 | `signoff run` (mutants) |
+| Line and branch coverage | >= 90% | slice 99.26% / 98.36%, detector 98.92% / 96.53% (each line left uncovered is named in the tests document), top 99.04% / 97.48% | `signoff run` (coverage) |
+| Mutants caught, all / control | >= 85% / >= 70% | slice 27 of 30 / 20 of 20, detector 30 of 30 / 18 of 20, top 26 of 30 / 18 of 20 | `signoff run` (mutants) |
 | Power (TT, workload) | none | slice 176.0 mW, detector 28.8 mW, top 741.2 mW with the partitions | `signoff run` (power) |
-| Sign-off of every level | SIGNOFF PASS | slice PASS, detector PASS, top PASS in the record build; with the release bars from an empty build folder at commit 9c6eea1, PASS at all three (run record Release 1.1) | `signoff run`, `signoff run --release` |
+| Sign-off of every level | SIGNOFF PASS | slice PASS, detector PASS, top PASS in the record build of commit 818fe32; release 1.1's release runs at commit 9c6eea1 passed at all three (run record Release 1.1) | `signoff run`, `signoff run --release` |
 | CI on a clean checkout | 30 minutes | 967 s (16 min) for commit cbf53b4, on a clean clone with other jobs running on the machine; the CI service gave 2,004 s for commit eeede07 (release 1.1's documents), before the checks ran in lanes | `.ci/run` |
 
-Each figure comes from the record build at commit 7df1dba, except the
+Each figure comes from the record build at commit 818fe32, except the
 flow's slack of the slice and the top, which are release 1.0's layouts
-(run record Final sign-off build), and the CI time. Run record Power
-breakdown splits the power figures by group and gives the idle power.
+(run record Final sign-off build), and the CI time. The layouts and their
+figures are release 1.1's. Run record Power breakdown splits the power
+figures by group and gives the idle power.
 
 ## Status
 
-Release 1.1 is commit 9c6eea1. Its release runs (run record Release 1.1,
-a clean checkout with an empty build folder) gave SIGNOFF PASS at
-`prach_slice`, `prach_detector` and `prach_top`, with every project check
-and `make handoff handoff-check` passing. signoff/pending is empty.
+Release 1.1 is commit 9c6eea1 (run record Release 1.1). Release 1.2 keeps
+its RTL and layouts and adds the tests, proofs, records and CI work of the
+release notes. Its record build (commit 818fe32) gave SIGNOFF PASS at
+`prach_slice`, `prach_detector` and `prach_top` with every project check
+passing. Its release runs are not yet made. signoff/pending is empty.
 
 Open:
-- Mutant survivors without a test or a finished proof (tests/README.rst,
-  sections Mutant proofs and Known weaknesses).
-- The detector's coverage in release 1.1's record build is 97.23% lines and
-  95.04% branches, since no entry of the sign-off bench reaches the answer
-  time-out.
+- Mutant survivors without a test or a finished proof, in the draws of
+  release 1.2's record build: the top's 21, 24, 30 and 98, the slice's 18
+  and 19, and the detector's 96 (tests document, sections Mutant proofs and
+  Known weaknesses).
+- The detector's coverage is 98.92% lines and 96.53% branches, below 99% and
+  97%. Each line and branch left uncovered is named with its reason in the
+  tests document.
+- The CANCEL answer time-out and a slice that stops answering are reached
+  only by the fault runs of `make answer-runs`, on the RTL.
 - The known limitations of the design (doc/plan.rst, section Known
   limitations).
 - What no check here covers: DRC on the deck's sampled windows only, LVS
