@@ -69,8 +69,9 @@ unchanged.
 Release 1.2
 ===========
 
-Release 1.2 keeps release 1.1's RTL and layouts. It adds tests, proofs,
-records and CI work (run record Release 1.2):
+Release 1.2 is commit c24cebc (run record Release 1.2). It keeps release
+1.1's RTL and layouts, and its hand-off views equal release 1.1's. It adds
+tests, proofs, records and CI work:
 
 - The sign-off bench reaches the detector's answer time-out from the top's
   ports. The run answer_timeout sets TIMEOUT = 1, so that every STREAM

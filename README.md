@@ -31,6 +31,7 @@ runs. The release notes (doc/release_notes.rst) say what each one changed.
 |---|---|---|---|
 | 1.0 | f4f9d8c | Release 1.0 | first release, every level laid out from its RTL |
 | 1.1 | 9c6eea1 | Release 1.1 | detector patch: answer time-outs and the combiner's answer window |
+| 1.2 | c24cebc | Release 1.2 | release 1.1's layouts; the answer time-out in the sign-off bench, proofs, CI in lanes, power breakdown |
 
 ## Targets and results
 
@@ -58,8 +59,8 @@ on their typical-only timing with a 10% derate.
 | Line and branch coverage | >= 90% | slice 99.26% / 98.36%, detector 98.92% / 96.53% (each line left uncovered is named in the tests document), top 99.04% / 97.48% | `signoff run` (coverage) |
 | Mutants caught, all / control | >= 85% / >= 70% | slice 27 of 30 / 20 of 20, detector 30 of 30 / 18 of 20, top 26 of 30 / 18 of 20 | `signoff run` (mutants) |
 | Power (TT, workload) | none | slice 176.0 mW, detector 28.8 mW, top 741.2 mW with the partitions | `signoff run` (power) |
-| Sign-off of every level | SIGNOFF PASS | slice PASS, detector PASS, top PASS in the record build of commit 818fe32; release 1.1's release runs at commit 9c6eea1 passed at all three (run record Release 1.1) | `signoff run`, `signoff run --release` |
-| CI on a clean checkout | 30 minutes | 967 s (16 min) for commit cbf53b4, on a clean clone with other jobs running on the machine; the CI service gave 2,004 s for commit eeede07 (release 1.1's documents), before the checks ran in lanes | `.ci/run` |
+| Sign-off of every level | SIGNOFF PASS | slice PASS, detector PASS, top PASS in the record build of commit 818fe32; with the release bars from an empty build folder at commit c24cebc, PASS at all three (run record Release 1.2) | `signoff run`, `signoff run --release` |
+| CI on a clean checkout | 30 minutes | 1,095 s (18 min) for commit c24cebc (release 1.2), on a clean clone on this machine with the top's release sign-off run beside it (run record Release 1.2) | `.ci/run` |
 
 Each figure comes from the record build at commit 818fe32, except the
 flow's slack of the slice and the top, which are release 1.0's layouts
@@ -69,11 +70,14 @@ figures by group and gives the idle power.
 
 ## Status
 
-Release 1.1 is commit 9c6eea1 (run record Release 1.1). Release 1.2 keeps
-its RTL and layouts and adds the tests, proofs, records and CI work of the
-release notes. Its record build (commit 818fe32) gave SIGNOFF PASS at
-`prach_slice`, `prach_detector` and `prach_top` with every project check
-passing. Its release runs are not yet made. signoff/pending is empty.
+Release 1.2 is commit c24cebc. It keeps release 1.1's RTL and layouts and
+adds the tests, proofs, records and CI work of the release notes. Its
+release runs (run record Release 1.2, a clean checkout with an empty build
+folder) gave SIGNOFF PASS at `prach_slice`, `prach_detector` and
+`prach_top`, with every project check and `make handoff handoff-check`
+passing, and all 27 hand-off views equal release 1.1's. The figures come
+from its record build at commit 818fe32. Later commits change only
+documents. signoff/pending is empty.
 
 Open:
 - Mutant survivors without a test or a finished proof, in the draws of
