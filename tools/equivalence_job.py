@@ -54,7 +54,12 @@ def write_job(args):
     boxes = inside(level_dir, args.reference + ".boxes")
     reference = inside(level_dir, args.reference)
     netlist = inside(level_dir, args.netlist)
-    stages = inside(level_dir, args.stages)
+    hints = inside(level_dir, args.hints)
+    needs = []
+    with open(os.path.join(args.hints, "hints.lec")) as hints_file:
+        for line in hints_file:
+            if line.startswith("# the job needs "):
+                needs.append(line[len("# the job needs "):].strip())
     report = os.path.relpath(os.path.realpath(args.report), level_dir)
     log = os.path.relpath(os.path.realpath(args.log), level_dir)
 
@@ -74,8 +79,9 @@ def write_job(args):
         lines.append("control_rule: off")
     if args.scan:
         lines.append("constants: {scan_en: 0}")
+    lines += needs
     lines += [
-        f"hints: {quoted([stages])}",
+        f"hints: {quoted([hints])}",
         f"threads: {args.threads}",
         f"budget_wall_s: {args.wall}",
         f"report_json: {report}",
@@ -141,7 +147,7 @@ def main():
     job.add_argument("--reference", required=True)
     job.add_argument("--findings", required=True)
     job.add_argument("--netlist", required=True)
-    job.add_argument("--stages", required=True)
+    job.add_argument("--hints", required=True)
     job.add_argument("--report", required=True)
     job.add_argument("--log", required=True)
     job.add_argument("--libs", nargs="+", required=True)

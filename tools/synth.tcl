@@ -26,8 +26,11 @@ foreach lef $env(LEF_FILES) {
 # Cells without a scan twin
 set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
 
-# Latches, scan flops and clock gates come only from the RTL or the flow
-set_dont_use {DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_*}
+# Latches and scan flops come only from the RTL or the flow, and clock gates
+# only from the RTL or the gating of register enables below
+set_dont_use {DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL
+              ICGx2*_ASAP7_75t_R ICGx3*_ASAP7_75t_R ICGx4*_ASAP7_75t_R ICGx5*_ASAP7_75t_R ICGx6*_ASAP7_75t_R
+              ICGx8*_ASAP7_75t_R}
 
 # SLVT flops and clock gates would take most of the SLVT share
 set_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
@@ -85,10 +88,33 @@ set_layout_estimate -figures {latency 0 latency_growth 0}
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# Register sets of 8 bits or more with a load enable get a clock gate, which
+# holds them exactly as the enable did (power plan, measure 3). The scan stage
+# connects the gates' test enable, which synthesis ties low.
+# Registers on port paths, which GATING_EXCEPT lists, keep their clock, since
+# a gate would delay it against the port budgets.
+set ungated {}
+if {[info exists env(GATING_EXCEPT)] && $env(GATING_EXCEPT) ne ""} {
+    set list_channel [open $env(GATING_EXCEPT) r]
+    foreach line [split [read $list_channel] "\n"] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match "#*" $line]} {
+            lappend ungated $line
+        }
+    }
+    close $list_channel
+}
+set gating_options {}
+if {[llength $ungated]} {
+    lappend gating_options -except $ungated
+}
+set_clock_gating -min_bits 8 -cells ICGx1_ASAP7_75t_R {*}$gating_options
+
 synthesize -effort medium -stages $out_dir/stages
 
 write_netlist $out_dir/$level.v
 write_register_record $out_dir/registers.tsv
+write_hints $out_dir/hints
 
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
