@@ -2,6 +2,7 @@
   "top": "prach_detector",
   "files": [
     "rtl/prach_pkg.sv",
+    "rtl/cell_clock_gate.sv",
     "rtl/sram_sp_256x64.sv",
     "rtl/sram_sp_128x64.sv",
     "rtl/det_combiner.sv",
@@ -35,7 +36,6 @@
     "files": [
       "tb/models/fakeregfile_128x64.sv",
       "tb/models/fakeram7_256x32.sv",
-      "rtl/cell_clock_gate.sv",
       "rtl/sram_sp_256x32.sv",
       "rtl/sram_1r1w_128x64.sv",
       "rtl/slice_lane_fifo.sv",

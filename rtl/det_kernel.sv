@@ -6,6 +6,7 @@
 module det_kernel (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        coef_read,
   input  logic [6:0]  coef_addr,
@@ -30,12 +31,13 @@ module det_kernel (
   assign port_addr = coef_read ? coef_addr : reg_addr;
 
   sram_sp_128x64 u_sram (
-    .clk   (clk),
-    .ce    (port_ce),
-    .we    (reg_write && !coef_read),
-    .addr  (port_addr),
-    .wdata (reg_wdata),
-    .rdata (rdata)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (port_ce),
+    .we          (reg_write && !coef_read),
+    .addr        (port_addr),
+    .wdata       (reg_wdata),
+    .rdata       (rdata)
   );
 
   // Read data valid

@@ -8,6 +8,7 @@ module det_profile
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
 
   input  logic [1:0]            occasion,
 
@@ -109,12 +110,13 @@ module det_profile
 
   for (genvar i = 0; i < 2; i++) begin : g_sram
     sram_sp_256x64 u_sram (
-      .clk   (clk),
-      .ce    (port_ce && occasion[0] == 1'(i)),
-      .we    (port_we),
-      .addr  ({occasion[1], port_word}),
-      .wdata (port_wdata),
-      .rdata (sram_rdata[i])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .ce          (port_ce && occasion[0] == 1'(i)),
+      .we          (port_we),
+      .addr        ({occasion[1], port_word}),
+      .wdata       (port_wdata),
+      .rdata       (sram_rdata[i])
     );
   end
 

@@ -32,14 +32,15 @@ module lane_ifft (
   // ==========================================================================
 
   lane_ifft_first u_stage_1 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (in_valid),
-    .in_re     (in_re),
-    .in_im     (in_im),
-    .out_valid (valid[1]),
-    .out_re    (re[1]),
-    .out_im    (im[1])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .in_valid    (in_valid),
+    .in_re       (in_re),
+    .in_im       (in_im),
+    .out_valid   (valid[1]),
+    .out_re      (re[1]),
+    .out_im      (im[1])
   );
 
   lane_ifft_stage #(.DEPTH(64), .ROTATE(1'b0)) u_stage_2 (

@@ -6,6 +6,7 @@
 module lane_ifft_first (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        in_valid,
   input  logic [15:0] in_re,
@@ -125,13 +126,14 @@ module lane_ifft_first (
   assign write_word    = combine_pending[LATENCY-1] ? {difference_im, difference_re} : late_word;
 
   sram_1r1w_128x64 u_delay (
-    .clk   (clk),
-    .wen   (input_pending[LATENCY-1]),
-    .waddr (slot_pending[LATENCY-1]),
-    .wdata ({16'd0, write_word}),
-    .ren   (read),
-    .raddr (read_pointer),
-    .rdata (read_word)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .wen         (input_pending[LATENCY-1]),
+    .waddr       (slot_pending[LATENCY-1]),
+    .wdata       ({16'd0, write_word}),
+    .ren         (read),
+    .raddr       (read_pointer),
+    .rdata       (read_word)
   );
 
   always_ff @(posedge clk) begin

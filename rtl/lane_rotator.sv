@@ -6,6 +6,7 @@
 module lane_rotator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        beat_valid,
   output logic        beat_ready,
@@ -148,12 +149,13 @@ module lane_rotator (
   assign table_address = table_access ? table_addr : phase;
 
   sram_sp_256x32 u_table (
-    .clk   (clk),
-    .ce    (table_ce),
-    .we    (table_write),
-    .addr  (table_address),
-    .wdata (table_wdata),
-    .rdata (table_word)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (table_ce),
+    .we          (table_write),
+    .addr        (table_address),
+    .wdata       (table_wdata),
+    .rdata       (table_word)
   );
 
   assign table_rdata = table_word;

@@ -27,6 +27,10 @@ module prach_detector
   // Chains are stitched by the flow
   assign scan_out = '0;
 
+  // Clock gates pass every edge in test
+  logic test_enable;
+  assign test_enable = scan_en | test_mode;
+
   // --------------------------------------------------------------------------
   // Nets
   // --------------------------------------------------------------------------
@@ -135,6 +139,7 @@ module prach_detector
   det_profile u_profile (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (test_enable),
     .occasion        (occasion),
     .beat_valid      (beat_valid),
     .beat_updated    (beat_updated),
@@ -258,6 +263,7 @@ module prach_detector
   det_kernel u_kernel (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (test_enable),
     .coef_read       (coef_read),
     .coef_addr       (coef_addr),
     .coef_valid      (coef_valid),

@@ -207,6 +207,7 @@ module prach_slice
     lane_rotator u_rotator (
       .clk               (clk),
       .rst_n             (rst_n),
+      .test_enable       (test_enable),
       .beat_valid        (beat_valid[l]),
       .beat_ready        (beat_ready[l]),
       .beat_data         (beat_data[l]),
@@ -260,6 +261,7 @@ module prach_slice
   slice_profile u_profile (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (test_enable),
     .desc_valid       (desc_valid),
     .desc_occasion    (desc_occasion),
     .desc_beam        (desc_beam),

@@ -8,6 +8,7 @@ module slice_profile
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                test_enable,
 
   // Descriptors from the ingress
   input  logic [LANES-1:0]                    desc_valid,
@@ -348,12 +349,13 @@ module slice_profile
     end
 
     sram_sp_256x64 u_sram (
-      .clk   (clk),
-      .ce    (sram_ce[j]),
-      .we    (sram_we[j]),
-      .addr  (sram_addr[j]),
-      .wdata (sram_wdata[j]),
-      .rdata (sram_rdata[j])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .ce          (sram_ce[j]),
+      .we          (sram_we[j]),
+      .addr        (sram_addr[j]),
+      .wdata       (sram_wdata[j]),
+      .rdata       (sram_rdata[j])
     );
 
     always_ff @(posedge clk) begin

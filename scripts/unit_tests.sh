@@ -22,6 +22,20 @@ read -r -a design < <(python3 -c '
 import json
 print(" ".join(json.load(open("designs/prach_top.json"))["files"]))')
 
+# A file named by REPLACE takes the place of the design file of the same
+# name, and ONLY picks tests by name, so that a test can be seen to fail on a
+# broken copy of a unit.
+if [ -n "${REPLACE:-}" ]; then
+    replaced=0
+    for i in "${!design[@]}"; do
+        if [ "$(basename "${design[$i]}")" = "$(basename "$REPLACE")" ]; then
+            design[i]=$REPLACE
+            replaced=1
+        fi
+    done
+    [ "$replaced" = 1 ] || { echo "FAIL  REPLACE names no design file ($REPLACE)"; exit 1; }
+fi
+
 # Reference vectors
 python3 tests/unit/lane_ref.py "$out/lane_vectors" > "$out/lane_ref.log" 2>&1 || { echo "FAIL  lane_ref.py (log in $out/lane_ref.log)"; exit 1; }
 python3 tests/unit/det_ref.py "$out/det_case" > "$out/det_ref.log" 2>&1 || { echo "FAIL  det_ref.py (log in $out/det_ref.log)"; exit 1; }
@@ -33,11 +47,17 @@ tests=(
     "slice_profile_tb||slice_profile_tb PASSED"
     "slice_ingress_tb||[0-9]* passed, 0 failed"
     "det_tb|+case=$out/det_case|[0-9]* passed, 0 failed"
+    "sram_gate_tb||sram_gate_tb: [0-9]* passed, 0 failed"
 )
 
 failed=0
+ran=0
 for entry in "${tests[@]}"; do
     IFS='|' read -r name plusargs pass_line <<< "$entry"
+    if [ -n "${ONLY:-}" ] && [[ " $ONLY " != *" $name "* ]]; then
+        continue
+    fi
+    ran=$((ran + 1))
     if ! $VERILATE --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
             --top-module "$name" -Mdir "$out/$name" tb/models/*.sv "${design[@]}" "tests/unit/$name.sv" -v "$stdcell" \
             > "$out/$name.build.log" 2>&1; then
@@ -57,4 +77,8 @@ for entry in "${tests[@]}"; do
         failed=1
     fi
 done
+if [ "$ran" = 0 ]; then
+    echo "FAIL  no test is named $ONLY"
+    exit 1
+fi
 exit $failed

@@ -48,6 +48,7 @@ module proof_profile_spacing
   det_profile u_profile (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (1'b0),
     .occasion        (occasion),
     .beat_valid      (shaped_valid),
     .beat_updated    (beat_updated),

@@ -93,6 +93,7 @@ module lane_tb;
   lane_rotator u_rotator (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_enable       (1'b0),
     .beat_valid        (beat_valid),
     .beat_ready        (beat_ready),
     .beat_data         (beat_data),

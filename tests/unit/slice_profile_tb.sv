@@ -84,6 +84,7 @@ module slice_profile_tb;
   slice_profile u_profile (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (1'b0),
     .desc_valid       (desc_valid),
     .desc_occasion    (desc_occasion),
     .desc_beam        (desc_beam),
