@@ -11,14 +11,16 @@ source $::env(FLOW_DIR)/straps.tcl
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
+# SRAM clock gates
 # ----------------------------------------------------------------------------
 
-# The tree builder would put the SRAMs on a tree of their own, clocked well
-# before the registers beside their pins. Their clock pins leave the net while
-# the tree is built and join the register tree afterwards. Partitions stay on
-# the tree, which balances them by the insertion delay of their timing views.
-set sram_clock_pins {}
+# Each SRAM clock pin is driven by a clock gate of its own, which passes only
+# the edges of an access. The tree builder would put these gates on a tree of
+# their own, clocked well before the registers beside the SRAM's pins. Their
+# clock inputs leave the net while the tree is built and join the register
+# tree afterwards. Partitions stay on the tree, which balances them by the
+# insertion delay of their timing views.
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![string match fake* [[$inst getMaster] getName]]} {
         continue
@@ -29,15 +31,21 @@ foreach inst [$block getInsts] {
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             continue
         }
-        lappend sram_clock_pins [list $iterm [$iterm getNet]]
-        $iterm disconnect
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]
+            || [llength [[$iterm getNet] getITerms]] != 2} {
+            error "SRAM clock pin [$inst getName]/$pin is not driven by a clock gate of its own"
+        }
+        set gate_clock [[$driver getInst] findITerm CLK]
+        lappend sram_gates [list [$driver getInst] $iterm]
+        $gate_clock disconnect
         incr found
     }
     if {!$found} {
         error "SRAM [$inst getName] has no connected clock pin"
     }
 }
-puts "SRAM clock pins set aside: [llength $sram_clock_pins]"
+puts "SRAM clock gates set aside: [llength $sram_gates]"
 
 # ----------------------------------------------------------------------------
 # Tree
@@ -154,15 +162,14 @@ if {![llength $leaves]} {
     error "no leaf buffers of the free clock tree found"
 }
 
-set pins_by_sram {}
-foreach item $sram_clock_pins {
-    dict lappend pins_by_sram [[lindex $item 0] getInst] [lindex $item 0]
-}
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set index 0
-dict for {sram iterms} $pins_by_sram {
-    set pin_box [[lindex $iterms 0] getBBox]
-    lassign [centre_of $pin_box] x y
+# Each gate stands beside its SRAM's clock pin, in the place of the clock
+# buffer that fed an ungated pin, and is fed from the net that feeds the
+# nearest leaf buffer of the free register tree. It is sized to drive the
+# pin's 25 fF.
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+foreach item $sram_gates {
+    lassign $item gate pin
+    lassign [centre_of [$pin getBBox]] x y
     set best ""
     set best_distance ""
     foreach leaf $leaves {
@@ -174,23 +181,14 @@ dict for {sram iterms} $pins_by_sram {
         }
     }
     set feed [[$best findITerm A] getNet]
-    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block sram_clock_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-        $iterm connect $net
-    }
-    puts [format "%-44s fed beside %-24s from %-28s %6.1f um" [$sram getName] [$best getName] [$feed getName] \
+    $gate swapMaster $gate_master
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $feed
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    puts [format "%-52s fed beside %-24s from %-28s %6.1f um" [$gate getName] [$best getName] [$feed getName] \
         [microns $best_distance]]
-    incr index
 }
-add_global_connection -net VDD -inst_pattern {sram_clock_buffer_.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {sram_clock_buffer_.*} -pin_pattern {^VSS$} -ground
-global_connect
 
 # ----------------------------------------------------------------------------
 # Clock cells and the grid

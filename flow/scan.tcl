@@ -60,6 +60,45 @@ proc swap_scan_flops {} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates' test enable
+# ----------------------------------------------------------------------------
+
+# Synthesis ties low the test enable of the clock gates that it puts on
+# register enables. Each of them takes scan_en, as the scan flops do, so that
+# it passes every edge in shift and follows its enable in capture, as the
+# RTL's registers do. The RTL's own gates (u_icg) keep their test enable. A
+# tie cell left without a load goes.
+proc connect_gate_test_enables {} {
+    set block    [ord::get_db_block]
+    set scan_net [[$block findBTerm scan_en] getNet]
+    set gates    0
+    set connected 0
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]] || [string match *u_icg [$gate getName]]} {
+            continue
+        }
+        incr gates
+        set se [$gate findITerm SE]
+        set net [$se getNet]
+        if {$net eq $scan_net} {
+            continue
+        }
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+            error "clock gate [$gate getName] has a test enable that no tie cell drives"
+        }
+        $se disconnect
+        $se connect $scan_net
+        if {[llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $net
+        }
+        incr connected
+    }
+    puts "inferred clock gates joined to scan_en: $connected of $gates"
+}
+
+# ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
 
@@ -290,5 +329,6 @@ proc connect_chain {index members} {
 if {$::env(STAGE) eq "scan"} {
     source $::env(FLOW_DIR)/common.tcl
     swap_scan_flops
+    connect_gate_test_enables
     save_stage scan
 }
