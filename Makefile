@@ -64,11 +64,6 @@ density_top      := 0.60
 
 blackboxes_top := prach_slice prach_detector
 
-# The detector's final stage reads its functional ECO on the base's routed
-# database (patch), or with DETECTOR_LAYOUT = flow the layout made again
-# from its floorplan (eco)
-DETECTOR_LAYOUT      ?= patch
-final_input_detector := $(if $(filter flow,$(DETECTOR_LAYOUT)),eco,patch)
 PARTITIONS     := slice detector
 
 # Libraries of a level. The top sees each partition through its abstract and
@@ -114,15 +109,16 @@ FORCE:
 define level_rules
 $(1)_dir     := $(BUILD_ROOT)/$(module_$(1))
 $(1)_netlist := $$($(1)_dir)/synth/$(module_$(1)).v
+ungated_$(1) := $$(wildcard $$(DESIGN_DIR)/$(module_$(1)).ungated)
 
 # Synthesis
 $$($(1)_dir)/synth.hash: FORCE
-	$$(call update_hash,$$(call design_files,$(module_$(1))) constraints/$(module_$(1)).func.sdc tools/synth.tcl $$(DESIGN_DIR)/$(module_$(1)).json,$$(SYNTH_VERSION_LINE) $$(LIB_FILES) $$(blackboxes_$(1)))
+	$$(call update_hash,$$(call design_files,$(module_$(1))) constraints/$(module_$(1)).func.sdc tools/synth.tcl $$(DESIGN_DIR)/$(module_$(1)).json $$(ungated_$(1)),$$(SYNTH_VERSION_LINE) $$(LIB_FILES) $$(blackboxes_$(1)))
 
 $$($(1)_netlist): $$($(1)_dir)/synth.hash
 	@mkdir -p $$($(1)_dir)/synth
 	@printf '%s\n' $$(call design_files,$(module_$(1))) > $$($(1)_dir)/synth/files.f
-	@LIB_FILES="$$(LIB_FILES)" LEF_FILES="$$(LEF_FILES)" BLACKBOXES="$$(blackboxes_$(1))" THREADS=$$(THREADS) \
+	@LIB_FILES="$$(LIB_FILES)" LEF_FILES="$$(LEF_FILES)" BLACKBOXES="$$(blackboxes_$(1))" THREADS=$$(THREADS) GATING_EXCEPT=$$(ungated_$(1)) \
 	    $$(call SYNTHESIZE,$(module_$(1)),$$($(1)_dir)/synth/files.f,constraints/$(module_$(1)).func.sdc,$$($(1)_dir)/synth) \
 	    > $$($(1)_dir)/synth/synth.log 2>&1 || { tail -20 $$($(1)_dir)/synth/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $$($(1)_dir)/synth/synth.log
@@ -146,7 +142,7 @@ $$(eval $$(call stage_rules,$(1),cts,place,cts.tcl optimize.tcl port_clock.tcl s
 $$(eval $$(call stage_rules,$(1),route,cts,global_route.tcl optimize.tcl))
 $$(eval $$(call stage_rules,$(1),droute,route,detail_route.tcl optimize.tcl))
 $$(eval $$(call stage_rules,$(1),eco,droute,eco.tcl optimize.tcl ../$$(REPAIR_SETTINGS)))
-$$(eval $$(call stage_rules,$(1),final,$$(final_input_$(1)),final.tcl))
+$$(eval $$(call stage_rules,$(1),final,eco,final.tcl))
 
 # Stream of the final layout, cell and SRAM views merged by KLayout. The
 # top's stream takes in the partitions' streams, whose content joins its hash.
@@ -224,8 +220,28 @@ synth-$(1): $$($(1)_netlist)
 .PHONY: synth-$(1)
 endef
 
-$(eval $(call base_level_rules,slice,final.gds $(addprefix views/prach_slice,.lef $(addsuffix .lib,$(addprefix _,$(CORNERS))))))
 $(eval $(call base_level_rules,top))
+
+# Release 1.2, whose routed partitions the [frozen] tables of release 1.3
+# compare with. Its slice is the base's. Its detector is release 1.1's
+# patch on the base, built here by the release's own Makefile from the files
+# of its commit, on the base above.
+RELEASE_1_2_COMMIT := c24cebc641cbf8def389f839d99b5cb03c7ab3a3
+RELEASE_1_2_DIR    := $(BUILD_ROOT)/release_1_2
+
+$(RELEASE_1_2_DIR)/src/Makefile:
+	@git cat-file -e $(RELEASE_1_2_COMMIT)^{commit} 2>/dev/null || { echo "release 1.2: commit $(RELEASE_1_2_COMMIT) is not in this checkout's history"; exit 1; }
+	@rm -rf $(RELEASE_1_2_DIR)/src; mkdir -p $(RELEASE_1_2_DIR)/src
+	git archive --format=tar $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2_DIR)/src
+
+$(RELEASE_1_2_DIR)/built: $(RELEASE_1_2_DIR)/src/Makefile $(BASE_DIR)/built FORCE
+	@echo "release 1.2: detector at $(RELEASE_1_2_COMMIT)"
+	@$(MAKE) --no-print-directory -C $(RELEASE_1_2_DIR)/src THREADS=$(BASE_THREADS) BASE_DIR=$(abspath $(BASE_DIR)) \
+	    synth-detector build/prach_detector/final.odb
+	@touch $@
+
+release-1-2: $(RELEASE_1_2_DIR)/built
+.PHONY: release-1-2
 
 # The top's stream, merged again with the partitions' streams
 $(top_dir)/gds.hash: $(top_dir)/final.def $(filter $(BUILD_ROOT)/%,$(gds_top)) $(call partition_views,.lef) FORCE
@@ -259,9 +275,7 @@ top-unchanged: $(top_dir)/final.odb $(top_netlist)
 	    cmp -s $(TOP_REFERENCE)/$$file $(top_dir)/$$file \
 	        || { echo "FAIL  $(top_dir)/$$file differs from $(TOP_REFERENCE)/$$file"; exit 1; }; \
 	done; echo "PASS  the top's DEF, netlists and extraction equal release 1.0's"
-gds-slice: $(slice_dir)/final.gds
-views-slice: $(slice_dir)/views/prach_slice.lef
-.PHONY: base print-base-commit gds-top gds-slice views-slice top-unchanged
+.PHONY: base print-base-commit gds-top top-unchanged
 
 # Views of a placed partition, one session for each corner
 define view_rules
@@ -294,26 +308,14 @@ $(2)-$(1): $$($(1)_dir)/$(2).odb
 .PHONY: $(2)-$(1)
 endef
 
-# Release 1.1 lays out the detector alone. The slices and the top are
-# release 1.0's layouts, taken from the base below without a change; the
-# top's stream is merged again with the new detector's.
-FLOW_LEVELS := detector
-BASE_LEVELS := slice top
+# Release 1.3 lays out the slice and the detector from their RTL, on the
+# floorplans of release 1.2 and with its pins. The top is release 1.0's
+# layout, taken from the base without a change, and its stream is merged
+# again with the new partitions' streams.
+FLOW_LEVELS := slice detector
+BASE_LEVELS := top
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
-
-# The detector's functional ECO on the base
-include flow/patch.mk
-
-# The detector's [frozen] table lists the cells that the patch removes and
-# the flops it adds, from the patch's own lists
-frozen-table: $(detector_dir)/patch.odb
-	$(PYTHON) scripts/frozen_except.py $(detector_dir)/patch signoff/prach_detector.toml --write
-
-frozen-table-check: $(detector_dir)/patch.odb
-	$(PYTHON) scripts/frozen_except.py $(detector_dir)/patch signoff/prach_detector.toml
-
-.PHONY: frozen-table frozen-table-check
 
 $(foreach level,$(filter $(FLOW_LEVELS),$(PARTITIONS)),$(eval $(call view_rules,$(level))))
 
@@ -323,18 +325,17 @@ $(foreach level,$(filter $(FLOW_LEVELS),$(PARTITIONS)),$(eval $(call view_rules,
 # Checks
 # ----------------------------------------------------------------------------
 
-# Folder of each level's placed and routed stages: the base's for the levels
-# taken from it, and the detector's own. The detector's placed database is
-# its placement, or its patch, which places the new cells.
-stage_dir_slice    := $(BASE_BUILD)/prach_slice
+# Folder of each level's placed and routed stages: the base's for the top,
+# and the partitions' own
+stage_dir_slice    := $(slice_dir)
 stage_dir_top      := $(BASE_BUILD)/prach_top
 stage_dir_detector := $(detector_dir)
 placed_slice       := place
 placed_top         := place
-placed_detector    := $(if $(filter flow,$(DETECTOR_LAYOUT)),place,patch)
+placed_detector    := place
 routed_slice       := eco
 routed_top         := eco
-routed_detector    := $(final_input_detector)
+routed_detector    := eco
 
 # The project's own checks on a placed level, and the verdicts of the
 # placement reports on constraints, macros and supplies
@@ -347,7 +348,7 @@ $(addprefix check-,$(LEVELS)): check-%: $(BUILD_ROOT)/prach_%/final.odb
 	$(PYTHON) scripts/check_reports.py $(stage_dir_$*) --placed $(placed_$*)
 
 # Constraints and taps of a placed level, as sign-off judges them early
-$(addprefix early-,$(LEVELS)): early-%: $(BUILD_ROOT)/prach_%/final.odb
+$(addprefix early-,$(LEVELS)): early-%: $(BUILD_ROOT)/prach_%/final.odb $(RELEASE_1_2_DIR)/built
 	signoff run signoff/prach_$*.toml -D build=$(BUILD_ROOT) --early $(stage_dir_$*)/$(placed_$*).def \
 	    --out $(BUILD_ROOT)/signoff/early_$*
 
@@ -360,16 +361,41 @@ $(addprefix routed-check-,$(LEVELS)): routed-check-%: $(BUILD_ROOT)/prach_%/fina
 # it), with the placement checks, the early sign-off run, the routed
 # verdicts (router markers and slack, failing unless signoff/pending lists
 # them), the equivalence proofs and the scan shift. Run it with -j 2.
-ci: ci-slice ci-detector ci-top
+ci: ci-slice ci-detector ci-top ungated-check
 	@echo "ci: every level built and checked"
 
 ci-%: check-% early-% routed-check-% equiv-% scan-sim-%
 	@echo "ci-$*: passed"
 
-ci-detector: cones-check-detector frozen-table-check
 ci-top: top-unchanged
 
 .PHONY: ci
+
+# Registers on the port paths of each partition, which synthesis keeps off
+# clock gates (designs/LEVEL.ungated). The lists are written from the
+# synthesized netlists, and ungated-check fails where a list differs from the
+# one that the present netlist gives.
+UNGATED_DIR := $(BUILD_ROOT)/ungated
+ungated_list = LEVEL=$(module_$(1)) NETLIST=$($(1)_netlist) SDC_FILE=constraints/$(module_$(1)).func.sdc \
+    LIB_FILES="$(LIB_FILES)" REGISTERS_OUT=$(UNGATED_DIR)/$(module_$(1)).txt \
+    $(call PLACE_ROUTE,scripts/port_registers.tcl,$(UNGATED_DIR)/$(module_$(1)).log) > /dev/null
+
+ungated-lists ungated-check: $(slice_netlist) $(detector_netlist)
+	@mkdir -p $(UNGATED_DIR)
+	@$(call ungated_list,slice)
+	@$(call ungated_list,detector)
+	@set -e; for level in $(PARTITIONS); do \
+	    { echo "# Registers on the port paths of prach_$$level, kept off clock gates."; \
+	      echo "# Generated by scripts/port_registers.tcl (make ungated-lists): do not edit."; \
+	      cat $(UNGATED_DIR)/prach_$$level.txt; } > $(UNGATED_DIR)/prach_$$level.ungated; \
+	    if [ $@ = ungated-lists ]; then cp $(UNGATED_DIR)/prach_$$level.ungated $(DESIGN_DIR)/prach_$$level.ungated; \
+	    elif cmp -s $(UNGATED_DIR)/prach_$$level.ungated $(DESIGN_DIR)/prach_$$level.ungated; then \
+	        echo "PASS  $(DESIGN_DIR)/prach_$$level.ungated lists the port registers of the netlist"; \
+	    else echo "FAIL  $(DESIGN_DIR)/prach_$$level.ungated differs from the port registers of the netlist"; \
+	        diff $(UNGATED_DIR)/prach_$$level.ungated $(DESIGN_DIR)/prach_$$level.ungated; exit 1; fi; \
+	done
+
+.PHONY: ungated-lists ungated-check
 
 # Sign-off of every level from the GDS, outside CI. Once every level is built,
 # the project's own checks, the detector's run of the sign-off command and
@@ -381,13 +407,13 @@ ci-top: top-unchanged
 # options such as --record or -j to the command.
 SIGNOFF_DIR   := $(BUILD_ROOT)/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := answer-runs unit-tests top-unchanged frozen-table-check equiv scan-sim-slice scan-sim-detector scan-sim-top flat-timing ir-slice ir-detector ir-top bump-sources
+SIGNOFF_STEPS := answer-runs unit-tests ungated-check top-unchanged equiv scan-sim-slice scan-sim-detector scan-sim-top flat-timing ir-slice ir-detector ir-top bump-sources
 signoff_level = signoff run signoff/prach_$(1).toml -D build=$(BUILD_ROOT) $(SIGNOFF_FLAGS) \
     --out $(SIGNOFF_DIR)/prach_$(1) > $(SIGNOFF_DIR)/prach_$(1).out 2>&1
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
 	$(MAKE) --no-print-directory -j2 gds-slice gds-detector views-slice views-detector synth-slice synth-top
-	$(MAKE) --no-print-directory gds-top
+	$(MAKE) --no-print-directory gds-top release-1-2
 	@status=0; \
 	{ $(MAKE) --no-print-directory own-checks; } & own=$$!; \
 	{ $(call signoff_level,detector); } & detector=$$!; \

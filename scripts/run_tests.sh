@@ -63,11 +63,12 @@ lane_units() {
     step unit_tests make --no-print-directory unit-tests THREADS="$sim_cores"
 }
 
-# The layouts: release 1.0's, rebuilt from this repository's history, and
-# the detector's patch on them, with the early sign-off run, the project's
-# layout checks, the routed verdicts, the equivalence proofs and the scan
-# shift; then flat timing of the top with the partitions' parasitics. A
-# checkout without the release commit can't build them, and that fails.
+# The layouts: the partitions from their RTL, and the top of release 1.0
+# and release 1.2's detector, rebuilt from this repository's history, with
+# the early sign-off run, the project's layout checks, the routed verdicts,
+# the equivalence proofs, the scan shift and the lists of ungated port
+# registers; then flat timing of the top with the partitions' parasitics. A
+# checkout without the release commits can't build them, and that fails.
 lane_layout() {
     local base_commit
     base_commit=$(make --no-print-directory -s -f Makefile print-base-commit)

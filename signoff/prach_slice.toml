@@ -15,6 +15,29 @@ def   = "$build/prach_slice/final.def"
 gds   = "$build/prach_slice/final.gds"
 
 # ----------------------------------------------------------------------------
+# Pins of release 1.2
+# ----------------------------------------------------------------------------
+
+# Release 1.3 lays the slice out again from its RTL on release 1.2's
+# floorplan. Its pins, their order and its outline stay those of release
+# 1.2's routed slice, so the top's routes to them stay valid.
+[frozen]
+start  = "$build/base/src/build/prach_slice/final.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = """The slice of release 1.3 is laid out again with gated SRAM and
+register clocks (power plan), inside the top of release 1.0, whose routes
+end on the slice's pins. Placement, routing and the clock tree change."""
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Power at TT with the workload, by the power plan's targets
+[[goal]]
+figure = "power_mw"
+max = 110
+
+# ----------------------------------------------------------------------------
 # SRAM macros
 # ----------------------------------------------------------------------------
 
