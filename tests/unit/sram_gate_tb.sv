@@ -18,6 +18,9 @@ module sram_gate_sp_check #(
   input  logic                 clk,
   input  logic                 test_enable,
   input  logic                 macro_clk,
+  input  logic                 macro_we,
+  input  logic [ADDR_BITS-1:0] macro_addr,
+  input  logic [DATA_BITS-1:0] macro_wdata,
   output logic                 ce,
   output logic                 we,
   output logic [ADDR_BITS-1:0] addr,
@@ -135,7 +138,7 @@ module sram_gate_sp_check #(
   end
 
   // --------------------------------------------------------------------------
-  // Clock pin and read data
+  // Clock pin, pin registers and read data
   // --------------------------------------------------------------------------
 
   int pulses = 0;
@@ -147,6 +150,9 @@ module sram_gate_sp_check #(
   logic [DATA_BITS-1:0] memory    [WORDS];
   bit                   written   [WORDS];
   logic [DATA_BITS-1:0] rdata_before;
+  logic                 we_before;
+  logic [ADDR_BITS-1:0] addr_before;
+  logic [DATA_BITS-1:0] wdata_before;
 
   int checked_reads    = 0;
   int unwritten_reads  = 0;
@@ -180,6 +186,35 @@ module sram_gate_sp_check #(
       if (test_seen[e - 1])
         test_cycles++;
     end
+
+    // Pin registers at edge e, loaded by the request of cycle e - 1
+    if (e >= FIRST_EDGE && e < LAST) begin
+      c = e - 1;
+      if (request_ce[c]) begin
+        check(macro_we === request_we[c] && macro_addr === request_addr[c],
+              $sformatf("edge %0d: we_in %b, addr_in %h after the request of cycle %0d, %b and %h expected",
+                        e, macro_we, macro_addr, c, request_we[c], request_addr[c]));
+      end
+      else begin
+        check(macro_we === we_before,
+              $sformatf("edge %0d: we_in changed from %b to %b without a request in cycle %0d",
+                        e, we_before, macro_we, c));
+        check(macro_addr === addr_before,
+              $sformatf("edge %0d: addr_in changed from %h to %h without a request in cycle %0d",
+                        e, addr_before, macro_addr, c));
+      end
+      if (request_ce[c] && request_we[c])
+        check(macro_wdata === request_wdata[c],
+              $sformatf("edge %0d: wd_in %h after the write of cycle %0d, %h expected",
+                        e, macro_wdata, c, request_wdata[c]));
+      else
+        check(macro_wdata === wdata_before,
+              $sformatf("edge %0d: wd_in changed from %h to %h without a write in cycle %0d",
+                        e, wdata_before, macro_wdata, c));
+    end
+    we_before    = macro_we;
+    addr_before  = macro_addr;
+    wdata_before = macro_wdata;
 
     // Read data of the request of cycle e - 3
     if (e >= FIRST_EDGE && e < LAST) begin
@@ -243,6 +278,9 @@ module sram_gate_rf_check #(
   input  logic                 test_enable,
   input  logic                 write_clk,
   input  logic                 read_clk,
+  input  logic [ADDR_BITS-1:0] macro_waddr,
+  input  logic [DATA_BITS-1:0] macro_wdata,
+  input  logic [ADDR_BITS-1:0] macro_raddr,
   output logic                 wen,
   output logic [ADDR_BITS-1:0] waddr,
   output logic [DATA_BITS-1:0] wdata,
@@ -374,7 +412,7 @@ module sram_gate_rf_check #(
   end
 
   // --------------------------------------------------------------------------
-  // Clock pins and read data
+  // Clock pins, pin registers and read data
   // --------------------------------------------------------------------------
 
   int write_pulses = 0;
@@ -390,6 +428,9 @@ module sram_gate_rf_check #(
   logic [DATA_BITS-1:0] memory    [WORDS];
   bit                   written   [WORDS];
   logic [DATA_BITS-1:0] rdata_before;
+  logic [ADDR_BITS-1:0] waddr_before;
+  logic [DATA_BITS-1:0] wdata_before;
+  logic [ADDR_BITS-1:0] raddr_before;
 
   int checked_reads    = 0;
   int unwritten_reads  = 0;
@@ -432,6 +473,35 @@ module sram_gate_rf_check #(
       if (test_seen[e - 1])
         test_cycles++;
     end
+
+    // Pin registers at edge e, loaded by the requests of cycle e - 1
+    if (e >= FIRST_EDGE && e < LAST) begin
+      c = e - 1;
+      if (request_wen[c]) begin
+        check(macro_waddr === request_waddr[c] && macro_wdata === request_wdata[c],
+              $sformatf("edge %0d: waddr_in %h, wdata_in %h after the write of cycle %0d, %h and %h expected",
+                        e, macro_waddr, macro_wdata, c, request_waddr[c], request_wdata[c]));
+      end
+      else begin
+        check(macro_waddr === waddr_before,
+              $sformatf("edge %0d: waddr_in changed from %h to %h without a write in cycle %0d",
+                        e, waddr_before, macro_waddr, c));
+        check(macro_wdata === wdata_before,
+              $sformatf("edge %0d: wdata_in changed from %h to %h without a write in cycle %0d",
+                        e, wdata_before, macro_wdata, c));
+      end
+      if (request_ren[c])
+        check(macro_raddr === request_raddr[c],
+              $sformatf("edge %0d: raddr_in %h after the read of cycle %0d, %h expected",
+                        e, macro_raddr, c, request_raddr[c]));
+      else
+        check(macro_raddr === raddr_before,
+              $sformatf("edge %0d: raddr_in changed from %h to %h without a read in cycle %0d",
+                        e, raddr_before, macro_raddr, c));
+    end
+    waddr_before = macro_waddr;
+    wdata_before = macro_wdata;
+    raddr_before = macro_raddr;
 
     // Read data of the requests of cycle e - 3
     if (e >= FIRST_EDGE && e < LAST) begin
@@ -528,6 +598,9 @@ module sram_gate_tb;
     .clk         (clk),
     .test_enable (test_enable),
     .macro_clk   (u_sp_256x64.u_macro.clk),
+    .macro_we    (u_sp_256x64.u_macro.we_in),
+    .macro_addr  (u_sp_256x64.u_macro.addr_in),
+    .macro_wdata (u_sp_256x64.u_macro.wd_in),
     .ce          (profile_ce),
     .we          (profile_we),
     .addr        (profile_addr),
@@ -555,6 +628,9 @@ module sram_gate_tb;
     .clk         (clk),
     .test_enable (test_enable),
     .macro_clk   (u_sp_256x32.u_macro.clk),
+    .macro_we    (u_sp_256x32.u_macro.we_in),
+    .macro_addr  (u_sp_256x32.u_macro.addr_in),
+    .macro_wdata (u_sp_256x32.u_macro.wd_in),
     .ce          (table_ce),
     .we          (table_we),
     .addr        (table_addr),
@@ -582,6 +658,9 @@ module sram_gate_tb;
     .clk         (clk),
     .test_enable (test_enable),
     .macro_clk   (u_sp_128x64.u_macro.clk),
+    .macro_we    (u_sp_128x64.u_macro.we_in),
+    .macro_addr  (u_sp_128x64.u_macro.addr_in),
+    .macro_wdata (u_sp_128x64.u_macro.wd_in),
     .ce          (kernel_ce),
     .we          (kernel_we),
     .addr        (kernel_addr),
@@ -612,6 +691,9 @@ module sram_gate_tb;
     .test_enable (test_enable),
     .write_clk   (u_1r1w_128x64.u_macro.wclk),
     .read_clk    (u_1r1w_128x64.u_macro.rclk),
+    .macro_waddr (u_1r1w_128x64.u_macro.waddr_in),
+    .macro_wdata (u_1r1w_128x64.u_macro.wdata_in),
+    .macro_raddr (u_1r1w_128x64.u_macro.raddr_in),
     .wen         (delay_wen),
     .waddr       (delay_waddr),
     .wdata       (delay_wdata),
