@@ -215,3 +215,164 @@ reset_partial), and at the detector by its unit test's slot-mismatch
 scenario. In reset_partial the streams resume one after the other, so that
 the reports leave in a fixed order. Streams that resume together after such
 a pulse are not run.
+
+Power plan and gated SRAM wrappers
+==================================
+
+This review covers the Dahlonega-PRACH power plan and the RTL that carries
+out its first measure: the four SRAM wrappers with their macro clocks behind
+cell_clock_gate, pin registers loaded only with a request, read data loaded
+only in the cycle after an access, and test_enable brought to them. The
+wrappers, cell_clock_gate and the macro simulation models were read, as were
+the five users of the wrappers and every reader of their read data
+(slice_profile, slice_combine, slice_cancel, lane_rotator, slice_regs,
+lane_ifft_first, det_profile, det_search, det_interp, det_kernel,
+det_cancel_tx and det_regs). The synthesis settings for inferred gates, the
+scan and clock tree stages' handling of the gates, the equivalence job and
+the mutant proof table were read as well.
+
+The following were run on the working tree:
+
+* The top-level bench with all twelve of its plusarg sets in two-state
+  simulation from a random start state, and workload and
+  reset_cross,reset_min in four-state simulation. Every run passes.
+* The unit tests, including sram_gate_tb. All six pass.
+* Each gated wrapper beside release 1.2's wrapper, on the same random
+  requests for 200,000 cycles in four-state and in two-state simulation, with
+  power-up x on the inputs, back-to-back requests, reads and writes on four
+  addresses only, and test_enable high in runs. The read data agreed in every
+  cycle where a word is due, which was 133,964 cycles in four-state and
+  162,098 in two-state. The same comparison fails when the gate's enable is
+  taken from ce instead of ce_q. This bench is not kept.
+* The equivalence proof of the detector's synthesized netlist three times,
+  with the inferred gates' SE tied low as synthesis leaves it, joined to the
+  test enable net, and joined to scan_en.
+* The mutant proofs profile_rmw_address and stage_gate_test_enable.
+
+No fault was found in the function of the wrappers or their readers. Every
+reader takes read data only in the cycle that its own request pipeline
+marks, three cycles after the request. Before the change a read in any other
+cycle would have seen x, and now it sees a stale word. This holds for reads
+that follow writes, because the word that a write returns is taken only in
+the cycle after the write. The rotator's samples 139 to 255 multiply a stale
+table word, but their output is forced to zero as before. A read of an
+address in the cycle after it was written returns the new word in both
+versions. The register file never reads and writes one address at the same
+edge, because a read leads the write that reuses its slot by three cycles.
+This is why the separate read and write gates need no ordering. Before reset
+an unknown ce_q or latch gives the macro unknown edges with an unknown
+enable. The models then neither write nor corrupt the array, as with the
+free clock of release 1.2. In shift every gate passes every edge, so the
+macros see scan data on their pins as before. In a capture cycle with
+test_mode low, a macro is clocked only if the loaded ce_q is high.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The Dahlonega-PRACH power plan, section Scan shift, joins the SE of
+       every inferred gate to the test enable net (scan_en or test_mode).
+       Built that way, every inferred gate is open with test_mode high and
+       scan_en low. Its registers then load in every cycle, where the RTL
+       and release 1.2 hold them, and the equivalence job of a netlist with
+       chains holds only scan_en at 0. With that connection made on the
+       detector's synthesized netlist, the proof ends NOT-EQUIVALENT at
+       rsp_data[0]. The scan stage in the working tree joins these SE pins
+       to scan_en instead, and with that connection the same proof ends
+       EQUIVALENT.
+     - medium
+     - Keep the inferred gates on scan_en, as the working tree's scan stage
+       does, and correct the power plan's section Scan shift. The RTL's own
+       gates keep scan_en or test_mode.
+     - none yet (the detector's proof with both connections, run for this
+       review)
+   * - P2
+     - The mutant proof profile_rmw_address, listed as proved, can no longer
+       be built. Its file list lacks cell_clock_gate, which sram_sp_256x64
+       now instantiates, so the reference is refused. Its wrapper also
+       leaves the new test_enable input of det_profile open.
+     - medium
+     - Add rtl/cell_clock_gate.sv to the entry's files and tie test_enable
+       to 0 in the wrapper (func mode). Then rerun the proof and its failing
+       job.
+     - mutant proof profile_rmw_address (fails at the reference)
+   * - P3
+     - Mutants that load the pin registers more often than needed survive
+       both the bench and sram_gate_tb. These are addr_q and we_q loaded in
+       every cycle, wdata_q loaded on a read request, and raddr_q loaded in
+       every cycle. They change only power. Mutants that open the gate or
+       load rdata in every cycle are caught by sram_gate_tb.
+     - low
+     - Extend sram_gate_tb to check that the pin registers hold their value
+       between requests. The bench cannot see these mutants, because the
+       macro ignores its pins at edges that the gate stops.
+     - sram_gate_tb (two of the five mutants tried)
+   * - P4
+     - The unit tests lane_tb (lane_rotator) and slice_profile_tb leave the
+       new test_enable input open. Both pass in two-state simulation. In
+       four-state simulation an open SE would make the gated clock x
+       whenever ce_q is low (reasoned, not run).
+     - low
+     - Tie test_enable to 0 in both instances.
+     - lane_tb, slice_profile_tb
+   * - P5
+     - The power plan's counts are off. A slice has 19 SRAM gates rather
+       than 18, because the register file has two. The wrappers hold 2,224
+       of u_profile's registers rather than 2,208, with read_q counted. The
+       synthesized netlists of the working tree hold 688 inferred gates in
+       the slice and 425 in the detector, against 375 and 369 in the plan's
+       trial of release 1.2. Those netlists were read for this review, and
+       their synthesis was not run for it. The gates' own area and power in
+       the section Expected saving and cost scale with these counts.
+     - low
+     - Take the counts and the gates' cost from a synthesis of the changed
+       RTL, and name that run in the plan.
+     - none yet (power reading after the clock tree)
+   * - P6
+     - The power plan resizes each SRAM gate to ICGx2 in LVT, but the clock
+       tree stage uses ICGx3_ASAP7_75t_L.
+     - low
+     - Make the plan and the clock tree stage name the same cell, and give
+       the reason for its drive.
+     - none yet
+   * - P7
+     - The power plan gives the SRAM gate's enable a whole cycle less one
+       clock-to-output. The gate's CLK is fed from the input net of the
+       nearest leaf buffer, while ce_q sits behind a leaf buffer. The enable
+       therefore also loses that buffer's delay and the gate's setup. The
+       macro's pin registers now sit behind inferred gates, so they launch
+       later than the macro's gated clock by about one leaf buffer and the
+       subtree behind their gate. Setup at the macro's pins shrinks by that
+       amount, and hold gains it.
+     - low
+     - No RTL change is needed. State both margins in the plan's section
+       Clock gating check, and read the gate enables and the macro pins in
+       the timing after the clock tree.
+     - none yet (no layout of the change was run)
+   * - P8
+     - The SE of the gates is untimed. Sign-off holds scan_en and test_mode
+       constant in both modes, so nothing times scan_en's fall before the
+       first capture edge. The SRAM gates' SE includes test_mode, so with
+       test_mode high in capture they are open, and test patterns cannot
+       reach the path from ce_q, ren_q and wen_q to their enables.
+     - low
+     - No fix is needed for the function. Record the untestable SRAM gate
+       enables in the power plan. The inferred gates follow their enables in
+       capture once they take scan_en alone (P1).
+     - none (the project has no pattern generation)
+
+The following were not checked. The slice's and the detector's own benches
+were not run. No layout, timing, power or scan-shift run of the change was
+made, so the clock gating check, glitches and hold at the gates were
+judged from the plan and the stage scripts alone. The slice's equivalence
+proof was not run, and the detector's was run only on its synthesized
+netlist. The proofs that are still open in the mutant proof table were not
+run.

@@ -71,49 +71,57 @@ The pin registers follow the access as well:
   cycle. Gated, it holds the last word read, which no reader may use, since
   a reader that used it would have seen x before.
 
-These registers get their gates from synthesis, as measure 3 describes. In a
-slice the wrappers hold 2,208 of u_profile's 2,857 registers.
+These registers get their gates from synthesis, as measure 3 describes. A
+slice has 19 SRAM gates (16 profile SRAMs, the rotator table, and the
+register file's read and write ports), and the detector 3.
 
 Measure 3: register clock gating
 --------------------------------
 
 Synthesis turns the load enable of every register set of at least 8 bits
-into a clock gate (set_clock_gating -min_bits 8, cell ICGx1_ASAP7_75t_R) in
-the slice and the detector. The gate's enable is the condition under which
+into a clock gate (cell ICGx1_ASAP7_75t_R) in the slice and the detector.
+The registers on port paths are left out, because a gate delays their clock
+against the port budgets, which count from the mean clock arrival. They are
+listed for each partition in designs/prach_slice.ungated and
+designs/prach_detector.ungated, which scripts/port_registers.tcl writes from
+the synthesized netlist (13 registers in the slice, 11 in the detector). The gate's enable is the condition under which
 the RTL loads the register, so the register holds exactly the values that it
 held before, cycle by cycle, and the proof of the netlist against the RTL
 pairs every register as before. The equivalence checker takes the
 synthesis hints of the gated registers.
 
-A trial synthesis of release 1.2's RTL with these settings gives the
-following counts. Sets below 8 bits keep their multiplexer. With a minimum
-of 4 bits the slice would get 543 gates for 3,059 bits: 168 more gates for
-141 more bits.
+The following table gives the counts of the synthesis of commit 5696cae,
+with the wrappers of measure 1. Sets below 8 bits keep their multiplexer.
+Synthesis splits a set into gates of about 8 registers each, the load that
+an ICGx1 drives. A trial synthesis of release 1.2's RTL with a minimum of 4
+bits gave the slice 543 gates for 3,059 bits, against 375 gates for 2,918
+bits with 8: 168 more gates for 141 more bits.
 
-===========  ==========  ============  ===========  ==========================
-Level        Registers   Gated before  Gated now    Gates added
-===========  ==========  ============  ===========  ==========================
-slice        18,855      6,384         9,302        375 (133 already in the RTL)
-detector     4,131       0             2,819        369
-===========  ==========  ============  ===========  ==========================
+===========  ==========  ============  =============  ============
+Level        Registers   Gated in the  Gated by       Gates added
+                         RTL           synthesis
+===========  ==========  ============  =============  ============
+slice        18,873      6,384         5,302          688 + 19
+detector     4,134       0             3,181          416 + 3
+===========  ==========  ============  =============  ============
 
-The gated sets by unit are given in the following table (slice, then
-detector, with the minimum of 4 bits).
+The bits gated by synthesis in the slice are given in the following table,
+by unit.
 
-================  ==========  ========  ================================
-Unit              Registers   With an   Note
-                  ungated     enable
-================  ==========  ========  ================================
-u_ingress         1,804       1,675     edge FIFO and descriptors
-u_cancel          2,672       879       coefficients, peak and bin words
-u_profile         2,857       178       wrappers' registers once measure
-                                        1 gives them enables
-g_lane[0]         4,090       111       transform, rotator, power
-u_combine         676         119
-u_regs            296         97
-u_combiner        2,020       1,668     detector
-other detector    2,111       1,325     detector
-================  ==========  ========  ================================
+=====================  ======  =====  ==================================
+Unit                   Bits    Gates  Registers
+=====================  ======  =====  ==================================
+SRAM wrappers          2,384   313    pin registers and read data
+u_ingress              1,622   206    edge FIFO and descriptors
+u_cancel               879     111    coefficients, peak and bin words
+u_profile (others)     151     22
+u_combine              119     17
+u_regs                 79      10
+g_lane[0]              68      9      transform and rotator
+=====================  ======  =====  ==================================
+
+In the detector u_combiner has 1,668 of its 2,020 registers behind gates in
+the trial synthesis.
 
 The registers that load in every cycle (the transform's pipelines,
 u_cancel's products and sums, the ingress's input register) keep their
@@ -145,25 +153,37 @@ behind it. Sign-off times the enable's setup and hold at the gate's CLK pin
 like a register's, which keeps the gated clock free of glitches.
 
 * The SRAM gates' enables (ce_q, ren_q, wen_q) come straight from a register
-  on the same tree, so they have a whole cycle less one clock-to-output.
+  on the same tree. The gate's clock is taken one leaf buffer earlier than
+  that register's, so the enable has a cycle less one clock-to-output and
+  less one leaf buffer's delay.
+* The wrapper's pin registers, now behind their own gates, launch later than
+  the SRAM's clock, which costs setup at the SRAM's pins. The flow's repair
+  and sign-off time these paths like any other.
 * An inferred gate's enable is the register's load condition, so it has the
   time that the register's data had, less the delay of the gated subtree
   below the gate's CLK pin (about one buffer). Synthesis leaves the
   multiplexer in place where the enable is late.
 * Hold at the gate is that of a register whose clock arrives one subtree
   earlier, so the flow's hold repair covers it.
+* The gates' test enables are held by case analysis in both modes, so SE is
+  not timed, and with test_mode high the SRAM gates pass every edge in
+  capture. The project has no test pattern generation that would need them
+  to follow their enables there.
 
 Scan shift
 ==========
 
-Every gate's test enable SE is test_enable, which is scan_en or test_mode.
-In shift mode every gate passes every edge, so the chains shift as before,
-and the SRAMs are clocked as they were before. Synthesis ties the test
-enable of the gates that it infers low, so the scan stage connects the SE of
-every clock gate that a tie cell drives to the test enable net of the
-instantiated gates, and stops if a gate's SE is then still tied. Sign-off's
-shift mode holds scan_en high by case analysis, and the project's scan shift
-check flushes every chain of the final netlists.
+The test enable SE of the SRAM gates and of the transform's 133 gates is
+test_enable, which is scan_en or test_mode, as in release 1.2. Synthesis
+ties low the test enable of the gates that it infers, and the scan stage
+connects each of them to scan_en, as it does the scan flops' SE, and stops
+if a gate's SE is then driven by anything but scan_en. In shift mode every
+gate passes every edge, so the chains shift as before and the SRAMs are
+clocked as before. With scan_en low an inferred gate follows its enable, so
+its registers capture as the RTL's do whatever test_mode is, and the
+netlist stays equal to the RTL with scan_en held low. Sign-off's shift mode
+holds scan_en high by case analysis, and the project's scan shift check
+flushes every chain of the final netlists.
 
 Placement and clock tree
 ========================
@@ -172,8 +192,9 @@ Placement and clock tree
   is built their CLK pins leave the clock net, as the SRAM clock pins did,
   so the tree builder does not put them on a tree of their own. After the
   tree each SRAM gate joins the net that feeds the nearest leaf buffer of the
-  free register tree, and is resized to ICGx2 in LVT to drive the 25 fF clock
-  pin. The gate's delay replaces that of the BUFx12f buffer that stood there.
+  free register tree, stands beside the SRAM's clock pin, and is resized to
+  ICGx3 in LVT (ICGx3_ASAP7_75t_L) to drive the 25 fF clock pin. The gate's
+  delay replaces that of the BUFx12f buffer that stood there.
 * The inferred gates are sinks of the main tree, and the tree builder builds
   a tree behind each, as for the transform's 133 gates. Their roots are cut
   down to BUFx12f as before.
