@@ -108,7 +108,14 @@ set gating_options {}
 if {[llength $ungated]} {
     lappend gating_options -except $ungated
 }
-set_clock_gating -min_bits 8 -cells ICGx1_ASAP7_75t_R {*}$gating_options
+
+# GATING_SCOPE names the instances whose registers may be gated; all of them
+# where it is empty
+set scope {}
+if {[info exists env(GATING_SCOPE)]} {
+    set scope [string trim $env(GATING_SCOPE)]
+}
+set_clock_gating -min_bits 8 -cells ICGx1_ASAP7_75t_R {*}$gating_options {*}$scope
 
 synthesize -effort medium -stages $out_dir/stages
 
