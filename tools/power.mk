@@ -142,17 +142,28 @@ power-breakdown-$(1): $(foreach case,signoff workload idle,$(call power_dir,$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call power_breakdown_rules,$(level))))
 
+# The top's idle power against the power plan's target, from the idle
+# breakdown with the partitions inside
+POWER_IDLE_TARGET_MW := 280
+
+.PHONY: power-idle-check
+power-idle-check: $(call power_dir,top)/idle.json
+	$(PYTHON) scripts/power_target.py --json $< --max-mw $(POWER_IDLE_TARGET_MW) --label "top idle power"
+
 .PHONY: power-breakdown
 power-breakdown: $(foreach level,$(LEVELS),power-breakdown-$(level))
+	$(MAKE) --no-print-directory power-idle-check
 
-# The agreement check must fail on the detector's table with one SRAM's
-# internal power doubled, and the annotation check on an idle run whose
-# SAIF is read one level above the design.
+# The agreement check must fail on the detector's table with every SRAM's
+# internal power doubled, the annotation check on an idle run whose SAIF is
+# read one level above the design, and the idle target on a copy of the
+# top's idle breakdown raised over it. Doubling one gated SRAM alone moves
+# the total by less than the tolerance.
 .PHONY: power-check-bad
-power-check-bad: $(call power_dir,detector)/slack/slack.tsv $(call power_dir,detector)/idle/window.saif
+power-check-bad: $(call power_dir,detector)/slack/slack.tsv $(call power_dir,detector)/idle/window.saif \
+        $(call power_dir,top)/idle.json
 	@mkdir -p $(POWER_DIR)/bad
-	awk -F'\t' 'BEGIN { OFS = "\t"; done = 0 } \
-	    !done && $$2 ~ /^fakeram/ { $$3 = 2 * $$3; done = 1 } { print }' \
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$2 ~ /^fakeram/ { $$3 = 2 * $$3 } { print }' \
 	    $(call power_run,detector)/power/instances.tsv > $(POWER_DIR)/bad/instances.tsv
 	@if $(call power_analyse,detector,bad,$(POWER_DIR)/bad/instances.tsv,,\
 	    --tolerance-mw $(POWER_TOLERANCE_MW)) > $(POWER_DIR)/bad/agreement.log 2>&1; then \
@@ -169,3 +180,95 @@ power-check-bad: $(call power_dir,detector)/slack/slack.tsv $(call power_dir,det
 	else \
 	  tail -1 $(POWER_DIR)/bad/annotation.log; echo "PASS  the annotation check failed on the bad scope"; \
 	fi
+	@$(PYTHON) -c "import json, sys; d = json.load(open(sys.argv[1])); d['total_mw'] = $(POWER_IDLE_TARGET_MW) + 0.01; \
+	    json.dump(d, open(sys.argv[2], 'w'))" $(call power_dir,top)/idle.json $(POWER_DIR)/bad/idle_top.json
+	@if $(PYTHON) scripts/power_target.py --json $(POWER_DIR)/bad/idle_top.json --max-mw $(POWER_IDLE_TARGET_MW) \
+	    --label "top idle power, raised copy"; then \
+	  echo "FAIL  the idle target passed a total over it"; exit 1; \
+	else \
+	  echo "PASS  the idle target failed on the raised copy"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Stage readings
+# ----------------------------------------------------------------------------
+
+# make power-stage POWER_STAGE=place|cts|final POWER_LEVEL=slice|detector
+# reads the level's place or cts database, or the sign-off run's final
+# layout, with the workload activity of the sign-off run in POWER_RUN, which
+# must be of the same build's final layout.
+POWER_STAGE ?= final
+POWER_LEVEL ?= detector
+POWER_RUN   ?= $(call power_run,$(POWER_LEVEL))
+
+stage_level := $(module_$(POWER_LEVEL))
+stage_dir   := $(POWER_DIR)/$(stage_level)/stage_$(POWER_STAGE)
+stage_libs   = $(call cell_libs,TT) $(sort $(wildcard $(POWER_RUN)/power/macro*.lib))
+stage_cells := $(POWER_DIR)/$(stage_level)/final_cells.tsv
+
+# The clock is ideal at placement. Propagated through the unbuffered clock
+# net, its slew gave the detector's registers 26.7 mW of internal power,
+# against 1.8 mW after the tree is built.
+stage_input_place = POWER_DB=$(BUILD_ROOT)/$(stage_level)/place.odb \
+    POWER_SDC="$(POWER_RUN)/power/ports.sdc $(1)/clocks.sdc"
+stage_input_cts   = POWER_DB=$(BUILD_ROOT)/$(stage_level)/cts.odb POWER_SDC=$(POWER_RUN)/power/ports.sdc
+stage_input_final = POWER_NETLIST=$(POWER_RUN)/layout/final.v POWER_TOP=$(stage_level) \
+    POWER_SPEF=$(POWER_RUN)/parasitics/TT.spef POWER_SDC=$(POWER_RUN)/power/ports.sdc
+
+# STAGE_SESSION OUT ACTIVITY
+stage_session = $(call stage_input_$(POWER_STAGE),$(1)) POWER_STAGE=$(POWER_STAGE) \
+    POWER_LIBS="$(stage_libs)" KIT_DIR=$(KIT_DIR) POWER_FINAL_CELLS=$(stage_cells) \
+    POWER_ACTIVITY=$(2) POWER_OUT=$(1) laypnr -no_splash -threads $(POWER_THREADS) -exit \
+    -log $(1)/power.log tools/power_stage.tcl > /dev/null
+
+# STAGE_ANALYSE OUT
+stage_analyse = $(PYTHON) scripts/power_stage.py --stage $(POWER_STAGE) --origins $(1)/origins.tsv \
+    --netlist $(1)/netlist.v --top $(stage_level) $(foreach lib,$(stage_libs),--liberty $(lib)) \
+    --sdc $(POWER_RUN)/power/mode.sdc --power $(1)/instances.tsv --pins $(1)/pins.tsv \
+    --limits $(power_limits_$(POWER_LEVEL)) --figures $(POWER_RUN)/report.json \
+    $(if $(filter final,$(POWER_STAGE)),--tolerance-mw $(POWER_TOLERANCE_MW)) \
+    --json $(1)/stage.json --tables $(1)/stage.rst
+
+# Remade on every call, since POWER_RUN can name another run
+$(stage_cells): FORCE
+	@test -f $(POWER_RUN)/power/instances.tsv || { echo "$(POWER_RUN) has no power run"; exit 1; }
+	@cmp -s $(BUILD_ROOT)/$(stage_level)/final.def $(POWER_RUN)/layout/final.def || \
+	    { echo "$(POWER_RUN) is not of the final layout in $(BUILD_ROOT)/$(stage_level)"; exit 1; }
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/power_stage_cells.py --final $(POWER_RUN)/layout/final.v \
+	    --synthesis $(BUILD_ROOT)/$(stage_level)/synth/$(stage_level).v --top $(stage_level) \
+	    $(foreach lib,$(stage_libs),--liberty $(lib)) --out $@
+
+.PHONY: power-stage
+power-stage: $(stage_cells)
+	@mkdir -p $(stage_dir)
+	grep '^create_clock' $(POWER_RUN)/power/mode.sdc > $(stage_dir)/clocks.sdc
+	$(call stage_session,$(stage_dir),$(POWER_RUN)/activity/activity.tcl)
+	set -o pipefail; $(call stage_analyse,$(stage_dir)) | tee $(stage_dir)/summary.txt
+
+# The annotation check must fail on a stage read with an empty activity
+# file and, after a power-stage run at final, the agreement check on its
+# table with the SRAMs' internal power doubled. One gated SRAM of the
+# detector draws 9 uW, which doubled stays within the tolerance.
+.PHONY: power-stage-check-bad
+power-stage-check-bad: $(stage_cells)
+	@mkdir -p $(stage_dir)/bad
+	grep '^create_clock' $(POWER_RUN)/power/mode.sdc > $(stage_dir)/bad/clocks.sdc
+	: > $(stage_dir)/bad/activity.tcl
+	$(call stage_session,$(stage_dir)/bad,$(stage_dir)/bad/activity.tcl)
+	@if $(call stage_analyse,$(stage_dir)/bad) > $(stage_dir)/bad/annotation.log 2>&1; then \
+	  echo "FAIL  the annotation check passed a stage with no activity"; exit 1; \
+	else \
+	  tail -1 $(stage_dir)/bad/annotation.log; echo "PASS  the annotation check failed on the stage with no activity"; \
+	fi
+ifeq ($(POWER_STAGE),final)
+	@mkdir -p $(stage_dir)/doubled
+	cp $(stage_dir)/origins.tsv $(stage_dir)/netlist.v $(stage_dir)/pins.tsv $(stage_dir)/doubled/
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$2 ~ /^fakeram/ { $$3 = 2 * $$3 } { print }' \
+	    $(stage_dir)/instances.tsv > $(stage_dir)/doubled/instances.tsv
+	@if $(call stage_analyse,$(stage_dir)/doubled) > $(stage_dir)/doubled/agreement.log 2>&1; then \
+	  echo "FAIL  the agreement check passed doubled SRAMs"; exit 1; \
+	else \
+	  tail -1 $(stage_dir)/doubled/agreement.log; echo "PASS  the agreement check failed on the doubled SRAMs"; \
+	fi
+endif
