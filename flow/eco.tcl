@@ -63,6 +63,77 @@ with_test_ports_released {
     repair_design -slew_margin 10
 }
 
+# A registered input has about 8 ps between its setup and hold limits at SS,
+# and hold repair can leave its buffer a little too slow for setup:
+# u_combiner.field_q[89] missed setup by 0.8 ps in sign-off behind a BUFx4
+# that hold repair put there, and setup repair left it. Each hold buffer
+# within three stages before a register that misses setup takes the size
+# and threshold that leave the most of the worse of its setup slack and its
+# hold slack over the hold margin, if that beats its present cell.
+proc window_score {pin margin} {
+    expr {min([get_property $pin slack_max], [get_property $pin slack_min] - $margin)}
+}
+
+proc balance_input_hold_buffers {hold_margin} {
+    set block [ord::get_db_block]
+    set choices {}
+    foreach name {BUFx2 BUFx3 BUFx4 BUFx4f} {
+        foreach flavour {R L} {
+            lappend choices [[ord::get_db] findMaster ${name}_ASAP7_75t_$flavour]
+        }
+    }
+    # Slacks read in the constraints' unit, ps
+    set margin $hold_margin
+    set changed 0
+    foreach inst [$block getInsts] {
+        set d [$inst findITerm D]
+        if {$d eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pin [get_pins [get_full_name [get_cells [$inst getName]]]/D]
+        if {[get_property $pin slack_max] >= 0} {
+            continue
+        }
+        set net [$d getNet]
+        for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set buffer [$driver getInst]
+            set net [[$buffer findITerm A] getNet]
+            if {![string match hold* [$buffer getName]]} {
+                continue
+            }
+            set present [$buffer getMaster]
+            set best $present
+            set best_score [window_score $pin $margin]
+            foreach master $choices {
+                if {$master eq "NULL" || $master eq $present} {
+                    continue
+                }
+                $buffer swapMaster $master
+                set value [window_score $pin $margin]
+                if {$value > $best_score} {
+                    set best $master
+                    set best_score $value
+                }
+            }
+            $buffer swapMaster $best
+            if {$best ne $present} {
+                puts [format "%-20s %-22s to %-22s at %s, %+.1f ps" [$buffer getName] [$present getName] \
+                    [$best getName] [$inst getName] $best_score]
+                incr changed
+            }
+        }
+    }
+    puts "hold buffers resized before registers that miss setup: $changed"
+}
+
+if {$level ne "prach_top"} {
+    balance_input_hold_buffers $hold_margin
+}
+
 # Setup repair at placement can take out a partition's port buffer and drive
 # the port's loads from the pin (cmd_in_data[31] of the slice in one build,
 # which the sign-off command failed), or put an inverter of its own there.
