@@ -64,6 +64,14 @@ density_top      := 0.60
 
 blackboxes_top := prach_slice prach_detector
 
+# Instances whose registers synthesis may gate by their load enables, all
+# where empty. The detector gates only its SRAM wrappers' pin registers: its
+# power is within its target with its SRAM clocks gated, and gating its other
+# registers took out their hold multiplexers, which left 58.6% utilization at
+# placement in its frozen outline against 64% +- 2 (power plan, measure 3).
+gating_scope_slice    :=
+gating_scope_detector := u_profile.g_sram* u_kernel.u_sram
+
 PARTITIONS     := slice detector
 
 # Libraries of a level. The top sees each partition through its abstract and
@@ -113,12 +121,12 @@ ungated_$(1) := $$(wildcard $$(DESIGN_DIR)/$(module_$(1)).ungated)
 
 # Synthesis
 $$($(1)_dir)/synth.hash: FORCE
-	$$(call update_hash,$$(call design_files,$(module_$(1))) constraints/$(module_$(1)).func.sdc tools/synth.tcl $$(DESIGN_DIR)/$(module_$(1)).json $$(ungated_$(1)),$$(SYNTH_VERSION_LINE) $$(LIB_FILES) $$(blackboxes_$(1)))
+	$$(call update_hash,$$(call design_files,$(module_$(1))) constraints/$(module_$(1)).func.sdc tools/synth.tcl $$(DESIGN_DIR)/$(module_$(1)).json $$(ungated_$(1)),$$(SYNTH_VERSION_LINE) $$(LIB_FILES) $$(blackboxes_$(1)) $$(gating_scope_$(1)))
 
 $$($(1)_netlist): $$($(1)_dir)/synth.hash
 	@mkdir -p $$($(1)_dir)/synth
 	@printf '%s\n' $$(call design_files,$(module_$(1))) > $$($(1)_dir)/synth/files.f
-	@LIB_FILES="$$(LIB_FILES)" LEF_FILES="$$(LEF_FILES)" BLACKBOXES="$$(blackboxes_$(1))" THREADS=$$(THREADS) GATING_EXCEPT=$$(ungated_$(1)) \
+	@LIB_FILES="$$(LIB_FILES)" LEF_FILES="$$(LEF_FILES)" BLACKBOXES="$$(blackboxes_$(1))" THREADS=$$(THREADS) GATING_EXCEPT=$$(ungated_$(1)) GATING_SCOPE="$$(gating_scope_$(1))" \
 	    $$(call SYNTHESIZE,$(module_$(1)),$$($(1)_dir)/synth/files.f,constraints/$(module_$(1)).func.sdc,$$($(1)_dir)/synth) \
 	    > $$($(1)_dir)/synth/synth.log 2>&1 || { tail -20 $$($(1)_dir)/synth/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $$($(1)_dir)/synth/synth.log

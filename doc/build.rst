@@ -29,16 +29,18 @@ units               the model and the committed cases; the sign-off
                     slice and the detector; the answer fault runs
                     (``make answer-runs``); the unit tests
                     (``make unit-tests``)
-layouts             release 1.0's layouts rebuilt from the history
-                    (``make base``) and the detector's patch, with the
-                    placement checks, early sign-off, routed verdicts against
-                    signoff/pending, equivalence, scan shift and the patch's
-                    checks (``make ci``); then flat timing
+layouts             the slice and the detector laid out from their RTL,
+                    release 1.0's top and release 1.2's detector rebuilt
+                    from the history (``make base``, ``make release-1-2``),
+                    with the placement checks, early sign-off, routed
+                    verdicts against signoff/pending, equivalence, scan
+                    shift and the lists of ungated port registers
+                    (``make ci``); then flat timing
 ==================  ==========================================================
 
-The layouts need commit f4f9d8c (release 1.0) in the checkout's history.
-``.ci/run`` fetches the whole history of a shallow clone, and without that
-commit the layout checks fail. Each check's log, exit status and time go
+The layouts need commits f4f9d8c (release 1.0) and c24cebc (release 1.2)
+in the checkout's history. ``.ci/run`` fetches the whole history of a
+shallow clone, and without those commits the layout checks fail. Each check's log, exit status and time go
 to ``build/tests``, and the tally at the end gives each check's time.
 
 Build targets
@@ -53,20 +55,24 @@ Target                       Effect
 ``make signoff``             every level to GDS, the project's own checks
                              (``make own-checks``) and the sign-off command at
                              every level, each with its own ``--out``
-``make base``                release 1.0's layouts from the history
-``make patch-detector``      the detector's functional patch on the base
+``make base``                release 1.0's layouts from the history, whose top
+                             release 1.3 keeps
+``make release-1-2``         release 1.2's detector from the history, which the
+                             detector's [frozen] table compares with
 ``make synth-detector`` and  one stage of one level
 other stage targets
-``make DETECTOR_LAYOUT=flow``  the detector laid out again from its floorplan
-                             instead of patched
+``make ungated-lists``       the lists of port registers that synthesis keeps
+                             off clock gates, written again from the netlists
+                             (``make ungated-check`` compares them)
 ``make integration-tables``  the generated tables of the integration notes,
                              from a finished build
 ``make handoff``             the hand-off views (section Hand-off views)
 ===========================  ====================================================
 
-The project's own checks are the answer fault runs, the top's and the
-patch's checks, equivalence, scan shift, flat timing, IR drop and the
-top's bump feed list for the sign-off command. A failing check that
+The project's own checks are the answer fault runs, the unit tests, the
+lists of ungated port registers, the top's check against release 1.0,
+equivalence, scan shift, flat timing, IR drop and the top's bump feed list
+for the sign-off command. A failing check that
 signoff/pending lists counts as open, and a listed check that passes
 fails. The release runs are ``make signoff SIGNOFF_FLAGS="--release -j 8"``
 on a clean checkout with an empty build folder.

@@ -79,7 +79,8 @@ Measure 3: register clock gating
 --------------------------------
 
 Synthesis turns the load enable of every register set of at least 8 bits
-into a clock gate (cell ICGx1_ASAP7_75t_R) in the slice and the detector.
+into a clock gate (cell ICGx1_ASAP7_75t_R) in the slice, and in the
+detector's SRAM wrappers alone.
 The registers on port paths are left out, because a gate delays their clock
 against the port budgets, which count from the mean clock arrival. They are
 listed for each partition in designs/prach_slice.ungated and
@@ -102,7 +103,7 @@ Level        Registers   Gated in the  Gated by       Gates added
                          RTL           synthesis
 ===========  ==========  ============  =============  ============
 slice        18,873      6,384         5,302          688 + 19
-detector     4,134       0             3,181          416 + 3
+detector     4,134       0             410            53 + 3
 ===========  ==========  ============  =============  ============
 
 The bits gated by synthesis in the slice are given in the following table,
@@ -120,8 +121,13 @@ u_regs                 79      10
 g_lane[0]              68      9      transform and rotator
 =====================  ======  =====  ==================================
 
-In the detector u_combiner has 1,668 of its 2,020 registers behind gates in
-the trial synthesis.
+In the detector, gating every enabled register (416 gates for 3,181 bits)
+took out the registers' hold multiplexers, and its placement then filled
+58.6% of its free core against 64% +- 2, in an outline that stays release
+1.2's. The detector's power was 10.6 mW against its target of 20 mW with
+those gates. Its gating is therefore kept to the SRAM wrappers' pin
+registers (53 gates for 410 bits), which leaves 65.5% at placement, and
+u_combiner keeps its multiplexers.
 
 The registers that load in every cycle (the transform's pipelines,
 u_cancel's products and sums, the ingress's input register) keep their
