@@ -289,21 +289,20 @@ The findings are listed in the following table.
        to scan_en instead, and with that connection the same proof ends
        EQUIVALENT.
      - medium
-     - Keep the inferred gates on scan_en, as the working tree's scan stage
-       does, and correct the power plan's section Scan shift. The RTL's own
-       gates keep scan_en or test_mode.
-     - none yet (the detector's proof with both connections, run for this
-       review)
+     - The scan stage joins the inferred gates' SE to scan_en (commit
+       1adaeae), and the power plan's section Scan shift says so. The RTL's
+       own gates keep scan_en or test_mode.
+     - equivalence of the layout netlists (``make equiv``) and the sign-off
+       command's equiv and rtl checks, with scan_en held low; scan shift of
+       every level
    * - P2
      - The mutant proof profile_rmw_address, listed as proved, can no longer
        be built. Its file list lacks cell_clock_gate, which sram_sp_256x64
        now instantiates, so the reference is refused. Its wrapper also
        leaves the new test_enable input of det_profile open.
      - medium
-     - Add rtl/cell_clock_gate.sv to the entry's files and tie test_enable
-       to 0 in the wrapper (func mode). Then rerun the proof and its failing
-       job.
-     - mutant proof profile_rmw_address (fails at the reference)
+     - Done in commit 5696cae. The proof ended EQUIVALENT in 5.0 s.
+     - mutant proof profile_rmw_address
    * - P3
      - Mutants that load the pin registers more often than needed survive
        both the bench and sram_gate_tb. These are addr_q and we_q loaded in
@@ -311,17 +310,18 @@ The findings are listed in the following table.
        every cycle. They change only power. Mutants that open the gate or
        load rdata in every cycle are caught by sram_gate_tb.
      - low
-     - Extend sram_gate_tb to check that the pin registers hold their value
-       between requests. The bench cannot see these mutants, because the
-       macro ignores its pins at edges that the gate stops.
-     - sram_gate_tb (two of the five mutants tried)
+     - sram_gate_tb checks that every pin register holds between its
+       requests (commit eae2c0b), and the three mutants fail it. The bench
+       cannot see them, because the macro ignores its pins at edges that the
+       gate stops.
+     - sram_gate_tb
    * - P4
      - The unit tests lane_tb (lane_rotator) and slice_profile_tb leave the
        new test_enable input open. Both pass in two-state simulation. In
        four-state simulation an open SE would make the gated clock x
        whenever ce_q is low (reasoned, not run).
      - low
-     - Tie test_enable to 0 in both instances.
+     - Tied to 0 in both (commit 5696cae).
      - lane_tb, slice_profile_tb
    * - P5
      - The power plan's counts are off. A slice has 19 SRAM gates rather
@@ -333,16 +333,16 @@ The findings are listed in the following table.
        their synthesis was not run for it. The gates' own area and power in
        the section Expected saving and cost scale with these counts.
      - low
-     - Take the counts and the gates' cost from a synthesis of the changed
-       RTL, and name that run in the plan.
-     - none yet (power reading after the clock tree)
+     - The plan's counts come from the synthesis of commit 5696cae, and
+       the detector's from its final scope (commit a17de22).
+     - run record Power recovery
    * - P6
      - The power plan resizes each SRAM gate to ICGx2 in LVT, but the clock
        tree stage uses ICGx3_ASAP7_75t_L.
      - low
-     - Make the plan and the clock tree stage name the same cell, and give
-       the reason for its drive.
-     - none yet
+     - The plan names ICGx3_ASAP7_75t_L, as the clock tree stage does, for
+       the 25 fF clock pin.
+     - sign-off clocks and electrical checks
    * - P7
      - The power plan gives the SRAM gate's enable a whole cycle less one
        clock-to-output. The gate's CLK is fed from the input net of the
@@ -353,10 +353,10 @@ The findings are listed in the following table.
        subtree behind their gate. Setup at the macro's pins shrinks by that
        amount, and hold gains it.
      - low
-     - No RTL change is needed. State both margins in the plan's section
-       Clock gating check, and read the gate enables and the macro pins in
-       the timing after the clock tree.
-     - none yet (no layout of the change was run)
+     - No RTL change. The plan's section Clock gating check states both
+       margins.
+     - sign-off slack check (gating and setup at the macro pins), run
+       record Power recovery
    * - P8
      - The SE of the gates is untimed. Sign-off holds scan_en and test_mode
        constant in both modes, so nothing times scan_en's fall before the
