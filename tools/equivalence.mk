@@ -38,7 +38,7 @@ define equiv_prove
 	@$(PYTHON) tools/equivalence_job.py job --level-dir $(equiv_dir_$(1)) --top prach_$(1) \
 	    --design $(DESIGN_DIR)/prach_$(1).json --reference $(equiv_dir_$(1))/equiv/$(2)/reference.v \
 	    --findings $(equiv_dir_$(1))/equiv/$(2)/findings.txt --netlist $(equiv_dir_$(1))/equiv/$(2)/candidate.v \
-	    --hints $(equiv_dir_$(1))/synth/hints --libs $(LIB_FILES) $(if $(4),--scan) \
+	    --hints $(or $(wildcard $(equiv_dir_$(1))/synth/hints),$(equiv_dir_$(1))/synth/stages) --libs $(LIB_FILES) $(if $(4),--scan) \
 	    --report $(equiv_dir_$(1))/equiv/$(2)/report.json --log $(equiv_dir_$(1))/equiv/$(2)/eqcheck.log \
 	    --threads $(THREADS) --wall $(EQUIV_WALL) > $(equiv_dir_$(1))/equiv/$(2)/job.yaml
 	@echo "equivalence prach_$(1) $(2): $(3)"

@@ -55,11 +55,14 @@ def write_job(args):
     reference = inside(level_dir, args.reference)
     netlist = inside(level_dir, args.netlist)
     hints = inside(level_dir, args.hints)
+    # A folder of synthesis stages alone (release 1.0's top) has no hints.lec
     needs = []
-    with open(os.path.join(args.hints, "hints.lec")) as hints_file:
-        for line in hints_file:
-            if line.startswith("# the job needs "):
-                needs.append(line[len("# the job needs "):].strip())
+    hints_file_path = os.path.join(args.hints, "hints.lec")
+    if os.path.exists(hints_file_path):
+        with open(hints_file_path) as hints_file:
+            for line in hints_file:
+                if line.startswith("# the job needs "):
+                    needs.append(line[len("# the job needs "):].strip())
     report = os.path.relpath(os.path.realpath(args.report), level_dir)
     log = os.path.relpath(os.path.realpath(args.log), level_dir)
 
