@@ -558,7 +558,9 @@ and rpt_data straight from flops), top_ring_hub (ring framing and forwarding at
 back for responses, and the configuration master) and top_reset (both reset
 synchronizers and the reset distribution). Synchronizers use the cell_sync2
 wrapper and clock gates the cell_clock_gate wrapper (ICG cells whose test
-enable is scan_en or test_mode).
+enable is scan_en or test_mode). The clock gates that synthesis puts on
+register enables in the partitions take scan_en as their test enable (power
+plan, section Scan shift).
 
 Memories
 ========
@@ -583,6 +585,13 @@ write into the old word, which the sign-off simulation corrects. A write and
 a read of one address of the register file in one cycle return the old word.
 Every macro has only a typical Liberty view, so its timing carries a 10%
 derate and every figure that rests on it is an estimate.
+
+Each wrapper puts its macro's clock pin behind a clock gate, which passes
+only the edge of an access: the gate's enable is the registered request,
+and the register file's read and write clocks have a gate each. The pin
+registers load only with a request, and the read data only in the cycle
+after an access, so between accesses a wrapper holds its last word where the
+macro's model gives x (power plan, measure 1).
 
 Clocks, resets and modes
 ========================
@@ -939,8 +948,8 @@ would stand 31 nm from the router's stub on the next signal pin, under the
 40 nm end-of-line spacing, and the SRAMs have no layout of their own to join
 the two. Each bar keeps the vias of the other straps that cross it.
 
-Every cell that drives a clock net (tree buffers and inverters, clock gates
-and the SRAM clock buffers) stands on an M5 strap pair with vias to both
+Every cell that drives a clock net (tree buffers and inverters, and clock
+gates, the SRAM clock gates among them) stands on an M5 strap pair with vias to both
 rails of its row, within 4 um across and 4.32 um up or down of where the
 tree builder put it, and two such cells on one pair keep a row between
 them. A leaf buffer draws up to 90 uA, and 1.5 um of rail between it and
