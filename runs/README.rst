@@ -57,8 +57,8 @@ Each run that decided something has a record in this folder: Detector
 outline, Slice outline and scan order, Slice at one lane, Top placement,
 Slice clock tree and global routing, Partitions routed, Top routed,
 Sign-off build, Top grid, Slice IR drop, Closure build, Final sign-off
-build, Release 1.0, Detector patch, Release 1.1, Power breakdown and
-Release 1.2. Power breakdown measures release 1.1's layouts and changes
+build, Release 1.0, Detector patch, Release 1.1, Power breakdown,
+Release 1.2 and Power recovery. Power breakdown measures release 1.1's layouts and changes
 nothing, and release 1.2 keeps those layouts, so neither adds a row. The
 areas of the rows from the slice's build with budgets and grid on are cell and macro areas with the
 partitions counted as blocks at the top, from the final stage's report. The
