@@ -15,10 +15,11 @@ stations of the partition buses in the channels between them, and the report
 queue, the register ring hub and the reset distribution below and east of
 the detector.
 
-The figures of this document come from the record build of release 1.2
-(run record Release 1.2): ``make signoff`` from an empty build folder on a
-clean checkout of commit 818fe32. Its layouts are those of release 1.1,
-that is release 1.0's slices and top with the patched detector. Every table
+The figures of this document come from the record build of release 1.3
+(run record Power recovery): ``make signoff`` from an empty build folder on
+a clean checkout of commit a17de22. Its slice and detector are laid out
+from release 1.3's RTL with gated SRAM and register clocks, on release
+1.2's pins, and its top is release 1.0's. Every table
 drawn from the layout, the constraints or the runs was written from that
 build by ``make integration-tables`` (section 9), and the comment at the
 head of each included file names its script and inputs. The sign-off

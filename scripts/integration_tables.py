@@ -443,10 +443,10 @@ def signoff_report(build, level):
     report = json.loads(read_text(path))
     need(report.get("name") == level, f"{path} is not the run of {level}")
     layout = build / level / "final.def"
-    # The detector's run also records the base's layout, the start of its
-    # frozen check
+    # A partition's run also records the layout of an earlier release, the
+    # start of its frozen check, which lies in a folder of its own
     recorded = [digest for name, digest in report.get("inputs", {}).items()
-                if name.endswith(f"/{level}/final.def") and "/base/" not in name]
+                if name.endswith(f"/{level}/final.def") and "/base/" not in name and "/release_" not in name]
     need(len(recorded) == 1, f"{path} records no single layout of {level}")
     need(layout.is_file() and sha256(layout) == recorded[0], f"{path} was not run on {layout} as it stands")
     return path, report
