@@ -96,3 +96,50 @@ tests, proofs, records and CI work:
 - The interface specification states that the short-slice field of an
   answer time-out is 0 when every slice still has a beat waiting, as the
   RTL gives.
+
+Release 1.3
+===========
+
+Release 1.3 is commit bfb9753 (run records Power recovery and Release
+1.3). It draws less power at the same speed, with every other target of
+release 1.2 held. The function at the ports is unchanged, and the
+testbench is release 1.2's.
+
+- Each SRAM macro's clock pin is behind a clock gate that passes only the
+  edge of an access, in all four SRAM wrappers, with separate gates for the
+  register file's read and write clocks. The wrappers' pin registers load
+  only with a request, and their read data only in the cycle after an
+  access. In shift every gate passes every edge.
+- Synthesis gates the clock of every register set of 8 bits or more that
+  the RTL loads under an enable, in the slice (688 gates for 5,302 bits)
+  and in the detector's SRAM wrappers (53 gates for 410 bits). The
+  registers on port paths keep their clocks. Gating the detector's other
+  registers would have left its placement at 58.6% utilization in its
+  frozen outline, so its power stays at 16.2 mW against the target of
+  20 mW.
+- The slice and the detector are laid out again from their RTL on release
+  1.2's floorplans, with the pins, pin order and outline of release 1.2's
+  routed partitions. The top keeps its layout, and its stream is merged
+  again with the new partitions.
+
+The following table gives the power at TT against release 1.2 (run record
+Power recovery).
+
+=========================  ============  ============  ========
+Figure                     Release 1.2   Release 1.3   Target
+=========================  ============  ============  ========
+Top, workload              741.2 mW      438.0 mW      470 mW
+Slice, workload            176.0 mW      103.4 mW      110 mW
+Detector, workload         28.8 mW       16.2 mW       20 mW
+Top, idle                  626.6 mW      269.8 mW      280 mW
+=========================  ============  ============  ========
+
+What the uplink controller and chip integration see:
+
+- No port, register or report changes.
+- The partitions' abstracts are release 1.2's. Their timing views change,
+  since the clock trees, the port registers' clocks and the repair buffers
+  are new: VIEW_CHANGES.
+- The power breakdown's own slack reading now equals the sign-off
+  command's within 0.03 ps on release 1.2's layouts. It had read the output
+  delays given against a reference pin from that pin's early arrival.
