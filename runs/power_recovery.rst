@@ -473,10 +473,12 @@ top          release 1.2   410.6        21.7         4.6          38.5
 top          record        410.6        21.7         4.6          38.5
 ===========  ============  ===========  ===========  ===========  ===========
 
-Against release 1.2 the partitions' slow timing views have a longer
-max_clock_tree_path, by 50.5 ps in the slice and 39.5 ps in the detector.
+Against release 1.2 the partitions' slow timing views (hand-off views of
+the release builds of commits c24cebc and bfb9753) have a longer
+max_clock_tree_path, by 50.5 ps in the slice and 26.9 ps in the detector.
 The slice's clock-to-output arcs moved by -7.9 to +37.9 ps (mean +11.0 ps)
-and its hold requirements by -38.0 to +59.8 ps. The top's layout was kept,
+and its hold requirements by -38.0 to +59.8 ps, the detector's by +0.3 to
++33.5 ps (mean +17.5 ps) and -7.1 to +40.7 ps. The top's layout was kept,
 since its sign-off slack and clocks checks pass with the new views (setup
 +21.6 ps and hold +5.9 ps in the record build, as in a development run
 before it).
