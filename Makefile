@@ -249,7 +249,10 @@ $(RELEASE_1_2_DIR)/built: $(RELEASE_1_2_DIR)/src/Makefile $(BASE_DIR)/built FORC
 	@touch $@
 
 release-1-2: $(RELEASE_1_2_DIR)/built
-.PHONY: release-1-2
+
+print-release-1-2-commit:
+	@echo $(RELEASE_1_2_COMMIT)
+.PHONY: release-1-2 print-release-1-2-commit
 
 # The top's stream, merged again with the partitions' streams
 $(top_dir)/gds.hash: $(top_dir)/final.def $(filter $(BUILD_ROOT)/%,$(gds_top)) $(call partition_views,.lef) FORCE

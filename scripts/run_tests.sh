@@ -70,14 +70,18 @@ lane_units() {
 # registers; then flat timing of the top with the partitions' parasitics. A
 # checkout without the release commits can't build them, and that fails.
 lane_layout() {
-    local base_commit
+    local base_commit release_commit
     base_commit=$(make --no-print-directory -s -f Makefile print-base-commit)
-    if git cat-file -e "$base_commit^{commit}" 2>/dev/null; then
-        step flow make -j"$jobs" ci
-        step flat_timing make flat-timing
-    else
+    release_commit=$(make --no-print-directory -s -f Makefile print-release-1-2-commit)
+    if ! git cat-file -e "$base_commit^{commit}" 2>/dev/null; then
         cannot_run flow "commit $base_commit (release 1.0) is not in this checkout's history, so the layouts can't be built: fetch the whole history"
         cannot_run flat_timing "no layouts to time (see flow)"
+    elif ! git cat-file -e "$release_commit^{commit}" 2>/dev/null; then
+        cannot_run flow "commit $release_commit (release 1.2) is not in this checkout's history, so the detector's frozen start can't be built: fetch the whole history"
+        cannot_run flat_timing "no layouts to time (see flow)"
+    else
+        step flow make -j"$jobs" ci
+        step flat_timing make flat-timing
     fi
 }
 
