@@ -137,9 +137,13 @@ Top, idle                  626.6 mW      269.8 mW      280 mW
 What the uplink controller and chip integration see:
 
 - No port, register or report changes.
-- The partitions' abstracts are release 1.2's. Their timing views change,
-  since the clock trees, the port registers' clocks and the repair buffers
-  are new: VIEW_CHANGES.
+- The partitions' abstracts are release 1.2's, equal by content. Their
+  streams, netlists, extractions, hand-off constraints and timing views
+  change, and so do the top's timing views and stream, which hold the
+  partitions. At the slow corner the slice's clock tree path is 50.5 ps
+  longer and the detector's 26.9 ps, and the clock-to-output arcs move by
+  -7.9 to +37.9 ps in the slice and +0.3 to +33.5 ps in the detector (run
+  record Release 1.3, section 3).
 - The power breakdown's own slack reading now equals the sign-off
   command's within 0.03 ps on release 1.2's layouts. It had read the output
   delays given against a reference pin from that pin's early arrival.

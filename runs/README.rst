@@ -51,6 +51,8 @@ top, final sign-off       final (RC)    +29.5     0         +10.4      33 tracks
 detector, patch on FIFO   patch (RC)    +6.5      0         +9.2       not run    0      not kept    79d5407
 detector, patch at input  patch (RC)    -48.5     -370.3    +9.0       not run    0      not kept    not recorded
 detector, patch 1.1       patch (RC)    +5.6      0         +9.0       not run    0      2,823       7df1dba
+slice, gated clocks 1.3   final (RC)    +4.8      0         +6.8       108 tracks 0      26,436      a17de22
+detector, gated SRAMs 1.3 final (RC)    -2.3      -11.4     +9.5       1 track    0      4,665       a17de22
 ========================  ============  ========  ========  =========  =========  =====  ==========  ===================
 
 Each run that decided something has a record in this folder: Detector
@@ -58,8 +60,11 @@ outline, Slice outline and scan order, Slice at one lane, Top placement,
 Slice clock tree and global routing, Partitions routed, Top routed,
 Sign-off build, Top grid, Slice IR drop, Closure build, Final sign-off
 build, Release 1.0, Detector patch, Release 1.1, Power breakdown,
-Release 1.2 and Power recovery. Power breakdown measures release 1.1's layouts and changes
-nothing, and release 1.2 keeps those layouts, so neither adds a row. The
+Release 1.2, Power recovery and Release 1.3. Power breakdown measures
+release 1.1's layouts and changes nothing, and release 1.2 keeps those
+layouts, so neither adds a row. The rows of release 1.3 are its record
+build. The detector's flow reading misses setup at ten output ports that
+sign-off reads at +15.8 ps or more (run record Power recovery, section 10). The
 areas of the rows from the slice's build with budgets and grid on are cell and macro areas with the
 partitions counted as blocks at the top, from the final stage's report. The
 rows of the sign-off build are the build of commit 4f22ece that the
