@@ -115,7 +115,12 @@ set scope {}
 if {[info exists env(GATING_SCOPE)]} {
     set scope [string trim $env(GATING_SCOPE)]
 }
-set_clock_gating -min_bits 8 -cells ICGx1_ASAP7_75t_R {*}$gating_options {*}$scope
+# CLOCK_GATING of 0 leaves a level's registers on their free clock
+if {![info exists env(CLOCK_GATING)] || $env(CLOCK_GATING)} {
+    set_clock_gating -min_bits 8 -cells ICGx1_ASAP7_75t_R {*}$gating_options {*}$scope
+} else {
+    puts "no clock gates inferred"
+}
 
 synthesize -effort medium -stages $out_dir/stages
 
