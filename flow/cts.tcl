@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/optimize.tcl
 source $::env(FLOW_DIR)/port_clock.tcl
 source $::env(FLOW_DIR)/straps.tcl
+source $::env(FLOW_DIR)/output_budgets.tcl
 
 set block [ord::get_db_block]
 
@@ -725,6 +726,7 @@ if {$level ne "prach_top"} {
 # second hold pass closes them with 2 ps and may take setup slack, which the
 # last setup pass wins back where the window allows.
 estimate_parasitics -placement
+convert_output_budgets $report_dir/cts_repair_port_delays.rpt
 repair_timing -setup -repair_tns 100 -setup_margin $::setup_margin
 repair_timing -hold -hold_margin 10
 repair_timing -hold -hold_margin 2 -allow_setup_violations
@@ -740,6 +742,7 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+convert_output_budgets $report_dir/cts_port_delays.rpt
 report_worst_slack -max -digits 1 > $report_dir/cts_wns.rpt
 report_tns -digits 1              >> $report_dir/cts_wns.rpt
 report_worst_slack -min -digits 1 >> $report_dir/cts_wns.rpt

@@ -5,6 +5,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/optimize.tcl
+source $::env(FLOW_DIR)/output_budgets.tcl
 
 set report_dir $level_dir/reports
 file mkdir $report_dir
@@ -26,6 +27,9 @@ proc extract_routed {spef} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 extract_routed $level_dir/eco_before.spef
+
+# Repair works on the output budgets as the sign-off timer counts them
+convert_output_budgets $report_dir/eco_before_port_delays.rpt
 report_worst_slack -max -digits 1 > $report_dir/eco_before.rpt
 report_tns -digits 1              >> $report_dir/eco_before.rpt
 report_worst_slack -min -digits 1 >> $report_dir/eco_before.rpt
@@ -57,7 +61,37 @@ with_test_ports_released {
     repair_design -slew_margin 10
 }
 repair_timing -setup -repair_tns 100 -setup_margin $::setup_margin
+
+# Hold repair also pads ends whose hold is met narrowly, and may resize a
+# port buffer for it: the buffer of sum1_data[47] went from a BUFx2 in LVT
+# to a BUFx4 in RVT with 13.6 ps of hold in hand, 16 ps slower, and the
+# detector's worst setup path fell to +0.4 ps. Input port buffers whose hold
+# slack is already above the margin keep their cells while it runs.
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [get_clocks -quiet [$bterm getName]]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set output [get_pins -quiet [get_full_name [get_cells [$inst getName]]]/Y]
+        if {[llength $output] && [get_property $output slack_min] > $hold_margin} {
+            lappend port_buffers $inst
+        }
+    }
+}
+foreach inst $port_buffers {
+    $inst setDoNotTouch 1
+}
 repair_timing -hold -hold_margin $hold_margin
+foreach inst $port_buffers {
+    $inst setDoNotTouch 0
+}
+puts "input port buffers held during hold repair: [llength $port_buffers]"
 repair_timing -setup -repair_tns 100 -setup_margin $::setup_margin
 with_test_ports_released {
     repair_design -slew_margin 10
@@ -197,6 +231,7 @@ set violations [drt::detailed_route_num_drvs]
 save_stage eco
 
 extract_routed $level_dir/eco.spef
+convert_output_budgets $report_dir/eco_port_delays.rpt
 report_worst_slack -max -digits 1 > $report_dir/eco_wns.rpt
 report_tns -digits 1              >> $report_dir/eco_wns.rpt
 report_worst_slack -min -digits 1 >> $report_dir/eco_wns.rpt

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/output_budgets.tcl
 
 set report_dir $level_dir/reports
 file mkdir $report_dir
@@ -40,6 +41,7 @@ write_spef $level_dir/final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $level_dir/final.spef
 }
+convert_output_budgets $report_dir/final_port_delays.rpt
 
 report_worst_slack -max -digits 1 > $report_dir/final_wns.rpt
 report_tns -digits 1              >> $report_dir/final_wns.rpt

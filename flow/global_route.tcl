@@ -5,6 +5,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/optimize.tcl
+source $::env(FLOW_DIR)/output_budgets.tcl
 
 set report_dir $level_dir/reports
 file mkdir $report_dir
@@ -37,6 +38,7 @@ global_route \
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing
+convert_output_budgets $report_dir/route_port_delays.rpt
 report_worst_slack -max -digits 1 > $report_dir/route_wns.rpt
 report_tns -digits 1              >> $report_dir/route_wns.rpt
 report_worst_slack -min -digits 1 >> $report_dir/route_wns.rpt

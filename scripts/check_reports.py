@@ -130,6 +130,54 @@ def check_routed(level_dir, stage, pending, failures, notes):
             failures.append(f"{slack_path.name}: {name} slack {slack:+.1f} ps")
 
 
+def check_port_delays(level_dir, stage, pending, failures, notes):
+    """Output budgets counted from the reference pins' own arrivals, with the
+    setup and hold slack of the output ports at each corner."""
+    level = level_dir.name
+    path = level_dir / "reports" / f"{stage}_port_delays.rpt"
+    key = f"{level}_port_delays"
+    if not path.exists() and key in pending:
+        notes.append(f"{key}: {path.name} is missing, listed in signoff/pending")
+        return
+    lines = read_lines(path, failures)
+    if lines is None:
+        return
+    count = None
+    slacks = {}
+    for line in lines:
+        text = line.strip()
+        if not text or re.fullmatch(r"clock\s+corner\s+early\s+late\s+reference pin", text):
+            continue
+        if re.fullmatch(r"\S+\s+\S+\s+-?[0-9.]+\s+-?[0-9.]+\s+\S+", text):
+            continue
+        match = re.fullmatch(r"output ports converted: (\d+)", text)
+        if match and count is None:
+            count = int(match.group(1))
+            continue
+        match = re.fullmatch(r"worst output (setup|hold) slack at (\w+): (-?[0-9.]+)", text)
+        if match and (match.group(1), match.group(2)) not in slacks:
+            slacks[(match.group(1), match.group(2))] = float(match.group(3))
+            continue
+        failures.append(f"{path.name}: line not understood: {line}")
+    if count is None:
+        failures.append(f"{path.name}: no line with the count of converted output ports")
+        return
+    if count == 0:
+        failures.append(f"{path.name}: no output budget with a reference pin after the tree")
+        return
+    for name in ("setup", "hold"):
+        if not any(kind == name for kind, _ in slacks):
+            failures.append(f"{path.name}: no output {name} slack")
+    for (name, corner), slack in sorted(slacks.items()):
+        if slack >= 0:
+            continue
+        key = f"{level}_{name}"
+        if key in pending:
+            notes.append(f"{key}: output {name} slack {slack:+.1f} ps at {corner}, listed in signoff/pending")
+        else:
+            failures.append(f"{path.name}: output {name} slack {slack:+.1f} ps at {corner}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level_dir", help="build folder of one level, holding its reports")
@@ -153,6 +201,7 @@ def main():
     if arguments.routed:
         pending = read_pending(Path(arguments.pending), failures)
         check_routed(level_dir, arguments.routed, pending, failures, notes)
+        check_port_delays(level_dir, arguments.routed, pending, failures, notes)
 
     for note in notes:
         print(f"PENDING: {note}")
