@@ -65,12 +65,23 @@ density_top      := 0.60
 blackboxes_top := prach_slice prach_detector
 
 # Instances whose registers synthesis may gate by their load enables, all
-# where empty. The detector gates only its SRAM wrappers' pin registers: its
-# power is within its target with its SRAM clocks gated, and gating its other
-# registers took out their hold multiplexers, which left 58.6% utilization at
-# placement in its frozen outline against 64% +- 2 (power plan, measure 3).
+# where empty. Gating takes out the registers' hold multiplexers, and the
+# detector's scope sets its utilization at placement in its frozen outline
+# (64% +- 2). With the spare islands (plan, Spare cells) it gates every unit
+# but the combiner, whose gating alone took 4 points out (power plan,
+# measure 3).
 gating_scope_slice    :=
-gating_scope_detector := u_profile.g_sram* u_kernel.u_sram
+gating_scope_detector := u_profile.g_sram* u_kernel.u_sram u_interp u_search u_noise u_regs u_ctrl u_cancel_tx
+
+# The top infers no clock gates: its registers are the bus stations'
+# pipelines and the report queue, which stand on port paths, and the top's
+# power is within its target without them (power plan, measure 3)
+clock_gating_slice    := 1
+clock_gating_detector := 1
+clock_gating_top      := 0
+
+# Spare islands of every level (plan, Spare cells)
+SPARE_PLAN := designs/spares.json
 
 PARTITIONS     := slice detector
 
@@ -121,12 +132,12 @@ ungated_$(1) := $$(wildcard $$(DESIGN_DIR)/$(module_$(1)).ungated)
 
 # Synthesis
 $$($(1)_dir)/synth.hash: FORCE
-	$$(call update_hash,$$(call design_files,$(module_$(1))) constraints/$(module_$(1)).func.sdc tools/synth.tcl $$(DESIGN_DIR)/$(module_$(1)).json $$(ungated_$(1)),$$(SYNTH_VERSION_LINE) $$(LIB_FILES) $$(blackboxes_$(1)) $$(gating_scope_$(1)))
+	$$(call update_hash,$$(call design_files,$(module_$(1))) constraints/$(module_$(1)).func.sdc tools/synth.tcl $$(DESIGN_DIR)/$(module_$(1)).json $$(ungated_$(1)),$$(SYNTH_VERSION_LINE) $$(LIB_FILES) $$(blackboxes_$(1)) $$(gating_scope_$(1))$$(if $$(filter 0,$$(clock_gating_$(1))), no-clock-gating))
 
 $$($(1)_netlist): $$($(1)_dir)/synth.hash
 	@mkdir -p $$($(1)_dir)/synth
 	@printf '%s\n' $$(call design_files,$(module_$(1))) > $$($(1)_dir)/synth/files.f
-	@LIB_FILES="$$(LIB_FILES)" LEF_FILES="$$(LEF_FILES)" BLACKBOXES="$$(blackboxes_$(1))" THREADS=$$(THREADS) GATING_EXCEPT=$$(ungated_$(1)) GATING_SCOPE="$$(gating_scope_$(1))" \
+	@LIB_FILES="$$(LIB_FILES)" LEF_FILES="$$(LEF_FILES)" BLACKBOXES="$$(blackboxes_$(1))" THREADS=$$(THREADS) GATING_EXCEPT=$$(ungated_$(1)) GATING_SCOPE="$$(gating_scope_$(1))" CLOCK_GATING=$$(clock_gating_$(1)) \
 	    $$(call SYNTHESIZE,$(module_$(1)),$$($(1)_dir)/synth/files.f,constraints/$(module_$(1)).func.sdc,$$($(1)_dir)/synth) \
 	    > $$($(1)_dir)/synth/synth.log 2>&1 || { tail -20 $$($(1)_dir)/synth/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $$($(1)_dir)/synth/synth.log
@@ -137,7 +148,7 @@ synth-$(1): $$($(1)_netlist)
 $(1)_environment = LEVEL=$(module_$(1)) LEVEL_DIR=$$($(1)_dir) KIT_DIR=$$(KIT_DIR) FLOW_DIR=$$(FLOW_DIR) \
     LEF_FILES="$$(lefs_$(1))" LIB_FILES="$$(libs_$(1))" NETLIST=$$($(1)_netlist) \
     SDC_FILE=constraints/$(module_$(1)).func.sdc PLACE_DENSITY=$$(density_$(1)) \
-    REPAIR_SETTINGS=$$(REPAIR_SETTINGS) CTS_SETTINGS=$$(CTS_SETTINGS)
+    REPAIR_SETTINGS=$$(REPAIR_SETTINGS) CTS_SETTINGS=$$(CTS_SETTINGS) SPARE_PLAN=$$(SPARE_PLAN)
 
 $$(eval $$(call stage_rules,$(1),floorplan,synth,floorplan.tcl))
 $$(eval $$(call stage_rules,$(1),macros,floorplan,macros_$(1).tcl))
@@ -145,12 +156,12 @@ $$(eval $$(call stage_rules,$(1),pins,macros,pins.tcl))
 $$(eval $$(call stage_rules,$(1),taps,pins,taps.tcl))
 $$(eval $$(call stage_rules,$(1),pdn,taps,pdn.tcl straps.tcl))
 $$(eval $$(call stage_rules,$(1),scan,pdn,scan.tcl))
-$$(eval $$(call stage_rules,$(1),place,scan,place.tcl scan.tcl optimize.tcl reports.tcl ../$$(REPAIR_SETTINGS)))
-$$(eval $$(call stage_rules,$(1),cts,place,cts.tcl optimize.tcl port_clock.tcl straps.tcl ../$$(REPAIR_SETTINGS) ../$$(CTS_SETTINGS)))
-$$(eval $$(call stage_rules,$(1),route,cts,global_route.tcl optimize.tcl))
+$$(eval $$(call stage_rules,$(1),place,scan,place.tcl scan.tcl spares.tcl optimize.tcl reports.tcl ../$$(REPAIR_SETTINGS) ../$$(SPARE_PLAN)))
+$$(eval $$(call stage_rules,$(1),cts,place,cts.tcl optimize.tcl port_clock.tcl straps.tcl output_budgets.tcl ../$$(REPAIR_SETTINGS) ../$$(CTS_SETTINGS)))
+$$(eval $$(call stage_rules,$(1),route,cts,global_route.tcl optimize.tcl output_budgets.tcl))
 $$(eval $$(call stage_rules,$(1),droute,route,detail_route.tcl optimize.tcl))
-$$(eval $$(call stage_rules,$(1),eco,droute,eco.tcl optimize.tcl ../$$(REPAIR_SETTINGS)))
-$$(eval $$(call stage_rules,$(1),final,eco,final.tcl))
+$$(eval $$(call stage_rules,$(1),eco,droute,eco.tcl optimize.tcl output_budgets.tcl ../$$(REPAIR_SETTINGS)))
+$$(eval $$(call stage_rules,$(1),final,eco,final.tcl output_budgets.tcl))
 
 # Stream of the final layout, cell and SRAM views merged by KLayout. The
 # top's stream takes in the partitions' streams, whose content joins its hash.
@@ -168,103 +179,83 @@ gds-$(1): $$($(1)_dir)/final.gds
 endef
 
 # ----------------------------------------------------------------------------
-# Base: the layouts of release 1.0
+# Start: the pins and outlines of release 1.3
 # ----------------------------------------------------------------------------
 
-# Release 1.1 patches the layouts of release 1.0 (README, Releases). They are
-# rebuilt here from this repository's own history: the files of the release
-# commit, taken by git archive, are built by that commit's own Makefile at
-# the release's thread count into $(BASE_DIR), from synthesis to the streams
-# and views of every level. Nothing of it is committed. A checkout without
-# that commit in its history fails here.
-BASE_COMMIT  := f4f9d8c62e5d80d48058ed2119bc5865862ccc16
-BASE_THREADS := 6
-BASE_DIR     := $(BUILD_ROOT)/base
-BASE_BUILD   := $(BASE_DIR)/src/build
+# Release 1.4 lays every level out again inside release 1.3's outlines and
+# with its pins, which the [frozen] tables compare with a start built here
+# from this repository's own history. The files of a release commit, taken
+# by git archive, are built by that commit's own Makefile at the release's
+# thread count, up to the power grid: the earliest stage that holds the
+# final pins and outline, and whose abstract equals the release's hand-off
+# abstract by content (start-check). Release 1.3's partitions are its own
+# layouts from RTL. Its top is release 1.0's layout, whose floorplan reads
+# release 1.0's partition views, so that commit's partitions are built in
+# full first. Nothing of it is committed, and a checkout without both
+# commits in its history fails here.
+START_THREADS := 6
 
-$(BASE_DIR)/src/Makefile:
-	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { echo "base: commit $(BASE_COMMIT) is not in this checkout's history"; exit 1; }
-	@rm -rf $(BASE_DIR)/src; mkdir -p $(BASE_DIR)/src
-	git archive --format=tar $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
+RELEASE_1_3_COMMIT := bfb975341ce757dd0bf9e713595c201ef1de0b97
+RELEASE_1_3_DIR    := $(BUILD_ROOT)/release_1_3
+RELEASE_1_3_BUILD  := $(RELEASE_1_3_DIR)/src/build
 
-# The release's own Makefile runs at every call and rebuilds only what its
-# content hashes ask for, which after the first build is nothing.
-$(BASE_DIR)/built: $(BASE_DIR)/src/Makefile FORCE
-	@echo "base: release 1.0 layouts at $(BASE_COMMIT)"
-	@$(MAKE) --no-print-directory -C $(BASE_DIR)/src THREADS=$(BASE_THREADS) -j2 gds-slice gds-detector views-slice views-detector
-	@$(MAKE) --no-print-directory -C $(BASE_DIR)/src THREADS=$(BASE_THREADS) gds-top
-	@touch $@
+BASE_COMMIT := f4f9d8c62e5d80d48058ed2119bc5865862ccc16
+BASE_DIR    := $(BUILD_ROOT)/base
+BASE_BUILD  := $(BASE_DIR)/src/build
 
-base: $(BASE_DIR)/built
-
-print-base-commit:
-	@echo $(BASE_COMMIT)
-
-# A level taken from the base: its synthesis folder, final database,
-# netlist and extraction, and, for a partition, its stream and views. A file
-# is copied only when its content differs.
-define base_level_rules
-$(1)_dir     := $(BUILD_ROOT)/$(module_$(1))
-$(1)_netlist := $$($(1)_dir)/synth/$(module_$(1)).v
-base_files_$(1) := final.def final.v final.spef final.hash $(2)
-$(1)_environment = LEVEL=$(module_$(1)) LEVEL_DIR=$$($(1)_dir) KIT_DIR=$$(KIT_DIR) FLOW_DIR=$$(FLOW_DIR) \
-    LEF_FILES="$$(lefs_$(1))" LIB_FILES="$$(libs_$(1))" NETLIST=$$($(1)_netlist) \
-    SDC_FILE=constraints/$(module_$(1)).func.sdc PLACE_DENSITY=$$(density_$(1)) \
-    REPAIR_SETTINGS=$$(REPAIR_SETTINGS) CTS_SETTINGS=$$(CTS_SETTINGS)
-
-$$($(1)_netlist): $$(BASE_DIR)/built
-	@mkdir -p $$(@D)
-	@rsync -a --checksum --delete $$(BASE_BUILD)/$(module_$(1))/synth/ $$(@D)/
-
-$$($(1)_dir)/final.odb: $$(BASE_DIR)/built
-	@set -e; for file in final.odb $$(base_files_$(1)); do mkdir -p $$$$(dirname $$(@D)/$$$$file); \
-	    cmp -s $$(BASE_BUILD)/$(module_$(1))/$$$$file $$(@D)/$$$$file || cp -p $$(BASE_BUILD)/$(module_$(1))/$$$$file $$(@D)/$$$$file; \
-	done
-
-$$(addprefix $$($(1)_dir)/,$$(filter-out final.v final.spef,$$(base_files_$(1)))): $$($(1)_dir)/final.odb
-	@test -f $$@ || { echo "$$@ was not copied from the base"; exit 1; }
-
-synth-$(1): $$($(1)_netlist)
-.PHONY: synth-$(1)
+# $(1) folder, $(2) commit, $(3) name
+define release_source
+$(1)/src/Makefile:
+	@git cat-file -e $(2)^{commit} 2>/dev/null || { echo "$(3): commit $(2) is not in this checkout's history"; exit 1; }
+	@rm -rf $(1)/src; mkdir -p $(1)/src
+	git archive --format=tar $(2) | tar -x -C $(1)/src
 endef
+$(eval $(call release_source,$(RELEASE_1_3_DIR),$(RELEASE_1_3_COMMIT),release 1.3))
+$(eval $(call release_source,$(BASE_DIR),$(BASE_COMMIT),release 1.0))
 
-$(eval $(call base_level_rules,top))
-
-# Release 1.2, whose routed partitions the [frozen] tables of release 1.3
-# compare with. Its slice is the base's. Its detector is release 1.1's
-# patch on the base, built here by the release's own Makefile from the files
-# of its commit, on the base above.
-RELEASE_1_2_COMMIT := c24cebc641cbf8def389f839d99b5cb03c7ab3a3
-RELEASE_1_2_DIR    := $(BUILD_ROOT)/release_1_2
-
-$(RELEASE_1_2_DIR)/src/Makefile:
-	@git cat-file -e $(RELEASE_1_2_COMMIT)^{commit} 2>/dev/null || { echo "release 1.2: commit $(RELEASE_1_2_COMMIT) is not in this checkout's history"; exit 1; }
-	@rm -rf $(RELEASE_1_2_DIR)/src; mkdir -p $(RELEASE_1_2_DIR)/src
-	git archive --format=tar $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2_DIR)/src
-
-$(RELEASE_1_2_DIR)/built: $(RELEASE_1_2_DIR)/src/Makefile $(BASE_DIR)/built FORCE
-	@echo "release 1.2: detector at $(RELEASE_1_2_COMMIT)"
-	@$(MAKE) --no-print-directory -C $(RELEASE_1_2_DIR)/src THREADS=$(BASE_THREADS) BASE_DIR=$(abspath $(BASE_DIR)) \
-	    synth-detector build/prach_detector/final.odb
+# A release's own Makefile runs at every call and rebuilds only what its
+# content hashes ask for, which after the first build is nothing
+$(RELEASE_1_3_DIR)/built: $(RELEASE_1_3_DIR)/src/Makefile FORCE
+	@echo "start: release 1.3's partitions at $(RELEASE_1_3_COMMIT)"
+	@$(MAKE) --no-print-directory -C $(RELEASE_1_3_DIR)/src THREADS=$(START_THREADS) -j2 pdn-slice pdn-detector
 	@touch $@
 
-release-1-2: $(RELEASE_1_2_DIR)/built
+$(BASE_DIR)/built: $(BASE_DIR)/src/Makefile FORCE
+	@echo "start: release 1.3's top, release 1.0's layout at $(BASE_COMMIT)"
+	@$(MAKE) --no-print-directory -C $(BASE_DIR)/src THREADS=$(START_THREADS) -j2 views-slice views-detector
+	@$(MAKE) --no-print-directory -C $(BASE_DIR)/src THREADS=$(START_THREADS) pdn-top
+	@touch $@
 
-print-release-1-2-commit:
-	@echo $(RELEASE_1_2_COMMIT)
-.PHONY: release-1-2 print-release-1-2-commit
+start: $(RELEASE_1_3_DIR)/built $(BASE_DIR)/built
 
-# The top's stream, merged again with the partitions' streams
-$(top_dir)/gds.hash: $(top_dir)/final.def $(filter $(BUILD_ROOT)/%,$(gds_top)) $(call partition_views,.lef) FORCE
-	$(call update_hash,$(top_dir)/final.def $(FLOW_DIR)/merge_gds.py $(filter $(BUILD_ROOT)/%,$(gds_top)),$(lefs_top) $(gds_top) $(GDS_ALLOW_EMPTY))
+print-start-commits:
+	@echo $(RELEASE_1_3_COMMIT) $(BASE_COMMIT)
 
-$(top_dir)/final.gds: $(top_dir)/gds.hash $(top_dir)/final.def
-	@echo "gds prach_top"
-	@$(KLAYOUT_PYTHON) $(FLOW_DIR)/merge_gds.py --def $(top_dir)/final.def --out $@ \
-	    --lefs $(lefs_top) --gds $(gds_top) --allow-empty '$(GDS_ALLOW_EMPTY)' \
-	    > $(top_dir)/gds.log 2>&1 || { tail -20 $(top_dir)/gds.log; exit 1; }
+start_db_slice     := $(RELEASE_1_3_BUILD)/prach_slice/pdn.odb
+start_db_detector  := $(RELEASE_1_3_BUILD)/prach_detector/pdn.odb
+start_db_top       := $(BASE_BUILD)/prach_top/pdn.odb
+start_lefs_slice    := $(LEF_FILES)
+start_lefs_detector := $(LEF_FILES)
+start_lefs_top      := $(LEF_FILES) $(BASE_BUILD)/prach_slice/views/prach_slice.lef $(BASE_BUILD)/prach_detector/views/prach_detector.lef
 
-gds-top: $(top_dir)/final.gds
+# SHA-256 of release 1.3's hand-off abstracts (its release notes). The
+# abstract of each start, written as the hand-off writes it, must equal them.
+release_1_3_lef_slice    := a416195a940498c864186c82096b95b5e3a17f4af77859bc8146daa77366c311
+release_1_3_lef_detector := 564e2ca08a8e6fea2f9c3b5db0d35f7dc23e9fd611345464dbb3435c0cc76a38
+release_1_3_lef_top      := ffa56343cd4f2d8ebbeffa705fa65876d0d377bc56b21f02eb825f98f69044ef
+
+START_CHECK_DIR := $(BUILD_ROOT)/start_check
+start-check: start
+	@mkdir -p $(START_CHECK_DIR); status=0; \
+	$(foreach level,$(LEVELS),LEF_FILES="$(start_lefs_$(level))" IN_DB=$(start_db_$(level)) \
+	    ABSTRACT_OUT=$(START_CHECK_DIR)/$(module_$(level)).lef \
+	    $(call PLACE_ROUTE,scripts/start_abstract.tcl,$(START_CHECK_DIR)/$(module_$(level)).log) > /dev/null || status=1; \
+	    if echo "$(release_1_3_lef_$(level))  $(START_CHECK_DIR)/$(module_$(level)).lef" | sha256sum --check --status; then \
+	        echo "PASS  the start of $(module_$(level)) has release 1.3's abstract"; \
+	    else echo "FAIL  the start's abstract of $(module_$(level)) differs from release 1.3's"; status=1; fi;) \
+	exit $$status
+
+.PHONY: start start-check print-start-commits
 
 # The bench's answer fault runs and answer waits, which read and force the
 # detector's ports inside the design and so stand outside the sign-off
@@ -277,16 +268,6 @@ unit-tests:
 	VERILATE="$(VERILATE)" bash scripts/unit_tests.sh
 
 .PHONY: answer-runs unit-tests
-
-# The top's layout, netlist and extraction are the base's byte for byte.
-# TOP_REFERENCE names another folder to compare with.
-TOP_REFERENCE ?= $(BASE_BUILD)/prach_top
-top-unchanged: $(top_dir)/final.odb $(top_netlist)
-	@set -e; for file in final.def final.v final.spef synth/prach_top.v; do \
-	    cmp -s $(TOP_REFERENCE)/$$file $(top_dir)/$$file \
-	        || { echo "FAIL  $(top_dir)/$$file differs from $(TOP_REFERENCE)/$$file"; exit 1; }; \
-	done; echo "PASS  the top's DEF, netlists and extraction equal release 1.0's"
-.PHONY: base print-base-commit gds-top top-unchanged
 
 # Views of a placed partition, one session for each corner
 define view_rules
@@ -319,16 +300,13 @@ $(2)-$(1): $$($(1)_dir)/$(2).odb
 .PHONY: $(2)-$(1)
 endef
 
-# Release 1.3 lays out the slice and the detector from their RTL, on the
-# floorplans of release 1.2 and with its pins. The top is release 1.0's
-# layout, taken from the base without a change, and its stream is merged
-# again with the new partitions' streams.
-FLOW_LEVELS := slice detector
-BASE_LEVELS := top
+# Every level is laid out from its RTL, inside release 1.3's outlines and
+# with its pins
+FLOW_LEVELS := slice detector top
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
-$(foreach level,$(filter $(FLOW_LEVELS),$(PARTITIONS)),$(eval $(call view_rules,$(level))))
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 
 .PHONY: $(addprefix synth-,$(FLOW_LEVELS))
 
@@ -336,11 +314,7 @@ $(foreach level,$(filter $(FLOW_LEVELS),$(PARTITIONS)),$(eval $(call view_rules,
 # Checks
 # ----------------------------------------------------------------------------
 
-# Folder of each level's placed and routed stages: the base's for the top,
-# and the partitions' own
-stage_dir_slice    := $(slice_dir)
-stage_dir_top      := $(BASE_BUILD)/prach_top
-stage_dir_detector := $(detector_dir)
+# Placed and routed stages of each level
 placed_slice       := place
 placed_top         := place
 placed_detector    := place
@@ -351,34 +325,38 @@ routed_detector    := eco
 # The project's own checks on a placed level, and the verdicts of the
 # placement reports on constraints, macros and supplies
 $(addprefix check-,$(LEVELS)): check-%: $(BUILD_ROOT)/prach_%/final.odb
-	$(PYTHON) scripts/slvt_share.py $(stage_dir_$*)/$(placed_$*).def
-	CHECK_DB=$(stage_dir_$*)/$(placed_$*).odb LEVEL=prach_$* UTILIZATION_RECORD=$(if $(filter patch,$(placed_$*)),1,0) \
+	$(PYTHON) scripts/slvt_share.py $(BUILD_ROOT)/prach_$*/$(placed_$*).def
+	CHECK_DB=$(BUILD_ROOT)/prach_$*/$(placed_$*).odb LEVEL=prach_$* UTILIZATION_RECORD=0 SPARE_PLAN=$(SPARE_PLAN) \
 	    $(call PLACE_ROUTE,scripts/conformance.tcl,$(BUILD_ROOT)/prach_$*/check_conformance.log)
-	$(if $(filter patch,$(placed_$*)),CHECK_DB=$(BASE_BUILD)/prach_$*/place.odb LEVEL=prach_$* \
-	    $(call PLACE_ROUTE,scripts/utilization.tcl,$(BUILD_ROOT)/prach_$*/check_utilization.log))
-	$(PYTHON) scripts/check_reports.py $(stage_dir_$*) --placed $(placed_$*)
+	$(PYTHON) scripts/check_reports.py $(BUILD_ROOT)/prach_$* --placed $(placed_$*)
 
 # Constraints and taps of a placed level, as sign-off judges them early
-$(addprefix early-,$(LEVELS)): early-%: $(BUILD_ROOT)/prach_%/final.odb $(RELEASE_1_2_DIR)/built
-	signoff run signoff/prach_$*.toml -D build=$(BUILD_ROOT) --early $(stage_dir_$*)/$(placed_$*).def \
+$(addprefix early-,$(LEVELS)): early-%: $(BUILD_ROOT)/prach_%/final.odb start
+	signoff run signoff/prach_$*.toml -D build=$(BUILD_ROOT) --early $(BUILD_ROOT)/prach_$*/$(placed_$*).def \
 	    --out $(BUILD_ROOT)/signoff/early_$*
 
 # Router markers and slack of a routed level after its timing repair on
 # extracted parasitics. Misses fail unless signoff/pending lists them.
 $(addprefix routed-check-,$(LEVELS)): routed-check-%: $(BUILD_ROOT)/prach_%/final.odb
-	$(PYTHON) scripts/check_reports.py --placed $(placed_$*) --routed $(routed_$*) $(stage_dir_$*)
+	$(PYTHON) scripts/check_reports.py --placed $(placed_$*) --routed $(routed_$*) $(BUILD_ROOT)/prach_$*
 
-# Every level to its final layout (the base's, and the detector's patch on
-# it), with the placement checks, the early sign-off run, the routed
-# verdicts (router markers and slack, failing unless signoff/pending lists
-# them), the equivalence proofs and the scan shift. Run it with -j 2.
-ci: ci-slice ci-detector ci-top ungated-check
+# Spare cells of a routed level, cell by cell, against the placed level:
+# none used, moved or resized by a later stage
+$(addprefix spares-kept-,$(LEVELS)): spares-kept-%: $(BUILD_ROOT)/prach_%/final.odb
+	$(PYTHON) scripts/spares_kept.py --placed $(BUILD_ROOT)/prach_$*/$(placed_$*).def --final $(BUILD_ROOT)/prach_$*/final.def
+
+.PHONY: $(addprefix spares-kept-,$(LEVELS))
+
+# Every level to its final layout, with the placement checks, the early
+# sign-off run, the routed verdicts (router markers and slack, failing
+# unless signoff/pending lists them), the spare islands against their
+# placement, the equivalence proofs and the scan shift; and the start of the
+# [frozen] tables against release 1.3's abstracts. Run it with -j 2.
+ci: ci-slice ci-detector ci-top ungated-check start-check
 	@echo "ci: every level built and checked"
 
-ci-%: check-% early-% routed-check-% equiv-% scan-sim-%
+ci-%: check-% early-% routed-check-% spares-kept-% equiv-% scan-sim-%
 	@echo "ci-$*: passed"
-
-ci-top: top-unchanged
 
 .PHONY: ci
 
@@ -418,13 +396,13 @@ ungated-lists ungated-check: $(slice_netlist) $(detector_netlist)
 # options such as --record or -j to the command.
 SIGNOFF_DIR   := $(BUILD_ROOT)/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := answer-runs unit-tests ungated-check top-unchanged equiv scan-sim-slice scan-sim-detector scan-sim-top flat-timing ir-slice ir-detector ir-top bump-sources
+SIGNOFF_STEPS := answer-runs unit-tests ungated-check start-check spares-kept-slice spares-kept-detector spares-kept-top equiv scan-sim-slice scan-sim-detector scan-sim-top flat-timing ir-slice ir-detector ir-top bump-sources
 signoff_level = signoff run signoff/prach_$(1).toml -D build=$(BUILD_ROOT) $(SIGNOFF_FLAGS) \
     --out $(SIGNOFF_DIR)/prach_$(1) > $(SIGNOFF_DIR)/prach_$(1).out 2>&1
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
-	$(MAKE) --no-print-directory -j2 gds-slice gds-detector views-slice views-detector synth-slice synth-top
-	$(MAKE) --no-print-directory gds-top release-1-2
+	$(MAKE) --no-print-directory -j2 gds-slice gds-detector views-slice views-detector start
+	$(MAKE) --no-print-directory gds-top
 	@status=0; \
 	{ $(MAKE) --no-print-directory own-checks; } & own=$$!; \
 	{ $(call signoff_level,detector); } & detector=$$!; \
@@ -456,6 +434,15 @@ picture-%: $(BUILD_ROOT)/prach_%/$(PICTURE_STAGE).odb
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(lefs_$*)" PICTURE_DEF=$(BUILD_ROOT)/prach_$*/$(PICTURE_STAGE).def \
 	    PICTURE_PNG=$(BUILD_ROOT)/prach_$*/$(PICTURE_STAGE).png PICTURE_RESOLUTION=0.1 \
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD_ROOT)/prach_$*/picture.log 2>&1
+
+# The same over the die alone, with a frame drawn round each spare island
+spare-picture-%: $(BUILD_ROOT)/prach_%/$(PICTURE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(lefs_$*)" PICTURE_DEF=$(BUILD_ROOT)/prach_$*/$(PICTURE_STAGE).def \
+	    PICTURE_PNG=$(BUILD_ROOT)/prach_$*/$(PICTURE_STAGE)_die.png PICTURE_RESOLUTION=0.1 \
+	    PICTURE_AREA="$$($(PYTHON) scripts/mark_spares.py --die $(BUILD_ROOT)/prach_$*/$(PICTURE_STAGE).def)" \
+	    openroad -no_splash -exit flow/picture.tcl > $(BUILD_ROOT)/prach_$*/picture.log 2>&1
+	$(PYTHON) scripts/mark_spares.py --def $(BUILD_ROOT)/prach_$*/$(PICTURE_STAGE).def --resolution 0.1 \
+	    --picture $(BUILD_ROOT)/prach_$*/$(PICTURE_STAGE)_die.png --out $(BUILD_ROOT)/prach_$*/$(PICTURE_STAGE)_spares.png
 
 # ----------------------------------------------------------------------------
 # Scan shift, flat timing and IR drop

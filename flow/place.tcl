@@ -6,6 +6,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/optimize.tcl
+source $::env(FLOW_DIR)/spares.tcl
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -18,6 +19,13 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 # ----------------------------------------------------------------------------
 
 stitch_scan_chains
+
+# ----------------------------------------------------------------------------
+# Spare islands
+# ----------------------------------------------------------------------------
+
+# Spares come after the chains, which they stay out of
+insert_spare_islands $::env(SPARE_PLAN)
 
 # ----------------------------------------------------------------------------
 # Repair and legalization

@@ -63,21 +63,20 @@ lane_units() {
     step unit_tests make --no-print-directory unit-tests THREADS="$sim_cores"
 }
 
-# The layouts: the partitions from their RTL, and the top of release 1.0
-# and release 1.2's detector, rebuilt from this repository's history, with
-# the early sign-off run, the project's layout checks, the routed verdicts,
-# the equivalence proofs, the scan shift and the lists of ungated port
-# registers; then flat timing of the top with the partitions' parasitics. A
-# checkout without the release commits can't build them, and that fails.
+# The layouts of every level from their RTL, and the start of the [frozen]
+# tables, rebuilt from this repository's history (release 1.3's partitions
+# and release 1.0's top), with the early sign-off run, the project's layout
+# checks, the routed verdicts, the spare islands, the equivalence proofs,
+# the scan shift and the lists of ungated port registers; then flat timing
+# of the top with the partitions' parasitics. A checkout without the release
+# commits can't build the start, and that fails.
 lane_layout() {
-    local base_commit release_commit
-    base_commit=$(make --no-print-directory -s -f Makefile print-base-commit)
-    release_commit=$(make --no-print-directory -s -f Makefile print-release-1-2-commit)
-    if ! git cat-file -e "$base_commit^{commit}" 2>/dev/null; then
-        cannot_run flow "commit $base_commit (release 1.0) is not in this checkout's history, so the layouts can't be built: fetch the whole history"
-        cannot_run flat_timing "no layouts to time (see flow)"
-    elif ! git cat-file -e "$release_commit^{commit}" 2>/dev/null; then
-        cannot_run flow "commit $release_commit (release 1.2) is not in this checkout's history, so the detector's frozen start can't be built: fetch the whole history"
+    local commit missing=""
+    for commit in $(make --no-print-directory -s -f Makefile print-start-commits); do
+        git cat-file -e "$commit^{commit}" 2>/dev/null || missing="$missing $commit"
+    done
+    if [ -n "$missing" ]; then
+        cannot_run flow "commits$missing (releases 1.3 and 1.0) are not all in this checkout's history, so the start of the frozen tables can't be built: fetch the whole history"
         cannot_run flat_timing "no layouts to time (see flow)"
     else
         step flow make -j"$jobs" ci

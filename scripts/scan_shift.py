@@ -25,6 +25,8 @@ CLOCK_GATE = re.compile(r"^ICG")
 SCAN_FLOP = re.compile(r"^SDF")
 FLOP = re.compile(r"^(SDF|DFF)")
 PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+SPARE_FLOP = re.compile(r"^spare_\d+_sdfh_\d+$")
+TIE_LOW = re.compile(r"^TIELO")
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|SL)$")
 FIRST_STAGE = re.compile(r"(^|\.)first_stage(\[|\$|$)")
 
@@ -556,8 +558,23 @@ def trace_level(design):
             if flop in owner:
                 chain.problems.append(f"shares {full_name(*flop)} with chain {owner[flop]}")
             owner.setdefault(flop, chain.index)
-    orphans = [flop for flop in design.scan_flops() if flop not in owner]
+    orphans = [flop for flop in design.scan_flops() if flop not in owner and not spare_flop(design, flop)]
     return chains, orphans
+
+
+# Spare flops stay off the chains with D, SE and SI on a tie-low cell
+def spare_flop(design, flop):
+    scope, name = flop
+    if not SPARE_FLOP.match(name):
+        return False
+    for pin in ("D", "SE", "SI"):
+        net = design.pin_net(scope, name, pin)
+        if net is None:
+            return False
+        found = design.source(scope, net)
+        if found[0] != "cell" or not TIE_LOW.match(found[3]):
+            return False
+    return True
 
 
 # ----------------------------------------------------------------------------

@@ -15,18 +15,20 @@ def   = "$build/prach_slice/final.def"
 gds   = "$build/prach_slice/final.gds"
 
 # ----------------------------------------------------------------------------
-# Pins of release 1.2
+# Pins of release 1.3
 # ----------------------------------------------------------------------------
 
-# Release 1.3 lays the slice out again from its RTL on release 1.2's
-# floorplan. Its pins, their order and its outline stay those of release
-# 1.2's routed slice, so the top's routes to them stay valid.
+# Release 1.4 lays the slice out again from its RTL, with spare islands, on
+# release 1.3's floorplan. Its pins, their order and its outline stay those
+# of release 1.3, so the top's routes to them stay valid. The start is release 1.3's
+# slice rebuilt from history up to its power grid (make start), whose
+# abstract equals release 1.3's hand-off abstract (make start-check).
 [frozen]
-start  = "$build/base/src/build/prach_slice/final.def"
+start  = "$build/release_1_3/src/build/prach_slice/pdn.def"
 keep   = ["pins", "pin_order", "outline"]
-reason = """The slice of release 1.3 is laid out again with gated SRAM and
-register clocks (power plan), inside the top of release 1.0, whose routes
-end on the slice's pins. Placement, routing and the clock tree change."""
+reason = """The slice of release 1.4 is laid out again with spare cells (plan,
+Spare cells) for metal-only changes. Placement, routing and the clock tree
+change; chip integration keeps release 1.3's abstract."""
 
 # ----------------------------------------------------------------------------
 # Power
