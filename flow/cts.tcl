@@ -726,7 +726,7 @@ if {$level ne "prach_top"} {
 # second hold pass closes them with 2 ps and may take setup slack, which the
 # last setup pass wins back where the window allows.
 estimate_parasitics -placement
-convert_output_budgets $report_dir/cts_repair_port_delays.rpt
+convert_output_budgets $report_dir/cts_repair_port_delays.rpt repair
 repair_timing -setup -repair_tns 100 -setup_margin $::setup_margin
 repair_timing -hold -hold_margin 10
 repair_timing -hold -hold_margin 2 -allow_setup_violations

@@ -29,7 +29,7 @@ read_sdc $::env(SDC_FILE)
 extract_routed $level_dir/eco_before.spef
 
 # Repair works on the output budgets as the sign-off timer counts them
-convert_output_budgets $report_dir/eco_before_port_delays.rpt
+convert_output_budgets $report_dir/eco_before_port_delays.rpt repair
 report_worst_slack -max -digits 1 > $report_dir/eco_before.rpt
 report_tns -digits 1              >> $report_dir/eco_before.rpt
 report_worst_slack -min -digits 1 >> $report_dir/eco_before.rpt

@@ -189,8 +189,20 @@ proc output_budgets::worst {side scene ports} {
     return $worst
 }
 
-proc convert_output_budgets {report_file} {
+# Repair at the top keeps the timer's own reading. The top's registers are
+# the reference there, and they arrive about 110 ps after the partitions'
+# registers, whose mean sets the reference in flat timing. Converted, hold
+# repair padded the top's scan_out and rpt_data paths against the later
+# reference with some 600 more hold buffers, and flat timing then missed
+# setup there by 41.7 ps. Its reports still read the ports as sign-off does.
+proc convert_output_budgets {report_file {purpose report}} {
     upvar #0 ::output_budgets::budgets budgets
+    if {$purpose eq "repair" && $::level eq "prach_top"} {
+        set channel [open $report_file w]
+        puts $channel "the top's repair reads its output budgets from the timer's own reference"
+        close $channel
+        return
+    }
     if {![dict size $budgets]} {
         set budgets [::output_budgets::collect]
     }

@@ -216,9 +216,13 @@ proc insert_spare_islands {plan_path} {
     }
     set half_width [expr {ceil($width / 2.0 / 0.054) * 0.054 + 0.216}]
 
-    set clock_net [[$block findBTerm clk] getNet]
+    # Spare flops at the top are on ring_clk: on clk they would join the
+    # registers whose mean arrival the chip's port budgets count from, and
+    # move it (plan, Spare cells)
+    set clock_port [expr {$::level eq "prach_top" ? "ring_clk" : "clk"}]
+    set clock_net [[$block findBTerm $clock_port] getNet]
     if {$clock_net eq "NULL"} {
-        error "no net on the clock port clk"
+        error "no net on the clock port $clock_port"
     }
     set keepouts [spare_keepouts]
     set rows [row_boxes]
@@ -292,7 +296,8 @@ proc insert_spare_islands {plan_path} {
 }
 
 # One island: its cells side by side over two rows, every input on the
-# island's tie cell, each flop's clock on the level's clock, outputs open.
+# island's tie cell, each flop's clock on the level's spare clock, outputs
+# open.
 # The cells are fixed where they are created, clear of taps, so that the
 # legalizer moves the logic around them and no later stage moves them.
 proc place_spare_island {island masters tie_master x0 y0 row_width clock_net} {

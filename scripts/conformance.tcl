@@ -872,8 +872,10 @@ if {[llength $plan]} {
                         lappend wrong_pins "the spare output $pin is on $net_name"
                     }
                 } elseif {$sequential && ([$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK")} {
-                    if {$net eq "NULL" || [clock_tree_port $net] ne "clk"} {
-                        lappend wrong_pins "$pin is on $net_name, not on the tree of clk"
+                    # The top's spare flops are on ring_clk
+                    set spare_clock [expr {$level eq "prach_top" ? "ring_clk" : "clk"}]
+                    if {$net eq "NULL" || [clock_tree_port $net] ne $spare_clock} {
+                        lappend wrong_pins "$pin is on $net_name, not on the tree of $spare_clock"
                     }
                 } elseif {$net eq "NULL" || [$net getName] ne $tie_name} {
                     lappend wrong_pins "the spare input $pin is on $net_name, not $tie_name"

@@ -75,7 +75,8 @@ def read_def(path):
         connections = CONNECTION.findall(words[2]) if len(words) > 2 else []
         if len(words) > 2 and len(connections) != words[2].count("("):
             raise DefError("%s: unparsed connections of net %s" % (path, net))
-        if re.search(r"(?:^|\s)USE\s+CLOCK\b", options) or ("PIN", "clk") in connections:
+        if re.search(r"(?:^|\s)USE\s+CLOCK\b", options) or ("PIN", "clk") in connections \
+                or ("PIN", "ring_clk") in connections:
             clock_nets.add(net)
         nets[net] = connections
         for instance, pin in connections:
