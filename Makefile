@@ -340,6 +340,30 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD_ROOT)/prach_%/final.odb start
 $(addprefix routed-check-,$(LEVELS)): routed-check-%: $(BUILD_ROOT)/prach_%/final.odb
 	$(PYTHON) scripts/check_reports.py --placed $(placed_$*) --routed $(routed_$*) $(BUILD_ROOT)/prach_$*
 
+# The routed check must fail on the detector's routed layout when the
+# budget of its sum inputs is made 5 ps tighter. The ECO stage's reports are
+# written again from its database and extraction, with no repair, once with
+# the constraints as they are, which must pass, and once with that budget.
+TIGHT_DIR := $(BUILD_ROOT)/tight
+retime_detector = $(detector_environment) LEVEL_DIR=$(TIGHT_DIR)/$(1)/prach_detector STAGE=eco IN_DB=$(detector_dir)/eco.odb \
+    SDC_FILE=$(TIGHT_DIR)/$(1).sdc SPEF_FILE=$(detector_dir)/eco.spef FAST_LIB_FILES="$(fast_libs_detector)" \
+    $(call PLACE_ROUTE,scripts/retime_routed.tcl,$(TIGHT_DIR)/$(1).log) > /dev/null
+
+routed-check-bad: $(detector_dir)/final.odb
+	@rm -rf $(TIGHT_DIR); mkdir -p $(TIGHT_DIR)/as_given/prach_detector $(TIGHT_DIR)/tighter/prach_detector
+	cp constraints/prach_detector.func.sdc $(TIGHT_DIR)/as_given.sdc
+	sed 's/-max 558 $$sum_inputs/-max 563 $$sum_inputs/' constraints/prach_detector.func.sdc > $(TIGHT_DIR)/tighter.sdc
+	@grep -q -- '-max 563 $$sum_inputs' $(TIGHT_DIR)/tighter.sdc || { echo "FAIL  the sum inputs' budget was not found"; exit 1; }
+	@for run in as_given tighter; do cp -r $(detector_dir)/reports $(detector_dir)/place.sdc.log $(TIGHT_DIR)/$$run/prach_detector/; done
+	$(call retime_detector,as_given)
+	$(call retime_detector,tighter)
+	$(PYTHON) scripts/check_reports.py --placed place --routed eco $(TIGHT_DIR)/as_given/prach_detector
+	@if $(PYTHON) scripts/check_reports.py --placed place --routed eco $(TIGHT_DIR)/tighter/prach_detector; then \
+	    echo "FAIL  the routed check passed with the sum inputs' budget 5 ps tighter"; exit 1; \
+	else echo "PASS  the routed check failed with the sum inputs' budget 5 ps tighter"; fi
+
+.PHONY: routed-check-bad
+
 # Spare cells of a routed level, cell by cell, against the placed level:
 # none used, moved or resized by a later stage
 $(addprefix spares-kept-,$(LEVELS)): spares-kept-%: $(BUILD_ROOT)/prach_%/final.odb
@@ -352,7 +376,7 @@ $(addprefix spares-kept-,$(LEVELS)): spares-kept-%: $(BUILD_ROOT)/prach_%/final.
 # unless signoff/pending lists them), the spare islands against their
 # placement, the equivalence proofs and the scan shift; and the start of the
 # [frozen] tables against release 1.3's abstracts. Run it with -j 2.
-ci: ci-slice ci-detector ci-top ungated-check start-check
+ci: ci-slice ci-detector ci-top ungated-check start-check routed-check-bad
 	@echo "ci: every level built and checked"
 
 ci-%: check-% early-% routed-check-% spares-kept-% equiv-% scan-sim-%
@@ -396,7 +420,7 @@ ungated-lists ungated-check: $(slice_netlist) $(detector_netlist)
 # options such as --record or -j to the command.
 SIGNOFF_DIR   := $(BUILD_ROOT)/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := answer-runs unit-tests ungated-check start-check spares-kept-slice spares-kept-detector spares-kept-top equiv scan-sim-slice scan-sim-detector scan-sim-top flat-timing ir-slice ir-detector ir-top bump-sources
+SIGNOFF_STEPS := answer-runs unit-tests ungated-check start-check routed-check-bad spares-kept-slice spares-kept-detector spares-kept-top equiv scan-sim-slice scan-sim-detector scan-sim-top flat-timing ir-slice ir-detector ir-top bump-sources
 signoff_level = signoff run signoff/prach_$(1).toml -D build=$(BUILD_ROOT) $(SIGNOFF_FLAGS) \
     --out $(SIGNOFF_DIR)/prach_$(1) > $(SIGNOFF_DIR)/prach_$(1).out 2>&1
 signoff:
