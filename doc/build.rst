@@ -29,16 +29,17 @@ units               the model and the committed cases; the sign-off
                     slice and the detector; the answer fault runs
                     (``make answer-runs``); the unit tests
                     (``make unit-tests``)
-layouts             the slice and the detector laid out from their RTL,
-                    release 1.0's top and release 1.2's detector rebuilt
-                    from the history (``make base``, ``make release-1-2``),
-                    with the placement checks, early sign-off, routed
-                    verdicts against signoff/pending, equivalence, scan
+layouts             every level laid out from its RTL with its spare
+                    islands, and the start of the [frozen] tables rebuilt
+                    from the history (``make start``, ``make
+                    start-check``), with the placement checks, early
+                    sign-off, routed verdicts against signoff/pending, the
+                    spare islands against their placement, equivalence, scan
                     shift and the lists of ungated port registers
                     (``make ci``); then flat timing
 ==================  ==========================================================
 
-The layouts need commits f4f9d8c (release 1.0) and c24cebc (release 1.2)
+The layouts need commits bfb9753 (release 1.3) and f4f9d8c (release 1.0)
 in the checkout's history. ``.ci/run`` fetches the whole history of a
 shallow clone, and without those commits the layout checks fail. Each check's log, exit status and time go
 to ``build/tests``, and the tally at the end gives each check's time.
@@ -55,10 +56,15 @@ Target                       Effect
 ``make signoff``             every level to GDS, the project's own checks
                              (``make own-checks``) and the sign-off command at
                              every level, each with its own ``--out``
-``make base``                release 1.0's layouts from the history, whose top
-                             release 1.3 keeps
-``make release-1-2``         release 1.2's detector from the history, which the
-                             detector's [frozen] table compares with
+``make start``               the start of every level's [frozen] table from
+                             the history: release 1.3's partitions, built by
+                             its own Makefile up to the power grid, and its
+                             top, which is release 1.0's layout, built
+                             likewise after release 1.0's partitions
+``make start-check``         the abstract of each start against release 1.3's
+                             hand-off abstract, byte for byte
+``make spares-kept-LEVEL``   the spare cells of the final layout against the
+                             placed layout
 ``make synth-detector`` and  one stage of one level
 other stage targets
 ``make ungated-lists``       the lists of port registers that synthesis keeps
@@ -70,12 +76,19 @@ other stage targets
 ===========================  ====================================================
 
 The project's own checks are the answer fault runs, the unit tests, the
-lists of ungated port registers, the top's check against release 1.0,
-equivalence, scan shift, flat timing, IR drop and the top's bump feed list
+lists of ungated port registers, the start of the [frozen] tables against
+release 1.3's abstracts, the spare islands of every level against their
+placement, equivalence, scan shift, flat timing, IR drop and the top's bump feed list
 for the sign-off command. A failing check that
 signoff/pending lists counts as open, and a listed check that passes
 fails. The release runs are ``make signoff SIGNOFF_FLAGS="--release -j 8"``
 on a clean checkout with an empty build folder.
+
+Up to release 1.3 the top was release 1.0's layout, and ``make
+top-unchanged`` compared its DEF, netlists and extraction with release
+1.0's byte for byte. The top is now laid out again from its RTL, so that
+check is gone. The top's [frozen] table in its sign-off configuration takes
+its place and keeps the top's pins, their order and its outline.
 
 Folders
 =======

@@ -376,3 +376,292 @@ judged from the plan and the stage scripts alone. The slice's equivalence
 proof was not run, and the detector's was run only on its synthesized
 netlist. The proofs that are still open in the mutant proof table were not
 run.
+
+Spare cells
+===========
+
+This review covers the section Spare cells of the Dahlonega-PRACH
+specification, the island mix and level figures that the flow reads, the
+placement stage's insertion and fixing of the islands, the spare section of
+the conformance check and the check of spare cells between placement and the
+final layout. The specification's floorplan of the top and its sections
+Clocks, resets and modes and Stage budget were read, with the bus plan's
+sections Stations and Layers and measure 3 of the power plan. The
+specification's sections Power grid, Scan and Port budgets were not read in
+full. The RTL of the ring hub, its register master and the bus station was
+read.
+
+The development layouts of the three levels hold spare islands, 96 in the
+slice and 24 in the detector at a pitch of 15.5 um and 126 at the top at 15.66
+um. The following were run on them for this review, and none of these runs is
+kept:
+
+* The conformance check, spare section included, on the three placements.
+* The check of spare cells between placement and the final layout, on the
+  three levels, and on two altered copies of the detector's final DEF.
+* The SLVT share of the three placements.
+* Static timing at SS of the routed slice and top, with their extracted
+  parasitics and the functional constraints, in one corner without the flow's
+  corner set-up. Its worst slack is within about 4 ps of the flow's report
+  (6.5 ps against 2.2 ps in the slice). It gave the slack at every flop's D
+  pin and the clock arrival at every flop of the top.
+* A map of the cell area over the rows of the slice in bins of 10 um, and
+  look-ups in the SS Liberty of NAND2x1_ASAP7_75t_R.
+
+The results of sign-off runs of the slice and the detector on the same
+layouts, made outside this review, were read where noted.
+
+The placements meet their utilization and SLVT targets. The slice fills 60.2%
+at placement and the detector 64.3%, within 60% +- 2 and 64% +- 2, and the
+SLVT share is 18.4% in the slice, 7.8% in the detector and 8.3% at the top.
+The spare cells of every level kept their masters, places, orientations, ties
+and open outputs from placement to the final layout. The check of spare cells
+failed, as it must, on the copy with one spare moved by one site and on the
+copy with one spare input taken off its tie net. The spare flops of the top
+arrive at 475 to 504 ps on the clock tree, as its station flops do (477 to 502
+ps), so the specification's reason for joining CLK before the tree holds
+there. The delays of the specification's table were reproduced from the
+Liberty within 0.2 ps for the pin A arcs.
+
+The findings are listed in the following table. Distances are Manhattan
+distances to the centre of an island's bounding box, and a leg is costed with
+the specification's own model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP1
+     - A two-gate fix in the slice's densest logic cannot meet timing. The
+       densest rows of the slice's placement are the SRAM pin channel between
+       x = 173.8 and 184.6 um, above and below the lane, where one bin of 10
+       um holds 76% cell area. The specification keeps islands out of the pin
+       channels, and says these hold the wrapper registers. In the layout they
+       hold 870 flops, of which 856 are the transform's stage registers
+       (u_stage_2 and u_stage_3 slot words and u_stage_3 head) and 14 are SRAM
+       read data. Take an added enable on the D path of
+       g_lane[0].u_ifft.u_stage_3.head[43] at (175.12, 143.10) um. Its D slack
+       is 37.6 ps at SS, and the nearest island is at (180.5, 167.4) um, 29.7
+       um away. The fix cuts the net at the flop's D pin and routes its driver
+       to the island's NAND2x1, the enable to the NAND2x1's other input, and
+       the INVx1's output back to D, with both gates' inputs taken off the tie
+       net. This needs metal only, but each leg costs about 58 ps, so the fix
+       adds about 180 ps against 37.6 ps of slack. In the two channels of that
+       column, 484 of the 870 flops have less D slack than the specification's
+       132 ps for a fix within the bound. In the whole slice, 2,368 of 19,065
+       flops lie more than 17 um from an island, and 1,016 of these have less
+       than 132 ps.
+     - high
+     - Allow islands in the 10.8 um pin channels, whose 8.6 um of rows take an
+       island with its 1 um spacing, at one per 15.66 um of height (three per
+       channel, 24 per slice, 44 um2). Correct the specification's statement
+       of what the channels hold, and state that a fix on a path with less
+       slack than its cost must be merged into an existing gate or cannot be
+       made in metal.
+     - none yet (the conformance check does not hold sites in keep-outs to the
+       bound)
+   * - SP2
+     - The conformance check fails on the specification's own layouts. The
+       slice fails with a site at (204.63, 29.57) um, 32.86 um from an island,
+       in the 2.3 um strip east of u_profile.g_sram[15]. The specification
+       counts these strips as pockets, but the flow's keep-out is the macro
+       plus 2.0 um, which covers only part of them, so the check holds the
+       rest to 15.66 um. The detector fails with 24 islands against at least
+       28, and the top with 126 against at least 138 at the final pitch of
+       15.66 um. The detector's finer pitch of 15.5 um gave fewer islands than
+       the specification's figure for 15.66 um. The flow keeps islands 2.0 um
+       east and west and 1.0 um north and south of macros and partitions and
+       1.0 um from fences, where the specification's rule takes the halos of
+       1.08 um and 0.54 um. The specification also says that no placement with
+       islands has been made yet.
+     - high
+     - Make the rule of the specification and the flow's keep-outs the same,
+       take the counts and distances from the flow's own insertion at 15.66
+       um, and name that run beside the table. The check must either exclude
+       the strips that the specification names as pockets or hold them to the
+       specification's figure for pockets.
+     - conformance check, spare section (``make check-slice``,
+       ``check-detector``, ``check-top``)
+   * - SP3
+     - A spare flop cannot join a station pipeline within the specification's
+       bound. The stations and the spare flops are both on clk. The fences
+       keep islands out, so the flops of u_station_sum0_ch23 lie 27.7 um
+       (median) to 32.4 um from an island, those of the ch 1-2 stations up to
+       21.1 um, and those of the south stations up to 19.5 um. The nearest
+       spare flop to u_station_sum0_ch23 is spare_104_sdfh_1, 26.6 um from the
+       station's median flop, with a clock arrival of 494.3 ps against the
+       station's 486.6 to 497.0 ps at SS. An added stage needs an INVx1 as
+       well, because SDFHx1 has QN only. The new path from the station to the
+       spare flop takes about 220 ps (flop, leg and inverter), which fits the
+       678 ps period, and the path onward gains about 90 ps. The slack of that
+       onward path at the next partition's pin was not measured, and hold at
+       FF was not run. Hold at SS at the station D pins is 95 ps or more. An
+       island has two flops, so only a change of one or two bits (a sideband
+       or valid bit) can be made, not a stage of a 48-bit bus.
+     - medium
+     - State in the specification that station changes are limited to one or
+       two bits, with the fence distance and its cost. Alternatively, place
+       one island inside each fence as a member of its region.
+     - none yet
+   * - SP4
+     - A sticky status bit in the hub's read path takes more than one island.
+       The register master (u_ring_hub.u_master) is on clk, like the spare
+       flops, and its 225 flops lie within 13.1 um of an island (5.5 um
+       median). The nearest spare flop is 6.7 um away and arrives at 487.4 ps
+       against 481.8 to 489.9 ps. Its registers take rst_n synchronously, so
+       the spare flop without reset can be reset through a gate. The set,
+       clear and reset logic needs an INVx1, two NAND2x1 and a NOR2x1. A new
+       read offset needs a 12-bit decode of the offset (about 11 two-input
+       gates), a gate that clears top_error, which the default branch sets,
+       and the read term into top_read. That is about 18 gates, while an
+       island has 13. Whether the netlist holds a decode net that a fix could
+       reuse was not checked. The ring side of the hub (363 flops on ring_clk)
+       has no spare flop, so a ring-side status bit cannot be added at all.
+     - medium
+     - State that a register fix takes the gates of two or three nearby
+       islands and should use a free bit of an existing offset where it can
+       (bits 31 to 6 at the queue offset). Connect the flops of two islands in
+       the hub area to ring_clk before the clock tree.
+     - none yet
+   * - SP5
+     - No metal-only fix has been tried, so the claim that the spares can be
+       used without moving or adding a cell is untested. No routed change has
+       been run through the sign-off command's frozen check with keep =
+       base_layers, and router access to spare pins in the slice's dense rows
+       is unknown.
+     - medium
+     - Make one trial fix on the routed slice (for example SP1's enable, moved
+       to a path within reach of an island) and sign it off with keep =
+       base_layers. Record it as a run.
+     - none yet
+   * - SP6
+     - The 17 um bound is optimistic. The specification's receiving NAND2x1
+       uses pin A. On pin B the receiver term at 17 um is 12.4 ps rather than
+       9.8 ps, which gives 70.8 ps for two legs against 67.8 ps. The 5% late
+       derate of the stage budget takes 65.6 ps to 68.9 ps. The estimate uses
+       the placement RC table, without coupling and without a detour factor
+       for a route through a finished layout. The bound would be about 15.5
+       um. The top measures 16.82 um against its figure of 16.85 um, a margin
+       of 0.03 um.
+     - low
+     - Derive the bound from the slower pin with the derate and a stated
+       detour factor. Reduce the pitch until the largest distance meets it.
+     - conformance check, spare section (distance)
+   * - SP7
+     - The top's spare area is 8.8% of its cell area in the development
+       placement (231.5 of 2,622 um2) and 10.6% in the specification, against
+       the guide of 1% to 2%. The specification gives the reason (cells spread
+       thinly over the channels) but not the trade. Of the 126 islands, 51
+       stand in the east region, 48 in the south channel and 27 in the
+       vertical channels.
+     - low
+     - State the share as an exception with its reason and its cost, or keep
+       islands only within the bound of the top's own logic.
+     - conformance check summary line (share printed, not judged)
+   * - SP8
+     - Islands do not keep their shape. They are inserted as placed cells and
+       fixed only after repair and detailed placement. In the detector's
+       placement, island 3 lies on four rows between y = 21.33 and 22.41 um
+       instead of two, with its NAND2x1, NOR2x1, INVx1, AOI22x1, XOR2x1 and
+       BUFx2 moved. This moves the centre that the distance check uses and
+       lengthens the tie net.
+     - low
+     - Fix the islands when they are inserted, before repair and legalization,
+       so that the legalizer places the logic around them as the specification
+       says.
+     - none yet (the check of spare cells compares with the placement, after
+       the move)
+   * - SP9
+     - The mix has no tie-high cell, and SDFHx1 has QN only. An OAI22x1 used
+       as an OAI21 or NOR2, or a NAND2x1 used as an inverter, needs a logic 1
+       on its spare input. A sticky bit (one INVx1) plus a 2:1 multiplexer
+       from AOI22x1 (two INVx1) uses more than the island's two inverters.
+     - low
+     - Add TIEHIx1_ASAP7_75t_L and a third INVx1 to the mix.
+     - conformance check, spare section (mix)
+   * - SP10
+     - Each TIELOx1 drives 29 inputs, and the placement stage warns RSZ-9918
+       for every island. Neither the Liberty nor the SDC limits fanout, and
+       TIELOx1 has no capacitance limit. The slice's sign-off electrical check
+       passed with that note, so no limit is broken.
+     - low
+     - Note in the specification that the warning is expected.
+     - sign-off electrical check
+   * - SP11
+     - Once a fix uses a spare flop, its D is off the tie net and the
+       conformance scan rule no longer exempts it. The rule then fails unless
+       the flop is stitched into a chain. Stitching in metal moves SE to a
+       scan_en net, which may already carry the 24 loads allowed, re-points SI
+       of the next flop and lengthens the chain by one. The specification says
+       only that such a flop may be stitched.
+     - low
+     - State that a used spare flop must be stitched, with the scan_en load
+       rule and the chain length that the scan shift expects.
+     - conformance check, scan rule
+   * - SP12
+     - No bad-input case for the spare checks is kept in tests/cases. The
+       failures seen here (SP2, and the two altered DEF copies) were not kept.
+     - low
+     - Add cases with a moved spare, an untied input and a missing island,
+       each expected to fail.
+     - none yet
+   * - SP13
+     - The detector's timing margin with the islands and the wider gating is
+       about 1 ps. The flow's final report of the detector's layout gives a
+       setup slack of -1.3 ps at rep_data[16] (from u_report), and the
+       sign-off run on that layout gave +1.2 ps and 14.2 mW. The cause of
+       the miss in the flow's report was not analysed. The power plan's
+       measure 3 gives the islands as about 1.4% of the detector's cell
+       area, the specification 1.84% (28 islands), and the layout holds
+       1.61% (24 islands).
+     - low
+     - Recheck the detector's port paths once it holds the specification's
+       islands at 15.66 um, and give one share in both documents.
+     - sign-off slack and power checks
+
+The following were not checked. No partition was placed at the final pitch of
+15.66 um. The power of the slice and of the top with islands was not measured,
+and the detector's was read from a sign-off run only. Hold at FF of any added
+path, the onward path of SP3, and the scan shift and equivalence of the
+layouts with islands were not run here. The slice's sign-off run, which was
+read, passed its equiv and rtl checks. The cost of every fix is an estimate
+from the specification's RC model, not an extracted route.
+
+The following changes were made after the review, before the record build
+of release 1.4.
+
+==========  ===================================================================
+Finding     Change
+==========  ===================================================================
+SP4         The top's spare flops are on ring_clk, so the ring side of the hub
+            has spare flops of its own clock. A fix in clk's domain at the top
+            connects a spare flop's CLK by metal to a leaf net of clk.
+SP2         The conformance check measures the bound over the sites outside
+            the flow's own keep-outs for islands (the same procedure), and
+            prints the largest distance inside them apart. A strip narrower
+            than 6 um between a macro and the core edge is a keep-out. The
+            specification's figures and designs/spares.json come from the
+            flow's placement.
+SP6         The bound is 15.5 um, with the NAND2x1's B input and the 5% late
+            derate. The pitch is 15.12 um in the partitions and 13.5 um at the
+            top, and every level's largest distance is below 15.5 um.
+SP7         The specification states the top's share as an exception, with
+            its reason and cost.
+SP8         Each island is fixed where it is created, on whole sites and clear
+            of the taps, before legalization.
+SP9         The mix has a third INVx1 and a TIEHIx1_ASAP7_75t_L.
+SP10, SP11  The specification states both.
+SP13        The detector holds 24 islands at 15.12 um; its port paths are
+            read again in the run record Spare cells.
+==========  ===================================================================
+
+SP1, SP3, SP5 and SP12 stay open, and SP4 for a sticky bit of many gates. The pin channels and the station
+fences keep no island, as the specification requires, so fixes there pay
+the longer legs that SP1 and SP3 give. No metal-only fix has been tried
+on a routed layout, and no bad-input case of the spare checks is kept in
+tests/cases.

@@ -911,6 +911,224 @@ Rows keep 1.08 um east and west of every macro and partition and 0.54 um
 north and south of it. Every row segment, the short ones in channels and
 beside macros included, has a tap at each end.
 
+Spare cells
+-----------
+
+Every level carries islands of spare cells, so that a later functional fix
+can be made in the metal layers alone, on the routed layouts with the base
+layers kept. The following table gives the cells of one island and what a
+small fix takes from them. A typical fix is a decode term, a multiplexer, an
+enable or a sticky status bit.
+
+====================  =====  ========  ===========================================
+Cell                  Count  Kind      Use in a fix
+====================  =====  ========  ===========================================
+SDFHx1_ASAP7_75t_R    2      sdfh      a sticky status bit or a pipeline stage,
+                                       the design's own scan flop
+NAND2x1_ASAP7_75t_R   3      nand2     decode terms, and the hold loop of a
+                                       sticky bit
+NOR2x1_ASAP7_75t_R    2      nor2      decode terms of low-active conditions
+INVx1_ASAP7_75t_R     3      inv       polarity, the complement of a select,
+                                       and Q from the flop's QN
+AOI22x1_ASAP7_75t_R   1      aoi22     a 2:1 multiplexer or a load enable, with
+                                       an inverter
+OAI22x1_ASAP7_75t_R   1      oai22     a multiplexer or enable of the other
+                                       polarity
+XOR2x1_ASAP7_75t_R    1      xor2      a compare, a parity bit or a conditional
+                                       inversion
+BUFx2_ASAP7_75t_R     1      buf       the long leg of a fix, or a split fanout
+TIEHIx1_ASAP7_75t_L   1      tiehi     a constant 1 for a fix (a NAND2 used as
+                                       an inverter, a set term), output open
+TIELOx1_ASAP7_75t_L   1      tie       holds every spare input of the island low
+====================  =====  ========  ===========================================
+
+Every type already occurs in the placed layouts of release 1.3 and of the
+present top, though not at every level (the top has no AOI22x1 or XOR2x1,
+and the slice no tie cell of the LVT kind). The logic cells are RVT, the tie
+cells are LVT and no SLVT cell is used. An island takes 132 sites
+(7.128 um, 1.925 um2) and is placed as two abutting rows of 3.78 um, with
+the tie cell and then the cells in the table's order. A sticky status bit
+with its set, clear and reset terms takes one flop, an inverter, two NAND2
+and a NOR2. A new register decode of many address bits takes more than one
+island.
+
+The cells are named spare_N_KIND_K, where N counts the islands of a level
+from 0 and K the cells of one kind in the island (for example
+spare_12_nand2_0). The tie cell is spare_N_tie, and its net spare_N_tie_lo
+reaches all 31 inputs of the island. Every output is left open, with no net.
+No limit of the constraints or the libraries binds the tie net's fanout, and
+the placement stage's warning RSZ-9918 on each tie cell is expected.
+The flow and the CI check of the spare islands read the mix, the tie cell
+and the figures of each level from designs/spares.json.
+
+Distance to an island
+~~~~~~~~~~~~~~~~~~~~~
+
+A fix with two gates in an island adds two legs of wire, one from the cut
+net to the island and one back to the load. The added wire may take 10% of
+the period (67.8 ps) at SS for both legs together. The fix's own gates take
+about as much again (a NAND2x1 34.5 ps and an INVx1 29.3 ps, rising, at 20
+ps input slew and 2.88 fF), so a fix costs about 132 ps, a fifth of the
+stage. A larger share would leave fewer paths on which a fix can close.
+
+The estimate takes the highest resistance and the highest capacitance of the
+signal layers M2 to M5 in the kit's RC table, 46.2 ohm/um (M2) and
+0.189 fF/um (M4). Each leg is driven by an x1 gate (NAND2x1 at SS, 20 ps
+input slew) and ends on a NAND2x1 input (0.925 fF), whose delay grows with
+the slower transition that it receives. The wire is an Elmore RC line, and
+the vias (17.2 ohm from V1 to V3) add less than 0.1 ps each and are left out.
+The rising edge is the worse one, since the NAND2x1 pulls up through about
+6.4 kohm. The following table gives the cost of one leg.
+
+================================================  ========  ========
+Part of one leg (NAND2x1 driving, rising)         15.66 um  17.0 um
+================================================  ========  ========
+driver delay from the wire's load (3.0, 3.2 fF)   19.4 ps   21.0 ps
+wire (Elmore)                                     1.7 ps    2.0 ps
+receiving NAND2x1, from the slower transition     9.1 ps    9.8 ps
+one leg                                           30.2 ps   32.8 ps
+two legs                                          60.4 ps   65.6 ps
+================================================  ========  ========
+
+The receiving NAND2x1's slower input (B) and the 5% late derate of the
+constraints add about 5 ps to two legs at 17 um, which then take 70.8 ps
+before the derate and about 74 ps with it. The bound is therefore 15.5 um of
+Manhattan distance from a placement site to the centre of the nearest
+island. Where the
+island's BUFx2 drives the return leg, the same share allows 22 um
+(42.5 ps + 25.2 ps). The distance is taken straight, so a leg that must go
+round an SRAM is longer than its distance.
+
+Count and spacing
+~~~~~~~~~~~~~~~~~
+
+Islands stand on a square grid over the core of each level. The core is cut
+into equal columns and lines, as few as keep the step within the pitch, and
+each grid point lies at the centre of its cell. A grid point takes the
+nearest spot within half a pitch, in x and in y, where a whole island stands
+on rows outside the keep-outs below and keeps 1 um east and west and 0.5 um
+north and south of another island. A point with no such spot gets no
+island. In open rows the largest distance is then about one step. The pitch
+is 15.12 um (56 rows) in the partitions. The top's south channel is 11.88 um
+tall, so an island there stands up to 6.3 um from the channel's bottom row,
+and the top's pitch is 13.5 um (50 rows) to keep that row within the bound.
+
+The following table gives the islands of each level, from the conformance
+check of the placement in the record build (run record Spare cells). The
+share is of the standard-cell area at placement, taps and islands included.
+
+==================  =====  =======  ========  ======  ===========  ==========
+Level               Pitch  Islands  Area      Share   Largest      In keep-
+                    (um)            (um2)             distance     outs
+==================  =====  =======  ========  ======  ===========  ==========
+``prach_slice``     15.12  108      207.85    1.51%   15.04 um     30.70 um
+``prach_detector``  15.12  24       46.19     1.68%   14.01 um     15.42 um
+``prach_top``       13.5   153      294.46    10.97%  15.09 um     188.76 um
+==================  =====  =======  ========  ======  ===========  ==========
+
+The largest distance is taken over the row sites outside the keep-outs, and
+is below the bound of 15.5 um at every level. The last column gives the
+largest distance from a site inside a keep-out, which the bound does not
+hold (section Rules of the islands). In the slice these are the pin channels
+between the SRAMs, in the detector the strip beside its SRAM column, and at
+the top the station fences and the north strip above the partitions, which
+holds only port buffers.
+
+The partitions' share is within the guide of 1% to 2% of the cell area. The
+top's is not: its 2,685 um2 of cells are spread over about 21,000 um2 of
+rows in narrow channels, which are about 10% filled, and the distance bound
+sets its count. The top's islands cost no outline and no timing, and their flops
+sit on the 250 MHz ring_clk (run record Spare cells). A count
+within 2% of its cells would leave sites some 35 um from an island, about
+twice the share of the period that a fix may spend on its wires.
+
+Utilization at placement counts the islands. The following table gives the
+partitions' figures.
+
+==================  ===========  ============  ===========
+Level               Release 1.3  With islands  Target
+==================  ===========  ============  ===========
+``prach_slice``     59.4%        60.3%         60% +- 2
+``prach_detector``  65.5%        64.4%         64% +- 2
+==================  ===========  ============  ===========
+
+The islands alone move the slice by about 0.9 points and the detector by
+about 1.1 points, which would take the detector to 66.7%, outside its
+target. The trade is made in the detector's clock gating (power plan,
+measure 3). Release 1.3 gated only the SRAM wrappers' pin registers there,
+since gating every enabled register took utilization down to 58.6%. With
+the islands, synthesis also gates the enabled registers of u_interp,
+u_search, u_noise, u_regs, u_ctrl and u_cancel_tx, and only u_combiner keeps
+its hold multiplexers. This takes the synthesized area from 4,029 to
+3,967 um2 and brings the detector back to 64.4%. Gating u_combiner as well
+would take about 4 more points out, below the target. The gated registers'
+later clock raises the mean arrival that the port budgets count from,
+which costs the combiner's registered inputs some of their setup margin
+(run record Spare cells).
+
+Rules of the islands
+~~~~~~~~~~~~~~~~~~~~
+
+The layout flow creates the islands in the placement stage, after global
+placement and scan stitching, and before repair and the clock tree. Each
+island is fixed (FIRM) where it is created, on whole sites and clear of the
+taps, and the legalizer then places the logic around it, so an island stays
+on its two rows. Islands are never placed in the following places:
+
+* within 2.0 um east or west and 1.0 um north or south of a macro or
+  partition, which covers its halo (1.08 um and 0.54 um, where the rows
+  stop),
+* the pin channels between facing SRAMs (less than 12 um wide), which keep
+  their rows for the wrapper registers and the transform's registers beside
+  the SRAM pins,
+* a strip narrower than 6 um between a macro and the core edge,
+* placement blockages,
+* the top's station fences (and 1 um around them), west strip and north
+  strip.
+
+At the top the islands go into the east logic region (report queue and ring
+hub), into the vertical channels beside the bus station fences but not
+inside them, and into the south channel where it is outside the fences.
+
+Sites in these keep-outs are not held to the distance bound. A fix of the
+logic in an SRAM pin channel, or in a station fence, takes the islands at
+the channel's ends or beside the fence, up to about 30 um away, and the
+reconnection then costs about twice its share of the period. Such a fix must
+be a path with that much slack, or use the island's BUFx2 on the long leg.
+
+Every spare input is tied low to its island's tie cell, and every output is
+open. The gates and the tie cells are dont_touch and fixed. Repair, the clock
+tree builder, the ECO stage and filler insertion therefore leave them where
+and as they are. The spare flops cannot be dont_touch, because the tree
+builder stops on a dont_touch sink. They are kept by being fixed in place
+and by having no timing path that repair would work on, since D, SE and SI
+are tied low and QN is open.
+
+The spare flops' CLK pins are connected to the level's main clock (clk)
+before the clock tree is built. Each flop is then a sink of the free
+(ungated) register tree, balanced with its neighbours, and a metal-only fix
+reconnects only D and QN. A clock pin connected after the tree would hang on
+an unbalanced branch, which metal alone cannot balance.
+
+At the top the spare flops are on ring_clk instead. The chip's port
+budgets count from the mean clock arrival of the top's clk registers, and
+306 spare flops spread over the channels would join that mean. In
+development layouts of the top, flat timing missed setup at three of the
+top's scan_out ports by up to 6.1 ps with them on clk, and met it with them
+off clk (run record Spare cells). A tied clock pin would leave them
+unclocked, which the sign-off command's constraint check fails. On ring_clk
+they are sinks of a balanced tree, ready for a fix in the ring side of the
+hub, and a fix in clk's domain (a station's pipeline) connects CLK by metal
+to the nearest leaf net of clk, where it arrives unbalanced by up to a
+leaf's skew. Such a fix is for a path with that much slack.
+
+The spare flops are in no scan chain, so the chains, their lengths and the
+scan ports stay as they are. A spare flop that a fix uses must be stitched
+by metal into the chain of its neighbourhood (SI from the chain, SE onto a
+scan_en net, QN on to the next flop), or the CI scan rule fails on it. Its
+chain then grows by one flop, and the scan_en net that it joins takes one
+more load.
+
 Power grid
 ----------
 

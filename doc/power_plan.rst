@@ -79,8 +79,8 @@ Measure 3: register clock gating
 --------------------------------
 
 Synthesis turns the load enable of every register set of at least 8 bits
-into a clock gate (cell ICGx1_ASAP7_75t_R) in the slice, and in the
-detector's SRAM wrappers alone.
+into a clock gate (cell ICGx1_ASAP7_75t_R) in the slice, and in every unit
+of the detector but u_combiner. The top infers no gates.
 The registers on port paths are left out, because a gate delays their clock
 against the port budgets, which count from the mean clock arrival. They are
 listed for each partition in designs/prach_slice.ungated and
@@ -125,9 +125,12 @@ In the detector, gating every enabled register (416 gates for 3,181 bits)
 took out the registers' hold multiplexers, and its placement then filled
 58.6% of its free core against 64% +- 2, in an outline that stays release
 1.2's. The detector's power was 10.6 mW against its target of 20 mW with
-those gates. Its gating is therefore kept to the SRAM wrappers' pin
-registers (53 gates for 410 bits), which leaves 65.5% at placement, and
-u_combiner keeps its multiplexers.
+those gates. Release 1.3 therefore kept its gating to the SRAM wrappers' pin
+registers (53 gates for 410 bits), which left 65.5% at placement. Release
+1.4 adds spare islands of about 1.4% of the detector's cell area (plan,
+Spare cells), and gates the other units too, u_combiner aside (190 gates
+for 1,441 bits): u_combiner's gating alone takes about 4 points out, and the
+rest brings the detector back inside 64% +- 2 with its islands.
 
 The registers that load in every cycle (the transform's pipelines,
 u_cancel's products and sums, the ingress's input register) keep their
