@@ -17,7 +17,8 @@ sys.path.insert(0, __file__.rsplit("/", 1)[0])
 from power_breakdown_cells import read_liberty  # noqa: E402
 
 SRAM_PORTS = (("clk", "ce_in"), ("rclk", "ren_in"), ("wclk", "wen_in"))
-GROUPS = ("sram", "clock", "register", "logic", "port", "physical", "partition")
+GROUPS = ("sram", "clock", "register", "logic", "port", "physical", "partition", "spare")
+SPARE = re.compile(r"^spare_\d+_")
 CLASSES = ("L", "R", "SL")
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 SINGLE_INPUT = re.compile(r"^(BUF|HB|INV|CKINV)")
@@ -145,7 +146,9 @@ def classify(ports, instances, liberty, clock_ports):
         ins = [net for pin, nets in pins.items()
                if entry["pins"].get(pin, {}).get("direction") == "input" for net in nets]
         outputs[name] = outs
-        if cell.startswith(("fakeram", "fakeregfile")):
+        if SPARE.match(name):
+            groups[name] = "spare"
+        elif cell.startswith(("fakeram", "fakeregfile")):
             groups[name] = "sram"
         elif not CLASS_SUFFIX.search(cell):
             groups[name] = "partition"
