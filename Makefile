@@ -461,9 +461,9 @@ picture-%: $(BUILD_ROOT)/prach_%/$(PICTURE_STAGE).odb
 
 # The same over the die alone, with a frame drawn round each spare island
 spare-picture-%: $(BUILD_ROOT)/prach_%/$(PICTURE_STAGE).odb
+	area=$$($(PYTHON) scripts/mark_spares.py --def $(BUILD_ROOT)/prach_$*/$(PICTURE_STAGE).def --die) || exit 1; \
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(lefs_$*)" PICTURE_DEF=$(BUILD_ROOT)/prach_$*/$(PICTURE_STAGE).def \
-	    PICTURE_PNG=$(BUILD_ROOT)/prach_$*/$(PICTURE_STAGE)_die.png PICTURE_RESOLUTION=0.1 \
-	    PICTURE_AREA="$$($(PYTHON) scripts/mark_spares.py --die $(BUILD_ROOT)/prach_$*/$(PICTURE_STAGE).def)" \
+	    PICTURE_PNG=$(BUILD_ROOT)/prach_$*/$(PICTURE_STAGE)_die.png PICTURE_RESOLUTION=0.1 PICTURE_AREA="$$area" \
 	    openroad -no_splash -exit flow/picture.tcl > $(BUILD_ROOT)/prach_$*/picture.log 2>&1
 	$(PYTHON) scripts/mark_spares.py --def $(BUILD_ROOT)/prach_$*/$(PICTURE_STAGE).def --resolution 0.1 \
 	    --picture $(BUILD_ROOT)/prach_$*/$(PICTURE_STAGE)_die.png --out $(BUILD_ROOT)/prach_$*/$(PICTURE_STAGE)_spares.png
