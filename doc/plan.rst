@@ -1023,7 +1023,7 @@ Level               Pitch  Islands  Area      Share   Largest      In keep-
 ==================  =====  =======  ========  ======  ===========  ==========
 ``prach_slice``     15.12  108      207.85    1.51%   15.04 um     30.70 um
 ``prach_detector``  15.12  24       46.19     1.68%   14.01 um     15.42 um
-``prach_top``       13.5   153      294.46    10.97%  15.09 um     188.76 um
+``prach_top``       13.5   153      294.46    10.97%  15.09 um     185.84 um
 ==================  =====  =======  ========  ======  ===========  ==========
 
 The largest distance is taken over the row sites outside the keep-outs, and

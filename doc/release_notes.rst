@@ -147,3 +147,44 @@ What the uplink controller and chip integration see:
 - The power breakdown's own slack reading now equals the sign-off
   command's within 0.03 ps on release 1.2's layouts. It had read the output
   delays given against a reference pin from that pin's early arrival.
+
+Release 1.4
+===========
+
+Release 1.4 is commit 8aae7fb (run records Spare cells and Release
+1.4). Every level carries spare islands, so that a functional fix can later
+be made in the metal layers alone, and the three levels are laid out again
+from their RTL on release 1.3's floorplans and pins. The function at the
+ports is unchanged, and the testbench is release 1.3's.
+
+- Islands of 16 cells (2 scan flops, NAND2, NOR2, inverters, AOI22, OAI22,
+  XOR2, a buffer and two tie cells) stand on a grid of 15.12 um in the
+  partitions and 13.5 um at the top: 108 in each slice, 24 in the detector
+  and 153 at the top. No row site outside the keep-outs is more than
+  15.5 um from one. Inputs are tied low, outputs are open, and the flops
+  are clocked by clk (ring_clk at the top) and stay off the scan chains
+  (specification, Spare cells).
+- The top is laid out by the flow from its RTL for the first time since
+  release 1.0. Its netlist from synthesis equals release 1.0's.
+- The detector gates every unit but u_combiner, to stay within 64% +- 2 at
+  placement with its islands.
+- The flow's stages after the clock tree read output budgets against a
+  reference pin as the sign-off timer does, and the partitions' ECO stage
+  repairs on them. Hold repair in the ECO stage keeps the input port
+  buffers that have hold in hand, which took the detector's former worst
+  path from +0.4 to +13.5 ps.
+
+What the uplink controller and chip integration see:
+
+- No port, register or report changes.
+- The abstracts of all three levels equal release 1.3's by content.
+- Every other hand-off view changes: the streams, netlists and extractions
+  with the new layouts, the timing views with the new clock trees (the
+  probe of the hand-off check, clock to smp_ready of the slice at the slow
+  corner, went from 384.7 to 373.0 ps, rep_valid of the detector from
+  220.0 to 246.9 ps and rpt_valid of the top from 568.1 to 515.9 ps), and
+  the hand-off constraints with the reference pins that each new clock
+  tree gives the port budgets. The budgets are unchanged (run record
+  Release 1.4, section 3).
+- The top's spare flops are on ring_clk, and its ring_clk tree now spans
+  its channels (insertion about 375 ps at SS, against 114 ps).
