@@ -585,7 +585,7 @@ the specification's own model.
      - Add TIEHIx1_ASAP7_75t_L and a third INVx1 to the mix.
      - conformance check, spare section (mix)
    * - SP10
-     - Each TIELOx1 drives 29 inputs, and the placement stage warns RSZ-9918
+     - Each TIELOx1 drives 29 inputs, and the placement stage warns about its many loads
        for every island. Neither the Liberty nor the SDC limits fanout, and
        TIELOx1 has no capacitance limit. The slice's sign-off electrical check
        passed with that note, so no limit is broken.

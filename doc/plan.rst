@@ -957,7 +957,7 @@ from 0 and K the cells of one kind in the island (for example
 spare_12_nand2_0). The tie cell is spare_N_tie, and its net spare_N_tie_lo
 reaches all 31 inputs of the island. Every output is left open, with no net.
 No limit of the constraints or the libraries binds the tie net's fanout, and
-the placement stage's warning RSZ-9918 on each tie cell is expected.
+the placement stage's warning on each tie cell's many loads is expected.
 The flow and the CI check of the spare islands read the mix, the tie cell
 and the figures of each level from designs/spares.json.
 
