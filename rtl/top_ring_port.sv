@@ -243,7 +243,9 @@ module top_ring_port
   assign response_pop  = pending_pop & ~pending_error;
 
   // Frames are forwarded first. A response starts only when the forwarding
-  // buffer is empty and the line has been idle for a cycle.
+  // buffer is empty and the line has been idle for a cycle. Immediate errors
+  // go ahead of normal responses, which a steady stream of reads would
+  // otherwise keep ready for ever.
   always_comb begin
     send_mode_next = send_mode;
     forward_pop    = 1'b0;
@@ -286,14 +288,14 @@ module top_ring_port
             out_frame_next = 1'b1;
             out_data_next  = forward_word;
             send_mode_next = SEND_FORWARD;
-          end else if (pending_ready) begin
-            pending_pop    = 1'b1;
-            start_response = 1'b1;
           end else if (refused_valid) begin
             refused_pop    = 1'b1;
             start_response = 1'b1;
             start_tag      = refused_tag;
             start_error    = 1'b1;
+          end else if (pending_ready) begin
+            pending_pop    = 1'b1;
+            start_response = 1'b1;
           end
         end
         if (start_response) begin

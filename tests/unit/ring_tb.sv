@@ -23,6 +23,11 @@ module ring_tb;
   localparam int          LATE_CYCLES      = 70;
   localparam logic [5:0]  QUEUE_VALUE      = 6'd17;
 
+  // Read responses taken around one bad frame, and how many of them may
+  // come ahead of its error response
+  localparam int READS_AROUND_BAD   = 200;
+  localparam int BAD_RESPONSE_BOUND = 3;
+
   // Expected outcome of a request
   localparam int EXPECT_EXACT          = 0;
   localparam int EXPECT_ERROR          = 1;
@@ -932,6 +937,41 @@ module ring_tb;
     conclude("error responses beyond the waiting limit", errors_before);
   endtask
 
+  // A bad frame among reads that keep four requests unanswered, the bad
+  // frame one of them. Read responses are ready almost all the time, and the
+  // error response must still leave ahead of those that became ready after
+  // it.
+  task automatic bad_frame_among_reads(input logic [1:0] kind_field, input int length,
+                                       input string name);
+    logic [7:0] tag;
+    logic [7:0] bad;
+    int         errors_before;
+    int         answered_before;
+    int         ahead;
+    errors_before = errors;
+    for (int index = 0; index < 3; index++) begin
+      request(1'b0, 16'h5000, '0, EXPECT_EXACT, 1, tag);
+    end
+    answered_before = answered;
+    raw_request(kind_field, length, EXPECT_ERROR, 1, bad);
+    answer_index[bad] = -1;
+    while (answered - answered_before < READS_AROUND_BAD) begin
+      wait_room(4);
+      request(1'b0, 16'h5000, '0, EXPECT_EXACT, 1, tag);
+    end
+    settle();
+
+    // An error response that never came has failed in settle
+    ahead = answer_index[bad] - answered_before;
+    if (answer_index[bad] >= 0) begin
+      if (ahead > BAD_RESPONSE_BOUND) begin
+        fail($sformatf("%s: error response came after %0d other responses", name, ahead));
+      end
+      $display("ring_tb: %s among reads, %0d responses ahead of its error response", name, ahead);
+    end
+    conclude($sformatf("%s among reads", name), errors_before);
+  endtask
+
   task automatic late_answer();
     logic [7:0] tag;
     int         errors_before;
@@ -1193,6 +1233,9 @@ module ring_tb;
     registers_back_to_back();
     forwarding_during_responses();
     fifth_request();
+    bad_frame_among_reads(2'd0, 2, "unknown type");
+    bad_frame_among_reads(RING_READ, 1, "one-word read");
+    bad_frame_among_reads(RING_WRITE, 3, "three-word write");
     late_answer();
     main_reset_alone(3);
     main_reset_alone(4);
