@@ -111,6 +111,7 @@ module det_ctrl
   logic [OCCASIONS-1:0][SLICES-1:0] serve_clear;
   logic [OCCASIONS-1:0][SLICES-1:0] handle_clear;
   logic [OCCASIONS-1:0]             handle_restart;
+  logic [3:0]                       handle_newest;
   logic [OCCASIONS-1:0]             complete;
   logic [OCCASIONS-1:0]             agreed;
   logic [OCCASIONS-1:0]             running;
@@ -150,6 +151,9 @@ module det_ctrl
         if (record[o][s] && kept[o] == '0)
           first_slot[o] <= done_slot[s];
       end
+      // A set restarted after a mismatch holds the newest slot alone
+      if (handle_restart[o])
+        first_slot[o] <= handle_newest;
     end
   end
 
@@ -204,7 +208,6 @@ module det_ctrl
   slots_t            handle_slots;
   logic [3:0]        handle_first;
   logic [3:0]        handle_last;
-  logic [3:0]        handle_newest;
   logic [SLICES-1:0] handle_issue;
   logic [SLICES-1:0] handle_drop;
   logic [1:0]        handle_index;

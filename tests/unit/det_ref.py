@@ -45,6 +45,7 @@ TIMEOUT = 2
 THR_MIN_SECOND = 3 << 21
 MAX_DET_SECOND = 2
 WINDOW_COUNT_LAST = 7
+TIMEOUT_LAST = 12
 
 # Scenario
 FIRST_OCCASION, FIRST_SLOT = 0, 3
@@ -52,6 +53,7 @@ TIMEOUT_OCCASION, TIMEOUT_SLOT = 1, 3
 SECOND_OCCASION, TRAILING_SLOT, NEWEST_SLOT = 2, 5, 9
 ORDER_SLOT = 4
 PING_OCCASION, PING_SLOT, PING_ROUNDS = 3, 5, 36
+RESTART_OCCASION, RESTART_SLOT = 0, 14
 
 PEAK_WIDTH = 0.9
 
@@ -127,6 +129,37 @@ def end_report(occasion, slot, count, error, noise):
 
 def error_report(occasion, slot, code):
     return occasion << 46 | slot << 42 | ERROR << 40 | code << 34
+
+
+def newest_slot(slots, fallback):
+    """The slot that every other slot trails by 0 to 7, lowest slice first."""
+    for slot in slots:
+        if all((slot - other) % 16 <= 7 for other in slots):
+            return slot
+    return fallback
+
+
+def slot_mismatch(occasion, slots, completing):
+    """Slot that stays in a complete set whose slots differ, and the error
+    reports and releases of the trailing slots in the order of their lowest
+    slice."""
+    newest = newest_slot(slots, slots[completing])
+    trailing = []
+    for slot in slots:
+        if slot != newest and slot not in trailing:
+            trailing.append(slot)
+    reports = [error_report(occasion, slot, ERROR_SLOT) for slot in trailing]
+    return newest, reports, [(occasion, slot) for slot in trailing]
+
+
+def restarted_timeout(occasion, slots, completing):
+    """Reports and releases of a mismatch whose kept slices then time out.
+    The restarted set holds the newest slot alone, and the time-out report
+    names it."""
+    newest, reports, releases = slot_mismatch(occasion, slots, completing)
+    reports.append(error_report(occasion, newest, ERROR_TIMEOUT))
+    releases.append((occasion, newest))
+    return reports, releases
 
 
 def serve(profiles, kernels, occasion, slot, error, thr_min, max_det,
@@ -250,6 +283,7 @@ def main():
         THR_MIN_SECOND,
         MAX_DET_SECOND,
         WINDOW_LENGTH - 1 << 8 | WINDOW_COUNT_LAST,
+        TIMEOUT_LAST,
     ]
     with open(out / "settings.hex", "w") as f:
         for value in settings:
@@ -290,12 +324,27 @@ def main():
     ping += serve(profiles, kernels, PING_OCCASION, final_slot, 0, THR_MIN_SECOND, MAX_DET_SECOND,
                   WINDOW_COUNT_LAST)[0]
 
-    expected = first + timed_out + mismatch + second + order + ping
+    # Slice k alone reports slot RESTART_SLOT + k, the other three the next
+    # slot, and slice k sends nothing more, for each k
+    restart = []
+    restart_releases = []
+    for k in range(SLICES):
+        slots = [(RESTART_SLOT + k + 1) % 16] * SLICES
+        slots[k] = (RESTART_SLOT + k) % 16
+        completing = max(s for s in range(SLICES) if s != k)
+        reports, released = restarted_timeout(RESTART_OCCASION, slots, completing)
+        if reports[-1] == error_report(RESTART_OCCASION, slots[k], ERROR_TIMEOUT):
+            sys.exit("case times out with the slot of the set's first done beat")
+        restart += reports
+        restart_releases += released
+
+    expected = first + timed_out + mismatch + second + order + ping + restart
     releases = ([(FIRST_OCCASION, FIRST_SLOT), (TIMEOUT_OCCASION, TIMEOUT_SLOT),
                  (SECOND_OCCASION, TRAILING_SLOT), (SECOND_OCCASION, NEWEST_SLOT),
                  (PING_OCCASION, ORDER_SLOT), (TIMEOUT_OCCASION, ORDER_SLOT)]
                 + [(PING_OCCASION, (PING_SLOT + r) % 16) for r in range(PING_ROUNDS)]
-                + [(PING_OCCASION, final_slot)])
+                + [(PING_OCCASION, final_slot)]
+                + restart_releases)
 
     if len(first) != 4 or len(second) != 3:
         sys.exit(f"case does not give 3 and 2 detections: {len(first) - 1}, {len(second) - 1}")
@@ -311,7 +360,7 @@ def main():
         for report in expected:
             f.write(f"{report:012x}\n")
     with open(out / "expected_count.hex", "w") as f:
-        f.write(f"{len(expected):08x}\n{len(releases):08x}\n")
+        f.write(f"{len(expected):08x}\n{len(releases):08x}\n{len(expected) - len(restart):08x}\n")
     with open(out / "releases.hex", "w") as f:
         for occasion, slot in releases:
             f.write(f"{occasion << 4 | slot:02x}\n")

@@ -35,6 +35,8 @@ module det_tb;
   localparam logic [1:0] PING_OCCASION    = 2'd3;
   localparam logic [3:0] PING_SLOT        = 4'd5;
   localparam int         PING_ROUNDS      = 36;
+  localparam logic [1:0] RESTART_OCCASION = 2'd0;
+  localparam logic [3:0] RESTART_SLOT     = 4'd14;
 
   // ==========================================================================
   // Clock, reset and DUT
@@ -96,9 +98,9 @@ module det_tb;
   string       case_dir;
   logic [31:0] power [SLICES * OCCASIONS * BEAMS * BINS];
   logic [63:0] kernel [128];
-  logic [31:0] settings [8];
+  logic [31:0] settings [9];
   logic [47:0] expected [MAX_REPORTS];
-  logic [31:0] expected_count [2];
+  logic [31:0] expected_count [3];
   logic [5:0]  expected_releases [MAX_REPORTS];
 
   function automatic int power_index(int s, int o, int b, int k);
@@ -117,7 +119,8 @@ module det_tb;
     // Unread entries are 0 in two-state simulators and X in four-state ones
     if ($isunknown(expected_count[0]) || expected_count[0] == 0 || expected_count[0] > MAX_REPORTS ||
         $isunknown(expected_count[1]) || expected_count[1] == 0 || expected_count[1] > MAX_REPORTS ||
-        $isunknown(settings[7]) || settings[7] == 0 || $isunknown(kernel[42]) || kernel[42] == 0)
+        $isunknown(expected_count[2]) || expected_count[2] == 0 || expected_count[2] > expected_count[0] ||
+        $isunknown(settings[8]) || settings[8] == 0 || $isunknown(kernel[42]) || kernel[42] == 0)
       $fatal(1, "case files in %s are missing or short", case_dir);
   end
 
@@ -301,6 +304,7 @@ module det_tb;
   // ==========================================================================
 
   logic [47:0] reports [$];
+  longint      report_cycles [$];
   int          coef_expected = -1;
   int          kernel_index;
 
@@ -349,6 +353,7 @@ module det_tb;
     if (rst_n && rep_valid) begin
       $display("report %0d at cycle %0d: %012h", reports.size(), cycle, rep_data);
       reports.push_back(rep_data);
+      report_cycles.push_back(cycle);
       outstanding++;
       check(outstanding <= REPORT_CREDITS, "report sent without a credit");
     end
@@ -426,6 +431,9 @@ module det_tb;
     int          group;
     int          phase_start;
     int          final_count;
+    logic [3:0]  trailing;
+    logic [47:0] timed_out;
+    longint      restart_wait;
 
     repeat (70) @(negedge clk);
     rst_n = 1'b1;
@@ -555,7 +563,7 @@ module det_tb;
     else begin
       send_done(SLICES - 1, PING_OCCASION, PING_SLOT + 4'(PING_ROUNDS), 1'b0);
     end
-    final_count = int'(expected_count[0]);
+    final_count = int'(expected_count[2]);
     wait_reports(final_count, 20000);
     repeat (50) @(negedge clk);
 
@@ -568,6 +576,43 @@ module det_tb;
     write_reg(12'h00C, 32'b001, 1'b0);
     read_reg(12'h00C, 32'b110, 1'b0);
     read_reg(12'h00D, 32'd0, 1'b0);
+
+    // Slot mismatch with one trailing slice that then stays silent, so the
+    // set restarted with the newest slot times out. Once with each slice
+    // trailing.
+    write_reg(12'h004, settings[8], 1'b0);
+    for (int k = 0; k < SLICES; k++) begin
+      trailing    = RESTART_SLOT + 4'(k);
+      phase_start = reports.size();
+      send_done(k, RESTART_OCCASION, trailing, 1'b0);
+      repeat (300) @(negedge clk);
+      for (int s = 0; s < SLICES; s++) begin
+        if (s != k)
+          send_done(s, RESTART_OCCASION, trailing + 4'd1, 1'b0);
+      end
+      wait_reports(phase_start + 1, 2000);
+      wait_release(k, RESTART_OCCASION, 100, released);
+      check(released, $sformatf("trailing slice %0d released after the mismatch", k));
+      wait_reports(phase_start + 2, int'(settings[8]) * 256 + 200);
+      if (reports.size() >= phase_start + 2) begin
+        timed_out    = reports[phase_start + 1];
+        restart_wait = report_cycles[phase_start + 1] - report_cycles[phase_start];
+        check(timed_out == {RESTART_OCCASION, trailing + 4'd1, REPORT_ERROR, 2'b00, ERROR_TIMEOUT, 34'd0},
+              $sformatf("time-out after the mismatch with slice %0d trailing: report %012h, slot %0d, slot %0d expected",
+                        k, timed_out, timed_out[45:42], trailing + 4'd1));
+        check(restart_wait >= int'(settings[8]) * 256 - 8 && restart_wait <= int'(settings[8]) * 256 + 24,
+              $sformatf("time-out %0d cycles after the mismatch report", restart_wait));
+        $display("time-out %0d cycles after the mismatch report, slice %0d trailing", restart_wait, k);
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        if (s != k) begin
+          wait_release(s, RESTART_OCCASION, 100, released);
+          check(released, $sformatf("slice %0d released after the time-out", s));
+        end
+      end
+    end
+    read_reg(12'h00C, 32'b111, 1'b0);
+    final_count = int'(expected_count[0]);
 
     // Reports against the reference model
     check(reports.size() == final_count, $sformatf("%0d reports, %0d expected", reports.size(), final_count));
