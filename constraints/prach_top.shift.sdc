@@ -51,20 +51,30 @@ set_load 5.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Tester budget, 30% of the shift period on every port. Chains never mix the
-# two clocks, so each port is timed to the clock of the logic behind it.
+# two clocks, so each port is timed to the clock of the logic behind it, and
+# chain 19, which shifts the ring_clk flops, to ring_clk.
+set clk_scan_inputs  {}
+set clk_scan_outputs {}
+for {set chain 0} {$chain < 19} {incr chain} {
+    set clk_scan_inputs  [concat $clk_scan_inputs [get_ports "scan_in\[$chain\]"]]
+    set clk_scan_outputs [concat $clk_scan_outputs [get_ports "scan_out\[$chain\]"]]
+}
+
 set outside [at_mean_arrival clk]
-set clk_inputs  [get_ports {rst_n scan_en test_mode smp* rpt_ready scan_in*} -filter "direction == input"]
-set clk_outputs [get_ports {smp*_ready rpt_valid rpt_data* scan_out*}]
+set clk_inputs  [concat [get_ports {rst_n scan_en test_mode smp* rpt_ready} -filter "direction == input"] $clk_scan_inputs]
+set clk_outputs [concat [get_ports {smp*_ready rpt_valid rpt_data*}] $clk_scan_outputs]
 set_input_delay  {*}$outside -max 3000 $clk_inputs
 set_input_delay  {*}$outside -min 0    $clk_inputs
 set_output_delay {*}$outside -max 3000 $clk_outputs
 set_output_delay {*}$outside -min 0    $clk_outputs
 
 set ring_outside [at_mean_arrival ring_clk]
-set_input_delay  {*}$ring_outside -max 3000 [get_ports {ring_rst_n ring_in_*}]
-set_input_delay  {*}$ring_outside -min 0    [get_ports {ring_rst_n ring_in_*}]
-set_output_delay {*}$ring_outside -max 3000 [get_ports ring_out_*]
-set_output_delay {*}$ring_outside -min 0    [get_ports ring_out_*]
+set ring_inputs  [get_ports {ring_rst_n ring_in_* scan_in[19]}]
+set ring_outputs [get_ports {ring_out_* scan_out[19]}]
+set_input_delay  {*}$ring_outside -max 3000 $ring_inputs
+set_input_delay  {*}$ring_outside -min 0    $ring_inputs
+set_output_delay {*}$ring_outside -max 3000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0    $ring_outputs
 
 # ----------------------------------------------------------------------------
 # Clock crossings

@@ -77,6 +77,19 @@ for entry in "${tests[@]}"; do
         failed=1
     fi
 done
+# The scan ports' clocks in the constraints, read without a simulator.
+# SDC_DIR names another folder of constraints.
+if [ -z "${ONLY:-}" ] || [[ " $ONLY " == *" scan_port_clocks "* ]]; then
+    ran=$((ran + 1))
+    if python3 tests/unit/scan_port_clocks.py --sdc-dir "${SDC_DIR:-constraints}" > "$out/scan_port_clocks.log" 2>&1; then
+        echo "PASS  scan_port_clocks: $(tail -n 1 "$out/scan_port_clocks.log")"
+    else
+        echo "FAIL  scan_port_clocks (log in $out/scan_port_clocks.log)"
+        tail -n 3 "$out/scan_port_clocks.log"
+        failed=1
+    fi
+fi
+
 if [ "$ran" = 0 ]; then
     echo "FAIL  no test is named $ONLY"
     exit 1
