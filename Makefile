@@ -267,7 +267,22 @@ answer-runs:
 unit-tests:
 	VERILATE="$(VERILATE)" bash scripts/unit_tests.sh
 
-.PHONY: answer-runs unit-tests
+# Four-state check of the top's RTL after reset (tests/xcheck), three seeds.
+# xcheck-bad must fail it with a report queue whose head_valid has no reset.
+XCHECK_DIR := $(BUILD_ROOT)/xcheck
+xcheck:
+	SIMULATE="$(SIMULATE)" KIT_DIR=$(KIT_DIR) OUT_DIR=$(XCHECK_DIR)/rtl bash scripts/xcheck.sh
+
+xcheck-bad:
+	@mkdir -p $(XCHECK_DIR)/bad
+	sed '/^      head_valid    <= 1.b0;$$/d' rtl/top_report_queue.sv > $(XCHECK_DIR)/bad/top_report_queue.sv
+	@! cmp -s rtl/top_report_queue.sv $(XCHECK_DIR)/bad/top_report_queue.sv || { echo "FAIL  head_valid's reset was not found"; exit 1; }
+	@if SIMULATE="$(SIMULATE)" KIT_DIR=$(KIT_DIR) OUT_DIR=$(XCHECK_DIR)/bad_run SEEDS=1 REPLACE=$(XCHECK_DIR)/bad/top_report_queue.sv \
+	    bash scripts/xcheck.sh > $(XCHECK_DIR)/bad.log 2>&1; then \
+	    echo "FAIL  the four-state check passed without head_valid's reset"; exit 1; \
+	else echo "PASS  the four-state check failed without head_valid's reset"; fi
+
+.PHONY: answer-runs unit-tests xcheck xcheck-bad
 
 # Views of a placed partition, one session for each corner
 define view_rules
@@ -420,7 +435,7 @@ ungated-lists ungated-check: $(slice_netlist) $(detector_netlist)
 # options such as --record or -j to the command.
 SIGNOFF_DIR   := $(BUILD_ROOT)/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := answer-runs unit-tests ungated-check start-check routed-check-bad spares-kept-slice spares-kept-detector spares-kept-top equiv scan-sim-slice scan-sim-detector scan-sim-top flat-timing ir-slice ir-detector ir-top bump-sources
+SIGNOFF_STEPS := answer-runs unit-tests xcheck xcheck-bad ungated-check start-check routed-check-bad spares-kept-slice spares-kept-detector spares-kept-top equiv scan-sim-slice scan-sim-detector scan-sim-top flat-timing ir-slice ir-detector ir-top bump-sources
 signoff_level = signoff run signoff/prach_$(1).toml -D build=$(BUILD_ROOT) $(SIGNOFF_FLAGS) \
     --out $(SIGNOFF_DIR)/prach_$(1) > $(SIGNOFF_DIR)/prach_$(1).out 2>&1
 signoff:

@@ -61,6 +61,8 @@ lane_units() {
     step bench_prach_detector bench prach_detector "$sim_cores"
     step answer_runs make --no-print-directory answer-runs THREADS="$sim_cores"
     step unit_tests make --no-print-directory unit-tests THREADS="$sim_cores"
+    step xcheck make --no-print-directory xcheck
+    step xcheck_bad make --no-print-directory xcheck-bad
 }
 
 # The layouts of every level from their RTL, and the start of the [frozen]
@@ -92,7 +94,7 @@ wait "$top_lane" "$units_lane" "$layout_lane"
 # Tally in a fixed order, with each check's last lines
 passed=0
 failed=0
-for name in model bench_prach_top bench_prach_slice bench_prach_detector answer_runs unit_tests flow flat_timing; do
+for name in model bench_prach_top bench_prach_slice bench_prach_detector answer_runs unit_tests xcheck xcheck_bad flow flat_timing; do
     if [ -f "$log_dir/$name.status" ]; then
         read -r status seconds < "$log_dir/$name.status"
     else
