@@ -8,6 +8,7 @@
     "rtl/sram_1r1w_128x64.sv",
     "rtl/slice_lane_fifo.sv",
     "rtl/slice_ingress.sv",
+    "rtl/lane_root_pkg.sv",
     "rtl/lane_rotator.sv",
     "rtl/lane_ifft_twiddle.sv",
     "rtl/lane_ifft_stage.sv",

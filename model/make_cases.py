@@ -127,8 +127,10 @@ class Preamble:
 
 
 def root_sequence(root):
-    phases = np.array(model.root_phases(root))
-    return np.exp(-2j * np.pi * phases / model.SUBCARRIERS)
+    """Short preamble of root u and cyclic shift 0 on the subcarriers, |y| = 1."""
+    n = np.arange(model.SUBCARRIERS)
+    time_domain = np.exp(-1j * np.pi * root * n * (n + 1) / model.SUBCARRIERS)
+    return np.fft.fft(time_domain) / math.sqrt(model.SUBCARRIERS)
 
 
 def preamble_signal(root, preamble, beam):
@@ -422,9 +424,9 @@ def paced():
     return build_standard("paced", [slot], expected_count=12, gap=paced_gaps)
 
 
-FULL_SCALE_ROOT = 77
-FULL_SCALE_DELAY = 96
-FULL_SCALE_PHASE = 5 * math.pi / 128
+FULL_SCALE_ROOT = 74
+FULL_SCALE_DELAY = 90
+FULL_SCALE_PHASE = 19 * math.pi / 128
 
 
 def full_scale():
@@ -650,7 +652,7 @@ def edges():
     beams = model.SLICES * model.BEAMS
     outside = Preamble(None, 252.0, 8000, random_gains(rng))
     strong = Preamble(8, 32.0, 16000, random_gains(rng))
-    weak = Preamble(3, 12.25, 1500, random_gains(rng))
+    weak = Preamble(3, 12.25, 1700, random_gains(rng))
     window_end = Preamble(55, 223.6, 8000, random_gains(more_rng))
     wrapped = Preamble(0, 255.0, 8000, random_gains(more_rng))
     first = Preamble(40, 160.0, 16000, random_gains(more_rng))

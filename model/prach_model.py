@@ -108,13 +108,17 @@ def exponential_table():
 
 
 def root_phases(root):
+    # Subcarrier k of root u's preamble is the table entry at index
+    # 69 (v k^2 + k) mod 139 times a constant, where v = 1/u mod 139 and 69
+    # is -1/2 mod 139. ROOTn keeps the standard's u.
+    inverse = pow(root, -1, SUBCARRIERS)
     phases = []
     phase = 0
-    step = root
+    step = 69 * (inverse + 1) % SUBCARRIERS
     for _ in range(SUBCARRIERS):
         phases.append(phase)
         phase = (phase + step) % SUBCARRIERS
-        step = (step + root) % SUBCARRIERS
+        step = (step - inverse) % SUBCARRIERS
     return phases
 
 

@@ -113,6 +113,40 @@ def check_transform_exact():
 
 
 # -----------------------------------------------------------------------------
+# Root sequence
+# -----------------------------------------------------------------------------
+
+STANDARD_ROOTS = [1, 15, 20, 55, 82, 85, 91, 118, 125, 138]
+CYCLIC_SHIFTS = [0, 13, 29, 64]
+
+
+def standard_preamble(root, shift):
+    """Subcarriers of the short preamble x_u((n + C_v) mod 139), |y| = 1."""
+    n = np.arange(model.SUBCARRIERS)
+    x = np.exp(-1j * np.pi * root * n * (n + 1) / model.SUBCARRIERS)
+    return np.fft.fft(np.roll(x, -shift)) / math.sqrt(model.SUBCARRIERS)
+
+
+def check_standard_preambles():
+    """Noise-free preambles peak at bin 0, or 256 - 256 C_v / 139 when shifted."""
+    problems = []
+    table = model.exponential_table()
+    for root in STANDARD_ROOTS:
+        if not np.allclose(cases.root_sequence(root), standard_preamble(root, 0), atol=1e-9):
+            problems.append(f"root {root}: the generator's preamble is not the standard's")
+        for shift in CYCLIC_SHIFTS:
+            y = 20000 * standard_preamble(root, shift)
+            power = model.beam_power(cases.quantize(y.real), cases.quantize(y.imag), root, table)
+            wanted = round(model.BINS - model.BINS * shift / model.SUBCARRIERS) % model.BINS
+            peak = int(np.argmax(power))
+            if peak != wanted:
+                problems.append(f"root {root}, cyclic shift {shift}: peak at bin {peak} "
+                                f"({int(power[peak])}), expected bin {wanted} "
+                                f"({int(power[wanted])})")
+    return problems
+
+
+# -----------------------------------------------------------------------------
 # Delay recovery
 # -----------------------------------------------------------------------------
 
@@ -387,6 +421,7 @@ def check_abandon():
 CHECKS = [
     ("transform against the float inverse DFT", check_transform_float),
     ("transform against the plain five steps", check_transform_exact),
+    ("standard preambles peak at their cyclic shift", check_standard_preambles),
     ("single preamble delay within 1/16 bin", check_delay),
     ("single preamble delay within 1/16 bin off the sixteenths", check_delay_off_grid),
     ("search eligibility and tie rule", check_search_rules),

@@ -30,6 +30,7 @@ module lane_rotator (
 );
 
   import prach_pkg::*;
+  import lane_root_pkg::*;
 
   localparam logic [7:0] LAST_SUBCARRIER = 8'(SUBCARRIERS - 1);
   localparam int         TABLE_LATENCY   = 3;
@@ -41,6 +42,15 @@ module lane_rotator (
       sum = sum - 9'(SUBCARRIERS);
     end
     return sum[7:0];
+  endfunction
+
+  function automatic logic [7:0] sub_mod139(input logic [7:0] left, input logic [7:0] right);
+    logic [8:0] difference;
+    difference = {1'b0, left} - {1'b0, right};
+    if (difference[8]) begin
+      difference = difference + 9'(SUBCARRIERS);
+    end
+    return difference[7:0];
   endfunction
 
   // Radix-4 Booth digit of bits {2k+1, 2k, 2k-1}: {negative, double, single}
@@ -86,14 +96,15 @@ module lane_rotator (
   logic [7:0]  sample;
   logic [7:0]  phase;
   logic [7:0]  step;
-  logic [7:0]  root_q;
+  logic [7:0]  inverse_q;
   logic        table_access;
   logic        from_beat;
   logic        issue_read;
   logic        issue_zero;
   logic        issue;
+  logic [15:0] root_entry;
   logic [7:0]  step_now;
-  logic [7:0]  root_now;
+  logic [7:0]  inverse_now;
   logic [31:0] subcarrier;
 
   assign table_access = table_write | table_read;
@@ -110,24 +121,26 @@ module lane_rotator (
   assign subcarrier = sample[0] ? beat_data[63:32] : beat_data[31:0];
   assign idle       = (sample == 8'd0) & ~beat_valid;
 
-  // The root arrives with pair 0, so sample 0 takes it from the port
-  assign step_now = (sample == 8'd0) ? root : step;
-  assign root_now = (sample == 8'd0) ? root : root_q;
+  // The root arrives with pair 0, so sample 0 takes its first step and
+  // inverse from the table
+  assign root_entry  = ROOT_TABLE[root];
+  assign step_now    = (sample == 8'd0) ? root_entry[15:8] : step;
+  assign inverse_now = (sample == 8'd0) ? root_entry[7:0] : inverse_q;
 
   // Phase accumulators
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sample <= 8'd0;
-      phase  <= 8'd0;
-      step   <= 8'd0;
-      root_q <= 8'd0;
+      sample    <= 8'd0;
+      phase     <= 8'd0;
+      step      <= 8'd0;
+      inverse_q <= 8'd0;
     end else begin
       if (issue) begin
         sample <= sample + 8'd1;
       end
       if (issue_read) begin
-        root_q <= root_now;
-        step   <= add_mod139(step_now, root_now);
+        inverse_q <= inverse_now;
+        step      <= sub_mod139(step_now, inverse_now);
         if (sample == LAST_SUBCARRIER) begin
           phase <= 8'd0;
         end else begin

@@ -52,4 +52,13 @@ for file in rtl/det_interp_pkg.sv model/interp_table.py; do
     fi
 done
 
+# Root table of the lane rotator
+python3 model/make_root_table.py "$out/root" > "$out/root_table.log" 2>&1 || { echo "FAIL  root table generation"; cat "$out/root_table.log"; status=1; }
+if cmp -s rtl/lane_root_pkg.sv "$out/root/lane_root_pkg.sv"; then
+    echo "PASS  rtl/lane_root_pkg.sv equals its regenerated copy"
+else
+    echo "FAIL  rtl/lane_root_pkg.sv differs from its regenerated copy"
+    status=1
+fi
+
 exit $status

@@ -9,6 +9,7 @@ Run from the repository root: ``python3 tests/unit/lane_ref.py [folder]``.
 The vectors go to build/lane unless a folder is given.
 """
 
+import cmath
 import math
 import os
 import random
@@ -71,13 +72,15 @@ def standard_table():
 
 
 def phase_indices(root):
+    # 69 (v k^2 + k) mod 139 with v = 1/u mod 139
+    inverse = pow(root, -1, SUBCARRIERS)
     phase = 0
-    step = root
+    step = 69 * (inverse + 1) % SUBCARRIERS
     indices = []
     for _ in range(SUBCARRIERS):
         indices.append(phase)
         phase = (phase + step) % SUBCARRIERS
-        step = (step + root) % SUBCARRIERS
+        step = (step - inverse) % SUBCARRIERS
     return indices
 
 
@@ -177,6 +180,31 @@ def random_subcarriers(rng, amplitude):
             for _ in range(SUBCARRIERS)]
 
 
+# Short preambles, root and cyclic shift, checked for their peak bin
+PREAMBLES = [(1, 0), (15, 13), (20, 29), (55, 64), (82, 0), (85, 13), (91, 29), (118, 64),
+             (125, 0), (138, 13)]
+PREAMBLE_AMPLITUDE = 20000
+NO_PEAK = 0x100
+
+
+def preamble_subcarriers(root, shift):
+    """DFT of x_u((n + C_v) mod 139) from the time-domain sequence, |y| = 20000."""
+    sequence = [cmath.exp(-1j * math.pi * root * n * (n + 1) / SUBCARRIERS)
+                for n in range(SUBCARRIERS)]
+    shifted = sequence[shift:] + sequence[:shift]
+    scale = PREAMBLE_AMPLITUDE / math.sqrt(SUBCARRIERS)
+    subcarriers = []
+    for k in range(SUBCARRIERS):
+        value = scale * sum(x * cmath.exp(-2j * math.pi * m * k / SUBCARRIERS)
+                            for m, x in enumerate(shifted))
+        subcarriers.append((sat16(round_away(value.real)), sat16(round_away(value.imag))))
+    return subcarriers
+
+
+def peak_bin(shift):
+    return round(BINS - BINS * shift / SUBCARRIERS) % BINS
+
+
 def build_cases(rng):
     """The order and table of each transform must match lane_tb.sv."""
     table = standard_table()
@@ -193,7 +221,17 @@ def build_cases(rng):
         ("saturation", 1, [(-32768, -32768)] * SUBCARRIERS, saturating_table),
         ("power_above_limit", 1, [(-25000, -25000)] * SUBCARRIERS, saturating_table),
         ("power_below_limit", 1, [(-21336, -21336)] * SUBCARRIERS, saturating_table),
+    ] + [
+        (f"preamble_{root}_shift_{shift}", root, preamble_subcarriers(root, shift), table)
+        for root, shift in PREAMBLES
     ], table, saturating_table
+
+
+def expected_peak(name):
+    for root, shift in PREAMBLES:
+        if name == f"preamble_{root}_shift_{shift}":
+            return peak_bin(shift)
+    return NO_PEAK
 
 
 def write_lines(path, values, digits):
@@ -208,7 +246,8 @@ def main():
     rng = random.Random(20240611)
     cases, table, saturating_table = build_cases(rng)
 
-    beats, roots, rotated, outputs, powers = [], [], [], [], []
+    beats, roots, rotated, outputs, powers, peaks = [], [], [], [], [], []
+    failures = 0
     for name, root, subcarriers, case_table in cases:
         samples = rotator(subcarriers, root, case_table)
         bins = transform(samples)
@@ -219,7 +258,20 @@ def main():
         powers += [power(i, q) for i, q in bins]
         peak = max(power(i, q) for i, q in bins)
         saturated = sum(power(i, q) == POWER_MAX for i, q in bins)
-        print(f"{name:24s} root {root:3d} peak power {peak:9d} saturated bins {saturated}")
+        line = f"{name:24s} root {root:3d} peak power {peak:9d} saturated bins {saturated}"
+
+        # A preamble must peak at its cyclic shift's bin here too, or the
+        # bench would compare against a wrong reference.
+        wanted = expected_peak(name)
+        peaks.append(wanted)
+        if wanted != NO_PEAK:
+            by_bin = {bitrev8(position): power(i, q) for position, (i, q) in enumerate(bins)}
+            found = max(range(BINS), key=lambda k: (by_bin[k], -k))
+            line += f", peak bin {found}, expected {wanted}"
+            if found != wanted:
+                line += " FAILED"
+                failures += 1
+        print(line)
 
     write_lines(os.path.join(folder, "lane_table.hex"), table, 8)
     write_lines(os.path.join(folder, "lane_table_saturating.hex"), saturating_table, 8)
@@ -228,7 +280,11 @@ def main():
     write_lines(os.path.join(folder, "lane_rotated.hex"), rotated, 8)
     write_lines(os.path.join(folder, "lane_bins.hex"), outputs, 12)
     write_lines(os.path.join(folder, "lane_power.hex"), powers, 7)
+    write_lines(os.path.join(folder, "lane_peaks.hex"), peaks, 3)
     print(f"{len(cases)} transforms written to {folder}")
+    if failures:
+        print(f"{failures} preambles off their expected bin")
+        sys.exit(1)
 
 
 if __name__ == "__main__":

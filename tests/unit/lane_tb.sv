@@ -7,7 +7,9 @@
 
 module lane_tb;
 
-  localparam int TRANSFORMS      = 8;
+  localparam int PREAMBLE_CASE   = 8;
+  localparam int PREAMBLES       = 10;
+  localparam int TRANSFORMS      = PREAMBLE_CASE + PREAMBLES;
   localparam int BEATS           = 70;
   localparam int SAMPLES         = 256;
   localparam int TABLE_WORDS     = 139;
@@ -19,7 +21,8 @@ module lane_tb;
   localparam int SATURATION_CASE = 5;
   localparam int TABLE_READS     = 8;
   localparam int FORWARD_GAPS    = 6;
-  localparam int TIMEOUT_CYCLES  = 40000;
+  localparam int TIMEOUT_CYCLES  = 5000 * TRANSFORMS;
+  localparam int NO_PEAK         = 'h100;
 
   // ==========================================================================
   // Vectors
@@ -32,6 +35,7 @@ module lane_tb;
   logic [31:0] samples          [TOTAL];
   logic [47:0] results          [TOTAL];
   logic [27:0] powers_expected  [TOTAL];
+  logic [8:0]  peaks            [TRANSFORMS];
 
   string folder;
 
@@ -257,6 +261,43 @@ module lane_tb;
     end
   end
 
+  // Strongest bin of each transform from the lane's own power, lowest bin on
+  // a tie. A preamble transform must peak at the bin of its cyclic shift.
+  function automatic logic [7:0] bin_of(input logic [7:0] position);
+    for (int i = 0; i < 8; i++) begin
+      bin_of[i] = position[7 - i];
+    end
+  endfunction
+
+  int          peak_checks;
+  int          peak_errors;
+  logic [27:0] strongest;
+  logic [7:0]  strongest_bin;
+  logic        take_power;
+  logic [27:0] best_power;
+  logic [7:0]  best_bin;
+
+  assign take_power = power_count % SAMPLES == 0 || power > strongest
+                      || (power == strongest && bin_of(power_position) < strongest_bin);
+  assign best_power = take_power ? power : strongest;
+  assign best_bin   = take_power ? bin_of(power_position) : strongest_bin;
+
+  always @(posedge clk) begin
+    if (rst_n && power_valid && power_count < TOTAL) begin
+      strongest     <= best_power;
+      strongest_bin <= best_bin;
+      if (power_count % SAMPLES == SAMPLES - 1 && peaks[power_count / SAMPLES] != 9'(NO_PEAK)) begin
+        peak_checks <= peak_checks + 1;
+        if (best_bin !== peaks[power_count / SAMPLES][7:0]) begin
+          $display("lane_tb: transform %0d (root %0d) peaks at bin %0d with power %0d, expected bin %0d",
+                   power_count / SAMPLES, roots[power_count / SAMPLES], best_bin, best_power,
+                   peaks[power_count / SAMPLES]);
+          peak_errors <= peak_errors + 1;
+        end
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (rst_n && table_rdata_valid) begin
       if (table_expected.size() == 0 || table_rdata !== table_expected[0]) begin
@@ -406,6 +447,7 @@ module lane_tb;
     complete_files &= complete("lane_rotated.hex", TOTAL);
     complete_files &= complete("lane_bins.hex", TOTAL);
     complete_files &= complete("lane_power.hex", TOTAL);
+    complete_files &= complete("lane_peaks.hex", TRANSFORMS);
     if (!complete_files) begin
       $fatal(1, "lane_tb: 0 passed, 1 failed");
     end
@@ -416,6 +458,7 @@ module lane_tb;
     $readmemh({folder, "/lane_rotated.hex"}, samples);
     $readmemh({folder, "/lane_bins.hex"}, results);
     $readmemh({folder, "/lane_power.hex"}, powers_expected);
+    $readmemh({folder, "/lane_peaks.hex"}, peaks);
 
     repeat (8) next_cycle();
     rst_n = 1'b1;
@@ -437,7 +480,14 @@ module lane_tb;
     // Saturation case on its own table
     wait_idle();
     load_table(saturating_words);
-    for (int transform = SATURATION_CASE; transform < TRANSFORMS; transform++) begin
+    for (int transform = SATURATION_CASE; transform < PREAMBLE_CASE; transform++) begin
+      send_transform(transform);
+    end
+
+    // Standard preambles on the standard table again
+    wait_idle();
+    load_table(table_words);
+    for (int transform = PREAMBLE_CASE; transform < TRANSFORMS; transform++) begin
       send_transform(transform);
     end
   end
@@ -489,6 +539,9 @@ module lane_tb;
     check(pause_end != 0 && last_previous_result > pause_start && last_previous_result < pause_end,
           $sformatf("previous transform drained in pause (last result at cycle %0d, pause %0d to %0d, %0d results in pause)",
                     last_previous_result, pause_start, pause_end, previous_results_in_pause));
+    check(peak_checks == PREAMBLES && peak_errors == 0,
+          $sformatf("preamble power peaks at the cyclic shift's bin (%0d of %0d right, %0d wrong)",
+                    peak_checks - peak_errors, PREAMBLES, peak_errors));
     check(handshake_errors == 0, "lane input never pushed back");
     check(idle, "rotator idle at the end");
 
