@@ -144,9 +144,10 @@ register. If the answer has not completed by then, the detector:
    combiner dropped or mismatched a beat meanwhile);
 4. serves the next occasion whose set is complete, as after any end report.
 
-An occasion abandoned in a CANCEL keeps the detection reports it sent,
-the last of which names the peak whose cancellation timed out. With TIMEOUT
-= 0 the detector waits for an answer without bound, as for done sets.
+An occasion abandoned in a CANCEL keeps the detection reports it sent, the
+last of which names the peak whose cancellation timed out. With TIMEOUT = 0
+the detector waits for an answer without bound, as for done sets (section
+Detector registers, TIMEOUT).
 
 The longest wait for a legal answer, measured at the detector's ports, is
 270 cycles for a STREAM and 81 for a CANCEL, and the detector completes the
@@ -197,27 +198,32 @@ Word    Request frame
 ======  =================================================================
 
 A read request is 2 words and a write request 4. A response frame is 4
-words: word 0 holds type 3, the node and the request's tag; word 1 holds
-the status in bit 0 (0 ok, 1 error); words 2 and 3 hold read data 31:16 and
-15:0 (0 for writes and errors). Frames on ring_in must be separated by at
-least one word with ring_in_frame low, and the hub keeps at least one such
-word between the frames on ring_out.
+words: word 0 holds type 3, this node's number (5) and the request's tag;
+word 1 holds the status in bit 0 (0 ok, 1 error) and 0 in bits 15:1; words 2
+and 3 hold read data 31:16 and 15:0 (0 for writes and errors). Frames on
+ring_in must be separated by at least one word with ring_in_frame low, and
+the hub keeps at least one such word between the frames on ring_out.
 
 The hub removes requests for this node from the ring and forwards every other
 frame unchanged, word by word, in order. A response frame (type 3) is always
 forwarded, even when it names this node. A response frame is sent only in a
-gap between forwarded frames, and a frame that arrives while a response is
-sent is delayed, not dropped.
+gap between forwarded frames. The hub starts one only when no forwarded word
+waits and ring_out has been idle for a word, that is, after two idle words on
+ring_in. While other frames arrive one idle word apart, responses wait until
+that traffic leaves such a gap. A frame that arrives while a response is sent
+is delayed, not dropped.
 
-The hub accepts up to 4 requests that are not yet answered. A request beyond
-that gets an immediate error response. Requests are served in arrival order,
-so a read after a write to one address returns the written value. Responses
-can leave in a different order from the requests only where an error
-response is immediate. A frame of an unknown type or a wrong length for this
-node gets an immediate error response too. Up to 4 immediate error responses
-can wait, and a frame for this node that arrives while 4 wait is dropped
-without an answer. A ring master that keeps at most 4 requests to this node
-unanswered never meets this case.
+The hub accepts up to 4 requests that are not yet answered, and a request
+counts as answered once its response frame starts on ring_out. A request
+beyond these 4 gets an immediate error response, and so does a frame of an
+unknown type or a wrong length for this node. Requests are served in arrival
+order, so a read after a write to one address returns the written value.
+Immediate error responses leave ahead of normal responses that are ready,
+though forwarded frames still go first, so responses can leave in a
+different order from the requests only where an error response is immediate.
+Up to 4 immediate error responses can wait, and a frame for this node that
+arrives while 4 wait is dropped without an answer. A ring master that keeps
+at most 4 requests to this node unanswered never meets this case.
 
 Address map
 -----------
@@ -252,14 +258,16 @@ The slice registers are listed below.
 =======  ============  ======  ==========  ==========================================
 Offset   Name          Access  Reset       Function
 =======  ============  ======  ==========  ==========================================
-0x000    ROOT0         rw      1           7:0 root of occasion 0 (shadow), 1 to 138
-0x001    ROOT1         rw      1           root of occasion 1 (shadow)
-0x002    ROOT2         rw      1           root of occasion 2 (shadow)
-0x003    ROOT3         rw      1           root of occasion 3 (shadow)
+0x000    ROOT0         rw      1           7:0 root u of occasion 0, 1 to 138
+                                           (shadow)
+0x001    ROOT1         rw      1           root u of occasion 1 (shadow)
+0x002    ROOT2         rw      1           root u of occasion 2 (shadow)
+0x003    ROOT3         rw      1           root u of occasion 3 (shadow)
 0x004    OCC_COUNT     rw      4           2:0 occasion count, 1 to 4 (shadow)
 0x005    REP_COUNT     rw      1           3:0 repetition count, 1 to 12 (shadow)
 0x006    COMMIT        rw      0           write: 3:0 slot s, arms the copy at the
-                                           mark of slot s; read: 4 armed, 3:0 slot
+                                           mark of slot s; read: 4 armed (0 after
+                                           the copy), 3:0 the slot last written
 0x007    ACTIVE        ro      0x01010101  the active values: 7:0 ROOT0, 15:8 ROOT1,
                                            23:16 ROOT2, 31:24 ROOT3
 0x008    STATUS        w1c     0           sticky: 0 tag error, 1 missing pairs,
@@ -274,10 +282,13 @@ Offset   Name          Access  Reset       Function
                                            transforms, lane FIFO empty)
 =======  ============  ======  ==========  ==========================================
 
-A write of a value outside a field's range (root 0 or above 138, occasion
-count 0 or above 4, repetition count 0 or above 12) gives an error response
-and changes nothing. A COMMIT write while armed replaces the armed slot
-number.
+ROOTn holds the sequence number u of the root Zadoff-Chu sequence exactly
+as 3GPP TS 38.211, section 6.3.3.1, uses it in x_u(i) (1 to 138), that is,
+the value that the standard's table maps a logical root sequence number to.
+A write of a value outside a field's range (root 0 or above 138,
+occasion count 0 or above 4, repetition count 0 or above 12) gives an error
+response and changes nothing. A COMMIT write while armed replaces the armed
+slot number.
 
 A TABLE_DATA write while any lane is not idle is refused with an error
 response and sets STATUS bit 5. Samples already inside a lane's pipeline do
@@ -308,7 +319,11 @@ Offset   Name          Access  Reset    Function
 0x003    MAX_DET       rw      8        3:0 detections per occasion, 1 to 8
 0x004    TIMEOUT       rw      0x100    15:0 time-out of done sets and of
                                         answers (section Answer time-out),
-                                        in units of 256 cycles, 0 disables
+                                        in units of 256 cycles. 0 disables
+                                        it, and a set that never completes
+                                        then holds that occasion's next slot
+                                        in every slice, and so the streams,
+                                        until rst_n
 0x005    KERNEL_ADDR   rw      0        6:0 kernel word address
 0x006    KERNEL_HI     rw      0        31:0 bits 63:32 of the next word
 0x007    KERNEL_LO     rw      .        write: stores {KERNEL_HI, value} at
@@ -331,7 +346,7 @@ MAX_DET write of 0 or above 8, get an error response and change nothing.
 W, L and MAX_DET are taken when an occasion starts, and THR_MULT and THR_MIN
 when its threshold is computed after its combined profile. A later write
 applies from the next occasion. A TIMEOUT write applies at once to the sets
-that wait.
+that wait and to a wait for a STREAM or CANCEL answer.
 
 RTTn reads clear the register (rc), and a write to RTTn gets an error
 response. A round trip measured in the cycle of the read is kept. The value
