@@ -100,15 +100,22 @@ with_test_ports_released {
 # A registered input has about 8 ps between its setup and hold limits at SS,
 # and hold repair can leave its buffer a little too slow for setup:
 # u_combiner.field_q[89] missed setup by 0.8 ps in sign-off behind a BUFx4
-# that hold repair put there, and setup repair left it. Each hold buffer
-# within three stages before a register that misses setup takes the size
-# and threshold that leave the most of the worse of its setup slack and its
-# hold slack over the hold margin, if that beats its present cell.
+# that hold repair put there, and setup repair left it. Output ports and
+# port buffers fare alike: rsp_data[28] read -1.1 ps behind a hold buffer and
+# u_combiner.field_q[121] -0.04 ps behind a BUFx2 port buffer and a hold
+# buffer, once routed. At every register input and output port whose setup
+# slack is below twice the hold margin, each hold buffer and input port
+# buffer within three stages before it takes the size and threshold that
+# leave the most of the worse of its setup and hold slack over the hold
+# margin, if that beats its present cell. The margin on the setup side
+# covers the change that routing and sign-off's extraction bring: such ends
+# lost up to 1.5 ps in routing, and the detector's worst setup read +1.2 ps
+# in sign-off when they were balanced against no setup margin.
 proc window_score {pin margin} {
-    expr {min([get_property $pin slack_max], [get_property $pin slack_min] - $margin)}
+    expr {min([get_property $pin slack_max], [get_property $pin slack_min]) - $margin}
 }
 
-proc balance_input_hold_buffers {hold_margin} {
+proc balance_hold_buffers {hold_margin} {
     set block [ord::get_db_block]
     set choices {}
     foreach name {BUFx2 BUFx3 BUFx4 BUFx4f} {
@@ -116,19 +123,28 @@ proc balance_input_hold_buffers {hold_margin} {
             lappend choices [[ord::get_db] findMaster ${name}_ASAP7_75t_$flavour]
         }
     }
-    # Slacks read in the constraints' unit, ps
-    set margin $hold_margin
-    set changed 0
+
+    # Register inputs and output ports short of setup, with their nets
+    set ends {}
     foreach inst [$block getInsts] {
         set d [$inst findITerm D]
         if {$d eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
             continue
         }
         set pin [get_pins [get_full_name [get_cells [$inst getName]]]/D]
-        if {[get_property $pin slack_max] >= 0} {
-            continue
+        if {[get_property $pin slack_max] < 2 * $hold_margin} {
+            lappend ends $pin [$d getNet] [$inst getName]
         }
-        set net [$d getNet]
+    }
+    foreach port [get_ports -quiet * -filter "direction == output"] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL" && [get_property $port slack_max] < 2 * $hold_margin} {
+            lappend ends $port [$bterm getNet] [get_full_name $port]
+        }
+    }
+
+    set changed 0
+    foreach {pin net end} $ends {
         for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -136,18 +152,21 @@ proc balance_input_hold_buffers {hold_margin} {
             }
             set buffer [$driver getInst]
             set net [[$buffer findITerm A] getNet]
-            if {![string match hold* [$buffer getName]]} {
+            if {![string match hold* [$buffer getName]] && ![string match input* [$buffer getName]]} {
+                continue
+            }
+            if {[$buffer isDoNotTouch]} {
                 continue
             }
             set present [$buffer getMaster]
             set best $present
-            set best_score [window_score $pin $margin]
+            set best_score [window_score $pin $hold_margin]
             foreach master $choices {
                 if {$master eq "NULL" || $master eq $present} {
                     continue
                 }
                 $buffer swapMaster $master
-                set value [window_score $pin $margin]
+                set value [window_score $pin $hold_margin]
                 if {$value > $best_score} {
                     set best $master
                     set best_score $value
@@ -156,16 +175,16 @@ proc balance_input_hold_buffers {hold_margin} {
             $buffer swapMaster $best
             if {$best ne $present} {
                 puts [format "%-20s %-22s to %-22s at %s, %+.1f ps" [$buffer getName] [$present getName] \
-                    [$best getName] [$inst getName] $best_score]
+                    [$best getName] $end $best_score]
                 incr changed
             }
         }
     }
-    puts "hold buffers resized before registers that miss setup: $changed"
+    puts "hold and port buffers resized before ends short of setup: $changed"
 }
 
 if {$level ne "prach_top"} {
-    balance_input_hold_buffers $hold_margin
+    balance_hold_buffers $hold_margin
 }
 
 # Setup repair at placement can take out a partition's port buffer and drive

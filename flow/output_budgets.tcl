@@ -1,6 +1,6 @@
 # ============================================================================
 # output_budgets.tcl
-# Output budgets counted as the sign-off timer counts them
+# Port budgets counted as the sign-off timer counts them
 # ============================================================================
 
 # The constraints give each port budget against a register's clock pin near
@@ -10,17 +10,27 @@
 # timer counts from its late arrival for setup and its early arrival for
 # hold, with no credit, and picks the pin at each corner alone. In release
 # 1.3's build of the detector, rep_data[12] read -2.3 ps in the flow and
-# +16.0 ps in sign-off. Inputs are counted alike by both timers and are left
-# as read.
+# +16.0 ps in sign-off.
+#
+# Inputs launch from the reference pin's late arrival for setup and its
+# early arrival for hold in both timers, but with two corners loaded the
+# constraints' helper picks one pin for both, the nearest to the mean at the
+# worse of the two, where sign-off picks the nearest at each corner alone. In
+# one build of the detector the flow's pin arrived 9.8 ps before sign-off's
+# at the slow corner, and sum2_data[46] to u_combiner.kind_q[4] read +0.2 ps
+# setup in the flow and -10.5 ps in sign-off.
 #
 # After the tree, each output budget is set again against the clock's ideal
 # edge, less the arrival that the sign-off timer takes: the late arrival at
 # the slow corner for -max and the early arrival at the fast corner for -min.
-# The budgets themselves do not change. One set of constraints serves both
-# corners of a session, so setup at the fast corner and hold at the slow one
-# would count from the other corner's arrival and read looser. Those two
-# checks are timed apart, each with its own corner's figure, and written to
-# the report with the others.
+# Each input budget keeps its reference pin form, with the pin that sign-off
+# takes at the slow corner for -max and the one it takes at the fast corner
+# for -min. The budgets themselves do not change. One set of constraints
+# serves both corners of a session, so setup at the fast corner and hold at
+# the slow one would count from the other corner's arrival and, for outputs,
+# read looser. Those two output checks are timed apart, each with its own
+# corner's figure, and written to the report with the others. Inputs there
+# count from the other corner's pin at their own corner.
 
 namespace eval output_budgets {
     # {port side edge} -> {clock delay}, as the constraints give them
@@ -46,10 +56,11 @@ proc output_budgets::collect {} {
     foreach query {get_clocks get_pins get_ports} {
         $reader eval [list proc $query {names} {return $names}]
     }
-    $reader alias set_output_delay ::output_budgets::record
+    $reader alias set_output_delay ::output_budgets::record output
+    $reader alias set_input_delay ::output_budgets::record input
     set found {}
     foreach line $lines {
-        if {[string match "set_output_delay *" $line]} {
+        if {[string match "set_output_delay *" $line] || [string match "set_input_delay *" $line]} {
             set found [dict merge $found [$reader eval $line]]
         }
     }
@@ -57,8 +68,8 @@ proc output_budgets::collect {} {
     return $found
 }
 
-proc output_budgets::record {args} {
-    set line [concat set_output_delay $args]
+proc output_budgets::record {direction args} {
+    set line [concat set_${direction}_delay $args]
     set clock ""
     set reference ""
     set sides {min max}
@@ -75,7 +86,7 @@ proc output_budgets::record {args} {
             -fall          { set edges fall }
             -add_delay     {}
             default {
-                if {[string match -* $word]} {
+                if {[string match -* $word] && ![string is double -strict $word]} {
                     error "output budgets: $word is not handled in $line"
                 }
                 lappend values $word
@@ -93,7 +104,7 @@ proc output_budgets::record {args} {
     foreach port $ports {
         foreach side $sides {
             foreach edge $edges {
-                dict set found [list $port $side $edge] [list $clock $delay]
+                dict set found [list $direction $port $side $edge] [list $clock $delay]
             }
         }
     }
@@ -142,14 +153,27 @@ proc output_budgets::reference {clock scene} {
 # Budgets against the ideal edge
 # ----------------------------------------------------------------------------
 
-# Sets every budget of one side, counting from the arrival that the given
-# corner's reference pins have there: late for max, early for min
-proc output_budgets::set_side {side arrivals} {
+# Ports of one direction that have budgets against a reference pin
+proc output_budgets::ports {direction} {
+    variable budgets
+    set ports {}
+    foreach key [dict keys $budgets] {
+        if {[lindex $key 0] eq $direction} {
+            lappend ports [lindex $key 1]
+        }
+    }
+    lsort -unique $ports
+}
+
+# Sets every budget of one direction and side, counting from the arrival
+# that the given corner's reference pins have there: late for max, early for
+# min
+proc output_budgets::set_side {direction side arrivals} {
     variable budgets
     set groups {}
-    foreach port [lsort -unique [lmap key [dict keys $budgets] {lindex $key 0}]] {
-        set rise [expr {[dict exists $budgets [list $port $side rise]] ? [dict get $budgets [list $port $side rise]] : ""}]
-        set fall [expr {[dict exists $budgets [list $port $side fall]] ? [dict get $budgets [list $port $side fall]] : ""}]
+    foreach port [::output_budgets::ports $direction] {
+        set rise [expr {[dict exists $budgets [list $direction $port $side rise]] ? [dict get $budgets [list $direction $port $side rise]] : ""}]
+        set fall [expr {[dict exists $budgets [list $direction $port $side fall]] ? [dict get $budgets [list $direction $port $side fall]] : ""}]
         if {$rise eq "" && $fall eq ""} {
             continue
         }
@@ -168,7 +192,11 @@ proc output_budgets::set_side {side arrivals} {
         lassign [dict get $arrivals $clock] pin early late
         set arrival [expr {$side eq "max" ? $late : $early}]
         set edge_option [expr {$edge eq "both" ? {} : "-$edge"}]
-        set_output_delay -clock $clock -$side {*}$edge_option [expr {$delay - $arrival}] [get_ports $ports]
+        if {$direction eq "output"} {
+            set_output_delay -clock $clock -$side {*}$edge_option [expr {$delay - $arrival}] [get_ports $ports]
+        } else {
+            set_input_delay -clock $clock -reference_pin [get_pins $pin] -$side {*}$edge_option $delay [get_ports $ports]
+        }
     }
 }
 
@@ -220,7 +248,8 @@ proc convert_output_budgets {report_file {purpose report}} {
 
     set arrivals {}
     set clocks [lsort -unique [lmap value [dict values $budgets] {lindex $value 0}]]
-    set ports  [lsort -unique [lmap key [dict keys $budgets] {lindex $key 0}]]
+    set ports  [::output_budgets::ports output]
+    set inputs [::output_budgets::ports input]
     foreach scene [lsort -unique [list $setup_scene $hold_scene]] {
         foreach clock $clocks {
             dict set arrivals $scene $clock [::output_budgets::reference $clock $scene]
@@ -235,7 +264,12 @@ proc convert_output_budgets {report_file {purpose report}} {
             puts $channel [format "%-10s %-6s %8.1f %8.1f  %s" $clock $scene $early $late $pin]
         }
     }
+    puts $channel "input ports converted: [llength $inputs]"
     puts $channel "output ports converted: [llength $ports]"
+    if {[llength $inputs]} {
+        ::output_budgets::set_side input max [dict get $arrivals $setup_scene]
+        ::output_budgets::set_side input min [dict get $arrivals $hold_scene]
+    }
     if {![llength $ports]} {
         close $channel
         return
@@ -244,13 +278,13 @@ proc convert_output_budgets {report_file {purpose report}} {
 
     # Each corner's own figure for the cross checks, then the working one
     if {$setup_scene ne $hold_scene} {
-        ::output_budgets::set_side max [dict get $arrivals $hold_scene]
+        ::output_budgets::set_side output max [dict get $arrivals $hold_scene]
         set fast_setup [::output_budgets::worst max $hold_scene $port_objects]
-        ::output_budgets::set_side min [dict get $arrivals $setup_scene]
+        ::output_budgets::set_side output min [dict get $arrivals $setup_scene]
         set slow_hold [::output_budgets::worst min $setup_scene $port_objects]
     }
-    ::output_budgets::set_side max [dict get $arrivals $setup_scene]
-    ::output_budgets::set_side min [dict get $arrivals $hold_scene]
+    ::output_budgets::set_side output max [dict get $arrivals $setup_scene]
+    ::output_budgets::set_side output min [dict get $arrivals $hold_scene]
     puts $channel [format "worst output setup slack at %s: %.1f" $setup_scene \
         [::output_budgets::worst max $setup_scene $port_objects]]
     puts $channel [format "worst output hold slack at %s: %.1f" $hold_scene \

@@ -131,7 +131,7 @@ def check_routed(level_dir, stage, pending, failures, notes):
 
 
 def check_port_delays(level_dir, stage, pending, failures, notes):
-    """Output budgets counted from the reference pins' own arrivals, with the
+    """Port budgets counted from the reference pins' own arrivals, with the
     setup and hold slack of the output ports at each corner."""
     level = level_dir.name
     path = level_dir / "reports" / f"{stage}_port_delays.rpt"
@@ -143,6 +143,7 @@ def check_port_delays(level_dir, stage, pending, failures, notes):
     if lines is None:
         return
     count = None
+    inputs = None
     slacks = {}
     for line in lines:
         text = line.strip()
@@ -154,6 +155,10 @@ def check_port_delays(level_dir, stage, pending, failures, notes):
         if match and count is None:
             count = int(match.group(1))
             continue
+        match = re.fullmatch(r"input ports converted: (\d+)", text)
+        if match and inputs is None:
+            inputs = int(match.group(1))
+            continue
         match = re.fullmatch(r"worst output (setup|hold) slack at (\w+): (-?[0-9.]+)", text)
         if match and (match.group(1), match.group(2)) not in slacks:
             slacks[(match.group(1), match.group(2))] = float(match.group(3))
@@ -161,6 +166,9 @@ def check_port_delays(level_dir, stage, pending, failures, notes):
         failures.append(f"{path.name}: line not understood: {line}")
     if count is None:
         failures.append(f"{path.name}: no line with the count of converted output ports")
+        return
+    if inputs is None:
+        failures.append(f"{path.name}: no line with the count of converted input ports")
         return
     if count == 0:
         failures.append(f"{path.name}: no output budget with a reference pin after the tree")
