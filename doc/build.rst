@@ -28,7 +28,8 @@ units               the model and the committed cases; the sign-off
                     command's lock, design, bench and coverage checks at the
                     slice and the detector; the answer fault runs
                     (``make answer-runs``); the unit tests
-                    (``make unit-tests``)
+                    (``make unit-tests``); the four-state check and its
+                    bad-input run (``make xcheck``, ``make xcheck-bad``)
 layouts             every level laid out from its RTL with its spare
                     islands, and the start of the [frozen] tables rebuilt
                     from the history (``make start``, ``make
@@ -76,12 +77,13 @@ other stage targets
 ===========================  ====================================================
 
 The project's own checks are the answer fault runs, the unit tests, the
-lists of ungated port registers, the start of the [frozen] tables against
-release 1.3's abstracts, the spare islands of every level against their
-placement, equivalence, scan shift, flat timing, IR drop and the top's bump feed list
-for the sign-off command. A failing check that
-signoff/pending lists counts as open, and a listed check that passes
-fails. The release runs are ``make signoff SIGNOFF_FLAGS="--release -j 8"``
+four-state check and its bad-input run, the lists of ungated port
+registers, the start of the [frozen] tables against release 1.3's
+abstracts, the routed check's bad-input run, the spare islands of every
+level against their placement, equivalence, scan shift, flat timing, IR
+drop and the top's bump feed list for the sign-off command, 19 steps in
+all. A failing check that signoff/pending lists counts as open, and a
+listed check that passes fails. The release runs are ``make signoff SIGNOFF_FLAGS="--release -j 8"``
 on a clean checkout with an empty build folder.
 
 Up to release 1.3 the top was release 1.0's layout, and ``make
@@ -140,8 +142,9 @@ netlist/LEVEL.v                                final netlist                    
 spef/LEVEL.spef                                extraction, one for every corner      flat timing with the netlists
 sdc/LEVEL.func.sdc, sdc/LEVEL.shift.sdc        constraints of each mode as timed on  flat timing with the netlists
                                                the final layout
-manifest.txt                                   checksum of every file, commit, build record of the hand-off
-                                               folder, date, notes and warnings
+manifest.txt                                   checksum of every file, commit,       record of the hand-off
+                                               build folder, date, notes and
+                                               warnings
 =============================================  ====================================  ===============================
 
 Each timing view is written in a session of its own with only its corner's

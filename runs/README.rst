@@ -56,6 +56,9 @@ detector, gated SRAMs 1.3  final (RC)    -2.3      -11.4     +9.5       1 track 
 slice, spares 1.4          final (RC)    +19.7     0         +7.0       99 tracks   0      26,908      9db1844
 detector, spares 1.4       final (RC)    +4.3      0         +3.4       2 tracks    0      4,622       9db1844
 top, spares 1.4            final (RC)    +6.0      0         +12.3      13 tracks   0      150,937     9db1844
+slice, release 1.5         final (RC)    +23.1     0         +8.5       180 tracks  0      26,869      e3ae0af
+detector, release 1.5      final (RC)    +1.8      0         +5.8       1 track     0      4,672       e3ae0af
+top, release 1.5           final (RC)    +43.1     0         +10.7      31 tracks   0      150,990     e3ae0af
 =========================  ============  ========  ========  =========  ==========  =====  ==========  ===================
 
 Each run that decided something has a record in this folder: Detector
@@ -63,13 +66,16 @@ outline, Slice outline and scan order, Slice at one lane, Top placement,
 Slice clock tree and global routing, Partitions routed, Top routed,
 Sign-off build, Top grid, Slice IR drop, Closure build, Final sign-off
 build, Release 1.0, Detector patch, Release 1.1, Power breakdown,
-Release 1.2, Power recovery, Release 1.3, Spare cells and Release 1.4. Power breakdown measures
+Release 1.2, Power recovery, Release 1.3, Spare cells, Release 1.4 and
+Release 1.5. Power breakdown measures
 release 1.1's layouts and changes nothing, and release 1.2 keeps those
 layouts, so neither adds a row. The rows of release 1.3 are its record
 build. The detector's flow reading missed setup at ten output ports that
 sign-off read at +15.8 ps or more (run record Power recovery, section 10).
 The rows of release 1.4 are its record build, whose flow reads output
-budgets as sign-off does (run record Spare cells). The
+budgets as sign-off does (run record Spare cells). The rows of release 1.5
+are its record build, whose flow also reads input budgets with sign-off's
+reference pins (run record Release 1.5). The
 areas of the rows from the slice's build with budgets and grid on are cell and macro areas with the
 partitions counted as blocks at the top, from the final stage's report. The
 rows of the sign-off build are the build of commit 4f22ece that the

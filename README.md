@@ -16,10 +16,10 @@ slice it has about 326,000 cells and 75 SRAMs.
 
 ![Routed top level: four slices and the detector against the north edge, stations in the channels, the south channel and the east top logic region](doc/images/prach_top_routed.png)
 
-The picture is the routed top level of release 1.4, drawn by
-`flow/picture.tcl` (`make picture-top PICTURE_STAGE=final`) and reduced in
-size. Release 1.4 lays every level out again from its RTL on release 1.3's
-pins, with islands of spare cells for metal-only changes.
+The picture is the routed top level of release 1.5's record build, drawn
+by `flow/picture.tcl` (`make picture-top PICTURE_STAGE=final`) and reduced
+in size. Every level is laid out from its RTL on release 1.3's pins, with
+islands of spare cells for metal-only changes.
 doc/images/prach_slice_routed.png shows the routed slice with a white frame
 round each of its 108 spare islands (`make spare-picture-slice
 PICTURE_STAGE=final`): the 16 profile SRAMs in two rows, with the
@@ -40,76 +40,86 @@ runs. The release notes (doc/release_notes.rst) say what each one changed.
 | 1.2 | c24cebc | Release 1.2 | release 1.1's layouts; the answer time-out in the sign-off bench, proofs, CI in lanes, power breakdown |
 | 1.3 | bfb9753 | Release 1.3, Power recovery | SRAM and register clocks gated; slice and detector laid out again on their pins; top power 438 mW (741 mW before) |
 | 1.4 | 8aae7fb | Release 1.4, Spare cells | spare islands at every level; every level laid out again from RTL on release 1.3's pins; the flow reads output budgets as sign-off does |
+| 1.5 | cd5dfbd | Release 1.5 | correlation with the standard's preamble, immediate error responses first, time-out slot after a mismatch, chain 19's shift budgets, four-state check in sign-off; every level laid out again |
 
 ## Targets and results
 
 The table gives each target of the specification and of the power plan
-against the figure of release 1.4's record build (run record Spare cells:
+against the figure of release 1.5's record build (run record Release 1.5:
 `make signoff` with `--record` from an empty build folder on a clean
-checkout of commit 9db1844, whose top sign-off run was made again on the
-same build after a stale file stopped it). Setup is at SS and hold at FF.
+checkout of commit e3ae0af). Setup is at SS and hold at FF.
 Paths through the SRAMs rest on their typical-only timing with a 10%
 derate.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Main clock, every level, flow after repair | 678 ps, slack >= 0 | slice +19.7 / +7.0 ps, detector +4.3 / +3.4 ps, top +6.0 / +12.3 ps (setup / hold, output budgets read as sign-off reads them), 0 router markers | flow and ECO stage, `make routed-check-LEVEL` |
-| Sign-off slack, every level, func and shift, SS TT FF | slack >= 0 | slice setup +21.6 ps, hold +6.4 ps; detector setup +2.4 ps, hold +3.9 ps; top setup +1.9 ps, hold +12.2 ps | `signoff run` (slack) |
-| Flat timing across the levels, func and shift | slack >= 0 | func setup +6.27 ps, hold +6.96 ps; shift setup +6,367 ps, hold +6.96 ps | `make flat-timing` |
+| Main clock, every level, flow after repair | 678 ps, slack >= 0 | slice +23.1 / +8.5 ps, detector +1.8 / +5.8 ps, top +43.1 / +10.7 ps (setup / hold, port budgets read as sign-off reads them), 0 router markers | flow and ECO stage, `make routed-check-LEVEL` |
+| Sign-off slack, every level, func and shift, SS TT FF | slack >= 0 | slice setup +22.9 ps, hold +8.4 ps; detector setup +2.7 ps, hold +6.5 ps; top setup +42.9 ps, hold +10.5 ps | `signoff run` (slack) |
+| Flat timing across the levels, func and shift | slack >= 0 | func setup +6.80 ps, hold +8.54 ps; shift setup +6,585 ps, hold +8.54 ps | `make flat-timing` |
 | Slice throughput, repetition cycles x lanes | <= 8,192 | 8,192 (8,192 x 1) | bench, +test=workload |
 | Rescan round trip | <= 20 cycles | 18 cycles, on the RTL and on the synthesis and final netlists of every level | bench and gate-level runs, +test=workload |
 | Report latency | <= 10 us | 2,319 ns, on the RTL and on the synthesis and final netlists of every level | bench and gate-level runs, +test=workload |
 | Answer time-out clear of legal answers | longest legal wait below TIMEOUT x 256 at reset (65,536 cycles) | 270 cycles (STREAM), 81 (CANCEL), at the detector's ports, in every run | `make answer-runs` |
-| Power, TT, workload | slice <= 110 mW, detector <= 20 mW, top <= 470 mW | slice 106.2 mW, detector 14.2 mW, top 447.7 mW with the partitions (release 1.3: 103.4, 16.2, 438.0 mW); the spare cells draw 1.72 mW of it | `signoff run` (power, goals), `make power-breakdown` |
-| Power, TT, idle, top | <= 280 mW | 270.4 mW (release 1.3: 269.8 mW) | `make power-breakdown` (power-idle-check) |
-| Utilization, slices | 60% +- 2, at placement, spares counted | 60.3% placed | `make check-slice`, `signoff run` (size) |
-| Utilization, detector | 64% +- 2, at placement, spares counted | 64.4% placed | `make check-detector`, `signoff run` (size) |
-| SLVT share per level | <= 28%, spares counted | slice 18.3%, detector 8.2%, top 8.3% (placed) | `make check-LEVEL` (scripts/slvt_share.py) |
+| Power, TT, workload | slice <= 110 mW, detector <= 20 mW, top <= 470 mW | slice 105.8 mW, detector 14.0 mW, top 446.0 mW with the partitions (release 1.4: 106.2, 14.2, 447.7 mW); the spare cells draw 1.72 mW of it | `signoff run` (power, goals), `make power-breakdown` |
+| Power, TT, idle, top | <= 280 mW | 270.9 mW (release 1.4: 270.4 mW) | `make power-breakdown` (power-idle-check) |
+| Utilization, slices | 60% +- 2, at placement, spares counted | 60.4% placed | `make check-slice`, `signoff run` (size) |
+| Utilization, detector | 64% +- 2, at placement, spares counted | 64.7% placed | `make check-detector`, `signoff run` (size) |
+| SLVT share per level | <= 28%, spares counted | slice 11.2%, detector 8.5%, top 6.5% (placed) | `make check-LEVEL` (scripts/slvt_share.py) |
 | Outline | 5:1, channels <= 12 um; die 174,100 to 181,200 um2, aspect 4.95 to 5.05 | 942.52 x 188.46 um, 177,627 um2, aspect 5.0011, channels 8.53 um; every level's pins, pin order and outline are release 1.3's | `signoff run` (goals, frozen), `make start-check` |
 | Spare islands | plan, Spare cells: mix, count, largest distance <= 15.5 um, inputs tied, outputs open, kept after placement | slice 108 islands, 15.04 um; detector 24, 14.01 um; top 153, 15.09 um; all kept | `make check-LEVEL`, `make spares-kept-LEVEL` |
-| Static IR drop, sign-off | 0.5% in each partition, 2.5% at the top | slice 0.395% / 0.435%, detector 0.190% / 0.181%, top 1.319% / 1.378% (VDD / VSS), the top fed at the plan's bumps | `signoff run` (ir) |
-| Static IR drop, bump feed model | 0.5% in each partition, 2.5% top grid, 3% in total | slice 0.349% / 0.379%, detector 0.273% / 0.246%, top grid 1.133% / 1.427%, worst sum at a partition pin 0.706% | `make ir-slice`, `make ir-detector`, `make ir-top` |
-| Line and branch coverage | >= 90% | slice 99.27% / 98.42%, detector 98.93% / 96.63% (each line left uncovered is named in the tests document), top 99.05% / 97.54% | `signoff run` (coverage) |
+| Static IR drop, sign-off | 0.5% in each partition, 2.5% at the top | slice 0.395% / 0.435%, detector 0.238% / 0.227%, top 1.314% / 1.373% (VDD / VSS), the top fed at the plan's bumps | `signoff run` (ir) |
+| Static IR drop, bump feed model | 0.5% in each partition, 2.5% top grid, 3% in total | slice 0.310% / 0.324%, detector 0.333% / 0.324%, top grid 1.159% / 1.310%, worst sum at a partition pin 0.665% | `make ir-slice`, `make ir-detector`, `make ir-top` |
+| Line and branch coverage | >= 90% | slice 99.28% / 98.43%, detector 98.93% / 96.64% (each line left uncovered is named in the tests document), top 99.05% / 97.55% | `signoff run` (coverage) |
 | Mutants caught, all / control | >= 85% / >= 70% | slice 27 of 30 / 20 of 20, detector 30 of 30 / 18 of 20, top 26 of 30 / 16 of 20 | `signoff run` (mutants) |
-| Sign-off of every level | SIGNOFF PASS | slice PASS, detector PASS, top PASS in the record build of commit 9db1844; with the release bars from an empty build folder at commit 8aae7fb, PASS at all three (run record Release 1.4) | `signoff run`, `signoff run --release` |
+| Sign-off of every level | SIGNOFF PASS | slice PASS, detector PASS, top PASS in the record build of commit e3ae0af, with all 19 project checks; the release runs of commit cd5dfbd with the release bars are running, and release 1.4's passed at all three (run record Release 1.4) | `signoff run`, `signoff run --release` |
 | CI on a clean checkout | 30 minutes | 924 s (15.4 min) for commit 744df99, on a clean clone on this machine with nothing else running (run record Release 1.4); 8 checks passed, 0 failed | `.ci/run` |
 
-Each figure comes from the record build at commit 9db1844, except the
+Each figure comes from the record build at commit e3ae0af, except the
 placed utilization, SLVT share and spare figures (`make check-LEVEL` on the
 same build), the power breakdown and idle power (`make power-breakdown` on
-the same build), and the CI time. Run record Release 1.4 gives the release
-runs and the hand-off views against release 1.3's. Run record Spare cells gives the islands'
-cost and the detector's paths.
+the same build), and the CI time. Run record Release 1.5 gives the record
+build, the flow's change and the release runs; run record Spare cells gives
+the islands' cost.
 
 ## Status
 
-Release 1.4 is commit 8aae7fb. It puts islands of spare cells into every
-level, so that a functional fix can later be made in the metal layers
-alone (doc/plan.rst, section Spare cells, and its review in
-doc/design_review.rst), and lays the slice, the detector and the top out
-again from their RTL on release 1.3's floorplans and pins. The top is laid
-out by the flow for the first time since release 1.0, and its [frozen]
-table now takes the place of the check that compared it with release 1.0.
-The flow's stages read output budgets given against a reference pin as the
-sign-off timer does, and signoff/pending is empty. The function at the
-ports and the testbench are release 1.3's. Its release runs (run record Release 1.4, a clean checkout with an empty
-build folder) gave SIGNOFF PASS at `prach_slice`, `prach_detector` and
-`prach_top`, with all 17 project checks and `make handoff handoff-check`
-passing, and its hand-off abstracts equal release 1.3's. The figures come
-from its record build at commit 9db1844 (run record Spare cells). Later
-commits change documents and the generated integration tables only.
+Release 1.5 is commit cd5dfbd. It mends four faults, each with a test in
+the project's testbench that failed before the fix and passes after it
+(tests document):
+
+- The slice correlates with the short preamble of 3GPP TS 38.211: the
+  rotator's phase index is `69 (v k^2 + k) mod 139` with `v = 1/u mod 139`,
+  from a generated root table, and ROOTn holds the standard's u. The model
+  and every case follow; three cases took new values (run record Release
+  1.5, section 1).
+- Immediate error responses of the register ring leave ahead of ready
+  normal responses.
+- The time-out report of a set restarted by a slot mismatch names the
+  newest slot.
+- The top's shift constraints time scan_in[19] and scan_out[19] against
+  ring_clk, and the integration notes' shift budgets say so.
+
+The four-state check (`make xcheck`, and `make xcheck-bad` on a broken
+copy) is now a step of `make signoff` and of CI. Every level is laid out
+again from its RTL on release 1.3's pins. The flow now reads input budgets
+with the reference pins that sign-off takes at each corner, after the
+detector read +0.2 ps in the flow and -10.5 ps in sign-off on one layout
+(run record Release 1.5, section 2). No ECO or metal-only change was made,
+so no ECO script belongs to this release. The record build of commit
+e3ae0af gave SIGNOFF PASS at every level with all 19 project checks. The
+release runs of commit cd5dfbd, from a clean checkout with an empty build
+folder and with the release bars, were running when this was written, and
+their outcome is not yet recorded here. The specification also gained the
+corrections of the ring's response timing, TIMEOUT of 0, the ingress and
+register details, the commit's lead time and the latency at full input rate.
 
 Open:
-- The detector's sign-off setup margin is +2.4 ps, below release 1.2's
-  +6.1 ps, on sum3_data[38] to u_combiner.field_q[176]: the ECO stage's
-  hold repair made that port buffer a BUFx4 in RVT for a hold shortfall
-  and left 15.1 ps of hold, and the wider clock gating moved the port
-  budgets' reference later (run record Spare cells, section 3). The path of
-  release 1.3's miss, sum1_data[47] to kind_q[3], went from +0.4 to
-  +13.5 ps. The detector's hold margin is +3.9 ps, and the top's setup
-  margin +1.9 ps (station u_station_cmd_ch12 into u_slice0's
-  cmd_in_data[31]).
-- At the top, repair reads the output budgets from the timer's own
+- The release runs of release 1.5 and the hand-off views against release
+  1.4's are not yet recorded, and CI's time has not been measured again.
+- The detector's sign-off setup margin is +2.7 ps and its hold margin
+  +6.5 ps. Its registered sum inputs leave about 8 ps between their setup
+  and hold limits, and the ECO stage balances the two.
+- At the top, repair reads the port budgets from the timer's own
   reference, since repair on the sign-off reading broke flat timing at the
   chip's scan_out ports (run record Spare cells, section 5). Its reports
   read them as sign-off does.
@@ -119,19 +129,26 @@ Open:
   island (SP3); a sticky bit with a wide decode needs several islands
   (SP4); no metal-only fix has been tried and no [frozen] run with the
   base layers kept (SP5); the failing cases of the spare checks are not
-  kept in tests/cases (SP12). The top's spares are 10.97% of its cell
+  kept in tests/cases (SP12). The top's spares are 10.89% of its cell
   area, far above the guide of 1% to 2%, because its distance bound sets
   their count.
-- Mutant survivors without a finished proof, the same in release 1.4's
-  record build as in release 1.3's: the top's 23, 25, 30 and 100, the
-  slice's 18 and 19, and the detector's 96. The top's control survivors 98
-  and 99 load a profile SRAM wrapper's read data in every cycle, which
-  changes only power. The unit test sram_gate_tb fails on them, and the
-  locked bench cannot see them. The SRAM gates held open in the profile
-  SRAM and the register file's read port have no finished proof (tests
-  document, sections Mutant proofs and Known weaknesses).
-- The detector's coverage is 98.93% lines and 96.63% branches, below 99%
+- Mutant survivors without a finished proof, the same kinds in release
+  1.5's record build as in release 1.4's: the top's 23, 25, 30 and 100,
+  the slice's 18 and 19, and the detector's 96. The slice's survivor 13 is
+  a clock gate's test enable held at 0, the kind that release 1.4's draw
+  numbered 14 and a proof covered; that proof was not run again. The top's
+  control survivors 98 and 99 load a profile SRAM wrapper's read data in
+  every cycle, which changes only power. The unit test sram_gate_tb fails
+  on them, and the locked bench cannot see them. The SRAM gates held open
+  in the profile SRAM and the register file's read port have no finished
+  proof (tests document, sections Mutant proofs and Known weaknesses).
+- The detector's coverage is 98.93% lines and 96.64% branches, below 99%
   and 97% (each miss is named in the tests document).
+- Weaknesses found with this release's tests: ring_tb bounds the error
+  response with reads for this node only, det_tb's time-out window is set
+  round one measured value, and the reference model orders the trailing
+  slots of a mismatch by slot number, not by the lowest slice (tests
+  document, Known weaknesses).
 - The CANCEL answer time-out and a slice that stops answering are reached
   only by the fault runs of `make answer-runs`, on the RTL.
 - The CI service's own time is not measured. The figure above is this
