@@ -15,9 +15,9 @@ stations of the partition buses in the channels between them, and the report
 queue, the register ring hub and the reset distribution below and east of
 the detector.
 
-The figures of this document come from the record build of release 1.4
-(run record Spare cells): ``make signoff`` from an empty build folder on a
-clean checkout of commit 9db1844. Every level is laid out from its RTL with
+The figures of this document come from the record build of release 1.5
+(run record Release 1.5): ``make signoff`` from an empty build folder on a
+clean checkout of commit e3ae0af. Every level is laid out from its RTL with
 its spare islands, on release 1.3's pins. Every table
 drawn from the layout, the constraints or the runs was written from that
 build by ``make integration-tables`` (section 9), and the comment at the
@@ -234,7 +234,7 @@ Every level carries spare islands for a fix in the metal layers alone
 (specification, section Spare cells). Their inputs are tied low and their
 outputs are open, and the spare flops are sinks of clk in the partitions
 and of ring_clk at the top, in no scan chain. The following table gives the
-spares of the record build of release 1.4 (run record Spare cells), from
+spares of the record build of release 1.5 (run record Release 1.5), from
 ``make check-LEVEL``. Each island holds 2 SDFHx1, 3 NAND2x1, 2 NOR2x1,
 3 INVx1, 1 AOI22x1, 1 OAI22x1, 1 XOR2x1 and 1 BUFx2 in RVT, and a TIEHIx1
 and a TIELOx1 in LVT. The shares are of the level's standard cells at
@@ -245,9 +245,9 @@ the keep-outs to the nearest island's centre.
 Level               Islands  Cells   Area      Share of   Share of  Largest
                                      (um2)     area       cells     distance
 ==================  =======  ======  ========  =========  ========  ========
-``prach_slice``     108      1,728   207.85    1.51%      1.96%     15.04 um
-``prach_detector``  24       384     46.19     1.68%      2.25%     14.01 um
-``prach_top``       153      2,448   294.46    10.97%     9.99%     15.09 um
+``prach_slice``     108      1,728   207.85    1.51%      1.97%     15.04 um
+``prach_detector``  24       384     46.19     1.67%      2.20%     14.01 um
+``prach_top``       153      2,448   294.46    10.89%     9.91%     15.09 um
 ==================  =======  ======  ========  =========  ========  ========
 
 The slice's row counts one slice, and the chip holds four.
