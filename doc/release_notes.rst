@@ -188,3 +188,39 @@ What the uplink controller and chip integration see:
   Release 1.4, section 3).
 - The top's spare flops are on ring_clk, and its ring_clk tree now spans
   its channels (insertion about 375 ps at SS, against 114 ps).
+
+Release 1.5
+===========
+
+Release 1.5 is commit cd5dfbd (run record Release 1.5). It mends
+four faults and runs the four-state check as a project check of sign-off.
+Every level is laid out again from its RTL on release 1.3's floorplans and
+pins, and no ECO was made.
+
+What the uplink controller and chip integration see:
+
+- The slice correlates with the short preamble of 3GPP TS 38.211, section
+  6.3.3.1. ROOTn holds the standard's sequence number u. A noise-free
+  preamble of root u with cyclic shift 0 and no delay is reported at bin 0,
+  and one with cyclic shift C_v at ``256 - 256 C_v / 139``. Release 1.4
+  multiplied by the standard's time-domain sequence and found such a
+  preamble at a bin that depended on the root, or not at all.
+- Immediate error responses of the register ring leave ahead of normal
+  responses that are ready. In release 1.4 a steady stream of reads held
+  an error response back for as long as the reads went on.
+- After a slot mismatch, the time-out report of the restarted set names
+  the newest slot, not the trailing one.
+- The hand-off shift constraints time scan_in[19] and scan_out[19] against
+  ring_clk, with hold checked, as the functional ones do. The integration
+  notes' table of shift budgets says so.
+- No port or register changes. The abstracts of all three levels equal
+  release 1.4's by content. The streams, netlists, extractions and timing
+  views change with the new layouts, and the hand-off constraints name the
+  new trees' reference pins (run record Release 1.5, section 6).
+
+The flow reads the input budgets with the reference pin that the sign-off
+timer takes at each corner, as it did the output budgets, and the ECO
+stage balances setup and hold at the detector's registered inputs and
+outputs. The specification also gives the ring's response timing, TIMEOUT
+of 0, details of the ingress and the registers, the commit's lead time and
+the report latency at full input rate.

@@ -174,3 +174,81 @@ with benches that are not kept in the repository.
   and the slices split in between. The plan's figure of 2 ring_clk and 10
   clk cycles (14.8 ns) is counted through the register stages, with one
   synchronizer cycle that a simulation without delays cannot show.
+
+5. Release runs
+===============
+
+Release 1.5 is commit cd5dfbd, which adds runs/signoff.csv of the record
+build and the integration tables to commit e3ae0af. A clean checkout of it,
+with an empty build folder, ran
+
+.. code::
+
+   make signoff THREADS=6 SIGNOFF_FLAGS="--release -j 8"
+   make handoff handoff-check THREADS=4
+
+from 06:52 to 08:33 (100 minutes 40 seconds for ``make signoff``), and the
+hand-off targets then took 37 seconds. The checkout stood beside the folder
+of the locked limits, so the lock check ran at every level.
+
+.. code::
+
+   SIGNOFF PASS prach_detector: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS prach_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS prach_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each run passed its lock check (3 of 3 items), its frozen check against
+release 1.3's start (3 of 3), its record check against runs/signoff.csv (19
+of 19 items at the slice, 18 of 18 at the detector, 21 of 21 at the top)
+and its goals. All 19 of the project's own checks passed:
+
+.. code::
+
+   PASS  answer-runs
+   PASS  unit-tests
+   PASS  xcheck
+   PASS  xcheck-bad
+   PASS  ungated-check
+   PASS  start-check
+   PASS  routed-check-bad
+   PASS  spares-kept-slice
+   PASS  spares-kept-detector
+   PASS  spares-kept-top
+   PASS  equiv
+   PASS  scan-sim-slice
+   PASS  scan-sim-detector
+   PASS  scan-sim-top
+   PASS  flat-timing
+   PASS  ir-slice
+   PASS  ir-detector
+   PASS  ir-top
+   PASS  bump-sources
+
+``make handoff`` and ``make handoff-check`` passed. The check read the
+streams and abstracts back, and the clock-to-output of one registered port
+of each level fell from the slow corner to the fast one: smp_ready of the
+slice 515.6, 372.3 and 294.3 ps, rep_valid of the detector 229.1, 166.8 and
+132.4 ps, and rpt_valid of the top 547.3, 415.0 and 343.5 ps.
+
+6. Hand-off views against release 1.4
+=====================================
+
+The hand-off folder of release 1.4 was not built on this machine. The
+three abstracts of release 1.5 have the SHA-256 sums of release 1.3's
+hand-off abstracts that ``make start-check`` holds, which release 1.4's
+abstracts equal by content (run record Release 1.4, section 3), so all
+three equal release 1.4's. Every other view changes, since every level is
+laid out again:
+
+- The streams, netlists and extractions come from the new layouts.
+- The timing views change with the new clock trees and port paths. The
+  probe of the slice rose from 373.0 to 515.6 ps at the slow corner: its
+  register u_ingress.ready_q drives 12.4 fF through an SDFHx1's QN with a
+  slew of 200 ps, and the flow's timer reads 75.5 ps of slack at the port
+  against its budget on the final layout, so repair left it. The detector's probe fell from 246.9 to 229.1 ps, and
+  the top's rose from 515.9 to 547.3 ps, at the slow corner.
+- The hand-off shift constraints of the top time scan_in[19] and
+  scan_out[19] against ring_clk, with the reference pin that the layout's
+  ring_clk tree gives (a spare flop's clock pin, spare_125_sdfh_0/CLK). The
+  other hand-off constraints name the reference pins of the new trees. The
+  budgets are unchanged but for chain 19's clock in shift.
