@@ -252,3 +252,14 @@ laid out again:
   ring_clk tree gives (a spare flop's clock pin, spare_125_sdfh_0/CLK). The
   other hand-off constraints name the reference pins of the new trees. The
   budgets are unchanged but for chain 19's clock in shift.
+
+7. CI
+=====
+
+``.ci/run`` on a clean clone of commit 7ecc957, whose build inputs are
+those of the release, with an empty build folder, an empty environment but
+for PATH, and nothing else running on this machine, took 1,072 seconds from
+08:40 to 08:58 and passed all 10 of its checks (``make test``: 1,067
+seconds by its own tally). The four-state check and its bad-input run took
+3 and 1 seconds, the layout lane 594 seconds and flat timing 73. The time
+on the CI service itself was not measured.

@@ -72,7 +72,7 @@ derate.
 | Line and branch coverage | >= 90% | slice 99.28% / 98.43%, detector 98.93% / 96.64% (each line left uncovered is named in the tests document), top 99.05% / 97.55% | `signoff run` (coverage) |
 | Mutants caught, all / control | >= 85% / >= 70% | slice 27 of 30 / 20 of 20, detector 30 of 30 / 18 of 20, top 26 of 30 / 16 of 20 | `signoff run` (mutants) |
 | Sign-off of every level | SIGNOFF PASS | slice PASS, detector PASS, top PASS in the record build of commit e3ae0af, with all 19 project checks; with the release bars from an empty build folder at commit cd5dfbd, PASS at all three with all 19 project checks (run record Release 1.5) | `signoff run`, `signoff run --release` |
-| CI on a clean checkout | 30 minutes | 924 s (15.4 min) for commit 744df99, on a clean clone on this machine with nothing else running (run record Release 1.4); 8 checks passed, 0 failed | `.ci/run` |
+| CI on a clean checkout | 30 minutes | 1,072 s (17.9 min) for commit 7ecc957, on a clean clone on this machine with nothing else running (run record Release 1.5); 10 checks passed, 0 failed | `.ci/run` |
 
 Each figure comes from the record build at commit e3ae0af, except the
 placed utilization, SLVT share and spare figures (`make check-LEVEL` on the
